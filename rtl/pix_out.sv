@@ -1,0 +1,223 @@
+// Timing generator, FIFO alignment and pixel-side error detection on the pixel clock.
+module pix_out (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        axi_rst_n,
+
+  // BUS-SIDE SETTINGS
+  input  logic        update_req,
+  output logic        update_ack,
+  input  logic        bus_out_enable,
+  input  logic [11:0] bus_h_active,
+  input  logic [11:0] bus_h_total,
+  input  logic [11:0] bus_hsync_start,
+  input  logic [11:0] bus_hsync_end,
+  input  logic [10:0] bus_v_active,
+  input  logic [10:0] bus_v_total,
+  input  logic [10:0] bus_vsync_start,
+  input  logic [10:0] bus_vsync_end,
+  input  logic [23:0] bus_underflow_colour,
+
+  // FIFO HEAD
+  input  logic        head_valid,
+  input  logic [29:0] head_word,
+  input  logic        core_in_reset,
+  output logic        head_pop,
+
+  // EAST PORT
+  output logic [23:0] out_data,
+  output logic        out_de,
+  output logic        out_hsync,
+  output logic        out_vsync,
+  output logic        aligned,
+
+  // EVENTS TO THE CORE
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        pix_in_reset,
+  output logic        pix_underflow,
+  output logic        pix_realign,
+  output logic        pix_parity
+);
+
+  // SETTINGS HANDSHAKE
+  logic        update_seen;
+  logic        axi_running;
+  logic        load;
+  logic        raster_end;
+  logic        out_enable;
+  logic [11:0] h_active;
+  logic [11:0] h_total;
+  logic [11:0] hsync_start;
+  logic [11:0] hsync_end;
+  logic [10:0] v_active;
+  logic [10:0] v_total;
+  logic [10:0] vsync_start;
+  logic [10:0] vsync_end;
+  logic [23:0] underflow_colour;
+
+  sync_2ff u_update_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (update_req),
+    .q     (update_seen)
+  );
+
+  sync_2ff u_axi_reset_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (axi_rst_n),
+    .q     (axi_running)
+  );
+
+  // The bus side clears its settings two AXI cycles after its reset is
+  // asserted, and axi_running falls before that, so a load never mixes old
+  // and cleared settings.
+  assign load = update_seen && !update_ack && axi_running && (!out_enable || raster_end);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_ack       <= 1'b0;
+      out_enable       <= 1'b1;
+      h_active         <= 12'd1920;
+      h_total          <= 12'd2200;
+      hsync_start      <= 12'd2008;
+      hsync_end        <= 12'd2052;
+      v_active         <= 11'd720;
+      v_total          <= 11'd750;
+      vsync_start      <= 11'd725;
+      vsync_end        <= 11'd730;
+      underflow_colour <= 24'hFF00FF;
+    end else begin
+      if (!update_seen) begin
+        update_ack <= 1'b0;
+      end else if (load) begin
+        update_ack       <= 1'b1;
+        out_enable       <= bus_out_enable;
+        h_active         <= bus_h_active;
+        h_total          <= bus_h_total;
+        hsync_start      <= bus_hsync_start;
+        hsync_end        <= bus_hsync_end;
+        v_active         <= bus_v_active;
+        v_total          <= bus_v_total;
+        vsync_start      <= bus_vsync_start;
+        vsync_end        <= bus_vsync_end;
+        underflow_colour <= bus_underflow_colour;
+      end
+    end
+  end
+
+  // TIMING GENERATOR
+  logic [11:0] h;
+  logic [10:0] v;
+  logic [11:0] h_next;
+  logic [10:0] v_next;
+  logic        line_end;
+  logic        active;
+  logic        raster_start;
+  logic        line_last;
+
+  assign h_next       = h + 12'd1;
+  assign v_next       = v + 11'd1;
+  assign line_end     = h_next == h_total;
+  assign raster_end   = line_end && (v_next == v_total);
+  assign active       = (h < h_active) && (v < v_active);
+  assign raster_start = (h == '0) && (v == '0);
+  assign line_last    = h_next == h_active;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      h <= '0;
+      v <= '0;
+    end else if (!out_enable || raster_end) begin
+      h <= '0;
+      v <= '0;
+    end else if (line_end) begin
+      h <= '0;
+      v <= v_next;
+    end else begin
+      h <= h_next;
+    end
+  end
+
+  // ALIGNMENT
+  logic head_frame;
+  logic head_line;
+  logic head_parity_error;
+  logic align_now;
+  logic showing;
+  logic shown_pop;
+  logic underflow;
+  logic realign;
+  logic parity_error;
+
+  assign head_frame        = head_word[24];
+  assign head_line         = head_word[25];
+  assign head_parity_error = head_word[29:26] != {^head_word[25:24], ^head_word[23:16], ^head_word[15:8], ^head_word[7:0]};
+
+  assign align_now    = out_enable && !core_in_reset && !aligned && raster_start && head_valid && head_frame;
+  assign showing      = (aligned && !core_in_reset) || align_now;
+  assign shown_pop    = showing && active && head_valid;
+  assign underflow    = showing && active && !head_valid;
+  assign realign      = shown_pop && ((head_frame != raster_start) || (head_line != line_last));
+  assign parity_error = shown_pop && head_parity_error;
+
+  // Unaligned, words without a frame mark are dropped and a frame mark waits
+  // at the head. Disabled, every word is dropped.
+  assign head_pop = shown_pop || (!showing && head_valid && (!head_frame || !out_enable));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aligned <= 1'b0;
+    end else if (!out_enable || core_in_reset || underflow || realign || parity_error) begin
+      aligned <= 1'b0;
+    end else if (align_now) begin
+      aligned <= 1'b1;
+    end
+  end
+
+  // OUTPUT REGISTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_data  <= '0;
+      out_de    <= 1'b0;
+      out_hsync <= 1'b0;
+      out_vsync <= 1'b0;
+    end else begin
+      out_de    <= out_enable && active;
+      out_hsync <= out_enable && (h >= hsync_start) && (h < hsync_end);
+      out_vsync <= out_enable && (v >= vsync_start) && (v < vsync_end);
+      if (!out_enable || !active) begin
+        out_data <= '0;
+      end else if (shown_pop) begin
+        out_data <= head_word[23:0];
+      end else begin
+        out_data <= underflow_colour;
+      end
+    end
+  end
+
+  // ERROR EVENTS
+  // The toggles return to 0 while the core is in reset, where its
+  // synchronizers also restart from 0.
+  logic [2:0] event_toggle;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_toggle <= '0;
+    end else if (core_in_reset) begin
+      event_toggle <= '0;
+    end else begin
+      event_toggle <= event_toggle ^ {parity_error, realign, underflow};
+    end
+  end
+
+  pulse_sync #(.WIDTH(3)) u_event_sync (
+    .clk            (core_clk),
+    .rst_n          (core_rst_n),
+    .source_running (!pix_in_reset),
+    .toggle         (event_toggle),
+    .pulse          ({pix_parity, pix_realign, pix_underflow})
+  );
+
+endmodule
