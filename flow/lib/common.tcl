@@ -1,0 +1,141 @@
+# ENVIRONMENT
+foreach name {BLOCK BLOCK_DIR BUILD_DIR} {
+  if {![info exists ::env($name)]} {
+    puts "ERROR: environment variable $name is not set"
+    exit 1
+  }
+}
+set block_name $::env(BLOCK)
+set block_dir $::env(BLOCK_DIR)
+set build_dir $::env(BUILD_DIR)
+set sdc_func [expr {[info exists ::env(SDC_FUNC)] ? $::env(SDC_FUNC) : "constraints/$block_name.func.sdc"}]
+set lib_dir [file dirname [file normalize [info script]]]
+
+source $block_dir/setup.tcl
+set_thread_count $num_threads
+
+proc stage_fail {message} {
+  puts "ERROR: $message"
+  exit 1
+}
+
+proc stage_reports {stage} {
+  set dir $::build_dir/reports/$stage
+  file mkdir $dir
+  return $dir
+}
+
+# VIEWS
+proc read_views {} {
+  foreach lef [concat [list $::tech_lef $::cell_lef] $::macro_lefs] {
+    if {![file exists $lef]} { stage_fail "missing LEF $lef" }
+    read_lef $lef
+  }
+  foreach lib $::slow_libs {
+    if {![file exists $lib]} { stage_fail "missing Liberty $lib" }
+    read_liberty $lib
+  }
+}
+
+# CONSTRAINTS
+# The timer only warns where an SDC line matches nothing; here that stops the
+# stage, since a dropped constraint would leave paths untimed.
+proc read_constraints {} {
+  if {![file exists $::sdc_func]} { stage_fail "missing SDC $::sdc_func" }
+  tee -variable ::sdc_log [list read_sdc $::sdc_func]
+  set misses [regexp -all -line -inline {^.*(?:not found|matches nothing|does nothing|no objects? match).*$} $::sdc_log]
+  if {[llength $misses] > 0} {
+    foreach line $misses { puts "ERROR: SDC: $line" }
+    stage_fail "$::sdc_func names objects that do not exist ([llength $misses] warnings)"
+  }
+  source $::rc_file
+  set_dont_use $::dont_use_cells
+}
+
+proc check_unconstrained {report} {
+  tee -file $report { check_setup -unconstrained_endpoints -verbose }
+  set text [read [set handle [open $report]]]
+  close $handle
+  if {[regexp {There (are|is) (\d+) unconstrained endpoint} $text -> _ count] && $count > 0} {
+    stage_fail "$count unconstrained endpoints, listed in $report"
+  }
+}
+
+# SUPPLIES
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VDD -pin_pattern {^VDD!$}
+  add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  add_global_connection -net VSS -pin_pattern {^VSS!$}
+  global_connect
+}
+
+proc check_supplies {} {
+  set faults 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set kind [[$iterm getMTerm] getSigType]
+      if {$kind ne "POWER" && $kind ne "GROUND"} { continue }
+      set want [expr {$kind eq "POWER" ? "VDD" : "VSS"}]
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getName] ne $want} {
+        puts "ERROR: supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on $want"
+        incr faults
+      }
+    }
+  }
+  if {$faults > 0} { stage_fail "$faults supply pins are not on their net" }
+}
+
+# MACROS
+proc block_macros {} {
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+  }
+  return $macros
+}
+
+proc find_macro {master pattern} {
+  set found {}
+  foreach inst [block_macros] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    stage_fail "[llength $found] instances of $master match $pattern, where one is expected"
+  }
+  return [lindex $found 0]
+}
+
+proc check_macros {} {
+  set die [[ord::get_db_block] getDieArea]
+  set macros [block_macros]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {![$inst isFixed]} { stage_fail "macro [$inst getName] is not fixed" }
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] ||
+        [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      stage_fail "macro [$inst getName] lies outside the die"
+    }
+  }
+  foreach first $macros {
+    foreach second $macros {
+      if {$first eq $second} { continue }
+      set a [$first getBBox]
+      set b [$second getBBox]
+      if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] &&
+          [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+        stage_fail "macros [$first getName] and [$second getName] overlap"
+      }
+    }
+  }
+}
+
+# RESULTS
+proc write_stage {name} {
+  write_db $::build_dir/$name.odb
+  write_def $::build_dir/$name.def
+}

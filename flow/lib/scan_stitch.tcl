@@ -1,0 +1,212 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+
+# CLOCK OF EACH FLOP
+# Walks back from a clock pin through buffers, inverters and clock gates
+# (through their CLK pin) to the port that drives it.
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} { return "" }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver ""
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} { set driver $load }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set through ""
+    foreach pin {CLK A} {
+      if {[$inst findITerm $pin] ne "NULL"} {
+        set through $pin
+        break
+      }
+    }
+    if {$through eq ""} { return "" }
+    set net [[$inst findITerm $through] getNet]
+  }
+  return ""
+}
+
+set flops {}
+set faults 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL"} { continue }
+  set clock [clock_port [$inst findITerm CLK]]
+  if {[lsearch -exact $scan_clocks $clock] < 0} {
+    puts "ERROR: flop [$inst getName] is clocked from '$clock', not from a scan clock"
+    incr faults
+    continue
+  }
+  lassign [$inst getLocation] x y
+  dict lappend flops $clock [list $inst $x $y]
+}
+if {$faults > 0} { stage_fail "$faults flops have no known clock" }
+
+# CHAINS PER CLOCK
+# Chains never mix clocks, so no lockup latch is needed. Each clock gets at
+# least one chain, and the rest go to the clock with the longest chains.
+set chain_counts {}
+set used 0
+foreach clock $scan_clocks {
+  if {![dict exists $flops $clock]} {
+    puts "Scan: clock $clock clocks no flop and gets no chain"
+    continue
+  }
+  set count [llength [dict get $flops $clock]]
+  set chains [expr {max(1, int(ceil(double($count) / $scan_chain_max)))}]
+  dict set chain_counts $clock $chains
+  incr used $chains
+}
+if {$used > $scan_chain_count} {
+  stage_fail "the clocks need $used chains of at most $scan_chain_max flops, more than $scan_chain_count"
+}
+for {} {$used < $scan_chain_count} {incr used} {
+  set longest ""
+  set longest_length 0
+  dict for {clock chains} $chain_counts {
+    set length [expr {double([llength [dict get $flops $clock]]) / $chains}]
+    if {$length > $longest_length} {
+      set longest $clock
+      set longest_length $length
+    }
+  }
+  dict incr chain_counts $longest
+}
+
+# ORDER BY LOCATION
+# Each clock's flops are cut into upright strips of equal count, one a chain,
+# and each strip is walked in bands, left to right and back.
+proc serpentine {members band} {
+  set keyed {}
+  foreach member $members {
+    lassign $member inst x y
+    set row [expr {int($y / $band)}]
+    set key [expr {$row % 2 == 0 ? $x : -$x}]
+    lappend keyed [list $row $key $inst]
+  }
+  set order {}
+  foreach item [lsort -integer -index 1 $keyed] { lappend order $item }
+  set order [lsort -integer -index 0 $order]
+  set insts {}
+  foreach item $order { lappend insts [lindex $item 2] }
+  return $insts
+}
+
+proc first_stage {inst} {
+  foreach pattern $::scan_no_end_patterns {
+    if {[string match $pattern [$inst getName]]} { return 1 }
+  }
+  return 0
+}
+
+set band [expr {round($scan_band_height * $dbu)}]
+set chains {}
+dict for {clock count} $chain_counts {
+  set members [lsort -integer -index 1 [dict get $flops $clock]]
+  set total [llength $members]
+  for {set part 0} {$part < $count} {incr part} {
+    set first [expr {$part * $total / $count}]
+    set last [expr {($part + 1) * $total / $count - 1}]
+    set order [serpentine [lrange $members $first $last] $band]
+    # A chain must not end on a synchronizer's first stage, so the last
+    # flop that is not one moves to the end.
+    for {set tail [expr {[llength $order] - 1}]} {$tail >= 0} {incr tail -1} {
+      if {![first_stage [lindex $order $tail]]} { break }
+    }
+    if {$tail < 0} { stage_fail "a chain of $clock holds only synchronizer first stages" }
+    set order [concat [lreplace $order $tail $tail] [list [lindex $order $tail]]]
+    if {[llength $order] > $scan_chain_max} {
+      stage_fail "a chain of $clock has [llength $order] flops, more than $scan_chain_max"
+    }
+    lappend chains [list $clock $order]
+  }
+}
+
+# STITCH
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { stage_fail "no port $name" }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net {inst} {
+  set iterm [$inst findITerm Q]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "scan_q_[$inst getName]"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set scan_buffer [$db findMaster $scan_buffer_cell]
+set report [open $build_dir/reports/place/scan_chains.txt w]
+puts $report "# Generated by flow/lib/scan_stitch.tcl: chain, position, instance, clock"
+set index 0
+foreach chain $chains {
+  lassign $chain clock order
+  set previous [port_net "scan_in\[$index\]"]
+  set position 0
+  foreach inst $order {
+    set scd [$inst findITerm SCD]
+    [$scd getNet] setDoNotTouch 0
+    $scd disconnect
+    $scd connect $previous
+    set previous [output_net $inst]
+    puts $report "$index $position [$inst getName] $clock"
+    incr position
+  }
+
+  # The port's old driver is a buffer on a tie or the tie itself.
+  set out [port_net "scan_out\[$index\]"]
+  set driver ""
+  foreach iterm [$out getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  set buffer ""
+  if {$driver ne ""} {
+    set driver_inst [$driver getInst]
+    if {[$driver_inst findITerm A] ne "NULL" && [llength [$driver_inst getITerms]] <= 4} {
+      set buffer $driver_inst
+    } else {
+      $driver disconnect
+    }
+  }
+  if {$buffer eq ""} {
+    set buffer [odb::dbInst_create $block $scan_buffer "scan_out_buffer_$index"]
+    [$buffer findITerm X] connect $out
+  }
+  set input [$buffer findITerm A]
+  set old [$input getNet]
+  $input disconnect
+  $input connect $previous
+  if {$old ne "NULL" && [llength [$old getITerms]] == 1} {
+    set tie [[lindex [$old getITerms] 0] getInst]
+    odb::dbNet_destroy $old
+    odb::dbInst_destroy $tie
+  }
+  puts "Scan: chain $index on $clock, [llength $order] flops"
+  incr index
+}
+close $report
+
+# TIE LEFT OVER
+set tie_net [$block findNet scan_tie_low]
+if {$tie_net ne "NULL"} {
+  if {[llength [$tie_net getITerms]] != 1} {
+    stage_fail "[expr {[llength [$tie_net getITerms]] - 1}] scan inputs are still tied low"
+  }
+  set tie_inst [[lindex [$tie_net getITerms] 0] getInst]
+  odb::dbNet_destroy $tie_net
+  odb::dbInst_destroy $tie_inst
+}

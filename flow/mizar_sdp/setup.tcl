@@ -1,0 +1,101 @@
+# PLATFORM
+set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "build/platform"}]
+set sram_masters {
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_512x32_c2_bm_bist
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+}
+
+if {[file exists $platform_dir/platform.tcl]} {
+  source $platform_dir/platform.tcl
+  set tech_lef $::env(TECH_LEF)
+  set cell_lef $::env(SC_LEF)
+  set macro_lefs $::env(ADDITIONAL_LEFS)
+  set slow_libs $::env(SLOW_LIB_FILES)
+  set rc_file $::env(LAYER_PARASITICS_FILE)
+  set dont_use_cells $::env(DONT_USE_CELLS)
+  set clock_cells [split [string trim [read [open $platform_dir/clock_cells.txt]]] "\n"]
+} else {
+  # The platform folder is not built yet, so the views are taken from the PDK.
+  set tech_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+  set cell_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  set macro_lefs {}
+  set slow_libs [list $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+  foreach master $sram_masters {
+    lappend macro_lefs $kit_ref/sg13g2_sram/lef/$master.lef
+    lappend slow_libs $kit_ref/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+  }
+  set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_sdfbbp_1 sg13g2_dfrbp_2}
+  set clock_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+}
+
+set num_threads [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 8}]
+set tie_low_cell {sg13g2_tielo L_LO}
+set scan_buffer_cell sg13g2_buf_1
+
+# FLOORPLAN
+set core_utilization 0.52        ;# cells with scan flops and macros over the core
+set core_aspect 1.5              ;# width over height
+# Margins hold the ring. They are whole sites in x and whole rows in y, so the
+# tracks (0.48 and 0.42 um from the die corner) stay in step with the rows.
+set core_margin_x 40.32
+set core_margin_y 41.58
+set row_site CoreSite
+set row_height 3.78
+set site_width 0.48
+set macro_halo 40.0
+set line_channel 200.0           ;# between u_line0 and u_line1, for the scaler
+set channel_min 120.0            ;# narrower macro channels get a soft blockage
+set soft_blockage_density 0.3
+
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_x_pitch 0.48
+set track_y_pitch 0.42
+
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+set pin_hor_layer Metal3
+set pin_ver_layer Metal2
+set pin_min_distance 2
+
+# POWER GRID
+set rail_width 0.44
+set ring_layers {Metal5 TopMetal1}
+set ring_width 5.0
+set ring_spacing 4.0
+set ring_core_offset 6.0
+set strap_m5_width 2.2
+set strap_m5_pitch 75.6
+# Metal5 straps run midway between two rails. Above a rail of the other net a
+# strap takes every via of that rail, and pdngen then fails on the channel.
+set strap_m5_offset [expr {10.5 * $row_height}]
+set strap_tm1_width 2.2
+set strap_tm1_pitch 75.6
+set strap_tm1_offset 13.6
+set sram_strap_width 2.2
+set sram_strap_pitch 20.0
+set supply_pin_layer TopMetal1
+
+# SCAN
+set scan_swap {
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_chain_count 8
+set scan_chain_max 1200
+set scan_clocks {clk_core clk_axi clk_pix}
+set scan_band_height 30.24       ;# eight rows a band in the serpentine order
+# A chain must not end on the first stage of a synchronizer: the stage1 flops
+# of sync_2ff, and both asynchronous stages of reset_sync.
+set scan_no_end_patterns {*stage1* *async_stages*}
+
+# PLACEMENT
+set place_density 0.60
+set place_timing_driven 1
+set slew_margin 10
+set cap_margin 10
