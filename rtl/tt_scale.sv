@@ -1,0 +1,473 @@
+// Horizontal scaler that turns line buffer texels into the telltale pixel queue.
+module tt_scale (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  restart,
+  input  logic                  restart_at_2,
+  input  logic                  tt_pop,
+  input  logic                  tt_skip_line,
+  output logic [31:0]           tt_pixel,
+  output logic [4:0]            tt_level,
+  input  logic                  fill_done,
+  output logic                  swap,
+  output logic                  rbuf,
+  input  logic [7:0][10:0]      w_x0,
+  input  logic [7:0][10:0]      w_last,
+  input  logic [7:0][8:0]       w_step,
+  input  logic [7:0][5:0]       w_tmax,
+  input  logic [7:0][5:0]       w_n,
+  input  logic [7:0][2:0]       w_k,
+  input  logic [7:0][31:0]      w_first0,
+  input  logic [7:0][31:0]      w_first1,
+  input  logic [3:0]            w_count,
+  input  logic [10:0]           w_width_m1,
+  input  logic                  w_line0,
+  output logic                  lb_rd,
+  output logic [8:0]            lb_raddr,
+  input  logic [31:0]           lb_dout0,
+  input  logic [31:0]           lb_dout1
+);
+
+  typedef struct packed {
+    logic [10:0] x0;
+    logic [10:0] last;
+    logic [8:0]  step;
+    logic [5:0]  tmax;
+    logic [5:0]  n;
+    logic [31:0] first0;
+    logic [31:0] first1;
+  } slot_t;
+
+  typedef enum logic [1:0] {
+    WAIT,
+    RUN,
+    DRAIN
+  } gen_state_t;
+
+  // LINE CONTEXT OF THE BUFFER BEING READ
+  slot_t [7:0]        ctx;
+  logic [7:0][2:0]    ctx_k;
+  logic [3:0]         ctx_count;
+  logic [10:0]        ctx_width_m1;
+  logic               ctx_line0;
+
+  // READER
+  logic [3:0]         rd_slot;
+  logic [5:0]         rd_entry;
+  logic [5:0]         rd_n;
+  logic               rd_done;
+  logic               rd_issue;
+  logic [2:1]         rd_valid;
+  logic [2:1]         rd_buf;
+  logic [31:0]        lb_q0;
+  logic [31:0]        lb_q1;
+
+  // TEXEL FIFO
+  logic [7:0][31:0]   tf_mem;
+  logic [2:0]         tf_wp;
+  logic [2:0]         tf_rp;
+  logic [3:0]         tf_count;
+  logic [3:0]         tf_occ;      // entries plus reads in flight
+  logic               tf_push;
+  logic               tf_pop;
+  logic [31:0]        tf_head;
+
+  // GENERATOR
+  gen_state_t         gstate;
+  logic               gbuf;
+  logic [10:0]        x;
+  logic [10:0]        width_m1;
+  logic               line0;
+  logic [1:0]         drop;
+  logic               abort;
+  logic [2:0]         nx_slot;
+  logic               nx_valid;
+  slot_t              nx;
+  logic               in_win;
+  logic [10:0]        cur_last;
+  logic [8:0]         cur_step;
+  logic [5:0]         cur_tmax;
+  logic [5:0]         cur_n;
+  logic [15:0]        u;
+  logic [5:0]         tcur;
+  logic [31:0]        pa;
+  logic [31:0]        pb;
+  logic [5:0]         drain;
+
+  // PIXEL PIPE AND QUEUE
+  logic [3:1]         pv;
+  logic [3:1]         pe;
+  logic [3:1]         pp;
+  logic [31:0]        a1;
+  logic [31:0]        b1;
+  logic [7:0]         f1;
+  logic [31:0]        a2;
+  logic [3:0][8:0]    d2;
+  logic [7:0]         f2;
+  logic [31:0]        a3;
+  logic [3:0][15:0]   m3;
+  logic [31:0]        q_pixel;
+  logic [15:0][32:0]  q_mem;
+  logic [3:0]         q_wp;
+  logic [3:0]         q_rp;
+  logic [4:0]         q_count;
+  logic [4:0]         occ;         // queue entries plus pixels in the pipe
+  logic [4:0]         eol_count;
+  logic               discard;
+  logic               q_pop;
+  logic               head_eol;
+
+  // SWAP
+  logic               gen_free;
+
+  assign rd_done = (rd_slot == ctx_count);
+  assign gen_free = (gbuf == rbuf) && !nx_valid;
+  assign swap = rd_done && fill_done && gen_free && !restart;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rbuf <= 1'b1;
+      ctx_count <= 4'd0;
+    end else if (restart) begin
+      rbuf <= 1'b1;
+      ctx_count <= 4'd0;
+    end else if (swap) begin
+      rbuf <= !rbuf;
+      ctx_count <= w_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (swap) begin
+      for (int i = 0; i < 8; i++) begin
+        ctx[i] <= '{x0: w_x0[i], last: w_last[i], step: w_step[i], tmax: w_tmax[i], n: w_n[i],
+                    first0: w_first0[i], first1: w_first1[i]};
+      end
+      ctx_k <= w_k;
+      ctx_width_m1 <= w_width_m1;
+      ctx_line0 <= w_line0;
+    end
+  end
+
+  // READER
+  assign rd_n = ctx[rd_slot[2:0]].n;
+  assign rd_issue = !rd_done && (rd_n != 6'd0) && (tf_occ != 4'd8);
+  assign lb_rd = rd_issue;
+  assign lb_raddr = {ctx_k[rd_slot[2:0]], rd_entry};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_slot <= 4'd0;
+      rd_entry <= 6'd2;
+      rd_valid <= 2'd0;
+      rd_buf <= 2'd0;
+    end else begin
+      rd_valid <= {rd_valid[1], rd_issue && !restart};
+      rd_buf <= {rd_buf[1], rbuf};
+      if (restart || swap) begin
+        rd_slot <= 4'd0;
+        rd_entry <= 6'd2;
+      end else if (!rd_done && (rd_n == 6'd0)) begin
+        rd_slot <= rd_slot + 4'd1;
+      end else if (rd_issue) begin
+        if (rd_entry == (rd_n + 6'd1)) begin
+          rd_slot <= rd_slot + 4'd1;
+          rd_entry <= 6'd2;
+        end else begin
+          rd_entry <= rd_entry + 6'd1;
+        end
+      end
+      if (restart) begin
+        rd_valid <= 2'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lb_q0 <= lb_dout0;
+    lb_q1 <= lb_dout1;
+  end
+
+  // TEXEL FIFO
+  assign tf_push = rd_valid[2];
+  assign tf_head = tf_mem[tf_rp];
+
+  always_ff @(posedge clk) begin
+    if (tf_push) begin
+      tf_mem[tf_wp] <= rd_buf[2] ? lb_q1 : lb_q0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tf_wp <= 3'd0;
+      tf_rp <= 3'd0;
+      tf_count <= 4'd0;
+      tf_occ <= 4'd0;
+    end else if (restart) begin
+      tf_wp <= 3'd0;
+      tf_rp <= 3'd0;
+      tf_count <= 4'd0;
+      tf_occ <= 4'd0;
+    end else begin
+      if (tf_push) begin
+        tf_wp <= tf_wp + 3'd1;
+      end
+      if (tf_pop) begin
+        tf_rp <= tf_rp + 3'd1;
+      end
+      tf_count <= tf_count + {3'd0, tf_push} - {3'd0, tf_pop};
+      tf_occ <= tf_occ + {3'd0, rd_issue} - {3'd0, tf_pop};
+    end
+  end
+
+  // GENERATOR TERMS
+  logic               start;
+  logic               start_last;
+  logic               here;
+  logic               win_end;
+  logic               line_end;
+  logic [7:0]         ut;
+  logic [5:0]         tnew;
+  logic               adv;
+  logic               need;
+  logic               go_base;
+  logic               go;
+  logic               emit;
+  logic [5:0]         left;
+  logic               line_next;
+  logic               line_begin;
+  logic               nx_step_on;
+  slot_t              slot_next;
+  logic [2:0]         slot_next_index;
+  logic               slot_next_valid;
+  logic [31:0]        pa_d;
+  logic [31:0]        pb_d;
+  logic               more;
+  logic               last_line_pixel;
+  logic               nx_load;
+  logic               nx_from_line;
+  logic               skip;
+  logic               abort_set;
+
+  assign start = nx_valid && (x == nx.x0);
+  assign start_last = (nx.x0 == nx.last);
+  assign here = start || in_win;
+  assign win_end = start ? start_last : (in_win && (x == cur_last));
+  assign line_end = (x == width_m1) || abort;
+  assign ut = u[15:8];
+  assign tnew = (ut > {2'd0, cur_tmax}) ? cur_tmax : ut[5:0];
+  assign adv = in_win && !start && (tnew != tcur);
+  assign need = adv && (tnew != cur_tmax) && (cur_n != 6'd0);
+  // A window start pops no texel, so its loads do not wait on the texel FIFO.
+  assign go_base = (gstate == RUN) && (drain == 6'd0) && !occ[4];
+  assign go = go_base && !(need && (tf_count == 4'd0));
+  assign emit = go && (drop == 2'd0);
+  assign left = start ? nx.n : (cur_n - {5'd0, need});
+  assign line_next = rbuf != gbuf;
+  assign slot_next_index = nx_slot + 3'd1;
+  assign slot_next_valid = ({1'b0, nx_slot} + 4'd1) < ctx_count;
+  assign slot_next = ctx[slot_next_index];
+
+  // A window start takes its first two texels from the context registers.
+  assign pa_d = start ? nx.first0 : (adv ? pb : pa);
+  assign pb_d = start ? nx.first1 : (need ? tf_head : pb);
+
+  assign tf_pop = (go && need) || ((drain != 6'd0) && (tf_count != 4'd0));
+  assign more = start ? slot_next_valid : nx_valid;
+  assign last_line_pixel = line_end && !more;
+
+  // A line may begin in the cycle that ends the last one, so that lines follow without a gap.
+  // Texels left over from the old line are then drained before the new line runs.
+  assign line_begin = line_next && ((gstate == WAIT) || (go && last_line_pixel));
+  assign nx_step_on = (go_base && start) || ((gstate == DRAIN) && (drain == 6'd0) && nx_valid);
+
+  // The next window register is loaded without waiting on the texel FIFO. At the last pixel of a
+  // line no window remains for it, so a load in a stalled cycle does no harm.
+  assign nx_load = (line_next && ((gstate == WAIT) || (go_base && last_line_pixel))) || nx_step_on;
+  assign nx_from_line = (gstate == WAIT) || last_line_pixel;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gstate <= WAIT;
+      gbuf <= 1'b1;
+      x <= 11'd0;
+      width_m1 <= 11'd0;
+      line0 <= 1'b0;
+      drop <= 2'd0;
+      abort <= 1'b0;
+      nx_slot <= 3'd0;
+      nx_valid <= 1'b0;
+      in_win <= 1'b0;
+      cur_n <= 6'd0;
+      u <= 16'd0;
+      tcur <= 6'd0;
+      drain <= 6'd0;
+    end else if (restart) begin
+      gstate <= WAIT;
+      gbuf <= 1'b1;
+      drop <= restart_at_2 ? 2'd2 : 2'd0;
+      abort <= 1'b0;
+      nx_valid <= 1'b0;
+      in_win <= 1'b0;
+      drain <= 6'd0;
+    end else begin
+      if (abort_set) begin
+        abort <= 1'b1;
+      end
+
+      if (line_begin) begin
+        gstate <= RUN;
+        gbuf <= rbuf;
+        x <= 11'd0;
+        width_m1 <= ctx_width_m1;
+        line0 <= ctx_line0;
+        nx_slot <= 3'd0;
+        nx_valid <= ctx_count != 4'd0;
+        in_win <= 1'b0;
+        abort <= 1'b0;
+      end else if (nx_step_on) begin
+        nx_slot <= slot_next_index;
+        nx_valid <= slot_next_valid;
+      end
+
+      if ((gstate == DRAIN) && (drain == 6'd0) && nx_valid) begin
+        drain <= nx.n;
+      end else if (go && here && (win_end || line_end)) begin
+        drain <= left;
+      end else if (tf_pop && !go) begin
+        drain <= drain - 6'd1;
+      end
+
+      if ((gstate == DRAIN) && (drain == 6'd0) && !nx_valid) begin
+        gstate <= WAIT;
+      end
+
+      if (go) begin
+        if (drop != 2'd0) begin
+          drop <= drop - 2'd1;
+        end
+        if (start) begin
+          u <= {7'd0, nx.step};
+          tcur <= 6'd0;
+        end else begin
+          u <= u + {7'd0, cur_step};
+          tcur <= tnew;
+        end
+        cur_n <= left;
+        pa <= pa_d;
+        pb <= pb_d;
+        if (win_end || line_end) begin
+          in_win <= 1'b0;
+        end else if (start) begin
+          in_win <= 1'b1;
+        end
+        if (line_end) begin
+          abort <= 1'b0;
+          if (!line_begin) begin
+            gstate <= more ? DRAIN : WAIT;
+          end
+        end else begin
+          x <= x + 11'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (go_base && start) begin
+      cur_last <= nx.last;
+      cur_step <= nx.step;
+      cur_tmax <= nx.tmax;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (nx_load) begin
+      nx <= nx_from_line ? ctx[0] : slot_next;
+    end
+  end
+
+  // HORIZONTAL BLEND
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pv <= 3'd0;
+    end else if (restart) begin
+      pv <= 3'd0;
+    end else begin
+      pv <= {pv[2:1], emit};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pe[1] <= line_end;
+    pp[1] <= here && !(line0 && (x[10:1] == 10'd0));
+    a1 <= pa_d;
+    b1 <= pb_d;
+    f1 <= start ? 8'd0 : u[7:0];
+    pe[3:2] <= pe[2:1];
+    pp[3:2] <= pp[2:1];
+    a2 <= a1;
+    f2 <= f1;
+    a3 <= a2;
+    for (int ch = 0; ch < 4; ch++) begin
+      d2[ch] <= {1'b0, b1[8*ch +: 8]} - {1'b0, a1[8*ch +: 8]};
+      m3[ch] <= 16'($signed(d2[ch]) * $signed({1'b0, f2}));
+    end
+  end
+
+  always_comb begin
+    for (int ch = 0; ch < 4; ch++) begin
+      q_pixel[8*ch +: 8] = pp[3] ? (a3[8*ch +: 8] + 8'((m3[ch] + 16'd128) >> 8)) : 8'd0;
+    end
+  end
+
+  // QUEUE
+  assign head_eol = q_mem[q_rp][32];
+  assign q_pop = tt_pop || (discard && (q_count != 5'd0));
+  assign skip = tt_pop && tt_skip_line && !head_eol;
+  assign abort_set = skip && (eol_count == 5'd0) && !(emit && line_end);
+
+  always_ff @(posedge clk) begin
+    if (pv[3]) begin
+      q_mem[q_wp] <= {pe[3], q_pixel};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      q_wp <= 4'd0;
+      q_rp <= 4'd0;
+      q_count <= 5'd0;
+      occ <= 5'd0;
+      eol_count <= 5'd0;
+      discard <= 1'b0;
+    end else if (restart) begin
+      q_wp <= 4'd0;
+      q_rp <= 4'd0;
+      q_count <= 5'd0;
+      occ <= 5'd0;
+      eol_count <= 5'd0;
+      discard <= 1'b0;
+    end else begin
+      if (pv[3]) begin
+        q_wp <= q_wp + 4'd1;
+      end
+      if (q_pop) begin
+        q_rp <= q_rp + 4'd1;
+      end
+      q_count <= q_count + {4'd0, pv[3]} - {4'd0, q_pop};
+      occ <= occ + {4'd0, emit} - {4'd0, q_pop};
+      eol_count <= eol_count + {4'd0, emit && line_end} - {4'd0, q_pop && head_eol};
+      if (skip) begin
+        discard <= 1'b1;
+      end else if (discard && (q_count != 5'd0) && head_eol) begin
+        discard <= 1'b0;
+      end
+    end
+  end
+
+  assign tt_pixel = q_mem[q_rp][31:0];
+  assign tt_level = discard ? 5'd0 : q_count;
+
+endmodule
