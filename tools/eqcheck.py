@@ -1,0 +1,123 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+CLOCKS = ["clk_core", "clk_axi", "clk_pix"]
+SCAN_OUTPUTS = ["scan_out"]
+SCAN_CELL = re.compile(r"^\s*sg13g2_sdfrbpq?_\d\s", re.M)
+UNKNOWN_FINDINGS = {"x", "undriven", "full_case", "parallel_case"}
+
+
+def run(command, cwd=None):
+    print("+", " ".join(command), flush=True)
+    result = subprocess.run(command, cwd=cwd)
+    return result.returncode
+
+
+def remove_outputs(text, names):
+    for name in names:
+        header = re.search(r"module\s+\w+\s*\((.*?)\);", text, re.S)
+        ports = [port.strip() for port in header.group(1).split(",")]
+        if name not in ports:
+            sys.exit(f"eqcheck job: the netlist has no port {name}")
+        ports.remove(name)
+        text = text[:header.start(1)] + ", ".join(ports) + text[header.end(1):]
+        text, count = re.subn(rf"\boutput\b(\s*(?:\[[^\]]*\]\s*)?){name}\s*;", rf"wire\1{name};", text)
+        if count != 1:
+            sys.exit(f"eqcheck job: no single output declaration of {name}")
+    return text
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--platform", required=True)
+    parser.add_argument("--stages", help="folder of synthesize -stages")
+    parser.add_argument("--scan", choices=["auto", "yes", "no"], default="auto")
+    parser.add_argument("--wall", type=int, default=3600)
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("sources", nargs="+")
+    args = parser.parse_args()
+
+    with open(args.netlist) as handle:
+        netlist = handle.read()
+    scan = args.scan == "yes" or (args.scan == "auto" and SCAN_CELL.search(netlist) is not None)
+    with open(os.path.join(args.platform, "platform.mk")) as handle:
+        settings = dict(re.findall(r"^export (\w+) = (.*)$", handle.read(), re.M))
+    libs = [os.path.realpath(lib) for lib in settings["SLOW_LIB_FILES"].split()]
+
+    # FOLDERS
+    # eqcheck refuses paths through links and inputs in its own folder, so it
+    # runs in the resolved folder with its inputs one level below.
+    work = os.path.realpath(args.work)
+    if os.path.isdir(work):
+        shutil.rmtree(work)
+    inputs = os.path.join(work, "in")
+    os.makedirs(inputs)
+
+    # REFERENCE
+    reference = [os.environ.get("SYNTH", "gatesyn"), "ref", "--top", args.top, "-o", f"{inputs}/ref.v",
+                 "--findings", f"{inputs}/ref.findings"]
+    for lib in libs:
+        reference += ["--lib", lib]
+    if scan:
+        for name in SCAN_OUTPUTS:
+            reference += ["--remove-port", name]
+    if run(reference + args.sources) != 0:
+        sys.exit("eqcheck job: the reference could not be written")
+    with open(f"{inputs}/ref.findings") as handle:
+        kinds = {line.split()[0] for line in handle if line.strip()}
+
+    # NETLIST
+    if scan:
+        netlist = remove_outputs(netlist, SCAN_OUTPUTS)
+    with open(f"{inputs}/net.v", "w") as handle:
+        handle.write(netlist)
+    hints = []
+    if args.stages:
+        shutil.copytree(os.path.realpath(args.stages), f"{inputs}/stages")
+        hints = ["in/stages"]
+
+    # JOB
+    job = [
+        "input_paths:",
+        "  - ['in/ref.v', 'in/ref.v.boxes']",
+        "  - ['in/net.v', 'in/ref.v.boxes']",
+        f"verilog_design1_top: '{args.top}'",
+        f"verilog_design2_top: '{args.top}'",
+        "liberty_files: [" + ", ".join(f"'{lib}'" for lib in libs) + "]",
+        "mode: replace",
+        f"golden_x: {'dont_care' if kinds & UNKNOWN_FINDINGS else 'free'}",
+        "coarse_cells: true",
+        "clock: [" + ", ".join(CLOCKS) + "]",
+        # Several clocks: glitches and crossings are left to timing and the
+        # crossing check.
+        "control_rule: off",
+        f"budget_wall_s: {args.wall}",
+        f"threads: {args.threads}",
+        "report_json: 'report.json'",
+        "log_file: 'eqcheck.log'",
+    ]
+    if scan:
+        # Functional mode only; shift is for the chain tests.
+        job.append("constants: {scan_en: 0, scan_mode: 0}")
+    if hints:
+        job.append("hints: [" + ", ".join(f"'{hint}'" for hint in hints) + "]")
+    with open(f"{work}/job.yaml", "w") as handle:
+        handle.write("\n".join(job) + "\n")
+
+    # PROOF
+    status = run([os.environ.get("EQUIV", "eqcheck"), "--config", "job.yaml"], cwd=work)
+    verdict = {0: "equivalent", 1: "NOT equivalent", 2: "no answer"}.get(status, "could not run")
+    print(f"eqcheck: {verdict} (exit {status}), job and logs in {work}")
+    sys.exit(0 if status == 0 else 1)
+
+
+if __name__ == "__main__":
+    main()
