@@ -75,13 +75,13 @@ block's registers.
      -
    * - ``scan_en``, ``scan_mode``, ``scan_in``
      - in
-     - 1, 1, 8
+     - 1, 1, 12
      - south
      - all (shift)
      - 16 ns in shift
    * - ``scan_out``
      - out
-     - 8
+     - 12
      - south
      - all (shift)
      - 16 ns in shift

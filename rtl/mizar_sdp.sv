@@ -44,8 +44,8 @@ module mizar_sdp #(
 
   input  logic        scan_en,
   input  logic        scan_mode,
-  input  logic [7:0]  scan_in,
-  output logic [7:0]  scan_out
+  input  logic [11:0] scan_in,
+  output logic [11:0] scan_out
 );
 
   // RESETS

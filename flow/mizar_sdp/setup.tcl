@@ -86,7 +86,7 @@ set scan_swap {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
-set scan_chain_count 8
+set scan_chain_count 12
 set scan_chain_max 1200
 set scan_clocks {clk_core clk_axi clk_pix}
 set scan_band_height 30.24       ;# eight rows a band in the serpentine order

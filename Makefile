@@ -1,0 +1,163 @@
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+export TMPDIR := /tmp
+
+BLOCK = mizar_sdp
+BLOCK_DIR = flow/$(BLOCK)
+BUILD_DIR = build/$(BLOCK)
+PLATFORM_DIR = build/platform
+STAMPS = build/stamps
+LOGS = $(BUILD_DIR)/logs
+NUM_THREADS ?= 8
+
+MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
+         RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+SDC_FUNC = constraints/$(BLOCK).func.sdc
+SDC_SHIFT = constraints/$(BLOCK).shift.sdc
+SIGNOFF_CONFIG = signoff/$(BLOCK).toml
+
+TOP := $(shell python3 scripts/design_sources.py top)
+RTL_FILES := $(shell python3 scripts/design_sources.py files)
+
+.PHONY: all platform synth floorplan place cts route finish eco views equivalence early signoff \
+        ci-signoff ci-flow ci-equivalence check-floorplan check-floorplan-bad clean FORCE
+all: finish
+
+# PLATFORM
+PLATFORM_GENERATOR = flow/tech/make_platform.py
+PLATFORM_ARGS = $(addprefix --macro ,$(MACROS))
+PLATFORM_FILES = $(addprefix $(PLATFORM_DIR)/,platform.tcl platform.mk setRC.tcl make_tracks.tcl \
+                   dont_use.txt synth_dont_use.txt clock_cells.txt)
+
+platform: $(PLATFORM_DIR)/platform.tcl
+
+$(STAMPS)/platform.md5: FORCE
+	scripts/stamp $@ -v "$(PLATFORM_ARGS)" $(PLATFORM_GENERATOR) \
+	  $(shell python3 $(PLATFORM_GENERATOR) --list-inputs $(PLATFORM_ARGS))
+
+$(PLATFORM_DIR)/platform.tcl: $(STAMPS)/platform.md5
+	python3 $(PLATFORM_GENERATOR) --out $(PLATFORM_DIR) $(PLATFORM_ARGS)
+
+# SYNTHESIS
+SYNTH_DIR = $(BUILD_DIR)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(BLOCK).v
+
+synth: $(SYNTH_NETLIST)
+
+$(STAMPS)/synth.md5: FORCE $(PLATFORM_DIR)/platform.tcl
+	scripts/stamp $@ -v "$(TOP)" -v "$(RTL_FILES)" $(RTL_FILES) $(wildcard design.json) \
+	  $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk $(PLATFORM_FILES) $(STAMPS)/platform.md5
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.md5
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR) $(LOGS)
+	DESIGN_TOP=$(TOP) RTL_FILES="$(RTL_FILES)" SYNTH_DIR=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SDC_FILE=$(SDC_FUNC) NUM_THREADS=$(NUM_THREADS) \
+	  $(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(LOGS)/synth.log
+	cat $(SYNTH_DIR)/summary.rpt
+
+# LAYOUT
+# Each stage reads the one before it from BUILD_DIR and writes its own .odb
+# and .def there. Its inputs are its own script in each folder, the scripts
+# named after no stage, which all share, and the stage before it.
+FLOW_LIB = flow/lib
+STAGES = floorplan place cts route finish eco views
+STAGE_SCRIPTS = $(foreach dir,$(FLOW_LIB) $(BLOCK_DIR),$(addprefix $(dir)/,$(addsuffix .tcl,$(STAGES))))
+SHARED_SCRIPTS = $(filter-out $(STAGE_SCRIPTS),$(wildcard $(FLOW_LIB)/*.tcl $(BLOCK_DIR)/*.tcl))
+stage_scripts = $(FLOW_LIB)/$(1).tcl $(wildcard $(BLOCK_DIR)/$(1).tcl) $(SHARED_SCRIPTS)
+LAYOUT_ENV = BLOCK=$(BLOCK) BLOCK_DIR=$(BLOCK_DIR) BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+             NUM_THREADS=$(NUM_THREADS) SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FUNC=$(SDC_FUNC) \
+             SDC_SHIFT=$(SDC_SHIFT)
+
+# $(1) number, $(2) stage, $(3) the database it starts from or the netlist
+define layout_stage
+$(2): $(BUILD_DIR)/$(1)_$(2).odb
+
+$(STAMPS)/$(2).md5: FORCE $(3) $(PLATFORM_DIR)/platform.tcl
+	scripts/stamp $$@ $(call stage_scripts,$(2)) $(3) $(SDC_FUNC) $(SDC_SHIFT) \
+	  tools/tools.mk $(PLATFORM_FILES)
+
+$(BUILD_DIR)/$(1)_$(2).odb: $(STAMPS)/$(2).md5
+	mkdir -p $(BUILD_DIR)/reports $(LOGS)
+	$(LAYOUT_ENV) $(PNR) $(PNR_FLAGS) -threads $(NUM_THREADS) -exit $(FLOW_LIB)/$(2).tcl 2>&1 \
+	  | tee $(LOGS)/$(1)_$(2).log
+	test -s $(BUILD_DIR)/$(1)_$(2).odb
+	test -s $(BUILD_DIR)/$(1)_$(2).def
+endef
+
+$(eval $(call layout_stage,1,floorplan,$(SYNTH_NETLIST)))
+$(eval $(call layout_stage,2,place,$(BUILD_DIR)/1_floorplan.odb))
+$(eval $(call layout_stage,3,cts,$(BUILD_DIR)/2_place.odb))
+$(eval $(call layout_stage,4,route,$(BUILD_DIR)/3_cts.odb))
+$(eval $(call layout_stage,5,finish,$(BUILD_DIR)/4_route.odb))
+$(eval $(call layout_stage,6,eco,$(BUILD_DIR)/5_finish.odb))
+
+# VIEWS
+# Timing and abstract views of the finished block; FINAL=6_eco takes them
+# from the ECO instead.
+FINAL ?= 5_finish
+VIEWS_DIR = $(BUILD_DIR)/views
+
+views: $(VIEWS_DIR)/done
+
+$(STAMPS)/views.md5: FORCE $(BUILD_DIR)/$(FINAL).odb $(PLATFORM_DIR)/platform.tcl
+	scripts/stamp $@ -v "$(FINAL)" $(call stage_scripts,views) $(BUILD_DIR)/$(FINAL).odb \
+	  $(SDC_FUNC) tools/tools.mk $(PLATFORM_FILES)
+
+$(VIEWS_DIR)/done: $(STAMPS)/views.md5
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR) $(LOGS)
+	$(LAYOUT_ENV) FINAL=$(FINAL) VIEWS_DIR=$(VIEWS_DIR) \
+	  $(PNR) $(PNR_FLAGS) -threads $(NUM_THREADS) -exit $(FLOW_LIB)/views.tcl 2>&1 | tee $(LOGS)/views.log
+	test -n "$$(ls $(VIEWS_DIR))"
+	touch $@
+
+# EQUIVALENCE
+# make equivalence NETLIST=build/mizar_sdp/place/mizar_sdp.v proves the placed
+# netlist; scan is recognised by its scan flops.
+NETLIST ?= $(SYNTH_NETLIST)
+PLACED_NETLIST = $(BUILD_DIR)/place/$(BLOCK).v
+EQUIV_NAME = $(notdir $(patsubst %/,%,$(dir $(NETLIST))))
+
+$(PLACED_NETLIST): $(BUILD_DIR)/2_place.odb
+	test -s $@
+
+equivalence: $(NETLIST) $(SYNTH_NETLIST) $(PLATFORM_DIR)/platform.tcl
+	SYNTH=$(SYNTH) EQUIV=$(EQUIV) python3 $(EQUIV_JOB) --netlist $(NETLIST) --top $(TOP) \
+	  --work $(BUILD_DIR)/equivalence/$(EQUIV_NAME) --platform $(PLATFORM_DIR) --stages $(SYNTH_DIR)/stages \
+	  --wall $(EQUIV_WALL_S) --threads $(NUM_THREADS) $(RTL_FILES)
+
+# SIGN-OFF
+EARLY_OUT = build/signoff/$(BLOCK).early
+SIGNOFF_OUT = build/signoff/$(BLOCK)
+
+early: $(BUILD_DIR)/2_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/2_place.def --out $(EARLY_OUT)
+
+signoff: $(BUILD_DIR)/$(FINAL).odb
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
+
+# CONTINUOUS INTEGRATION
+CI_CHECKS ?= lock,design,bench
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/$(BLOCK).ci
+
+ci-flow: platform synth floorplan place
+
+ci-equivalence: $(PLACED_NETLIST)
+	$(MAKE) equivalence NETLIST=$(PLACED_NETLIST)
+
+# FLOORPLAN CHECK
+check-floorplan: $(BUILD_DIR)/2_place.odb
+	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/2_place.def --setup $(BLOCK_DIR)/setup.tcl
+
+check-floorplan-bad: $(BUILD_DIR)/2_place.odb
+	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/2_place.def --setup $(BLOCK_DIR)/setup.tcl \
+	  --cases tests/cases
+
+clean:
+	rm -rf $(BUILD_DIR) $(PLATFORM_DIR) $(STAMPS)
