@@ -38,4 +38,16 @@ package sdp_pkg;
     logic [3:0]                freeze_threshold;
   } config_t;
 
+  // CRC-32 OVER ONE PIXEL
+  // Reflected IEEE 802.3 polynomial, the 24 data bits taken from bit 0 up,
+  // which is blue, green, red with each byte LSB first.
+  function automatic logic [31:0] crc32_step24(input logic [31:0] crc, input logic [23:0] data);
+    logic [31:0] state;
+    state = crc;
+    for (int bit_index = 0; bit_index < 24; bit_index++) begin
+      state = (state >> 1) ^ ({32{state[0] ^ data[bit_index]}} & 32'hEDB88320);
+    end
+    return state;
+  endfunction
+
 endpackage
