@@ -270,8 +270,10 @@ Descriptor sets
 Region checkers
 ---------------
 
-``NUM_REGIONS`` rectangles (16 in this build; 12 to 20 are supported, and
-the address map has room for 20). Region i covers pixel (x, y) when it is
+``NUM_REGIONS`` rectangles (12 in this build; 12 to 20 are supported, and
+the address map has room for 20). The trial synthesis gave 51,982 instances
+with 16 regions and 47,558 with 12, against an estimate of 31,000, so the
+build takes the smallest count the customer accepts. Region i covers pixel (x, y) when it is
 enabled and x_min <= x <= x_max and y_min <= y <= y_max (inclusive).
 Membership uses the pixel's own position in the input register, so a frame
 that starts early is tested at its true position.

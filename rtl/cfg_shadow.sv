@@ -1,6 +1,6 @@
 // Core copies of the committed set, the commit handshake and the start-up load.
 module cfg_shadow #(
-  parameter int NUM_REGIONS = 16
+  parameter int NUM_REGIONS = 12
 ) (
   input  logic                              clk,
   input  logic                              rst_n,

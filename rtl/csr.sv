@@ -1,6 +1,6 @@
 // Bus-side register file with the commit, clear, memory and pixel-update handshakes.
 module csr #(
-  parameter int NUM_REGIONS = 16
+  parameter int NUM_REGIONS = 12
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

@@ -1,6 +1,6 @@
 // Safety display path top with its clock domains, FIFO and bus interface.
 module mizar_sdp #(
-  parameter int NUM_REGIONS = 16
+  parameter int NUM_REGIONS = 12
 ) (
   input  logic        clk_core,
   input  logic        clk_axi,

@@ -1,6 +1,6 @@
 // Region checkers with the shared CRC term, the error register and the CRC fault.
 module region_bank #(
-  parameter int NUM_REGIONS = 16
+  parameter int NUM_REGIONS = 12
 ) (
   input  logic                               clk,
   input  logic                               rst_n,

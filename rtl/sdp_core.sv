@@ -1,6 +1,6 @@
 // Core domain of the display path: input stage, blend, telltale plane, checkers and monitor.
 module sdp_core #(
-  parameter int NUM_REGIONS = 16
+  parameter int NUM_REGIONS = 12
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
