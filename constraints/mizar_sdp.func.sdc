@@ -63,11 +63,12 @@ set_output_delay {*}$core -max 4.2 [get_ports {fault_crc fault_frozen}]
 set_output_delay {*}$core -min 0.0 [get_ports {fault_crc fault_frozen}]
 
 # CLK_CORE: SCAN
-# The chains carry data only in shift mode. Here their ports get the whole
-# cycle of clk_core, which the first and last flop of each chain meet directly.
-set_input_delay {*}$core -max 0.0 [get_ports scan_in[*]]
+# The chains carry data only in shift mode, which its own constraints time.
+# Here scan_en is held low, and the ports are timed on clk_core with 1 ns
+# outside the block, which the first and last flop of each chain meet directly.
+set_input_delay {*}$core -max 1.0 [get_ports scan_in[*]]
 set_input_delay {*}$core -min 0.0 [get_ports scan_in[*]]
-set_output_delay {*}$core -max 0.0 [get_ports scan_out[*]]
+set_output_delay {*}$core -max 1.0 [get_ports scan_out[*]]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out[*]]
 
 # CLK_AXI: AXI4-LITE SLAVE

@@ -16,6 +16,15 @@ sdc = ["constraints/mizar_sdp.func.sdc"]
 name = "shift"
 sdc = ["constraints/mizar_sdp.shift.sdc"]
 
+# SCAN PORTS IN FUNCTIONAL MODE
+# The specification budgets the scan ports in shift mode only. In functional
+# mode scan_en is low and the ports are timed on clk_core with 1 ns outside the block.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -26,20 +26,26 @@ GRID_LAYERS = ROUTING_LAYERS + [TOP_GRID_LAYER]
 SYNTH_ONLY_DONT_USE = ["sg13g2_sdfrbp_*", "sg13g2_sdfrbpq_*", "sg13g2_dlygate4sd*"]
 
 
+def view(ref, group, kind, name):
+    """The installed flow's copy of a view where it has one, since sign-off reads that one, else the kit's."""
+    flow = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", KIT, kind, name)
+    return flow if os.path.isfile(flow) else os.path.join(ref, group, kind, name)
+
+
 def read_lines(path):
     with open(path) as handle:
         return [line.strip() for line in handle if line.strip() and not line.startswith("#")]
 
 
 def kit_inputs(ref, tech, macros):
-    files = [os.path.join(ref, CELLS, "lef", name) for name in ("sg13g2_tech.lef", f"{CELLS}.lef")]
+    files = [view(ref, CELLS, "lef", name) for name in ("sg13g2_tech.lef", f"{CELLS}.lef")]
     files += [os.path.join(ref, CELLS, "gds", f"{CELLS}.gds"), os.path.join(ref, CELLS, "verilog", f"{CELLS}.v")]
-    files += [os.path.join(ref, CELLS, "lib", f"{CELLS}_{corner}.lib") for corner in CELL_CORNERS]
+    files += [view(ref, CELLS, "lib", f"{CELLS}_{corner}.lib") for corner in CELL_CORNERS]
     for macro in macros:
         sram = os.path.join(ref, "sg13g2_sram")
-        files += [os.path.join(sram, kind, f"{macro}.{kind}") for kind in ("lef", "gds")]
+        files += [view(ref, "sg13g2_sram", "lef", f"{macro}.lef"), os.path.join(sram, "gds", f"{macro}.gds")]
         files.append(os.path.join(sram, "verilog", f"{macro}.v"))
-        files += [os.path.join(sram, "lib", f"{macro}_{view}.lib") for view in MACRO_CORNERS.values()]
+        files += [view(ref, "sg13g2_sram", "lib", f"{macro}_{corner}.lib") for corner in MACRO_CORNERS.values()]
     files += [os.path.join(tech, name) for name in (
         "config.tcl", f"{CELLS}/config.tcl", f"{CELLS}/tracks.info", f"{CELLS}/pnr_exclude.cells",
         f"{CELLS}/synth_exclude.cells", "openrcx/IHP_rcx_patterns.rules")]
@@ -99,20 +105,20 @@ def main():
     os.makedirs(out)
 
     # VIEWS
-    tech_lef = copy(os.path.join(ref, CELLS, "lef", "sg13g2_tech.lef"), f"{out}/lef")
-    cell_lef = copy(os.path.join(ref, CELLS, "lef", f"{CELLS}.lef"), f"{out}/lef")
+    tech_lef = copy(view(ref, CELLS, "lef", "sg13g2_tech.lef"), f"{out}/lef")
+    cell_lef = copy(view(ref, CELLS, "lef", f"{CELLS}.lef"), f"{out}/lef")
     gds = [copy(os.path.join(ref, CELLS, "gds", f"{CELLS}.gds"), f"{out}/gds")]
     copy(os.path.join(ref, CELLS, "verilog", f"{CELLS}.v"), f"{out}/verilog")
-    libs = {corner: [copy(os.path.join(ref, CELLS, "lib", f"{CELLS}_{corner}.lib"), f"{out}/lib")]
+    libs = {corner: [copy(view(ref, CELLS, "lib", f"{CELLS}_{corner}.lib"), f"{out}/lib")]
             for corner in CELL_CORNERS}
     macro_lefs = []
     for macro in args.macro:
         sram = os.path.join(ref, "sg13g2_sram")
-        macro_lefs.append(copy(os.path.join(sram, "lef", f"{macro}.lef"), f"{out}/lef"))
+        macro_lefs.append(copy(view(ref, "sg13g2_sram", "lef", f"{macro}.lef"), f"{out}/lef"))
         gds.append(copy(os.path.join(sram, "gds", f"{macro}.gds"), f"{out}/gds"))
         copy(os.path.join(sram, "verilog", f"{macro}.v"), f"{out}/verilog")
-        for corner, view in MACRO_CORNERS.items():
-            libs[corner].append(copy(os.path.join(sram, "lib", f"{macro}_{view}.lib"), f"{out}/lib"))
+        for corner, macro_corner in MACRO_CORNERS.items():
+            libs[corner].append(copy(view(ref, "sg13g2_sram", "lib", f"{macro}_{macro_corner}.lib"), f"{out}/lib"))
     rcx = copy(os.path.join(tech, "openrcx", "IHP_rcx_patterns.rules"), out)
 
     # CELLS NOT TO USE
