@@ -27,9 +27,13 @@ SYNTH_ONLY_DONT_USE = ["sg13g2_sdfrbp_*", "sg13g2_sdfrbpq_*", "sg13g2_dlygate4sd
 
 
 def view(ref, group, kind, name):
-    """The installed flow's copy of a view where it has one, since sign-off reads that one, else the kit's."""
+    """A LEF comes from the installed flow's platform where it has one, since sign-off reads that one.
+    Liberty always comes from the kit: the platform's copy of the 512x64 SRAM view gives max_capacitance
+    as the string "6.4e-14", which reads as a limit of zero pF."""
     flow = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", KIT, kind, name)
-    return flow if os.path.isfile(flow) else os.path.join(ref, group, kind, name)
+    if kind == "lef" and os.path.isfile(flow):
+        return flow
+    return os.path.join(ref, group, kind, name)
 
 
 def read_lines(path):
