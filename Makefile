@@ -23,7 +23,7 @@ TOP := $(shell python3 scripts/design_sources.py top)
 RTL_FILES := $(shell python3 scripts/design_sources.py files)
 
 .PHONY: all platform synth floorplan place cts route finish eco views equivalence early signoff \
-        ci-signoff ci-flow ci-equivalence check-floorplan check-floorplan-bad clean FORCE
+        ci-signoff ci-flow ci-equivalence check-floorplan check-floorplan-bad picture clean FORCE
 all: finish
 
 # PLATFORM
@@ -161,3 +161,16 @@ check-floorplan-bad: $(BUILD_DIR)/2_place.odb
 
 clean:
 	rm -rf $(BUILD_DIR) $(PLATFORM_DIR) $(STAMPS)
+
+# README PICTURE
+# doc/images/mizar_sdp.png is generated here from the latest stage's DEF:
+# drawn at full size, so that every cell shows, then scaled down (Debian's
+# imagemagick).
+PICTURE_STAGE ?= 2_place
+
+picture: $(BUILD_DIR)/$(PICTURE_STAGE).def
+	$(LAYOUT_ENV) IMAGE_STAGE=$(PICTURE_STAGE) IMAGE_REPORTS=picture QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit $(FLOW_LIB)/image.tcl > $(LOGS)/picture.log 2>&1
+	mkdir -p doc/images
+	/usr/bin/convert $(BUILD_DIR)/reports/picture/$(PICTURE_STAGE)_placement.png -resize 640x -colors 64 \
+	  doc/images/mizar_sdp.png

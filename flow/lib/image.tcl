@@ -17,7 +17,8 @@ read_def $def
 set reports [file normalize $build_dir/reports/$report_name]
 file mkdir $reports
 set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-set resolution [expr {$height / 1200.0}]
+set pixels [expr {[info exists ::env(IMAGE_PIXELS)] ? $::env(IMAGE_PIXELS) : 1200}]
+set resolution [expr {$height / double($pixels)}]
 
 # PLACEMENT
 set plain {-display_option {Nets/Power false} -display_option {Nets/Ground false}}

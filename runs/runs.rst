@@ -1,0 +1,40 @@
+Runs
+====
+
+One row per run that decided something. Slack figures are at the slow
+corner (1.08 V, 125 C) with 5% OCV and the specification's uncertainty;
+before the clock tree the clocks are ideal and wires are estimated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Std-cell area (um2)
+     - Record
+   * - R01
+     - ``dbf7064`` to ``6d86df3``
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 994,572 (16 regions), 897,428 (12)
+     - R01 trial synthesis
+   * - R02
+     - ``04e345d``
+     - placement
+     - 0.000 (clk_core +0.333)
+     - 0.000
+     - +0.78
+     - 27 edges at placement estimate
+     - not routed
+     - 1,094,981 placed
+     - R02 first placement
