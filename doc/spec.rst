@@ -441,3 +441,41 @@ Sizes and margins
   descriptor walk, about 1,100 cycles, against 1,920 cycles of a full line.
 * Macros take 0.91 mm2. At 52% starting utilization the core is about
   2.9 mm2, near 2,100 x 1,400 um. Trial synthesis fixes the outline.
+
+Floorplan
+---------
+
+The core is 2,380.32 x 1,587.60 um (aspect 1.50) in a die of 2,460.96 x
+1,670.76 um, which leaves room for the supply ring. The trial netlist's
+standard cells with scan take 1.058 mm2 and the macros 0.906 mm2, so the
+starting utilization is 52.0%.
+
+* North edge, pins facing south: u_icon0, u_icon1, u_palette, west to east.
+* South edge, mirrored so that the pins face north: u_icon2 and u_icon3 on
+  the western part. The south-eastern part holds the AXI, fault, clock,
+  reset and scan pins.
+* East edge, flush right: u_line0 (pins down) and u_line1 (mirrored, pins
+  up) below the palette, with a channel between them for the scaler, and
+  u_fifo lower down with ``out_*`` and ``clk_pix`` beside its read port.
+* West edge at mid-height: the ``in_*`` pins and ``in_ready``.
+* Every macro has a 40 um halo. The north row needs 2,066 um of the
+  2,380 um core width, so the palette stays in it.
+
+Signals route on Metal1 to Metal5. The grid uses Metal1 rails, Metal5
+horizontal straps that also cross each SRAM's Metal4 supply pins, and
+TopMetal1 vertical straps. The block's supply pins are on TopMetal1, and
+nothing is drawn on TopMetal2.
+
+Clock trees and scan
+--------------------
+
+Each clock has its own tree from its port, within the kit's fanout limit of
+8, with the SRAM clock pins balanced against the registers that capture
+them. The clk_axi tree is built to clk_core's insertion delay, because
+about 1,800 bus-side registers feed core shadows.
+
+Scan flops are swapped in after the floorplan and stitched by location after
+the first global placement into 12 chains (``scan_in[i]`` to
+``scan_out[i]``), each within one clock and at most 1,200 flops long: nine
+on clk_core, two on clk_axi and one on clk_pix. No chain ends on a
+synchronizer's first stage.
