@@ -6,3 +6,17 @@ SIM = poppy
 EQUIV = eqcheck
 EQUIV_JOB = tools/eqcheck.py
 EQUIV_WALL_S ?= 3600
+
+# SIMULATION OF THE OWN CHECKS
+# Command templates, in which {files} is a file list and {top} the bench.
+# Gate-level runs take the kit's cell models without their timing.
+SIM_RUN = $(SIM) sim -DFUNCTIONAL -f {files} --top {top}
+SIM_RUN_GATES = $(SIM) sim -DFUNCTIONAL -nospecify -f {files} --top {top}
+
+# LAYOUT TOOL FOR THE OWN CHECKS
+# {script} is an OpenROAD Tcl script.
+PNR_RUN = $(PNR) $(PNR_FLAGS) -exit {script}
+
+# The tree builder spends skew on timing unless -max_skew bounds it, and may
+# copy clock gates unless told not to.
+PNR_CTS_FLAGS = -max_skew 0.15 -no_gate_clones
