@@ -329,6 +329,7 @@ Where requests meet
        ``STATUS.no_config`` set
    * - ``PIX_UPDATE`` and a raster start
      - the settings load at the first raster start after the request
-       reaches ``clk_pix``
+       reaches ``clk_pix``, or at once while the output is disabled or
+       unaligned
    * - ``REGION_RESULT`` read and a frame end
      - the old or the new result; the order is free

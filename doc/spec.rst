@@ -423,8 +423,9 @@ Pixel-side settings
    The timing, underflow colour and output enable are written on the bus
    side and loaded into ``clk_pix`` registers when software writes 1 to
    ``PIX_UPDATE``: the request is synchronized to ``clk_pix``, the settings
-   load at the next raster start (or at once while the output is disabled),
-   and the acknowledgement returns through a synchronizer. While the update
+   load at the next raster start, or at once while the output is disabled
+   or unaligned (the raster then restarts at h = 0, v = 0), and the
+   acknowledgement returns through a synchronizer. While the update
    is pending, writes to these registers are refused with SLVERR.
 
 Sizes and margins

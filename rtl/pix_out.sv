@@ -72,8 +72,9 @@ module pix_out (
 
   // The bus side clears its settings two AXI cycles after its reset is
   // asserted, and axi_running falls before that, so a load never mixes old
-  // and cleared settings.
-  assign load = update_seen && !update_ack && axi_running && (!out_enable || raster_end);
+  // and cleared settings. While no picture is shown (disabled or unaligned)
+  // the settings load at once and the raster restarts from them.
+  assign load = update_seen && !update_ack && axi_running && (!out_enable || !aligned || raster_end);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -129,7 +130,7 @@ module pix_out (
     if (!rst_n) begin
       h <= '0;
       v <= '0;
-    end else if (!out_enable || raster_end) begin
+    end else if (!out_enable || raster_end || load) begin
       h <= '0;
       v <= '0;
     end else if (line_end) begin
