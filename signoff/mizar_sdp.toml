@@ -45,9 +45,39 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every register and memory word is 32 bits wide, so the slave ignores the byte address bits 1:0"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_axi_n", "rst_pix_n"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_core.async_stages[1]", "u_rst_axi.async_stages[1]", "u_rst_pix.async_stages[1]"]
+modes = ["func"]
+reason = "the synchronized resets clear their own domain and reach other domains only through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.pix_update_req", "u_out.update_ack", "u_fifo.read_ptr_gray", "u_fifo.write_ptr_gray", "u_out.aligned", "u_out.event_toggle"]
+reason = "pixel-side update request and acknowledgement toggles, the FIFO's Gray pointers, the aligned status and the pixel-side error toggles, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.h_active", "u_csr.h_total", "u_csr.hsync_start", "u_csr.hsync_end", "u_csr.v_active", "u_csr.v_total", "u_csr.vsync_start", "u_csr.vsync_end", "u_csr.underflow_colour", "u_csr.out_enable"]
+to = ["u_out.*"]
+reason = "pixel-side settings are held while PIX_UPDATE is pending and loaded on clk_pix only when the synchronized request arrives"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "in functional mode scan_en is low and the scan outputs carry the last flop of each chain, which nothing outside reads until shift mode"
