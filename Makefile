@@ -22,7 +22,7 @@ SIGNOFF_CONFIG = signoff/$(BLOCK).toml
 TOP := $(shell python3 scripts/design_sources.py top)
 RTL_FILES := $(shell python3 scripts/design_sources.py files)
 
-.PHONY: all platform synth floorplan place cts route finish eco views equivalence early signoff \
+.PHONY: all platform synth floorplan place cts route finish eco gds views equivalence early signoff \
         ci-signoff ci-flow ci-equivalence check-floorplan check-floorplan-bad picture clean FORCE
 all: finish
 
@@ -66,11 +66,14 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.md5
 FLOW_LIB = flow/lib
 STAGES = floorplan place cts route finish eco views
 STAGE_SCRIPTS = $(foreach dir,$(FLOW_LIB) $(BLOCK_DIR),$(addprefix $(dir)/,$(addsuffix .tcl,$(STAGES))))
-SHARED_SCRIPTS = $(filter-out $(STAGE_SCRIPTS),$(wildcard $(FLOW_LIB)/*.tcl $(BLOCK_DIR)/*.tcl))
-stage_scripts = $(FLOW_LIB)/$(1).tcl $(wildcard $(BLOCK_DIR)/$(1).tcl) $(SHARED_SCRIPTS)
+# The clock tree settings count for the cts stage alone.
+CLOCK_SETTINGS = $(BLOCK_DIR)/clock.tcl
+SHARED_SCRIPTS = $(filter-out $(STAGE_SCRIPTS) $(CLOCK_SETTINGS),$(wildcard $(FLOW_LIB)/*.tcl $(BLOCK_DIR)/*.tcl))
+stage_scripts = $(FLOW_LIB)/$(1).tcl $(wildcard $(BLOCK_DIR)/$(1).tcl) $(SHARED_SCRIPTS) \
+                $(if $(filter cts,$(1)),$(CLOCK_SETTINGS))
 LAYOUT_ENV = BLOCK=$(BLOCK) BLOCK_DIR=$(BLOCK_DIR) BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
              NUM_THREADS=$(NUM_THREADS) SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FUNC=$(SDC_FUNC) \
-             SDC_SHIFT=$(SDC_SHIFT)
+             SDC_SHIFT=$(SDC_SHIFT) CTS_TOOL_FLAGS="$(PNR_CTS_FLAGS)"
 
 # $(1) number, $(2) stage, $(3) the database it starts from or the netlist
 define layout_stage
@@ -95,24 +98,53 @@ $(eval $(call layout_stage,4,route,$(BUILD_DIR)/3_cts.odb))
 $(eval $(call layout_stage,5,finish,$(BUILD_DIR)/4_route.odb))
 $(eval $(call layout_stage,6,eco,$(BUILD_DIR)/5_finish.odb))
 
-# VIEWS
-# Timing and abstract views of the finished block; FINAL=6_eco takes them
-# from the ECO instead.
+# GDS
+# The routed DEF with the layouts of the kit's cells and SRAMs, merged in
+# KLayout. FINAL=6_eco streams the ECO instead.
 FINAL ?= 5_finish
+GDS_MERGE = flow/lib/gds.py
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS_LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+GDS_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+           $(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(MACROS)))
+GDS_CELLS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(addprefix $(PLATFORM_DIR)/gds/,$(addsuffix .gds,$(MACROS)))
+
+gds: $(BUILD_DIR)/$(FINAL).gds
+finish: $(BUILD_DIR)/5_finish.gds
+
+.PRECIOUS: $(STAMPS)/gds_%.md5
+$(STAMPS)/gds_%.md5: FORCE $(BUILD_DIR)/%.odb $(PLATFORM_DIR)/platform.tcl
+	scripts/stamp $@ $(GDS_MERGE) $(BUILD_DIR)/$*.def $(GDS_LAYER_MAP) $(PLATFORM_FILES)
+
+$(BUILD_DIR)/%.gds: $(STAMPS)/gds_%.md5
+	mkdir -p $(LOGS)
+	$(GDS_PYTHON) $(GDS_MERGE) --def $(BUILD_DIR)/$*.def $(addprefix --lef ,$(GDS_LEFS)) \
+	  $(addprefix --cells ,$(GDS_CELLS)) --map $(GDS_LAYER_MAP) --top $(BLOCK) --out $@ 2>&1 \
+	  | tee $(LOGS)/gds_$*.log
+	test -s $@
+
+# VIEWS
+# Timing and abstract views of the finished block, one session a corner;
+# FINAL=6_eco takes them from the ECO instead.
 VIEWS_DIR = $(BUILD_DIR)/views
+VIEW_CORNERS = slow typ fast
 
 views: $(VIEWS_DIR)/done
 
 $(STAMPS)/views.md5: FORCE $(BUILD_DIR)/$(FINAL).odb $(PLATFORM_DIR)/platform.tcl
-	scripts/stamp $@ -v "$(FINAL)" $(call stage_scripts,views) $(BUILD_DIR)/$(FINAL).odb \
+	scripts/stamp $@ -v "$(FINAL) $(VIEW_CORNERS)" $(call stage_scripts,views) $(BUILD_DIR)/$(FINAL).odb \
 	  $(SDC_FUNC) tools/tools.mk $(PLATFORM_FILES)
 
 $(VIEWS_DIR)/done: $(STAMPS)/views.md5
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR) $(LOGS)
-	$(LAYOUT_ENV) FINAL=$(FINAL) VIEWS_DIR=$(VIEWS_DIR) \
-	  $(PNR) $(PNR_FLAGS) -threads $(NUM_THREADS) -exit $(FLOW_LIB)/views.tcl 2>&1 | tee $(LOGS)/views.log
-	test -n "$$(ls $(VIEWS_DIR))"
+	for corner in $(VIEW_CORNERS); do \
+	  $(LAYOUT_ENV) FINAL=$(FINAL) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner VIEW_CORNERS="$(VIEW_CORNERS)" \
+	    $(PNR) $(PNR_FLAGS) -threads $(NUM_THREADS) -exit $(FLOW_LIB)/views.tcl 2>&1 \
+	    | tee $(LOGS)/views_$$corner.log; \
+	done
+	for corner in $(VIEW_CORNERS); do test -s $(VIEWS_DIR)/$(BLOCK)_$$corner.lib; done
+	test -s $(VIEWS_DIR)/$(BLOCK).lef
 	touch $@
 
 # EQUIVALENCE
@@ -174,3 +206,5 @@ picture: $(BUILD_DIR)/$(PICTURE_STAGE).def
 	mkdir -p doc/images
 	/usr/bin/convert $(BUILD_DIR)/reports/picture/$(PICTURE_STAGE)_placement.png -resize 640x -colors 64 \
 	  doc/images/mizar_sdp.png
+
+include scripts/checks/checks.mk

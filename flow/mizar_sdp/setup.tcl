@@ -14,7 +14,10 @@ if {[file exists $platform_dir/platform.tcl]} {
   set cell_lef $::env(SC_LEF)
   set macro_lefs $::env(ADDITIONAL_LEFS)
   set slow_libs $::env(SLOW_LIB_FILES)
+  set typ_libs $::env(TYP_LIB_FILES)
+  set fast_libs $::env(FAST_LIB_FILES)
   set rc_file $::env(LAYER_PARASITICS_FILE)
+  set rcx_rules $::env(RCX_RULES)
   set dont_use_cells $::env(DONT_USE_CELLS)
   set clock_cells [split [string trim [read [open $platform_dir/clock_cells.txt]]] "\n"]
 } else {
@@ -23,14 +26,21 @@ if {[file exists $platform_dir/platform.tcl]} {
   set cell_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
   set macro_lefs {}
   set slow_libs [list $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+  set typ_libs [list $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+  set fast_libs [list $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
   foreach master $sram_masters {
     lappend macro_lefs $kit_ref/sg13g2_sram/lef/$master.lef
     lappend slow_libs $kit_ref/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+    lappend typ_libs $kit_ref/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
+    lappend fast_libs $kit_ref/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
   }
   set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
   set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_sdfbbp_1 sg13g2_dfrbp_2}
   set clock_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 }
+
+set corner_libs [dict create slow $slow_libs typ $typ_libs fast $fast_libs]
 
 set num_threads [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 8}]
 set tie_low_cell {sg13g2_tielo L_LO}
@@ -99,3 +109,29 @@ set place_density 0.60
 set place_timing_driven 1
 set slew_margin 10
 set cap_margin 10
+
+# CLOCK TREE AND REPAIR
+set repair_corners {slow fast}
+set cts_setup_margin 0.1
+set cts_hold_margin 0.1
+set worst_endpoint_count 200
+
+# ROUTING
+# Metal2 is kept emptiest, since crowding it slows detailed routing most.
+# With 0.65 and 0.5 on Metal2 and Metal3 the region checkers in the middle
+# of the core overflowed by four tracks.
+set route_layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.1 Metal5 0.1}
+set route_setup_margin 0.05
+set route_hold_margin 0.1
+set hold_mend_cell sg13g2_dlygate4sd3_1
+set hold_mend_max 20
+set route_min_setup_slack -0.05  ;# detailed routing starts only above these
+set route_min_hold_slack -0.02
+set diode_cell sg13g2_antennanp
+set antenna_ratio_margin 30
+# The kit's extraction rules have one model, so the corners scale its
+# capacitance by the spread that the sign-off timing takes for IHP.
+set rc_capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+
+# FINISH
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
