@@ -71,7 +71,7 @@ if {$core_width >= $north_row} {
   set palette_y [expr {$core_y1 - $icon_h - $macro_halo - $palette_h}]
 }
 lappend macro_places $palette [expr {$core_x1 - $palette_w}] $palette_y R0
-set line0_y [expr {$palette_y - $macro_halo - $line_h}]
+set line0_y [expr {$palette_y - $palette_channel - $line_h}]
 lappend macro_places $line0 $east_x $line0_y R0
 set line1_y [expr {$line0_y - $line_channel - $line_h}]
 lappend macro_places $line1 $east_x $line1_y MX

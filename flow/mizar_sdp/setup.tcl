@@ -58,6 +58,10 @@ set row_height 3.78
 set site_width 0.48
 set macro_halo 40.0
 set line_channel 200.0           ;# between u_line0 and u_line1, for the scaler
+# The palette's pins face u_line0's top edge. With only the halos between
+# them its read data ran 450 um to the first row and overloaded three outputs
+# (73.95 fF against 64 fF), so the channel holds 40 um of rows.
+set palette_channel 120.0
 set channel_min 120.0            ;# narrower macro channels get a soft blockage
 set soft_blockage_density 0.3
 
