@@ -38,3 +38,13 @@ before the clock tree the clocks are ideal and wires are estimated.
      - not routed
      - 1,094,981 placed
      - R02 first placement
+   * - R03
+     - ``c616c66`` stages, RTL before ``ab23f46``
+     - detailed route, sign-off
+     - 0.000 (clk_core +0.739)
+     - 0.000
+     - +0.012
+     - 0
+     - 0
+     - 1,179,837
+     - R03 first full pass and sign-off
