@@ -362,16 +362,16 @@ module csr #(
   end
 
   // The toggles return to 0 while the core is in reset, where the core's
-  // edge detectors also restart from 0.
+  // edge detectors also restart from 0. The bits clear with them, because the
+  // core's reset as seen here also rises at the start of an AXI reset, and a
+  // toggle edge with the last written bits would then clear them in a core
+  // that is still running.
   always_ff @(posedge clk) begin
-    if (!srst_n) begin
+    if (!srst_n || core_in_reset) begin
       fallback_clear_toggle <= 1'b0;
       fallback_clear_bits   <= '0;
       error_clear_toggle    <= 1'b0;
       error_clear_bits      <= '0;
-    end else if (core_in_reset) begin
-      fallback_clear_toggle <= 1'b0;
-      error_clear_toggle    <= 1'b0;
     end else begin
       if (fallback_write) begin
         fallback_clear_toggle <= !fallback_clear_toggle;
