@@ -55,11 +55,19 @@ def gds_shapes(path, numbers):
 
 
 def def_uses(path):
-    """Lines of the DEF that name TopMetal2: wires, vias, pins or blockages."""
+    """Lines of the DEF that name TopMetal2: wires, vias, pins or blockages.
+    A non-default rule may list every layer of the stack without drawing on
+    it, so the NONDEFAULTRULES section is not counted."""
     found = []
+    in_rules = False
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
-            if LAYER in line.split("#")[0].split():
+            words = line.split("#")[0].split()
+            if words[:1] == ["NONDEFAULTRULES"]:
+                in_rules = True
+            elif words[:2] == ["END", "NONDEFAULTRULES"]:
+                in_rules = False
+            elif LAYER in words and not in_rules:
                 found.append(number)
     return found
 
