@@ -6,7 +6,8 @@ working concrete cases through it. Each row below is a fault that was shown
 with a failing case, the fix that the plan or the specification now
 carries, and the test or run that covers it. A second reading of the plan
 found the cases R2-1 to R2-6. The status column says what has been run on
-the design as it stands.
+the design as it stands: the bench runs at commit ``8360a44``, the layout
+runs as named.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +27,7 @@ the design as it stands.
        stalls counted only with 16 or more free entries.
      - bench run ``throughput`` (``FIGURE mpix_per_s``, no underflow once
        aligned)
-     - open
+     - pass on RTL: 120.00 Mpix/s, no stall with FIFO room
    * - DR-2
      - Holding the first pixel of a frame for the compare gave about 10
        cycles of latency.
@@ -35,21 +36,21 @@ the design as it stands.
        pixel, known from the programmed size.
      - latency script over every pixel; bench run ``switchover``
        (back-to-back frames, a miss in each)
-     - open
+     - pass: latency 5 cycles for all 1,536 pixels; switchover passes on RTL
    * - DR-3
      - A frame that starts early left its first pixel unforced.
      - serious
      - Membership from the pixel's own position at stage 2; a frame error
        sets every enabled region's fallback directly.
      - bench run ``frame_errors``
-     - open
+     - pass on RTL
    * - DR-4
      - A line-buffer swap at the pipe's line end cost 3 to 6 cycles a line.
      - serious
      - The scaler swaps on its own last texel, runs ahead through a queue
        of at least eight pixels and keeps each window's first two texels.
      - bench run ``throughput`` with windows at both line ends, 1x and 2x
-     - open
+     - pass on RTL
    * - DR-5
      - A commit during the last line tore line 0 and raised a false
        ``fault_crc``.
@@ -57,7 +58,7 @@ the design as it stands.
      - One sample point a frame, a sampled copy for the line-0 fill, one
        application at the frame end, SLVERR on writes while pending.
      - bench run ``commit`` (a commit at every cycle offset)
-     - open
+     - pass on RTL
    * - DR-6
      - A core reset alone had no line-0 fill and could load a half-written
        set.
@@ -65,13 +66,13 @@ the design as it stands.
      - Load only a commit with no later write, fill line 0 with
        ``in_ready`` low, discard pixels up to the first ``in_sof``.
      - bench run ``resets_mid``
-     - open
+     - pass on RTL; fails at gate level (open)
    * - DR-7
      - A line of the wrong length hung the input or shifted the telltales.
      - serious
      - The input stage realigns the telltale plane and the frame is a miss.
      - bench run ``frame_errors``
-     - open
+     - pass on RTL
    * - DR-8
      - A reset during an accepted memory access hung the bus or returned
        stale data.
@@ -79,53 +80,53 @@ the design as it stands.
      - Every accepted transfer completes once, SLVERR where the core reset
        cut it off, request state cleared by either reset.
      - bench run ``resets_mid``
-     - open
+     - pass on RTL; fails at gate level (open)
    * - DR-9
      - AXI-domain levels last two core cycles, so a clear erased a miss and
        a one-cycle core event was lost.
      - serious
      - Edge-detected strobes, held core events, a miss wins over a clear.
      - bench run ``clear`` in both clk_axi phases
-     - open
+     - pass on RTL in both phases
    * - DR-10
      - Pixels lost after the checkers were never reported.
      - serious
      - Underflow, realignment and parity errors raise a sticky pixel-side
        error that is a miss for every enabled region.
      - bench run ``pixel_errors``
-     - open
+     - pass on RTL
    * - DR-11
      - A generated clock on the clk_axi port had no path from its master.
      - serious
      - clk_axi is created on its port and listed as related to clk_core.
      - ``signoff run --early`` in both modes
-     - open
+     - pass in both modes
    * - DR-12
      - A clear in mid-frame tore the region.
      - minor
      - The clear takes effect at the next frame start.
      - bench run ``clear``
-     - open
+     - pass on RTL
    * - DR-13
      - The fallback select written as an OR of membership and fallback
        forced every member pixel.
      - minor
      - The OR over regions of (membership AND fallback).
      - bench run ``switchover``
-     - open
+     - pass on RTL
    * - DR-14
      - Unbalanced clk_core and clk_axi trees would need thousands of hold
        cells.
      - minor
      - The clk_axi tree is built to clk_core's insertion.
      - clock tree run record
-     - open
+     - run R03: 0.710 and 0.707 ns, 1,612 hold cells against 3,111 unbalanced
    * - DR-15
      - The north macro row has 18 um to spare.
      - minor
      - The palette moves to the east column if the cells come out small.
      - floorplan at trial synthesis, held by the floorplan check
-     - open
+     - pass: the row needs 2,066 of 2,380 um
    * - R2-1
      - After an early ``in_sof`` the forced frame had no telltales, so the
        warning lamps disappeared.
@@ -134,7 +135,7 @@ the design as it stands.
        fill. The two pixels accepted before ``in_ready`` can drop lie at
        (0, 0) and (1, 0), which are transparent in every frame.
      - bench run ``frame_errors``
-     - open
+     - pass on RTL
    * - R2-2
      - A clear never succeeded where the forced picture differs from the
        normal one (a semi-transparent icon).
@@ -142,7 +143,7 @@ the design as it stands.
      - A CRC mismatch of a frame in which the region was forced is not a
        miss. Frame and pixel-side errors still win.
      - bench run ``clear``
-     - open
+     - pass on RTL
    * - R2-3
      - Short source frames never reached the sample point and held a commit
        pending for ever.
@@ -150,14 +151,14 @@ the design as it stands.
      - An early ``in_sof`` is also a sample point, and its commit applies to
        the frame it starts.
      - bench run ``commit``
-     - open
+     - pass on RTL
    * - R2-4
      - The line-1 fill before the frame start used the old descriptors.
      - serious
      - The fill reads a core-side copy loaded at the sample point, and the
        scaler reads only line context written by the fill.
      - bench run ``commit`` (window at the top, idle source between frames)
-     - open
+     - pass on RTL
    * - R2-5
      - An AXI reset during a commit could give the core a mixture of
        cleared and committed bits.
@@ -165,7 +166,7 @@ the design as it stands.
      - Registers that one domain reads from the other clear synchronously,
        in one edge, and a sampled commit lives in a core copy.
      - bench runs ``resets_mid`` and ``reset_min``
-     - open
+     - pass on RTL, after a fix of the clear toggles; fails at gate level (open)
    * - R2-6
      - No skew was allowed for between the clk_core and clk_axi ports.
      - minor
@@ -173,4 +174,4 @@ the design as it stands.
        the inter-clock uncertainty, and the integration notes ask the chip
        to check it.
      - ``signoff run --early``, sign-off timing
-     - open
+     - pass: early run, and sign-off timing in R03
