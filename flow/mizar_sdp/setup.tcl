@@ -113,9 +113,14 @@ set place_density 0.60
 set place_timing_driven 1
 set slew_margin 10
 set cap_margin 10
+# Stage margin: over the 200 worst endpoints, placement slack read at most
+# 0.179 ns above sign-off slack (mean +0.009 ns, run R04).
+set place_setup_margin 0.2
 
 # CLOCK TREE AND REPAIR
 set repair_corners {slow fast}
+# Stage margin and repair target: clock-tree slack read at most 0.020 ns above
+# sign-off slack (mean -0.026 ns, run R04).
 set cts_setup_margin 0.1
 set cts_hold_margin 0.1
 set worst_endpoint_count 200
@@ -125,6 +130,8 @@ set worst_endpoint_count 200
 # With 0.65 and 0.5 on Metal2 and Metal3 the region checkers in the middle
 # of the core overflowed by four tracks.
 set route_layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.1 Metal5 0.1}
+# Stage margin and repair target: global-route slack read at most 0.024 ns
+# above sign-off slack (mean -0.034 ns, run R04).
 set route_setup_margin 0.05
 set route_hold_margin 0.1
 set hold_mend_cell sg13g2_dlygate4sd3_1
