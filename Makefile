@@ -173,7 +173,7 @@ signoff: $(BUILD_DIR)/$(FINAL).odb
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
 
 # CONTINUOUS INTEGRATION
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/$(BLOCK).ci
