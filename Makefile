@@ -169,8 +169,13 @@ SIGNOFF_OUT = build/signoff/$(BLOCK)
 early: $(BUILD_DIR)/2_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/2_place.def --out $(EARLY_OUT)
 
-signoff: $(BUILD_DIR)/$(FINAL).odb
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
+# The own checks run after the sign-off run, whose timing and parasitics
+# two of them read; the target fails if either fails.
+signoff: $(BUILD_DIR)/$(FINAL).odb views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan own-checks own-checks-bad || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 CI_CHECKS ?= lock,design,bench,mutants,coverage
