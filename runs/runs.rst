@@ -4,6 +4,8 @@ Runs
 One row per run that decided something. Slack figures are at the slow
 corner (1.08 V, 125 C) with 5% OCV and the specification's uncertainty;
 before the clock tree the clocks are ideal and wires are estimated.
+``runs/signoff.csv`` holds the figures that the sign-off command's record
+check compares; it is written by ``signoff run --record``.
 
 .. list-table::
    :header-rows: 1
@@ -48,3 +50,13 @@ before the clock tree the clocks are ideal and wires are estimated.
      - 0
      - 1,179,837
      - R03 first full pass and sign-off
+   * - R04
+     - ``94f36e5``, bench ``e55f7a0``
+     - sign-off
+     - 0.000 (+0.795)
+     - 0.000
+     - +0.061
+     - 0
+     - 0
+     - 1,195,227
+     - R04 second sign-off run
