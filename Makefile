@@ -203,7 +203,7 @@ clean:
 # doc/images/mizar_sdp.png is generated here from the latest stage's DEF:
 # drawn at full size, so that every cell shows, then scaled down (Debian's
 # imagemagick).
-PICTURE_STAGE ?= 2_place
+PICTURE_STAGE ?= 5_finish
 
 picture: $(BUILD_DIR)/$(PICTURE_STAGE).def
 	$(LAYOUT_ENV) IMAGE_STAGE=$(PICTURE_STAGE) IMAGE_REPORTS=picture QT_QPA_PLATFORM=offscreen \

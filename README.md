@@ -10,68 +10,95 @@ two-port FIFO to a 99 MHz, 1920x720 panel timing generator. Configuration
 and status use AXI4-Lite at 60 MHz, and two level outputs report faults to
 the safety island.
 
-![Placed block](doc/images/mizar_sdp.png)
+![Routed block](doc/images/mizar_sdp.png)
 
-The picture is the placed block of the trial run (`make picture`, generated
-from `build/mizar_sdp/2_place.def`): icon banks on the north and south
-edges, palette and line buffers on the east edge, the FIFO beside the east
-pixel pins.
+The routed block (`make picture`, generated from
+`build/mizar_sdp/5_finish.def`): icon banks on the north and south edges,
+palette and line buffers on the east edge, the FIFO beside the east pixel
+pins, the AXI, fault, clock and scan pins in the south-east.
 
 ## Targets and results
 
-Figures are from commit `6d86df3` (trial netlist, placement, run R02), at
-the slow corner (1.08 V, 125 C) with 5% OCV, unless the row says otherwise.
+The layout figures come from run R04 on commit `94f36e5`, the bench,
+coverage, mutant and gate-level figures from commit `e55f7a0` (the same RTL
+and layout, a corrected bench), at the slow corner (1.08 V, 125 C) with 5%
+OCV unless a row says otherwise. The runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| clk_core setup at placement | 8.333 ns | +0.333 ns worst slack, ideal clocks | R02 | met at placement |
-| clk_axi setup at placement | 16.667 ns (16.666 in the SDC) | +3.06 ns | R02 | met at placement |
-| clk_pix setup at placement | 10.101 ns | +3.45 ns | R02 | met at placement |
-| Instances | about 31,000 (cells limit 62,000) | 47,697 with 12 regions | R01 | over the estimate, within the limit |
-| Starting utilization | 52% | 52.0% (core 2,380.3 x 1,587.6 um, aspect 1.50) | R02 | met |
-| Throughput | 119.9 Mpix/s | not yet measured | | open |
-| Main-pipe latency | at most 7 core cycles | 5 by design, not yet measured | | open |
-| Switchover | fallback from the first pixel of frame N+1 | not yet measured | | open |
-| Static IR drop | 3% per rail | not yet measured | | open |
-| Wire capacitance correlation | mean 10%, 90% of nets over 20 um within 20% | not yet measured | | open |
-| Stage margins | 200 worst endpoints within each stage's margin | not yet measured | | open |
-| Sign-off | SIGNOFF PASS | not run past placement | | open |
+| clk_core setup, func | 8.333 ns, slow corner | +0.795 ns worst slack (typical +1.806, fast +2.154) | R04 | met |
+| clk_axi, clk_pix setup, func | 16.667 ns, 10.101 ns | included in the slack above | R04 | met |
+| Hold, every mode and corner | 50 ps uncertainty | +0.061 ns worst (fast corner) | R04 | met |
+| Shift mode | 40 ns | setup +14.32 ns, hold +0.260 ns at slow | R04 | met |
+| Port budgets and skew at port registers | 5.4 / 4.0 / 7.5 / 4.2 ns | sign-off `sdc` and `clocks` pass, port skew 0.088 ns | R04 | met |
+| Throughput | 119.9 Mpix/s | 120.00 Mpix/s | bench, `e55f7a0` | met |
+| Main-pipe latency | at most 7 core cycles | 5 cycles for all 1,536 pixels, each frame's first included | own check | met |
+| Switchover | fallback from the first pixel of frame N+1 | bench run `switchover` passes | bench | met |
+| Static IR drop | 3% per rail | 0.066% (0.80 mV) | R04 | met |
+| Starting utilization | 52% | 52.0% (core 2,379.4 x 1,587.6 um, aspect 1.50) | R04 | met |
+| Layers | signals Metal1 to Metal5, nothing on TopMetal2 | sign-off `routing` passes, 0 TopMetal2 shapes | R04 | met |
+| Wire capacitance, mean | within 10% of extraction | -2.4% | own check, R04 | met |
+| Wire capacitance, per net | 90% of nets over 20 um within 20% | 56.9% | own check, R04 | missed |
+| Stage margins | 200 worst endpoints within each stage's margin | largest +0.179 / +0.020 / +0.024 ns against 0.2 / 0.1 / 0.05 ns | own check, R04 | met |
+| DRC, LVS | no marker, no waiver | 0 markers (main and extra rules), LVS 13 of 13 | R04 | met |
+| Coverage | 90% of lines and branches | 98.6% lines, 97.4% branches | `e55f7a0` | met |
+| Mutants | 26 of 30, 14 of 20 in control logic | bars passed, 7 survivors | `e55f7a0` | met, survivors open |
+| Gate-level bench | every run, four starts, both netlists | 22 of 22 | `e55f7a0` | met |
+| Instances | about 31,000 (limit 62,000 planned) | 47,528 synthesized, 62,472 placed with fill-free repair and clock cells | R04 | over the estimate |
+| Power | none stated | 48.5 mW on the workload run | R04 | recorded |
+
+Flat timing across a hierarchy does not apply: the block is one flat level.
+The clock-path slew check does not apply either, since the constraints set
+no clock-path slew limit.
 
 ## State
 
+The RTL is frozen at commit `94f36e5`. From there on an RTL change needs a
+reason from a report, a review or a failing test. The outline is fixed at a
+die of 2,460.0 x 1,670.8 um with a core of 2,379.4 x 1,587.6 um.
+
 Closed:
 
-- The specification, the interface document and the design review table
-  (doc/).
-- The full RTL at full size, with all eight SRAMs. Trial synthesis and
-  NUM_REGIONS (run R01).
-- Constraints for the modes `func` and `shift`. `signoff run --early` on the
-  placed DEF passes lock, sdc, constrained and exceptions in both modes.
-- Floorplan, power grid, scan swap and stitching (12 chains), placement, the
-  floorplan check (seen to fail on each bad case in tests/cases), and the
-  placed netlist proved equal to the RTL.
+- The specification, the interface document, the integration notes and the
+  design review table with the run that covers each row (`doc/`).
+- The full RTL at full size, with all eight SRAMs and 12 regions (the trial
+  synthesis gave 51,982 instances with 16 regions and 47,558 with 12).
+- The reference model and the self-checking bench: eleven runs, all passing
+  on RTL and on both netlists.
+- Constraints for `func` and `shift`; the flow from synthesis through scan,
+  clock trees, routing, fill and GDS to the hand-off views (GDS, LEF,
+  Liberty at three corners, netlist, SPEF, SDC).
+- In separate runs of the sign-off command every check has passed on the
+  frozen design (R04 and the runs at `e55f7a0`). No single whole run on one
+  commit has yet given SIGNOFF PASS.
+- The own checks: latency, four-state reset, scan shift, TopMetal2, stage
+  margins, floorplan, each seen to fail on its bad input.
 
 Open:
 
-- The testbench against the RTL, then coverage and mutants.
-- Clock trees, routing, GDS, hand-off views and the whole sign-off.
-- The project's own checks past the floorplan check: latency, four-state
-  reset, scan shift, correlation, stage margins and TopMetal2.
+- The per-net wire-capacitance correlation (56.9% against 90%), listed in
+  `signoff/pending`. The per-layer R and C of the technology set-up are
+  still the kit's, not fitted to this block's extraction.
+- Seven surviving mutants, each of which needs a sharper test (R04 lists
+  them in the mutant report).
+- A whole sign-off run on one commit.
 
-The sign-off is not passed; `signoff/pending` lists what is not met yet.
+The design is not signed off.
 
 ## Building and testing
 
 The project needs the machine's `signoff` command (the sign-off), the IHP
-SG13G2 kit in `$PDK_ROOT`, OpenROAD and KLayout, and four team tools for
-synthesis, layout, simulation and equivalence, which `tools/README.rst`
-lists with their versions and steps.
+SG13G2 kit in `$PDK_ROOT`, the flow platform in `$FLOW_HOME`, OpenROAD,
+KLayout and Verilator, and four team tools for synthesis, layout, simulation
+and equivalence, which `tools/README.rst` lists with their versions and
+steps.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: bench sign-off checks, flow through placement, equivalence of the placed netlist, early sign-off, floorplan check |
+| `bash .ci/run` | the test command: sign-off lock, design, bench, mutants and coverage; synthesis, floorplan and placement; equivalence of the placed netlist; early sign-off in both modes; the floorplan check and its bad cases |
 | `make ci-flow` | technology set-up, synthesis, floorplan and placement |
-| `make signoff` | every stage to GDS, then the whole sign-off |
+| `make finish views` | clock trees, routing, fill, GDS and hand-off views |
+| `make signoff` | every stage to GDS, the whole sign-off, then the own checks |
 | `make picture` | the picture above |
 
 `build/` holds every result and is never committed.
