@@ -446,10 +446,12 @@ Sizes and margins
 Floorplan
 ---------
 
-The core is 2,380.32 x 1,587.60 um (aspect 1.50) in a die of 2,460.96 x
-1,670.76 um, which leaves room for the supply ring. The trial netlist's
-standard cells with scan take 1.058 mm2 and the macros 0.906 mm2, so the
-starting utilization is 52.0%.
+The RTL is frozen, and the outline with it: the core is 2,379.36 x
+1,587.60 um (aspect 1.50) in a die of 2,460.00 x 1,670.76 um, which leaves
+room for the supply ring. The frozen netlist's standard cells with scan take
+1.057 mm2 and the macros 0.906 mm2, so the starting utilization is 52.0%.
+From the freeze on, an RTL change needs a reason from a report, a review or
+a failing test.
 
 * North edge, pins facing south: u_icon0, u_icon1, u_palette, west to east.
 * South edge, mirrored so that the pins face north: u_icon2 and u_icon3 on

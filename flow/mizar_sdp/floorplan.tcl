@@ -19,6 +19,9 @@ foreach inst [$block getInsts] {
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_width [expr {round(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
 set core_height [expr {round(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
+if {[info exists core_fixed]} {
+  lassign $core_fixed core_width core_height
+}
 set core_x0 $core_margin_x
 set core_y0 $core_margin_y
 set core_x1 [expr {$core_x0 + $core_width}]

@@ -49,6 +49,10 @@ set scan_buffer_cell sg13g2_buf_1
 # FLOORPLAN
 set core_utilization 0.52        ;# cells with scan flops and macros over the core
 set core_aspect 1.5              ;# width over height
+# The outline is fixed at RTL freeze: 52% starting utilization of the frozen
+# netlist (1,056,852 um2 of cells with scan, 905,605 um2 of macros) gave this
+# core, and a later netlist keeps it.
+set core_fixed {2379.36 1587.60}
 # Margins hold the ring. They are whole sites in x and whole rows in y, so the
 # tracks (0.48 and 0.42 um from the die corner) stay in step with the rows.
 set core_margin_x 40.32
