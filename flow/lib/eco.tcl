@@ -17,24 +17,8 @@ set ::clock_tree_built 1
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # MODES
-# Shift mode times the three clocks as one system, so its hold is repaired
-# and reported along with the functional mode's.
-set sdc_shift [expr {[info exists ::env(SDC_SHIFT)] ? $::env(SDC_SHIFT) : "constraints/$block_name.shift.sdc"}]
-proc read_modes {} {
-  set_mode func
-  read_constraints
-  set_mode shift
-  set functional $::sdc_func
-  set ::sdc_func $::sdc_shift
-  read_constraints
-  set ::sdc_func $functional
-  set_mode func
-}
 read_modes
-foreach corner $repair_corners {
-  define_scene shift_$corner -mode shift -liberty [dict get $corner_libs $corner]
-}
-set timing_scenes [concat $repair_corners [lmap corner $repair_corners {string cat shift_ $corner}]]
+define_shift_scenes
 
 # PARASITICS OF THE FINISHED BLOCK
 # The finish stage extracted the block after writing it; this session reads
