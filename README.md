@@ -44,7 +44,7 @@ OCV unless a row says otherwise. The runs are recorded in `runs/`.
 | Coverage | 90% of lines and branches | 98.6% lines, 97.4% branches | `e55f7a0` | met |
 | Mutants | 26 of 30, 14 of 20 in control logic | bars passed, 7 survivors | `e55f7a0` | met, survivors open |
 | Gate-level bench | every run, four starts, both netlists | 22 of 22 | `e55f7a0` | met |
-| Instances | about 31,000 (limit 62,000 planned) | 47,528 synthesized, 62,472 placed with fill-free repair and clock cells | R04 | over the estimate |
+| Instances | about 31,000 (limit 62,000 planned) | 47,528 synthesized, 62,472 placed with clock-tree, hold and repair cells | R04 | over the estimate |
 | Power | none stated | 48.5 mW on the workload run | R04 | recorded |
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
