@@ -171,9 +171,13 @@ early: $(BUILD_DIR)/2_place.odb
 
 # The own checks run after the sign-off run, whose timing and parasitics
 # two of them read; the target fails if either fails.
-signoff: $(BUILD_DIR)/$(FINAL).odb views
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures.
+SIGNOFF_FLAGS ?=
+
+signoff: $(BUILD_DIR)/$(FINAL).gds views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan own-checks own-checks-bad || status=1; \
 	exit $$status
 
