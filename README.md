@@ -42,7 +42,7 @@ OCV unless a row says otherwise. The runs are recorded in `runs/`.
 | Stage margins | 200 worst endpoints within each stage's margin | largest +0.179 / +0.020 / +0.024 ns against 0.2 / 0.1 / 0.05 ns | own check, R04 | met |
 | DRC, LVS | no marker, no waiver | 0 markers (main and extra rules), LVS 13 of 13 | R04 | met |
 | Coverage | 90% of lines and branches | 98.6% lines, 97.4% branches | `e55f7a0` | met |
-| Mutants | 26 of 30, 14 of 20 in control logic | bars passed, 7 survivors | `e55f7a0` | met, survivors open |
+| Mutants | 26 of 30, 14 of 20 in control logic | bars passed, 4 survivors | `9badf12` | met, survivors open |
 | Gate-level bench | every run, four starts, both netlists | 22 of 22 | `e55f7a0` | met |
 | Instances | about 31,000 (limit 62,000 planned) | 47,528 synthesized, 62,472 placed with clock-tree, hold and repair cells | R04 | over the estimate |
 | Power | none stated | 48.5 mW on the workload run | R04 | recorded |
@@ -79,8 +79,16 @@ Open:
 - The per-net wire-capacitance correlation (56.9% against 90%), listed in
   `signoff/pending`. The per-layer R and C of the technology set-up are
   still the kit's, not fitted to this block's extraction.
-- Seven surviving mutants, each of which needs a sharper test (R04 lists
-  them in the mutant report).
+- Four surviving mutants of the default draw. Three were answered with
+  sharper checks (the hsync position across a pending ``PIX_UPDATE``, a
+  partial-strobe region write, a core reset swept across monitor register
+  accesses). Of the four left, 93 (the scaler's line width reloaded every
+  cycle) can show at the ports when a committed width change meets a
+  stalled last line, and needs a test the bench cannot yet drive. For 92
+  (a second commit take while the acknowledgement is up), 97 (the queue
+  read pointer without reset) and 99 (the fill-ready flag cleared by any
+  fetch start) no port-visible change was found by reasoning; no proof was
+  run.
 - A whole sign-off run on one commit.
 
 The design is not signed off.
