@@ -6,7 +6,7 @@ working concrete cases through it. Each row below is a fault that was shown
 with a failing case, the fix that the plan or the specification now
 carries, and the test or run that covers it. A second reading of the plan
 found the cases R2-1 to R2-6. The status column says what has been run on
-the design as it stands: the bench runs at commit ``8360a44``, the layout
+the design as it stands: the bench runs at commit ``9badf12``, the layout
 runs as named.
 
 .. list-table::
@@ -66,7 +66,7 @@ runs as named.
      - Load only a commit with no later write, fill line 0 with
        ``in_ready`` low, discard pixels up to the first ``in_sof``.
      - bench run ``resets_mid``
-     - pass on RTL; fails at gate level (open)
+     - pass on RTL and both netlists
    * - DR-7
      - A line of the wrong length hung the input or shifted the telltales.
      - serious
@@ -80,7 +80,7 @@ runs as named.
      - Every accepted transfer completes once, SLVERR where the core reset
        cut it off, request state cleared by either reset.
      - bench run ``resets_mid``
-     - pass on RTL; fails at gate level (open)
+     - pass on RTL and both netlists
    * - DR-9
      - AXI-domain levels last two core cycles, so a clear erased a miss and
        a one-cycle core event was lost.
@@ -166,7 +166,7 @@ runs as named.
      - Registers that one domain reads from the other clear synchronously,
        in one edge, and a sampled commit lives in a core copy.
      - bench runs ``resets_mid`` and ``reset_min``
-     - pass on RTL, after a fix of the clear toggles; fails at gate level (open)
+     - pass on RTL and both netlists, after a fix of the clear toggles
    * - R2-6
      - No skew was allowed for between the clk_core and clk_axi ports.
      - minor
