@@ -178,7 +178,7 @@ SIGNOFF_FLAGS ?=
 signoff: $(BUILD_DIR)/$(FINAL).gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory check-floorplan own-checks own-checks-bad || status=1; \
+	$(MAKE) -k --no-print-directory check-floorplan own-checks own-checks-bad || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION

@@ -60,3 +60,13 @@ check compares; it is written by ``signoff run --record``.
      - 0
      - 1,195,227
      - R04 second sign-off run
+   * - R05
+     - ``9badf12``
+     - sign-off from a clean checkout
+     - 0.000 (+0.795)
+     - 0.000
+     - +0.061
+     - 0
+     - 0
+     - 1,195,227
+     - R05 release run from a clean checkout

@@ -19,33 +19,34 @@ pins, the AXI, fault, clock and scan pins in the south-east.
 
 ## Targets and results
 
-The layout figures come from run R04 on commit `94f36e5`, the bench,
-coverage, mutant and gate-level figures from commit `e55f7a0` (the same RTL
-and layout, a corrected bench), at the slow corner (1.08 V, 125 C) with 5%
-OCV unless a row says otherwise. The runs are recorded in `runs/`.
+The figures come from run R05, the release run from a clean checkout of
+commit `9badf12` (`make signoff`), at the slow corner (1.08 V, 125 C) with
+5% OCV unless a row says otherwise. Its sign-off verdict is
+`SIGNOFF PASS mizar_sdp: 29 passed; not applicable: frozen, rebuilt, levels,
+faults, record`. The runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| clk_core setup, func | 8.333 ns, slow corner | +0.795 ns worst slack (typical +1.806, fast +2.154) | R04 | met |
-| clk_axi, clk_pix setup, func | 16.667 ns, 10.101 ns | included in the slack above | R04 | met |
-| Hold, every mode and corner | 50 ps uncertainty | +0.061 ns worst (fast corner) | R04 | met |
-| Shift mode | 40 ns | setup +14.32 ns, hold +0.260 ns at slow | R04 | met |
-| Port budgets and skew at port registers | 5.4 / 4.0 / 7.5 / 4.2 ns | sign-off `sdc` and `clocks` pass, port skew 0.088 ns | R04 | met |
-| Throughput | 119.9 Mpix/s | 120.00 Mpix/s | bench, `e55f7a0` | met |
-| Main-pipe latency | at most 7 core cycles | 5 cycles for all 1,536 pixels, each frame's first included | own check | met |
-| Switchover | fallback from the first pixel of frame N+1 | bench run `switchover` passes | bench | met |
-| Static IR drop | 3% per rail | 0.066% (0.80 mV) | R04 | met |
-| Starting utilization | 52% | 52.0% (core 2,379.4 x 1,587.6 um, aspect 1.50) | R04 | met |
-| Layers | signals Metal1 to Metal5, nothing on TopMetal2 | sign-off `routing` passes, 0 TopMetal2 shapes | R04 | met |
-| Wire capacitance, mean | within 10% of extraction | -2.4% | own check, R04 | met |
-| Wire capacitance, per net | 90% of nets over 20 um within 20% | 56.9% | own check, R04 | missed |
-| Stage margins | 200 worst endpoints within each stage's margin | largest +0.179 / +0.020 / +0.024 ns against 0.2 / 0.1 / 0.05 ns | own check, R04 | met |
-| DRC, LVS | no marker, no waiver | 0 markers (main and extra rules), LVS 13 of 13 | R04 | met |
-| Coverage | 90% of lines and branches | 98.6% lines, 97.4% branches | `e55f7a0` | met |
-| Mutants | 26 of 30, 14 of 20 in control logic | bars passed, 4 survivors | `9badf12` | met, survivors open |
-| Gate-level bench | every run, four starts, both netlists | 22 of 22 | `e55f7a0` | met |
-| Instances | about 31,000 (limit 62,000 planned) | 47,528 synthesized, 62,472 placed with clock-tree, hold and repair cells | R04 | over the estimate |
-| Power | none stated | 48.5 mW on the workload run | R04 | recorded |
+| clk_core setup, func | 8.333 ns, slow corner | +0.795 ns worst slack (typical +1.806, fast +2.154) | R05 | met |
+| clk_axi, clk_pix setup, func | 16.667 ns, 10.101 ns | included in the slack above | R05 | met |
+| Hold, every mode and corner | 50 ps uncertainty | +0.061 ns worst (fast corner) | R05 | met |
+| Shift mode | 40 ns | setup +14.32 ns, hold +0.260 ns at slow | R05 | met |
+| Port budgets and skew at port registers | 5.4 / 4.0 / 7.5 / 4.2 ns | sign-off `sdc` and `clocks` pass, port skew 0.088 ns | R05 | met |
+| Throughput | 119.9 Mpix/s | 120.00 Mpix/s | bench, R05 | met |
+| Main-pipe latency | at most 7 core cycles | 5 cycles for all 1,536 pixels, each frame's first included | own check, R05 | met |
+| Switchover | fallback from the first pixel of frame N+1 | bench run `switchover` passes | bench, R05 | met |
+| Static IR drop | 3% per rail | 0.066% (0.80 mV) | R05 | met |
+| Starting utilization | 52% | 52.0% (core 2,379.4 x 1,587.6 um, aspect 1.50) | R05 | met |
+| Layers | signals Metal1 to Metal5, nothing on TopMetal2 | sign-off `routing` passes, 0 TopMetal2 shapes | R05 | met |
+| Wire capacitance, mean | within 10% of extraction | -2.4% | own check, R05 | met |
+| Wire capacitance, per net | 90% of nets over 20 um within 20% | 56.9% | own check, R05 | missed |
+| Stage margins | 200 worst endpoints within each stage's margin | largest +0.179 / +0.020 / +0.024 ns against 0.2 / 0.1 / 0.05 ns | own check, R05 | met |
+| DRC, LVS | no marker, no waiver | 0 markers (main and extra rules), LVS 13 of 13 | R05 | met |
+| Coverage | 90% of lines and branches | 98.6% lines, 97.4% branches | R05 | met |
+| Mutants | 26 of 30, 14 of 20 in control logic | bars passed, 4 survivors | R05 | met, survivors open |
+| Gate-level bench | every run, four starts, both netlists | 22 of 22 | R05 | met |
+| Instances | about 31,000 (limit 62,000 planned) | 47,528 synthesized, 62,472 placed with clock-tree, hold and repair cells | R05 | over the estimate |
+| Power | none stated | 48.5 mW on the workload run | R05 | recorded |
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
 The clock-path slew check does not apply either, since the constraints set
@@ -68,9 +69,8 @@ Closed:
 - Constraints for `func` and `shift`; the flow from synthesis through scan,
   clock trees, routing, fill and GDS to the hand-off views (GDS, LEF,
   Liberty at three corners, netlist, SPEF, SDC).
-- In separate runs of the sign-off command every check has passed on the
-  frozen design (R04 and the runs at `e55f7a0`). No single whole run on one
-  commit has yet given SIGNOFF PASS.
+- The whole sign-off run on the frozen design from a clean checkout gives
+  SIGNOFF PASS (R05).
 - The own checks: latency, four-state reset, scan shift, TopMetal2, stage
   margins, floorplan, each seen to fail on its bad input.
 
@@ -89,9 +89,11 @@ Open:
   read pointer without reset) and 99 (the fill-ready flag cleared by any
   fetch start) no port-visible change was found by reasoning; no proof was
   run.
-- A whole sign-off run on one commit.
+- The kit's density rules were not run, since the block carries no metal
+  fill yet.
 
-The design is not signed off.
+The design is not signed off: the sign-off command passes, but one of the
+project's own checks, the per-net correlation, misses its target.
 
 ## Building and testing
 
