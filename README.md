@@ -100,7 +100,7 @@ project's own checks, the per-net correlation, misses its target.
 The project needs the machine's `signoff` command (the sign-off), the IHP
 SG13G2 kit in `$PDK_ROOT`, the flow platform in `$FLOW_HOME`, OpenROAD,
 KLayout and Verilator, and four team tools for synthesis, layout, simulation
-and equivalence, which `tools/README.rst` lists with their versions and
+and equivalence, which the tool notes in `tools/` list with their versions and
 steps.
 
 | Command | What it does |
