@@ -28,14 +28,17 @@ all: finish
 
 # PLATFORM
 PLATFORM_GENERATOR = flow/tech/make_platform.py
-PLATFORM_ARGS = $(addprefix --macro ,$(MACROS))
-PLATFORM_FILES = $(addprefix $(PLATFORM_DIR)/,platform.tcl platform.mk setRC.tcl make_tracks.tcl \
+# The per-layer wire values fitted to this block's extraction replace the
+# kit's (make fit-layer-rc).
+LAYER_RC = $(BLOCK_DIR)/layer_rc.tcl
+PLATFORM_ARGS = $(addprefix --macro ,$(MACROS)) --layer-rc $(LAYER_RC)
+PLATFORM_FILES = $(addprefix $(PLATFORM_DIR)/,platform.tcl platform.mk setRC.tcl setRC_kit.tcl make_tracks.tcl \
                    dont_use.txt synth_dont_use.txt clock_cells.txt)
 
 platform: $(PLATFORM_DIR)/platform.tcl
 
 $(STAMPS)/platform.md5: FORCE
-	scripts/stamp $@ -v "$(PLATFORM_ARGS)" $(PLATFORM_GENERATOR) \
+	scripts/stamp $@ -v "$(PLATFORM_ARGS)" $(PLATFORM_GENERATOR) $(LAYER_RC) \
 	  $(shell python3 $(PLATFORM_GENERATOR) --list-inputs $(PLATFORM_ARGS))
 
 $(PLATFORM_DIR)/platform.tcl: $(STAMPS)/platform.md5
@@ -217,3 +220,4 @@ picture: $(BUILD_DIR)/$(PICTURE_STAGE).def
 	  doc/images/mizar_sdp.png
 
 include scripts/checks/checks.mk
+include scripts/correlation/correlation.mk
