@@ -39,6 +39,21 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# SIGNAL SPACING
+# Where the block sets signal_spacing, every signal net without a rule of
+# its own keeps that spacing to its neighbours, so that its coupling stays
+# small and alike from net to net.
+if {[info exists signal_spacing]} {
+  create_ndr -name signal_spacing -spacing $signal_spacing
+  set spaced 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getNonDefaultRule] ne "NULL"} { continue }
+    assign_ndr -ndr signal_spacing -net [$net getName]
+    incr spaced
+  }
+  puts "Route: $spaced signal nets keep the spacing $signal_spacing"
+}
+
 # GLOBAL ROUTE
 set groute_start [clock milliseconds]
 routed_globally $reports/congestion_first.rpt

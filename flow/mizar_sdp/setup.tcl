@@ -113,7 +113,9 @@ set scan_band_height 30.24       ;# eight rows a band in the serpentine order
 set scan_no_end_patterns {*stage1* *async_stages*}
 
 # PLACEMENT
-set place_density 0.60
+# The cells spread evenly over the core, where a target of 0.60 packed them
+# into its middle and left an empty band along the west edge (run R10).
+set place_density uniform
 set place_timing_driven 1
 set slew_margin 10
 set cap_margin 10
@@ -134,6 +136,10 @@ set worst_endpoint_count 200
 # With 0.65 and 0.5 on Metal2 and Metal3 the region checkers in the middle
 # of the core overflowed by four tracks.
 set route_layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.1 Metal5 0.1}
+# Signal wires keep twice the layers' spacing. Coupling then stays small and
+# alike from net to net, so that one value a layer prices it (run R10). The
+# routing resources allow it: signal wire filled about a fifth of the tracks.
+set signal_spacing {Metal2:Metal5 *2}
 # Stage margin and repair target: global-route slack read at most 0.024 ns
 # above sign-off slack (mean -0.034 ns, run R04).
 set route_setup_margin 0.05
