@@ -122,6 +122,7 @@ def net_table(folder, extracted_spef):
     table["detailed"] = detailed_rows[:, 0]
     table["pins"] = detailed_rows[:, 1]
     table["vias"] = detailed_rows[:, 2]
+    table["global_vias"] = global_rows[:, 2]
     for index, layer in enumerate(LAYERS):
         table[f"global_{layer}"] = global_rows[:, 3 + index]
         table[f"detailed_{layer}"] = detailed_rows[:, 3 + index]

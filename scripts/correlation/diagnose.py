@@ -36,31 +36,40 @@ def within(ratio):
     return 100 * np.mean(np.abs(ratio - 1) <= NET_LIMIT) if len(ratio) else float("nan")
 
 
+def rst_table(title, header, rows):
+    """A reStructuredText simple table under a title line."""
+    cells = [header] + rows
+    widths = [max(len(row[index]) for row in cells) for index in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [title, "", rule, "  ".join(name.ljust(width) for name, width in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
+    return lines + [rule, ""]
+
+
 def table_rows(title, groups, parts):
-    rows = [title, "", "| group | nets | total within 20% | length within 20% | C per um within 20% "
-            "| length median | C per um median |", "|---|---|---|---|---|---|---|"]
+    rows = []
     for name, chosen in groups:
         if chosen.sum() == 0:
             continue
         total, length, per_um = (part[chosen] for part in parts)
-        rows.append(f"| {name} | {chosen.sum()} | {within(total):.1f}% | {within(length):.1f}% | "
-                    f"{within(per_um):.1f}% | {np.median(length):.3f} | {np.median(per_um):.3f} |")
-    return rows + [""]
+        rows.append([name, str(chosen.sum()), f"{within(total):.1f}%", f"{within(length):.1f}%",
+                     f"{within(per_um):.1f}%", f"{np.median(length):.3f}", f"{np.median(per_um):.3f}"])
+    return rst_table(title, ["group", "nets", "total", "length", "C per um", "length median", "C per um median"],
+                     rows)
 
 
 def tile_map(title, table, chosen, values):
     columns = np.floor(table["x"][chosen] / TILE_UM).astype(int)
     rows_index = np.floor(table["y"][chosen] / TILE_UM).astype(int)
     picked = values[chosen]
-    lines = [title, "", "| y tile \\ x tile | " + " | ".join(str(column) for column in range(columns.max() + 1)) + " |",
-             "|---" * (columns.max() + 2) + "|"]
+    rows = []
     for row in range(rows_index.max(), -1, -1):
-        cells = []
+        cells = [str(row)]
         for column in range(columns.max() + 1):
             here = (rows_index == row) & (columns == column)
-            cells.append(f"{within(picked[here]):.0f}% ({here.sum()})" if here.sum() >= 20 else "")
-        lines.append(f"| {row} | " + " | ".join(cells) + " |")
-    return lines + [""]
+            cells.append(f"{within(picked[here]):.0f}%" if here.sum() >= 20 else "..")
+        rows.append(cells)
+    return rst_table(title, ["y \\ x"] + [str(column) for column in range(columns.max() + 1)], rows)
 
 
 def diagnose():
@@ -96,30 +105,27 @@ def diagnose():
                         [(layer, valid & (dominant == index)) for index, layer in enumerate(LAYERS)], parts)
     lines += table_rows("By net type", [("signal", valid & ~table["clock"]), ("clock", valid & table["clock"])],
                         parts)
-    lines += tile_map(f"Total within 20% by {TILE_UM:.0f} um tile of the pins' mean position (nets in brackets)",
+    lines += tile_map(f"Total within 20% by {TILE_UM:.0f} um tile of the pins' mean position (.. under 20 nets)",
                       table, valid, total)
     lines += tile_map(f"C per um within 20% by {TILE_UM:.0f} um tile", table, valid, per_um)
 
     # LAYER ASSIGNMENT
-    lines += ["Length by layer over these nets (um)", "",
-              "| layer | global route | estimate | detailed route |", "|---|---|---|---|"]
-    for layer in LAYERS:
-        lines.append(f"| {layer} | {table[f'global_{layer}'][valid].sum():.0f} | "
-                     f"{table[f'estimated_{layer}'][valid].sum():.0f} | {table[f'detailed_{layer}'][valid].sum():.0f} |")
-    lines.append("")
+    lines += rst_table("Length by layer over these nets (um)", ["layer", "global route", "estimate", "detailed route"],
+                       [[layer, f"{table[f'global_{layer}'][valid].sum():.0f}",
+                         f"{table[f'estimated_{layer}'][valid].sum():.0f}",
+                         f"{table[f'detailed_{layer}'][valid].sum():.0f}"] for layer in LAYERS])
 
     # C PER UM BY LAYER AND PLACE
-    lines += ["Extracted C per um (fF) of nets with 80% or more of their length on one layer, "
-              "10th, 50th and 90th percentile", "", "| layer | nets | p10 | p50 | p90 | value in use |",
-              "|---|---|---|---|---|---|"]
+    rows = []
     for layer in LAYERS[1:]:
         mostly = valid & (table[f"detailed_{layer}"] >= 0.8 * table["detailed"]) & (table["detailed"] > 40)
         if mostly.sum() == 0:
             continue
         per_length = table["extracted"][mostly] / table["detailed"][mostly]
-        p10, p50, p90 = np.percentile(per_length, [10, 50, 90])
-        lines.append(f"| {layer} | {mostly.sum()} | {p10:.3f} | {p50:.3f} | {p90:.3f} | {capacitance[layer]:.3f} |")
-    lines.append("")
+        rows.append([layer, str(mostly.sum())] + [f"{value:.3f}" for value in np.percentile(per_length, [10, 50, 90])]
+                    + [f"{capacitance[layer]:.3f}"])
+    lines += rst_table("Extracted C per um (fF) of nets over 40 um with 80% or more of their length on one layer",
+                       ["layer", "nets", "p10", "p50", "p90", "value in use"], rows)
 
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines))
