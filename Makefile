@@ -127,20 +127,28 @@ $(BUILD_DIR)/%.gds: $(STAMPS)/gds_%.md5
 	test -s $@
 
 # VIEWS
-# Timing and abstract views of the finished block, one session a corner;
-# FINAL=6_eco takes them from the ECO instead.
+# Hand-off views of the finished block: the GDS, the parasitics of the
+# sign-off extraction, Liberty one session a corner, the abstract LEF, the
+# netlist without fill and the SDC. FINAL=6_eco takes them from the ECO
+# instead. Each view is then read back in sessions of its own.
 VIEWS_DIR = $(BUILD_DIR)/views
 VIEW_CORNERS = slow typ fast
+VIEWS_EXTRACT = scripts/views/extract.tcl
+VIEWS_CHECK = python3 scripts/views/check_views.py --views $(VIEWS_DIR) --block $(BLOCK) --corners "$(VIEW_CORNERS)" \
+              --def $(BUILD_DIR)/$(FINAL).def --gds $(BUILD_DIR)/$(FINAL).gds --macros "$(MACROS)" \
+              --work $(BUILD_DIR)/views_check
 
-views: $(VIEWS_DIR)/done
+views: $(VIEWS_DIR)/checked $(BUILD_DIR)/$(FINAL).gds
 
 $(STAMPS)/views.md5: FORCE $(BUILD_DIR)/$(FINAL).odb $(PLATFORM_DIR)/platform.tcl
-	scripts/stamp $@ -v "$(FINAL) $(VIEW_CORNERS)" $(call stage_scripts,views) $(BUILD_DIR)/$(FINAL).odb \
-	  $(SDC_FUNC) tools/tools.mk $(PLATFORM_FILES)
+	scripts/stamp $@ -v "$(FINAL) $(VIEW_CORNERS)" $(call stage_scripts,views) $(VIEWS_EXTRACT) \
+	  $(BUILD_DIR)/$(FINAL).odb $(BUILD_DIR)/$(FINAL).def $(SDC_FUNC) tools/tools.mk $(PLATFORM_FILES)
 
 $(VIEWS_DIR)/done: $(STAMPS)/views.md5
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR) $(LOGS)
+	$(LAYOUT_ENV) FINAL=$(FINAL) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNERS="$(VIEW_CORNERS)" \
+	  openroad -no_init -no_splash -threads $(NUM_THREADS) -exit $(VIEWS_EXTRACT) 2>&1 | tee $(LOGS)/views_extract.log
 	for corner in $(VIEW_CORNERS); do \
 	  $(LAYOUT_ENV) FINAL=$(FINAL) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner VIEW_CORNERS="$(VIEW_CORNERS)" \
 	    $(PNR) $(PNR_FLAGS) -threads $(NUM_THREADS) -exit $(FLOW_LIB)/views.tcl 2>&1 \
@@ -149,6 +157,17 @@ $(VIEWS_DIR)/done: $(STAMPS)/views.md5
 	for corner in $(VIEW_CORNERS); do test -s $(VIEWS_DIR)/$(BLOCK)_$$corner.lib; done
 	test -s $(VIEWS_DIR)/$(BLOCK).lef
 	touch $@
+
+# The read-back also runs its bad cases, which must fail: a SPEF without one
+# net, and an SDC that names a missing port and sources a file.
+$(VIEWS_DIR)/checked: $(VIEWS_DIR)/done $(BUILD_DIR)/$(FINAL).gds scripts/views/check_views.py \
+                      scripts/views/check_views.tcl
+	$(VIEWS_CHECK) 2>&1 | tee $(LOGS)/views_check.log
+	touch $@
+
+.PHONY: views-check
+views-check: $(VIEWS_DIR)/done $(BUILD_DIR)/$(FINAL).gds
+	$(VIEWS_CHECK) 2>&1 | tee $(LOGS)/views_check.log
 
 # EQUIVALENCE
 # make equivalence NETLIST=build/mizar_sdp/place/mizar_sdp.v proves the placed

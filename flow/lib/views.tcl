@@ -21,21 +21,9 @@ read_db $build_dir/$final.odb
 set ::clock_tree_built 1
 
 # PARASITICS
-# The rules have one model, so the corner scales its capacitance.
+# Extracted as sign-off extracts, by scripts/views/extract.tcl.
 set spef $views_dir/$block_name.$corner.spef
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $spef.nominal
-set text [read [set handle [open $spef.nominal]]]
-close $handle
-file delete $spef.nominal
-if {![regexp -line {^\*C_UNIT\s+([\d.]+)\s+(\S+)} $text unit_line unit_value unit_name]} {
-  stage_fail "no *C_UNIT in the SPEF"
-}
-set unit "*C_UNIT [expr {$unit_value * [dict get $rc_capacitance_scale $corner]}] $unit_name"
-set handle [open $spef w]
-puts -nonewline $handle [string map [list $unit_line $unit] $text]
-close $handle
-unset text
+if {![file exists $spef]} { stage_fail "missing SPEF $spef" }
 read_spef $spef
 
 # CONSTRAINTS WITHOUT DRIVING CELLS
