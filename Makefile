@@ -165,9 +165,16 @@ $(VIEWS_DIR)/checked: $(VIEWS_DIR)/done $(BUILD_DIR)/$(FINAL).gds scripts/views/
 	$(VIEWS_CHECK) 2>&1 | tee $(LOGS)/views_check.log
 	touch $@
 
-.PHONY: views-check
+.PHONY: views-check views-doc
 views-check: $(VIEWS_DIR)/done $(BUILD_DIR)/$(FINAL).gds
 	$(VIEWS_CHECK) 2>&1 | tee $(LOGS)/views_check.log
+
+# The tables of doc/integration_ports.inc name the run that made them, so
+# VIEWS_RUN=Rnn must be given.
+views-doc: $(VIEWS_DIR)/checked
+	test -n "$(VIEWS_RUN)" || { echo "views-doc: name the run, as in VIEWS_RUN=R07"; exit 1; }
+	python3 scripts/views/port_table.py --views $(VIEWS_DIR) --block $(BLOCK) --def $(BUILD_DIR)/$(FINAL).def \
+	  --chains $(BUILD_DIR)/reports/place/scan_chains.txt --run $(VIEWS_RUN) --out doc/integration_ports.inc
 
 # EQUIVALENCE
 # make equivalence NETLIST=build/mizar_sdp/place/mizar_sdp.v proves the placed

@@ -1,9 +1,95 @@
 Mizar-SDP integration notes
 ===========================
 
-The block is delivered as a hardened macro with its GDS, LEF, Liberty at the
-slow, typical and fast corners, the netlist, SPEF and SDC. The SoC holds
-two copies, one per display output.
+Mizar-SDP is delivered as a hardened block, ``mizar_sdp``, with a die of
+2,460.00 x 1,670.76 um on IHP SG13G2. The SoC holds two instances, one per
+display output. Signals route on Metal1 to Metal5, the supply pins are on
+TopMetal1, and nothing is drawn on TopMetal2.
+
+Views
+-----
+
+Every view is made from the same routed database, ``5_finish`` unless the
+build names the ECO (``FINAL=6_eco``). The files are in ``build/mizar_sdp``
+and are never committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - View
+     - File
+     - Contents
+   * - Layout
+     - ``5_finish.gds`` (``6_eco.gds``)
+     - the routed DEF merged with the kit's cell and SRAM layouts
+   * - Abstract
+     - ``views/mizar_sdp.lef``
+     - pins on their routed layers with antenna areas, and obstructions on
+       Metal1 to TopMetal1 over the whole die
+   * - Netlist
+     - ``views/mizar_sdp.v``
+     - the routed netlist without fill cells
+   * - Parasitics
+     - ``views/mizar_sdp.{slow,typ,fast}.spef``
+     - the sign-off extraction (below)
+   * - Timing models
+     - ``views/mizar_sdp_{slow,typ,fast}.lib``
+     - one Liberty cell a corner, functional mode
+   * - Constraints
+     - ``views/mizar_sdp.sdc``
+     - the functional constraints as written by the timer, for the netlist
+       and SPEF
+
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+(1.32 V, -40 C, the SRAMs' views at -55 C).
+
+The SPEF is extracted as sign-off extracts it, by OpenRCX with the kit's
+rules (``IHP_rcx_patterns.rules``) on the DEF and with the via resistances
+of the technology LEF. The rules hold one model, so the slow SPEF scales its
+capacitance by 1.12 and the fast one by 0.88, in ``*C_UNIT``, with
+resistance unchanged. In run R07 the three files equal sign-off's own
+extraction of the same layout (run R05) byte for byte, but for the date.
+
+Each timing model is written in a session of its own, because with several
+corners loaded the fast model takes the slow clock-to-output. The models
+are written from the functional SDC without ``set_driving_cell``, so the
+chip's own drivers count on the clock and data ports and no driver is
+counted twice. They hold no clock uncertainty, so the chip's constraints
+must add their own. The models leave out the exceptions that name a
+capturing clock, the bounds on the crossings between the block's clocks.
+The one port path among them is ``scan_in[11]`` into its ``clk_pix``
+chain in functional mode, where the scan data has no effect.
+
+Timed flat from the netlist, SPEF and SDC with the kit's Liberty, the block
+has +0.770 ns of setup slack at the slow corner and +0.045 ns of hold slack
+at the fast one (run R07). Sign-off reads the flow platform's copy of the
+cell Liberty, revision 0.1.3 against the kit's 0.1.4. With sign-off's
+Liberty the same views give the sign-off figures of run R05 (+0.795 and
++0.061 ns).
+
+Pins and budgets
+----------------
+
+Signal pins are on Metal3 on the west and east edges and on Metal2 on the
+south edge, as the routed DEF has them. The north edge has no pins. Every
+input expects a driver no weaker than ``sg13g2_buf_4`` (clocks
+``sg13g2_buf_8``) and every output is timed into 20 fF.
+
+The budgets are the time outside the block, counted from the mean clock
+arrival at the block's registers, as the specification's section Sizes and
+margins derives them. The model's figures count from the clock port, so
+they include the block's insertion delay. Every west, east and fault port
+goes straight to a register, so the west inputs have a negative setup
+figure and a hold figure close to the insertion delay. The chip's clock
+tree must reach the block's clock ports earlier than its own registers by
+the insertion delay below, as the budgets assume.
+
+.. include:: integration_ports.inc
+
+The scan ports carry data in shift mode only (Scan, below). In functional
+mode they are timed on ``clk_core`` with 1 ns outside the block, and
+``scan_en`` and ``scan_mode`` must be held low.
 
 Clocks
 ------
@@ -12,50 +98,179 @@ Clocks
   aligned. The block times paths between them as synchronous, so the chip
   must keep the skew between the two ports within 100 ps in either
   direction, at every corner. The block's constraints add this 100 ps to
-  the inter-clock setup and hold uncertainty. The chip must check it,
-  because the paths inside the block cannot be seen in the Liberty view.
+  the setup and hold uncertainty between the two clocks. The chip must
+  check it, because the paths inside the block cannot be seen in the
+  Liberty view.
 * ``clk_pix`` is asynchronous to both.
 * In shift mode every clock runs at 40 ns.
+
+Inside the block the two synchronous trees are balanced to each other. At
+the slow corner the mean arrival at the registers is 1.733 ns on
+``clk_core``, 1.686 ns on ``clk_axi`` and 0.600 ns on ``clk_pix`` (run
+R05). The insertion delays of the models are in the clock table under Pins
+and budgets.
 
 Resets
 ------
 
-Each reset must be held low for at least 200 ns. Resets may be asserted in
-any order, alone or together, at any time.
-
-Ports
------
-
-Every input expects a driver no weaker than ``sg13g2_buf_4`` (clocks
-``sg13g2_buf_8``) and every output is timed into 20 fF. The budgets are
-counted from the mean clock arrival at the block's registers:
+Each clock has its own active-low reset. Assertion is asynchronous, and
+release is synchronized in the reset's own domain by two flip-flops.
 
 .. list-table::
    :header-rows: 1
+   :widths: 20 20 20 40
 
-   * - Interface
+   * - Reset
+     - Domain
      - Edge
-     - Budget outside the block
-   * - ``in_*`` inputs, ``in_ready``
-     - west
-     - 5.4 ns on clk_core
-   * - ``out_*``
+     - Held low for at least
+   * - ``rst_core_n``
+     - ``clk_core``
+     - south
+     - 200 ns
+   * - ``rst_axi_n``
+     - ``clk_axi``
+     - south
+     - 200 ns
+   * - ``rst_pix_n``
+     - ``clk_pix``
      - east
-     - 4.0 ns on clk_pix
-   * - ``s_axi_*``
-     - south
-     - 7.5 ns on clk_axi, both ways
-   * - ``fault_crc``, ``fault_frozen``
-     - south
-     - 4.2 ns on clk_core
-   * - scan ports
-     - south
-     - 16 ns in shift mode, 1 ns on clk_core in functional mode
+     - 200 ns
+
+The 200 ns cover the synchronizers and every handshake that a reset clears
+in the other domains. Resets may be asserted in any order and at any time,
+alone or together. Release is bounded by its domain's period from the port
+to the synchronizers, which the models give as a setup figure.
+
+Scan
+----
+
+The block has 12 scan chains, ``scan_in[i]`` to ``scan_out[i]``, each
+within one clock (the chain table under Pins and budgets). In shift mode
+every clock runs at 40 ns with ``scan_en`` and ``scan_mode`` high, and
+every port has 16 ns outside the block. ``scan_mode`` forces every clock gate open and takes
+each reset straight from its port, bypassing its synchronizer.
+
+With ``scan_mode`` low the scan ports have no effect on the function, and
+each ``scan_out`` carries the last flop of its chain. The Liberty models
+cover functional mode only, so the chip times shift mode flat, from the
+netlist and SPEF with the block's shift-mode SDC
+(``constraints/mizar_sdp.shift.sdc``). That file sources the sign-off
+helper for its port budgets and is not yet among the views.
 
 Power
 -----
 
-The supply pins VDD and VSS are on TopMetal1. The chip grid connects to them
-from TopMetal2, which the block leaves empty. The static IR drop limit of 3%
-is shared between the block and the chip, so the block must be fed at the
-straps of its TopMetal1 pins.
+The supply pins ``VDD`` and ``VSS`` are vertical TopMetal1 straps, 2.2 um
+wide, over the full core height. Each rail's straps repeat every 75.6 um.
+The chip's grid joins them from horizontal TopMetal2 straps, with a macro
+grid that only connects (``add_pdn_connect``) the two layers.
+
+The specification's static IR drop limit is 3% per rail, 36 mV of the
+1.20 V typical supply, and the drop inside the block adds to that of the
+chip's grid. The block's own drop was found on the workload run of R05
+(48.5 mW at the typical corner), fed at its TopMetal1 pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - Rail
+     - Block's drop
+     - Share of the 3% (36 mV)
+     - Left for the chip's grid
+   * - ``VDD``
+     - 0.80 mV (0.066%)
+     - 2.2%
+     - 35.2 mV (2.93%)
+   * - ``VSS``
+     - 0.57 mV (0.048%)
+     - 1.6%
+     - 35.4 mV (2.95%)
+
+The chip's grid must therefore hold its own drop down to the block's
+TopMetal1 pins within 35.2 mV on ``VDD`` and 35.4 mV on ``VSS``.
+
+TopMetal2 and metal fill
+------------------------
+
+The block leaves TopMetal2 empty. The chip can route and strap over the
+block on TopMetal2, and every lower layer is obstructed over the whole die
+in the abstract.
+
+Metal fill
+~~~~~~~~~~
+
+The block carries no metal fill, so the chip's fill covers it on every
+layer after the GDS merge, where the kit's density rules are judged.
+
+Instances and orientation
+-------------------------
+
+The SoC holds two instances, one per display output. Each takes its own
+clocks and resets at its own ports, and the rules above hold at each. For
+flat timing of the chip, both instances read the same netlist and SPEF
+(``read_spef -path`` with each instance's name).
+
+Each pin's layer must run across its edge, Metal3 (horizontal) on the west
+and east edges and Metal2 (vertical) on the south edge, and the TopMetal1
+supply straps must stay vertical, so that the chip's TopMetal2 straps cross
+them. The orientations N, FN, FS and S keep both, and place the pin sides
+as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 28 36
+
+   * - Orientation
+     - Pixel input
+     - Pixel output, ``clk_pix``, ``rst_pix_n``
+     - AXI, faults, other clocks and resets, scan
+   * - N
+     - west
+     - east
+     - south, eastern part
+   * - FN
+     - east
+     - west
+     - south, western part
+   * - FS
+     - west
+     - east
+     - north, eastern part
+   * - S
+     - east
+     - west
+     - north, western part
+
+The rotations by 90 degrees and their mirrors are not allowed. They would
+put Metal2 pins on a side edge and Metal3 pins on the south or north edge,
+across their tracks, and lay the supply straps parallel to the chip's
+TopMetal2 straps. The die is a whole number of track pitches (5,125 x
+0.48 um by 3,978 x 0.42 um), so with its origin on the chip's Metal1 to
+Metal5 tracks every allowed orientation keeps the pins on them.
+
+Rebuilding the views
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Command
+     - What it does
+   * - ``make views``
+     - every view from ``5_finish`` with its GDS, then the read-back
+   * - ``make views FINAL=6_eco``
+     - the same from the ECO database
+   * - ``make views-check``
+     - the read-back alone
+   * - ``make views-doc VIEWS_RUN=Rnn``
+     - the tables of this document from the views, naming run Rnn
+
+The read-back loads each view in fresh OpenROAD and OpenSTA sessions. It
+reads the GDS, compares the LEF's pins with the DEF's, loads each Liberty
+model, links the netlist against the kit's cell and SRAM Liberty, reads
+the SDC, and asks of each SPEF that every net with a load be annotated.
+Two bad cases run with it and must fail every time: a SPEF with one net
+taken out, and an SDC that names a missing port and sources a file.
