@@ -58,6 +58,7 @@ if {[llength $setup_failing] + [llength $hold_failing] == 0} {
   puts $handle "changed_cells 0"
   close $handle
   write_stage 6_eco
+  write_verilog -remove_cells $fill_cells $build_dir/6_eco.v
   exit 0
 }
 if {[llength $setup_failing] + [llength $hold_failing] > $eco_max_endpoints} {
