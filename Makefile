@@ -247,3 +247,4 @@ picture: $(BUILD_DIR)/$(PICTURE_STAGE).def
 
 include scripts/checks/checks.mk
 include scripts/correlation/correlation.mk
+include eco/eco.mk
