@@ -1,0 +1,250 @@
+Flow library 1.0
+================
+
+The flow library in ``flow/lib`` takes a synthesized netlist of a hardened
+block on IHP SG13G2 through floorplan, placement with scan, clock trees,
+routing, fill, an ECO stage and the hand-off views. A block brings its own
+settings in ``flow/BLOCK/`` and its constraints in ``constraints/``. The
+release is 1.0.0 (``flow/lib/VERSION``). These notes describe the library as
+committed with that file. Mizar-SDP is the first block built with it.
+
+Stages
+------
+
+Each stage is one session of the layout tool. It reads the stage before it
+from ``BUILD_DIR``, writes ``N_STAGE.odb`` and ``N_STAGE.def`` there, keeps
+its reports in ``BUILD_DIR/reports/STAGE/`` and stops with ``ERROR:`` on a
+fault, so make never takes a broken database further.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Reads
+     - What it does
+   * - floorplan
+     - ``floorplan.tcl``, ``pdn.tcl``, ``scan_swap.tcl``
+     - the netlist
+     - runs the block's ``floorplan.tcl`` (outline, macros, pin sides), makes
+       the tracks, cuts rows round the macro halos, puts soft blockages in
+       narrow macro channels, places the pins, swaps every flop for its scan
+       twin, builds and checks the power grid, writes ``outline.txt``
+   * - place
+     - ``place.tcl``, ``scan_stitch.tcl``
+     - ``1_floorplan``
+     - global placement, scan stitching by location, repair of slew, load
+       and fanout, legalization, timing at the slow corner, a congestion
+       estimate, a picture and the placed netlist ``place/BLOCK.v``
+   * - cts
+     - ``cts.tcl``
+     - ``2_place``
+     - a buffer on every port, the clock trees, a root buffer for a clock
+       left without a tree, buffers on nets over the fanout limit, setup
+       repair, the balance of one clock to another's insertion delay, hold
+       repair in both modes at both repair corners
+   * - route
+     - ``route.tcl``
+     - ``3_cts``
+     - global routing with repair on its parasitics, delay cells where hold
+       still fails, antenna repair, detailed routing, then extraction with
+       the capacitance scaled for each corner. It stops on any router
+       or antenna violation
+   * - finish
+     - ``finish.tcl``
+     - ``4_route``
+     - repair on the route's extraction with the changed nets routed again,
+       fill cells, final checks, the netlist without fill, the final
+       extraction and timing, area figures and a picture
+   * - eco
+     - ``eco.tcl``
+     - ``5_finish``
+     - timing repair on the finished block's extraction, with the changed
+       nets routed again and fill put back. Where nothing fails it writes
+       the block unchanged, with its netlist (the Mizar-SDP ECO procedure
+       in ``eco/``)
+   * - views
+     - ``views.tcl``
+     - ``FINAL`` (``5_finish`` or ``6_eco``)
+     - one session a corner on the SPEF that the make rule extracts
+       beforehand as the sign-off does: the Liberty timing model from the
+       SDC without ``set_driving_cell``, and with the first corner the
+       abstract LEF, netlist and SDC
+   * - GDS
+     - ``gds.py``
+     - the DEF of ``FINAL``
+     - merges the routed DEF with the kit's cell and SRAM layouts in
+       KLayout, and copies pin shapes to the drawing datatype
+   * - picture
+     - ``image.tcl``
+     - a stage's DEF
+     - the placement and congestion pictures, drawn by OpenROAD
+
+``common.tcl`` is sourced by every layout stage. It checks the environment,
+sources the block's ``setup.tcl``, reads views and constraints, connects
+the supplies and holds the shared checks and timing reports. A stage stops
+where an SDC line matches no object, since the timer only warns and the path
+would go untimed.
+
+Files a block supplies
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Sourced by
+     - Must define
+   * - ``flow/BLOCK/setup.tcl``
+     - every stage, and the picture
+     - the variables in the next section
+   * - ``flow/BLOCK/floorplan.tcl``
+     - the floorplan stage, after the netlist is linked and the SDC read
+     - ``initialize_floorplan``, every macro placed and fixed, the pin
+       regions, and ``core_width``, ``core_height``, ``die_x1``, ``die_y1``,
+       ``cell_area`` and ``macro_area`` (um and um2) for ``outline.txt``
+   * - ``flow/BLOCK/clock.tcl``
+     - the cts stage
+     - the clock tree settings below
+   * - ``flow/BLOCK/eco.tcl``
+     - the eco stage
+     - the ECO settings below
+   * - ``constraints/BLOCK.func.sdc``, ``constraints/BLOCK.shift.sdc``
+     - every stage from the floorplan, by default
+     - the functional and shift modes (``SDC_FUNC`` and ``SDC_SHIFT``
+       name others)
+
+Every ``.tcl`` file in ``flow/lib`` and in ``flow/BLOCK`` that is not a
+stage script counts as an input of every stage, so a new one there makes
+make redo the whole layout.
+
+Variables of setup.tcl
+----------------------
+
+The library reads these and sets none of them. Sizes are in um, margins
+and slacks in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Used by
+     - Variables
+   * - every stage
+     - ``tech_lef``, ``cell_lef``, ``macro_lefs``, ``slow_libs``,
+       ``rc_file`` (wire values for estimates), ``dont_use_cells``,
+       ``num_threads``
+   * - cts, route, finish, eco
+     - ``repair_corners`` (such as ``slow fast``), ``corner_libs`` (a dict
+       from corner to its Liberty files, every repair and view corner, also
+       read by the views), ``min_routing_layer`` and ``max_routing_layer``
+       (also read by the floorplan), ``route_layer_adjustments``
+   * - floorplan
+     - ``track_layers``, ``track_x_pitch``, ``track_y_pitch``,
+       ``macro_halo``, ``channel_min``, ``soft_blockage_density``,
+       ``pin_hor_layer``, ``pin_ver_layer``, ``pin_min_distance``
+   * - power grid
+     - ``supply_pin_layer``, ``ring_layers``, ``ring_width``,
+       ``ring_spacing``, ``ring_core_offset``, ``rail_width``,
+       ``strap_m5_width``, ``strap_m5_pitch``, ``strap_m5_offset``,
+       ``strap_tm1_width``, ``strap_tm1_pitch``, ``strap_tm1_offset``,
+       ``sram_masters``, ``sram_strap_width``, ``sram_strap_pitch``
+   * - scan swap
+     - ``scan_swap`` (a dict from each plain flop to its scan twin),
+       ``tie_low_cell`` (master and pin)
+   * - place and scan stitching
+     - ``place_density``, ``place_timing_driven``, ``slew_margin``,
+       ``cap_margin``, ``scan_clocks`` (also where the cts stage looks for
+       clocks without a tree), ``scan_chain_count``,
+       ``scan_chain_max``, ``scan_band_height``, ``scan_no_end_patterns``,
+       ``scan_buffer_cell``
+   * - cts
+     - ``cts_setup_margin``, ``cts_hold_margin``, ``worst_endpoint_count``
+   * - route
+     - ``route_setup_margin``,
+       ``route_hold_margin``, ``hold_mend_cell``, ``hold_mend_max``,
+       ``route_min_setup_slack``, ``route_min_hold_slack``, ``diode_cell``,
+       ``antenna_ratio_margin``, ``rcx_rules``, ``rc_capacitance_scale``
+       (a dict from corner to its capacitance factor),
+       ``worst_endpoint_count``, and optionally ``signal_spacing``, a
+       spacing rule for every signal net that has none of its own
+   * - finish
+     - ``fill_cells``, ``hold_mend_cell``, ``hold_mend_max``,
+       ``rcx_rules``, ``rc_capacitance_scale``
+   * - eco
+     - ``fill_cells``, ``rcx_rules``, ``rc_capacitance_scale``
+   * - views
+     - ``fill_cells``
+
+``clock.tcl`` sets ``max_fanout``, ``cts_cluster_size``,
+``cts_cluster_diameter``, ``cts_root_buffer``, ``cts_buffers``,
+``clock_gate_cell``, ``cts_reference_clock``, ``cts_balanced_clock``,
+``cts_balance_cell``, ``cts_balance_tolerance`` and
+``cts_balance_buffers_max``. The balance step always runs: a block with no
+pair of clocks to balance names the same clock twice, and the loop then
+adds nothing. ``eco.tcl`` sets ``eco_setup_margin``, ``eco_hold_margin``,
+``eco_delay_cell`` and ``eco_max_endpoints``.
+
+The environment gives ``BLOCK``, ``BLOCK_DIR`` and ``BUILD_DIR`` (all
+stages), and optionally ``SDC_FUNC``, ``SDC_SHIFT``, ``SYNTH_NETLIST``
+(default ``BUILD_DIR/synth/BLOCK.v``), ``CTS_TOOL_FLAGS`` (the tree builder's
+own options), ``FINAL``, ``VIEWS_DIR``, ``VIEW_CORNER`` and ``VIEW_CORNERS``
+(views) and ``IMAGE_STAGE``, ``IMAGE_REPORTS`` and ``IMAGE_PIXELS``
+(pictures). Mizar-SDP's ``setup.tcl`` also reads ``PLATFORM_DIR`` and
+``NUM_THREADS``, which the library itself does not.
+
+Conventions
+-----------
+
+* The scan enable is the port ``scan_en``, and chain i runs from
+  ``scan_in[i]`` to ``scan_out[i]``, for i below ``scan_chain_count``. The
+  RTL declares these ports, with each ``scan_out`` driven by a tie or a
+  buffer on a tie.
+* Every kit flop (``sg13g2_df*``) has a twin in ``scan_swap``, since the
+  floorplan stops on a flop without one.
+* Every entry of ``scan_clocks`` is a clock port.
+* The supplies are VDD and VSS. The SRAMs' ``VDD!``, ``VDDARRAY!`` and
+  ``VSS!`` are connected to them.
+* The grid is Metal1 rails, Metal5 and TopMetal1 straps and a ring, with
+  denser Metal5 straps over each SRAM's Metal4 supply pins.
+* The stages add cells and nets under fixed names: ``scan_tie_low``,
+  ``scan_out_buffer_N``, ``CLOCK_root``, ``CLOCK_delay_N``,
+  ``fanout_buffer_N``, ``hold_mend_N``, ``finish_hold_N`` and
+  ``eco_hold_N``. A block's own instances and nets must not take these
+  names.
+
+Tools
+-----
+
+The stages were run with the synthesis and layout tools whose versions
+and steps the tool notes in ``tools/`` list. The Makefile reaches them
+through ``tools/tools.mk`` only, and the layout scripts keep to OpenROAD's
+commands. The pictures are drawn by OpenROAD 26Q2 and the GDS is merged
+with the klayout module 0.30.12 of ``$PYTHON_EXE``.
+
+Known limits of 1.0
+-------------------
+
+* ``cts.tcl`` names Mizar-SDP's clocks: the count of hold cells between
+  ``clk_axi`` and ``clk_core`` (line 210 and its report key) and the
+  comments of the balance step. Another block runs unchanged, but gets a
+  count of zero under that key. ``make check-flow-lib`` fails on these
+  lines until they take ``cts_reference_clock`` and ``cts_balanced_clock``.
+* A stage's stamp holds the names of its inputs as well as their contents,
+  so a build in another ``BUILD_DIR`` or ``PLATFORM_DIR`` redoes every stage
+  from synthesis, even where every file is the same.
+* The ECO stage repairs timing only. A functional ECO needs its edits on
+  the routed database, and the stage has no place for a block's edit
+  script yet.
+* The technology set-up in ``build/platform`` names its LEF, Liberty,
+  wire and extraction files by absolute path. A copied build keeps reading
+  the platform it was copied from until the two files ``platform.tcl`` and
+  ``platform.mk`` are pointed at the copy, which changes every stage's
+  stamp in turn.
+
+Checks
+------
+
+``make check-flow-lib`` fails where any file of ``flow/lib`` names the
+block, one of its RTL instances (``u_*``), one of its clock or reset ports,
+or its core or die size. ``make check-flow-lib-bad`` plants ``u_fifo`` in a
+copy of the library and passes only if the check fails on that line.
