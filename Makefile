@@ -248,3 +248,4 @@ picture: $(BUILD_DIR)/$(PICTURE_STAGE).def
 include scripts/checks/checks.mk
 include scripts/correlation/correlation.mk
 include eco/eco.mk
+include scripts/density/density.mk
