@@ -42,16 +42,29 @@ foreach {layer adjustment} $route_layer_adjustments {
 # SIGNAL SPACING
 # Where the block sets signal_spacing, every signal net without a rule of
 # its own keeps that spacing to its neighbours, so that its coupling stays
-# small and alike from net to net.
+# small and alike from net to net. Nets on a macro's pins keep the default
+# rule, since the pins stand closer than the wider spacing allows and the
+# gcells along a macro's pin edge overflowed with it.
+proc on_macro_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { return 1 }
+  }
+  return 0
+}
 if {[info exists signal_spacing]} {
   create_ndr -name signal_spacing -spacing $signal_spacing
   set spaced 0
+  set macro_nets 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getNonDefaultRule] ne "NULL"} { continue }
+    if {[on_macro_pin $net]} {
+      incr macro_nets
+      continue
+    }
     assign_ndr -ndr signal_spacing -net [$net getName]
     incr spaced
   }
-  puts "Route: $spaced signal nets keep the spacing $signal_spacing"
+  puts "Route: $spaced signal nets keep the spacing $signal_spacing, $macro_nets nets on macro pins the default"
 }
 
 # GLOBAL ROUTE
