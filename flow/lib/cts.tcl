@@ -21,8 +21,8 @@ define_shift_scenes
 
 # UNCONSTRAINED ENDPOINTS
 # Once port delays have a -reference_pin, the timer lists inputs that drive
-# nothing (the byte offsets of the AXI addresses) as unconstrained endpoints.
-# These are left out, and any other endpoint stops the stage.
+# nothing as unconstrained endpoints. These are left out, and any other
+# endpoint stops the stage.
 proc check_endpoints {report} {
   tee -quiet -file $report { check_setup -unconstrained_endpoints -verbose }
   set text [read [set handle [open $report]]]
@@ -146,14 +146,14 @@ tee -quiet -file $reports/skew_before_repair.rpt {report_clock_skew -digits 3}
 set repair_start [clock milliseconds]
 repair_timing -setup -setup_margin $cts_setup_margin
 
-# CLK_AXI AT CLK_CORE'S INSERTION DELAY
-# clk_axi is clk_core divided in the SoC, and its bus-side registers feed the
-# core shadows, so its tree ends where clk_core's does. Buffers at its root
-# make up the difference at the fast corner, where hold binds. This comes
-# after the setup repair, which may resize the trees within their skew bound
-# (it once took 0.1 ns off clk_core's), and ahead of the hold repair. The
-# trees are timed on global routes: placement estimates had clk_core's tree
-# 90 ps slower than it was once routed.
+# BALANCED CLOCK AT THE REFERENCE CLOCK'S INSERTION DELAY
+# The balanced clock is the reference clock divided outside the block, and
+# paths between them are timed as synchronous, so its tree ends where the
+# reference clock's does. Buffers at its root make up the difference at the
+# fast corner, where hold binds. This comes after the setup repair, which may
+# resize the trees within their skew bound, and ahead of the hold repair. The
+# trees are timed on global routes, since placement estimates read them up
+# to 90 ps off their routed delay.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -197,7 +197,7 @@ if {[catch {check_placement -verbose -report_file_name $reports/check_placement.
 connect_supplies
 check_supplies
 
-# HOLD CELLS BETWEEN CLK_AXI AND CLK_CORE
+# HOLD CELLS BETWEEN THE BALANCED CLOCKS
 # Each new cell is charged to the clocks of the shortest path through it.
 estimate_parasitics -placement
 set crossing_cells 0
@@ -207,7 +207,7 @@ foreach name $hold_cells {
   tee -quiet -variable path [list report_checks -path_delay min -through $pin -scenes fast]
   if {[regexp {Startpoint: \S+\s+\([^)]*clocked by ([^)\s]+)\)} $path -> launch] &&
       [regexp {Endpoint: \S+\s+\([^)]*clocked by ([^)\s]+)\)} $path -> capture] &&
-      [lsort [list $launch $capture]] eq {clk_axi clk_core}} {
+      [lsort [list $launch $capture]] eq [lsort [list $cts_reference_clock $cts_balanced_clock]]} {
     incr crossing_cells
   }
 }
@@ -232,7 +232,7 @@ puts $handle "root_buffers_$cts_balanced_clock $root_buffers"
 puts $handle "clocks_without_tree $untreed"
 puts $handle "fanout_buffers $fanout_buffers"
 puts $handle "hold_cells [llength $hold_cells]"
-puts $handle "hold_cells_clk_axi_clk_core $crossing_cells"
+puts $handle "hold_cells_${cts_balanced_clock}_${cts_reference_clock} $crossing_cells"
 puts $handle [format "tree_s %.1f" $tree_seconds]
 puts $handle [format "repair_s %.1f" $repair_seconds]
 puts $handle [format "stage_s %.1f" [expr {([clock milliseconds] - $stage_start) / 1000.0}]]
