@@ -133,7 +133,7 @@ $(BUILD_DIR)/%.gds: $(STAMPS)/gds_%.md5
 # instead. Each view is then read back in sessions of its own.
 VIEWS_DIR = $(BUILD_DIR)/views
 VIEW_CORNERS = slow typ fast
-VIEWS_EXTRACT = scripts/views/extract.tcl
+VIEWS_EXTRACT = $(FLOW_LIB)/extract.tcl
 VIEWS_CHECK = python3 scripts/views/check_views.py --views $(VIEWS_DIR) --block $(BLOCK) --corners "$(VIEW_CORNERS)" \
               --def $(BUILD_DIR)/$(FINAL).def --gds $(BUILD_DIR)/$(FINAL).gds --macros "$(MACROS)" \
               --work $(BUILD_DIR)/views_check

@@ -141,6 +141,25 @@ proc write_stage {name} {
   write_def $::build_dir/$name.def
 }
 
+# EXTRACTION AS SIGN-OFF EXTRACTS
+# OpenROAD extracts a written DEF by extract.tcl, and each repair corner and
+# its shift scene read the corner's scaled SPEF. The layout tool's own
+# extraction read some long nets 5 to 6% under sign-off's, which left slew
+# violations that only sign-off saw.
+proc read_signoff_parasitics {def dir corners} {
+  file mkdir $dir
+  if {[catch {exec env EXTRACT_DEF=$def EXTRACT_DIR=$dir EXTRACT_CORNERS=$corners \
+        openroad -no_init -no_splash -threads $::num_threads -exit $::lib_dir/extract.tcl >& $dir/extract.log} message]} {
+    stage_fail "extraction failed, see $dir/extract.log: $message"
+  }
+  foreach corner $corners {
+    set spef $dir/$::block_name.$corner.spef
+    if {![file exists $spef]} { stage_fail "extraction wrote no $spef" }
+    read_spef -corner $corner $spef
+    read_spef -corner shift_$corner $spef
+  }
+}
+
 # MODES
 # Shift mode times the three clocks as one system, so the stages from the
 # clock tree on repair and report its hold along with the functional mode's.

@@ -137,26 +137,7 @@ write_stage 6_eco
 write_verilog -remove_cells $fill_cells $build_dir/6_eco.v
 
 # TIMING AFTER THE ECO
-# The block is extracted once written, and each corner reads the extraction
-# with its capacitance scaled.
-file mkdir $build_dir/eco
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/eco/$block_name.spef
-set text [read [set handle [open $build_dir/eco/$block_name.spef]]]
-close $handle
-if {![regexp -line {^\*C_UNIT\s+([\d.]+)\s+(\S+)} $text unit_line unit_value unit_name]} {
-  stage_fail "no *C_UNIT in the SPEF"
-}
-foreach corner $repair_corners {
-  set scaled $build_dir/eco/$block_name.$corner.spef
-  set unit "*C_UNIT [expr {$unit_value * [dict get $rc_capacitance_scale $corner]}] $unit_name"
-  set handle [open $scaled w]
-  puts -nonewline $handle [string map [list $unit_line $unit] $text]
-  close $handle
-  read_spef -corner $corner $scaled
-  read_spef -corner shift_$corner $scaled
-}
-unset text
+read_signoff_parasitics $build_dir/6_eco.def $build_dir/eco $repair_corners
 read_modes
 set handle [open $reports/eco.txt a]
 puts $handle "setup_failing_after [llength [failing_endpoints max 0]]"

@@ -20,24 +20,6 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 read_modes
 define_shift_scenes
 
-# Each corner reads the extraction with its capacitance scaled.
-proc read_scaled_spef {spef} {
-  set text [read [set handle [open $spef]]]
-  close $handle
-  if {![regexp -line {^\*C_UNIT\s+([\d.]+)\s+(\S+)} $text unit_line unit_value unit_name]} {
-    stage_fail "no *C_UNIT in $spef"
-  }
-  foreach corner $::repair_corners {
-    set scaled [file rootname $spef].$corner.spef
-    set unit "*C_UNIT [expr {$unit_value * [dict get $::rc_capacitance_scale $corner]}] $unit_name"
-    set handle [open $scaled w]
-    puts -nonewline $handle [string map [list $unit_line $unit] $text]
-    close $handle
-    read_spef -corner $corner $scaled
-    read_spef -corner shift_$corner $scaled
-  }
-}
-
 proc failing_hold {} {
   set failing {}
   foreach scene $::timing_scenes {
@@ -140,12 +122,7 @@ write_stage 5_finish
 write_verilog -remove_cells $fill_cells $build_dir/5_finish.v
 
 # FINAL TIMING
-# Extraction comes after the database is written, since it drops the
-# router's patches.
-file mkdir $build_dir/finish
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/finish/$block_name.spef
-read_scaled_spef $build_dir/finish/$block_name.spef
+read_signoff_parasitics $build_dir/5_finish.def $build_dir/finish $repair_corners
 read_modes
 set still_failing [failing_hold]
 

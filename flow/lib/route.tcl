@@ -149,26 +149,7 @@ check_macros
 write_stage 4_route
 
 # EXTRACTED TIMING
-# The rules have one model. Each corner reads the SPEF with its capacitance
-# scaled, as the sign-off timing does.
-file mkdir $build_dir/route
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/route/$block_name.spef
-set text [read [set handle [open $build_dir/route/$block_name.spef]]]
-close $handle
-if {![regexp -line {^\*C_UNIT\s+([\d.]+)\s+(\S+)} $text unit_line unit_value unit_name]} {
-  stage_fail "no *C_UNIT in the SPEF"
-}
-foreach corner $repair_corners {
-  set scaled $build_dir/route/$block_name.$corner.spef
-  set unit "*C_UNIT [expr {$unit_value * [dict get $rc_capacitance_scale $corner]}] $unit_name"
-  set handle [open $scaled w]
-  puts -nonewline $handle [string map [list $unit_line $unit] $text]
-  close $handle
-  read_spef -corner $corner $scaled
-  read_spef -corner shift_$corner $scaled
-}
-unset text
+read_signoff_parasitics $build_dir/4_route.def $build_dir/route $repair_corners
 read_modes
 write_timing $reports/timing.txt $timing_scenes
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 3 > $reports/setup.rpt

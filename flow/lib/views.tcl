@@ -21,7 +21,7 @@ read_db $build_dir/$final.odb
 set ::clock_tree_built 1
 
 # PARASITICS
-# Extracted as sign-off extracts, by scripts/views/extract.tcl.
+# Extracted as sign-off extracts, by extract.tcl.
 set spef $views_dir/$block_name.$corner.spef
 if {![file exists $spef]} { stage_fail "missing SPEF $spef" }
 read_spef $spef

@@ -56,6 +56,25 @@ def run_step(step, extracted):
         raise CheckError(f"the {step} step exited {status}" + (f": {errors[0]}" if errors else "") + f", see {log}")
 
 
+def extract(routed_def):
+    """The routed DEF extracted as sign-off extracts it, where no sign-off SPEF exists yet."""
+    environment = dict(os.environ, TMPDIR="/tmp", BLOCK="mizar_sdp", BLOCK_DIR="flow/mizar_sdp",
+                       EXTRACT_DEF=routed_def, EXTRACT_DIR=args.work, EXTRACT_CORNERS="typ")
+    log = os.path.join(args.work, "extract.log")
+    try:
+        with open(log, "w") as handle:
+            status = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "flow/lib/extract.tcl"],
+                                    stdout=handle, stderr=subprocess.STDOUT, env=environment,
+                                    timeout=args.timeout).returncode
+    except FileNotFoundError:
+        raise CheckError("openroad not found")
+    except subprocess.TimeoutExpired:
+        raise CheckError(f"the extraction ran over {args.timeout} s")
+    if status != 0:
+        raise CheckError(f"the extraction exited {status}, see {log}")
+    return os.path.join(args.work, "mizar_sdp.typ.spef")
+
+
 def spef_caps(path):
     """Total capacitance of each net in fF, by its unescaped name."""
     if not os.path.isfile(path):
@@ -123,10 +142,8 @@ def check():
         folder = args.work
         os.makedirs(folder, exist_ok=True)
         signoff = sorted(glob.glob(args.signoff_spef))
-        extracted_path = signoff[0] if signoff else os.path.join(folder, "extracted.spef")
-        run_step("estimate", extracted_path if signoff else "")
-        if not signoff:
-            run_step("extract", "")
+        run_step("estimate", signoff[0] if signoff else "")
+        extracted_path = signoff[0] if signoff else extract(args.routed_def)
 
     estimated = spef_caps(os.path.join(folder, "global_route.spef"))
     extracted = spef_caps(extracted_path)

@@ -16,24 +16,12 @@ foreach lib $slow_libs {
 }
 
 # GLOBAL-ROUTE ESTIMATE
-if {$::env(CORRELATION_STEP) eq "estimate"} {
-  if {![file exists $::env(ROUTE_DB)]} { give_up "missing global-route database $::env(ROUTE_DB)" }
-  read_db $::env(ROUTE_DB)
-  source $rc_file
-  tee -quiet -file $work/layer_rc.txt { report_layer_rc }
-  set handle [open $work/layer_rc.txt a]
-  puts $handle "set by $rc_file"
-  close $handle
-  estimate_parasitics -global_routing -spef_file $work/global_route.spef
-  report_wire_length -net [get_nets *] -global_route -file $work/lengths.csv
-  exit 0
-}
-
-# OWN EXTRACTION
-# The routed DEF with the kit's rules, where no sign-off SPEF exists yet
-if {![file exists $::env(ROUTED_DEF)]} { give_up "missing routed DEF $::env(ROUTED_DEF)" }
-if {![info exists ::env(RCX_RULES)] || ![file exists $::env(RCX_RULES)]} { give_up "no extraction rules (RCX_RULES)" }
-read_def $::env(ROUTED_DEF)
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $work/extracted.spef
+if {![file exists $::env(ROUTE_DB)]} { give_up "missing global-route database $::env(ROUTE_DB)" }
+read_db $::env(ROUTE_DB)
+source $rc_file
+tee -quiet -file $work/layer_rc.txt { report_layer_rc }
+set handle [open $work/layer_rc.txt a]
+puts $handle "set by $rc_file"
+close $handle
+estimate_parasitics -global_routing -spef_file $work/global_route.spef
+report_wire_length -net [get_nets *] -global_route -file $work/lengths.csv
