@@ -120,14 +120,14 @@ set place_timing_driven 1
 set slew_margin 10
 set cap_margin 10
 # Stage margin: over the 200 worst endpoints, placement slack read at most
-# 0.179 ns above sign-off slack (mean +0.009 ns, run R04).
-set place_setup_margin 0.2
+# 0.247 ns above sign-off slack (mean -0.030 ns, run R10f).
+set place_setup_margin 0.3
 
 # CLOCK TREE AND REPAIR
 set repair_corners {slow fast}
-# Stage margin and repair target: clock-tree slack read at most 0.020 ns above
-# sign-off slack (mean -0.026 ns, run R04).
-set cts_setup_margin 0.1
+# Stage margin and repair target: clock-tree slack read at most 0.066 ns above
+# sign-off slack (mean -0.013 ns, run R10f).
+set cts_setup_margin 0.15
 set cts_hold_margin 0.1
 set worst_endpoint_count 200
 
@@ -140,9 +140,9 @@ set route_layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.1 Metal5 0.1}
 # alike from net to net, so that one value a layer prices it (run R10). The
 # routing resources allow it: signal wire filled about a fifth of the tracks.
 set signal_spacing {Metal2:Metal5 *2}
-# Stage margin and repair target: global-route slack read at most 0.024 ns
-# above sign-off slack (mean -0.034 ns, run R04).
-set route_setup_margin 0.05
+# Stage margin and repair target: global-route slack read at most 0.127 ns
+# above sign-off slack (mean -0.017 ns, run R10f).
+set route_setup_margin 0.25
 set route_hold_margin 0.1
 set hold_mend_cell sg13g2_dlygate4sd3_1
 set hold_mend_max 20
