@@ -46,16 +46,18 @@ fault, so make never takes a broken database further.
    * - route
      - ``route.tcl``
      - ``3_cts``
-     - global routing with repair on its parasitics, delay cells where hold
-       still fails, antenna repair, detailed routing, then extraction with
-       the capacitance scaled for each corner. It stops on any router
+     - a spacing rule on every signal net where the block sets
+       ``signal_spacing``, global routing with repair on its parasitics,
+       delay cells where hold still fails, antenna repair, detailed routing,
+       then extraction of the written DEF as sign-off extracts it
+       (``extract.tcl``). It stops on global-route overflow and on any router
        or antenna violation
    * - finish
      - ``finish.tcl``
      - ``4_route``
      - repair on the route's extraction with the changed nets routed again,
        fill cells, final checks, the netlist without fill, the final
-       extraction and timing, area figures and a picture
+       extraction (``extract.tcl``) and timing, area figures and a picture
    * - eco
      - ``eco.tcl``
      - ``5_finish``
@@ -70,6 +72,14 @@ fault, so make never takes a broken database further.
        beforehand as the sign-off does: the Liberty timing model from the
        SDC without ``set_driving_cell``, and with the first corner the
        abstract LEF, netlist and SDC
+   * - extraction
+     - ``extract.tcl``
+     - a written DEF
+     - run in OpenROAD by the route, finish and ECO stages and by the views:
+       OpenRCX with the kit's rules on the DEF and the technology LEF's via
+       resistances, one SPEF a corner with its capacitance scaled by
+       ``rc_capacitance_scale``. The layout tool's own extraction read some
+       long nets 5 to 6% under this one
    * - GDS
      - ``gds.py``
      - the DEF of ``FINAL``
@@ -224,11 +234,6 @@ with the klayout module 0.30.12 of ``$PYTHON_EXE``.
 Known limits of 1.0
 -------------------
 
-* ``cts.tcl`` names Mizar-SDP's clocks: the count of hold cells between
-  ``clk_axi`` and ``clk_core`` (line 210 and its report key) and the
-  comments of the balance step. Another block runs unchanged, but gets a
-  count of zero under that key. ``make check-flow-lib`` fails on these
-  lines until they take ``cts_reference_clock`` and ``cts_balanced_clock``.
 * A stage's stamp holds the names of its inputs as well as their contents,
   so a build in another ``BUILD_DIR`` or ``PLATFORM_DIR`` redoes every stage
   from synthesis, even where every file is the same.
