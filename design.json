@@ -84,7 +84,8 @@
       "+test=reset_min +axi_phase=1",
       "+test=pixel_errors",
       "+test=frozen",
-      "+test=axi +axi_phase=1"
+      "+test=axi +axi_phase=1",
+      "+test=frame_size"
     ]
   },
   "spec": "doc/spec.rst",
