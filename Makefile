@@ -207,7 +207,7 @@ SIGNOFF_FLAGS ?=
 signoff: $(BUILD_DIR)/$(FINAL).gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) -k --no-print-directory check-floorplan own-checks own-checks-bad || status=1; \
+	$(MAKE) -k --no-print-directory check-floorplan own-checks own-checks-bad bench-misses || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
@@ -249,3 +249,4 @@ include scripts/checks/checks.mk
 include scripts/correlation/correlation.mk
 include eco/eco.mk
 include scripts/density/density.mk
+include formal/formal.mk

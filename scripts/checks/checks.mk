@@ -10,7 +10,7 @@ export PYTHONDONTWRITEBYTECODE := 1
 
 OWN_CHECKS = check-latency check-reset-x check-scan-shift check-tm2 check-correlation check-stage-margins
 
-.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
+.PHONY: own-checks own-checks-bad bench-misses $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
 
 # Every check runs, and the target fails if any of them failed.
 own-checks:
@@ -78,3 +78,9 @@ check-stage-margins-bad:
 	$(call expect_failure,python3 scripts/checks/check_stage_margins.py --setup $(CHECK_CASES)/stage_margins/setup.tcl \
 	  --reports $(CHECK_CASES)/stage_margins/reports --signoff $(CHECK_CASES)/stage_margins/signoff/func \
 	  --endpoints 3,$(CHECKS_DIR)/stage_margins_bad.log,route:)
+
+# LISTED MISSES
+# Bench runs that fail on the frozen RTL; the target fails while any of them
+# does, and make signoff runs it after the own checks.
+bench-misses:
+	python3 scripts/checks/bench_misses.py --sim '$(SIM_RUN)'
