@@ -62,11 +62,11 @@ The one port path among them is ``scan_in[11]`` into its ``clk_pix``
 chain in functional mode, where the scan data has no effect.
 
 Timed flat from the netlist, SPEF and SDC with the kit's Liberty, the block
-has +0.770 ns of setup slack at the slow corner and +0.045 ns of hold slack
-at the fast one (run R07). Sign-off reads the flow platform's copy of the
-cell Liberty, revision 0.1.3 against the kit's 0.1.4. With sign-off's
-Liberty the same views give the sign-off figures of run R05 (+0.795 and
-+0.061 ns).
+has +0.695 ns of setup slack at the slow corner and +0.065 ns of hold slack
+at the fast one (run R11). Sign-off reads the flow platform's copy of the
+cell Liberty, revision 0.1.3 against the kit's 0.1.4, and gives +0.730 and
++0.079 ns on the same layout (run R11). In run R07 the views with sign-off's
+Liberty gave exactly the sign-off figures of that layout.
 
 Pins and budgets
 ----------------
@@ -105,9 +105,9 @@ Clocks
 * In shift mode every clock runs at 40 ns.
 
 Inside the block the two synchronous trees are balanced to each other. At
-the slow corner the mean arrival at the registers is 1.733 ns on
-``clk_core``, 1.686 ns on ``clk_axi`` and 0.600 ns on ``clk_pix`` (run
-R05). The insertion delays of the models are in the clock table under Pins
+the slow corner the mean arrival at the registers is 2.030 ns on
+``clk_core``, 2.087 ns on ``clk_axi`` and 0.817 ns on ``clk_pix`` (run
+R11). The insertion delays of the models are in the clock table under Pins
 and budgets.
 
 Resets
@@ -168,8 +168,8 @@ grid that only connects (``add_pdn_connect``) the two layers.
 
 The specification's static IR drop limit is 3% per rail, 36 mV of the
 1.20 V typical supply, and the drop inside the block adds to that of the
-chip's grid. The block's own drop was found on the workload run of R05
-(48.5 mW at the typical corner), fed at its TopMetal1 pins:
+chip's grid. The block's own drop was found on the workload run of R11
+(48.4 mW at the typical corner), fed at its TopMetal1 pins:
 
 .. list-table::
    :header-rows: 1
@@ -180,16 +180,16 @@ chip's grid. The block's own drop was found on the workload run of R05
      - Share of the 3% (36 mV)
      - Left for the chip's grid
    * - ``VDD``
-     - 0.80 mV (0.066%)
-     - 2.2%
-     - 35.2 mV (2.93%)
+     - 0.71 mV (0.059%)
+     - 2.0%
+     - 35.3 mV (2.94%)
    * - ``VSS``
-     - 0.57 mV (0.048%)
-     - 1.6%
+     - 0.61 mV (0.051%)
+     - 1.7%
      - 35.4 mV (2.95%)
 
 The chip's grid must therefore hold its own drop down to the block's
-TopMetal1 pins within 35.2 mV on ``VDD`` and 35.4 mV on ``VSS``.
+TopMetal1 pins within 35.3 mV on ``VDD`` and 35.4 mV on ``VSS``.
 
 TopMetal2 and metal fill
 ------------------------
@@ -201,8 +201,61 @@ in the abstract.
 Metal fill
 ~~~~~~~~~~
 
-The block carries no metal fill, so the chip's fill covers it on every
-layer after the GDS merge, where the kit's density rules are judged.
+Metal fill and the kit's density rules belong to the chip. The block is
+delivered without fill, and the chip's fill covers it on every layer after
+the GDS merge, where the rules are judged. ``make density`` measures the
+block's own metal over the kit's 800 x 800 um windows (400 um step) and
+over the whole block. In run R11 it reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Kit windows
+     - Any window at 20 um steps
+     - Whole block
+     - Kit's rule
+   * - Metal1
+     - 22.3 to 26.5%
+     - 22.3 to 28.0%
+     - 24.4%
+     - 25 to 75% a window, 35 to 60% global
+   * - Metal2
+     - 9.1 to 15.9%
+     - 8.5 to 19.5%
+     - 14.3%
+     - the same
+   * - Metal3
+     - 11.0 to 18.1%
+     - 10.5 to 21.8%
+     - 16.2%
+     - the same
+   * - Metal4
+     - 11.6 to 20.1%
+     - 10.4 to 23.5%
+     - 17.7%
+     - the same
+   * - Metal5
+     - 14.5 to 19.4%
+     - 14.2 to 19.7%
+     - 16.8%
+     - the same
+   * - TopMetal1
+     - 5.6 to 6.8%
+     - 5.6 to 7.0%
+     - 6.3%
+     - 25 to 70% global
+   * - TopMetal2
+     - none
+     - none
+     - 0%
+     - 25 to 70% global
+
+No window of the block's own metal reaches a maximum, so fill over the
+block can bring every layer to the kit's minima without breaking one. The
+abstract obstructs Metal1 to TopMetal1 over the whole die, so fill inside
+the outline must be placed against the block's GDS, not its LEF. Activ and
+GatPoly densities were not judged.
 
 Instances and orientation
 -------------------------
