@@ -70,3 +70,63 @@ check compares; it is written by ``signoff run --record``.
      - 0
      - 1,195,227
      - R05 release run from a clean checkout
+   * - R06
+     - ``bff4727`` to ``344b757``
+     - bench, mutants, proofs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - R06 mutant survivors
+   * - R07
+     - ``836c19d``, R05 layout
+     - views and read-back
+     - 0.000 (+0.770 flat)
+     - 0.000
+     - +0.045
+     - n/a
+     - n/a
+     - 1,195,227
+     - R07 hand-off views
+   * - R08
+     - ``8ca57b9``, R05 layout
+     - ECO stage, density
+     - 0.000 (+0.795)
+     - 0.000
+     - +0.061
+     - n/a
+     - n/a
+     - 1,195,227
+     - R08 ECO stage and metal density
+   * - R09
+     - ``9badf12``, R05 layout
+     - correlation diagnosis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - R09 correlation diagnosis
+   * - R10a to R10f
+     - ``112d07a`` to ``18e4099``
+     - finish (own extraction); R10d to R10f sign-off timing
+     - 0.000 (finish +0.552 to +0.714)
+     - 0.000
+     - +0.030 to +0.071
+     - 0 (4 and 1 in two tries between R10c and R10d)
+     - 0
+     - 1,172,634 (R10a) to 1,190,825
+     - R10 correlation attempts
+   * - R11
+     - ``9e6ece3``
+     - sign-off from a clean checkout, with record
+     - 0.000 (+0.730)
+     - 0.000
+     - +0.079
+     - 0
+     - 0
+     - 1,189,851
+     - R11 record run
