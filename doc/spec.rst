@@ -464,10 +464,13 @@ a failing test.
 * Every macro has a 40 um halo. The north row needs 2,066 um of the
   2,380 um core width, so the palette stays in it.
 
-Signals route on Metal1 to Metal5. The grid uses Metal1 rails, Metal5
-horizontal straps that also cross each SRAM's Metal4 supply pins, and
-TopMetal1 vertical straps. The block's supply pins are on TopMetal1, and
-nothing is drawn on TopMetal2.
+Signals route on Metal1 to Metal5, every signal net at twice the layers'
+spacing but for the nets on SRAM pins, and the cells are spread evenly over
+the core. Both keep the global-route estimate of each net's wire capacitance
+close to extraction, as the Mizar-SDP wire correlation report describes. The
+grid uses Metal1 rails, Metal5 horizontal straps that also cross each SRAM's
+Metal4 supply pins, and TopMetal1 vertical straps. The block's supply pins
+are on TopMetal1, and nothing is drawn on TopMetal2.
 
 Clock trees and scan
 --------------------

@@ -85,9 +85,9 @@ Attempt 2: cells spread evenly
 With ``place_density uniform`` in place of 0.60 the cells fill the core, the
 empty band along the west edge included. The edge tiles, where lone wires
 had read half the C per um of the middle, came up from 10 to 35% of nets
-with their C per um within 20% to 67 to 79%. The figure rose only to 79.0%, because within each
-tile the spread stayed as it was, and the wires grew by 15%. The placed
-slack rose from +0.485 to +0.847 ns.
+with their C per um within 20% to 67 to 79%. The figure rose only to 79.0%,
+because within each tile the spread stayed as it was, and the wires grew by
+15%. The placed slack rose from +0.485 to +0.847 ns.
 
 Attempt 3: signal wires at twice the spacing
 --------------------------------------------
@@ -112,9 +112,9 @@ Two things followed from the runs:
   the nets that a first pass misses by more than a factor of two (251 of
   42,540 in R10c, whose extraction holds little of their routed wire).
 * Global routing overflowed by one to four tracks in vertical gcells along
-  the SRAMs' pin edges, in two tries between R10c and R10d. The SRAM pins stand closer than
-  the wider spacing allows, so the 1,987 nets on macro pins keep the
-  default rule, and global routing then ends with no overflow.
+  the SRAMs' pin edges, in two tries between R10c and R10d. The SRAM pins
+  stand closer than the wider spacing allows, so the 1,987 nets on macro
+  pins keep the default rule, and global routing then ends with no overflow.
 
 R10d also failed the sign-off slew check at the slow corner on two pins
 (2.535 ns against 2.507 on a repair buffer, 0.615 against 0.595 on an SRAM
