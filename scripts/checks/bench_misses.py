@@ -1,8 +1,6 @@
 #!/usr/bin/env python3
 import argparse
 import os
-import shlex
-import subprocess
 
 import simulation
 from simulation import CheckError, result_line
@@ -31,24 +29,15 @@ def check():
     period = design["clocks"][0]["period_ns"]
     passed = True
     for name, plusargs in MISSES.items():
-        command = shlex.split(args.sim.format(files=file_list, top=bench["top"])) + plusargs + [f"+period_ns={period}"]
         log = os.path.join(args.work, f"{name}.log")
-        try:
-            result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                                    timeout=args.timeout, env=dict(os.environ, TMPDIR="/tmp"))
-        except FileNotFoundError:
-            raise CheckError(f"simulator {command[0]} not found")
-        except subprocess.TimeoutExpired:
-            raise CheckError(f"run {name} ran over {args.timeout} s")
-        with open(log, "w") as handle:
-            handle.write(" ".join(command) + "\n" + result.stdout)
-        lines = result.stdout.splitlines()
+        status, lines = simulation.run_status(args.sim, file_list, bench["top"], log, args.timeout,
+                                              plusargs + [f"+period_ns={period}"])
         failures = [line for line in lines if line.startswith("BENCH FAIL")]
-        bench_passed = result.returncode == 0 and not failures and lines and lines[-1].startswith("BENCH PASS")
+        bench_passed = status == 0 and not failures and lines and lines[-1].startswith("BENCH PASS")
         if bench_passed:
             passed &= result_line(True, name, f"the run passes now ({' '.join(plusargs)}), so it leaves the list")
         else:
-            reason = failures[0] if failures else f"exit {result.returncode}, see {log}"
+            reason = failures[0] if failures else f"exit {status}, see {log}"
             passed &= result_line(False, name, f"{' '.join(plusargs)}: {reason}")
     return passed
 

@@ -49,11 +49,11 @@ def write_file_list(path, files):
         handle.write("".join(name + "\n" for name in files))
 
 
-def run(template, file_list, top, log_path, timeout_s):
-    """Compile and run a bench; returns its printed lines."""
+def run_status(template, file_list, top, log_path, timeout_s, plusargs=()):
+    """Compile and run a bench; returns its exit status and printed lines."""
     if not template:
         raise CheckError("no simulator command given (the SIM_RUN templates of tools/tools.mk)")
-    command = shlex.split(template.format(files=file_list, top=top))
+    command = shlex.split(template.format(files=file_list, top=top)) + list(plusargs)
     environment = dict(os.environ, TMPDIR="/tmp")
     try:
         result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
@@ -64,9 +64,15 @@ def run(template, file_list, top, log_path, timeout_s):
         raise CheckError(f"simulation of {top} ran over {timeout_s} s")
     with open(log_path, "w") as handle:
         handle.write(" ".join(command) + "\n" + result.stdout)
-    if result.returncode != 0:
-        raise CheckError(f"simulation of {top} exited {result.returncode}, see {log_path}")
-    return result.stdout.splitlines()
+    return result.returncode, result.stdout.splitlines()
+
+
+def run(template, file_list, top, log_path, timeout_s):
+    """Compile and run a bench that must exit 0; returns its printed lines."""
+    status, lines = run_status(template, file_list, top, log_path, timeout_s)
+    if status != 0:
+        raise CheckError(f"simulation of {top} exited {status}, see {log_path}")
+    return lines
 
 
 def result_line(passed, name, text):
