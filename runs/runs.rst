@@ -130,3 +130,13 @@ check compares; it is written by ``signoff run --record``.
      - 0
      - 1,189,851
      - R11 record run
+   * - R12
+     - ``a07e942``
+     - release run from a clean checkout, record compared
+     - 0.000 (+0.730)
+     - 0.000
+     - +0.079
+     - 0
+     - 0
+     - 1,189,851
+     - R12 release run

@@ -13,55 +13,56 @@ the safety island.
 ![Routed block](doc/images/mizar_sdp.png)
 
 The routed block (`make picture`, from `build/mizar_sdp/5_finish.def` of
-run R11): icon banks on the north and south edges, palette and line buffers
-on the east edge, the FIFO beside the east pixel pins, the AXI, fault, clock
+runs R11 and R12): icon banks on the north and south edges, palette and
+line buffers on the east edge, the FIFO beside the east pixel pins, the AXI, fault, clock
 and scan pins in the south-east, and the cells spread over the whole core.
 
 ## Release 1.0
 
 Release 1.0 of the block and of its flow library (`flow/lib/VERSION`
-1.0.0, notes in `doc/flow_lib.rst`) is this commit, tagged `mizar-sdp-1.0`
-and `flow-lib-1.0`. Its release run from a clean checkout is recorded in
-`runs/` (R12). The figures below come from run R11, `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of commit `9e6ece3`, whose
-build inputs are this commit's but for the bench's new run, which R11's
-mutant figures do not yet include.
+1.0.0, notes in `doc/flow_lib.rst`) is commit `a07e942`, tagged
+`mizar-sdp-1.0` and `flow-lib-1.0`. Later commits change documents and
+checks only. Its release run R12, `make signoff` from a clean checkout of
+that commit with `build/` empty, took 61 minutes:
 
-The block is not signed off. The sign-off command passes (`SIGNOFF PASS
-mizar_sdp: 29 passed; not applicable: frozen, rebuilt, levels, faults,
-record`) and every own check passes, both correlation targets included, but
-one bench run fails on the frozen RTL and stays in as a listed miss (State,
-below).
+    SIGNOFF PASS mizar_sdp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every own check passed in that run, both correlation targets included
+(90.6% of the nets over 20 um within 20%, mean -4.8%), and each failed on
+its bad input. The block is nevertheless not signed off: one bench run,
+listed as a miss, fails on the frozen RTL (State, below), so `make signoff`
+ends with an error. The views were built and read back in the same run.
 
 ## Targets and results
 
-Run R11 at the slow corner (1.08 V, 125 C) with 5% OCV unless a row says
-otherwise.
+Run R12 (commit `a07e942`) at the slow corner (1.08 V, 125 C) with 5% OCV
+unless a row says otherwise. R11, the record run of the same layout, gave
+the same figures.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| clk_core setup, func | 8.333 ns, slow corner | +0.730 ns worst slack (typical +1.509, fast +1.906) | R11 | met |
-| clk_axi, clk_pix setup, func | 16.667 ns, 10.101 ns | included in the slack above | R11 | met |
-| Hold, every mode and corner | 50 ps uncertainty | +0.079 ns worst (fast corner) | R11 | met |
-| Shift mode | 40 ns | setup +14.34 ns, hold +0.312 ns at slow | R11 | met |
-| Port budgets and skew at port registers | 5.4 / 4.0 / 7.5 / 4.2 ns | sign-off `sdc` and `clocks` pass, port skew 0.103 ns | R11 | met |
-| Throughput | 119.9 Mpix/s | 120.00 Mpix/s | bench, R11 | met |
-| Main-pipe latency | at most 7 core cycles | 5 cycles for all 1,536 pixels | own check, R11 | met |
-| Switchover | fallback from the first pixel of frame N+1 | bench run `switchover` passes | bench, R11 | met |
-| Static IR drop | 3% per rail | 0.059% (0.71 mV) on VDD, 0.051% on VSS | R11 | met |
-| Outline | die at most 4,110,070 um2 | 2,460.00 x 1,670.76 um, 4,110,070 um2 | R11 | met |
-| Starting utilization | 52% | 52.0% (core 2,379.4 x 1,587.6 um, aspect 1.50) | R11 | met |
-| Layers | signals Metal1 to Metal5, nothing on TopMetal2 | sign-off `routing` passes, 0 TopMetal2 shapes | R11 | met |
-| Wire capacitance, mean | within 10% of extraction | -4.8% | own check, R11 | met |
-| Wire capacitance, per net | 90% of nets over 20 um within 20% | 90.6% of 45,640 | own check, R11 | met |
-| Stage margins | 200 worst endpoints within each stage's margin | largest +0.247 / +0.066 / +0.127 ns against 0.30 / 0.15 / 0.25 ns | own check, R11 | met |
-| DRC, LVS | no marker, no waiver | 0 markers (main and extra rules), LVS 13 of 13 | R11 | met |
-| Coverage | 90% of lines and branches | 98.6% lines, 97.4% branches | R11 | met |
-| Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 16 of 20 (17 of 20 with the `frame_size` run, R06) | R11, R06 | met, survivors listed |
-| Gate-level bench | every run, four starts, both netlists | 22 of 22 | R11 | met |
-| Bench | every run passes | 12 of 12 in the bench; the listed run `frame_size` with visible windows fails | R06 | missed |
-| Instances | about 31,000 (limit 62,000 planned) | 47,438 synthesized, 62,177 placed with clock-tree, hold and repair cells | R11 | over the estimate |
-| Power | none stated | 48.4 mW on the workload run | R11 | recorded |
+| clk_core setup, func | 8.333 ns, slow corner | +0.730 ns worst slack (typical +1.509, fast +1.906) | R12 | met |
+| clk_axi, clk_pix setup, func | 16.667 ns, 10.101 ns | included in the slack above | R12 | met |
+| Hold, every mode and corner | 50 ps uncertainty | +0.079 ns worst (fast corner) | R12 | met |
+| Shift mode | 40 ns | setup +14.34 ns, hold +0.312 ns at slow | R12 | met |
+| Port budgets and skew at port registers | 5.4 / 4.0 / 7.5 / 4.2 ns | sign-off `sdc` and `clocks` pass, port skew 0.103 ns | R12 | met |
+| Throughput | 119.9 Mpix/s | 120.00 Mpix/s | bench, R12 | met |
+| Main-pipe latency | at most 7 core cycles | 5 cycles for all 1,536 pixels | own check, R12 | met |
+| Switchover | fallback from the first pixel of frame N+1 | bench run `switchover` passes | bench, R12 | met |
+| Static IR drop | 3% per rail | 0.059% (0.71 mV) on VDD, 0.051% on VSS | R12 | met |
+| Outline | die at most 4,110,070 um2 | 2,460.00 x 1,670.76 um, 4,110,070 um2 | R12 | met |
+| Starting utilization | 52% | 52.0% (core 2,379.4 x 1,587.6 um, aspect 1.50) | R12 | met |
+| Layers | signals Metal1 to Metal5, nothing on TopMetal2 | sign-off `routing` passes, 0 TopMetal2 shapes | R12 | met |
+| Wire capacitance, mean | within 10% of extraction | -4.8% | own check, R12 | met |
+| Wire capacitance, per net | 90% of nets over 20 um within 20% | 90.6% of 45,640 | own check, R12 | met |
+| Stage margins | 200 worst endpoints within each stage's margin | largest +0.247 / +0.066 / +0.127 ns against 0.30 / 0.15 / 0.25 ns | own check, R12 | met |
+| DRC, LVS | no marker, no waiver | 0 markers (main and extra rules), LVS 13 of 13 | R12 | met |
+| Coverage | 90% of lines and branches | 98.6% lines, 97.4% branches | R12 | met |
+| Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 17 of 20 | R12 | met, three survivors listed |
+| Gate-level bench | every run, four starts, both netlists | 24 of 24 | R12 | met |
+| Bench | every run passes | 12 of 12 in the bench; the listed run `frame_size` with visible windows fails | R12 | missed |
+| Instances | about 31,000 (limit 62,000 planned) | 47,438 synthesized, 62,177 placed with clock-tree, hold and repair cells | R12 | over the estimate |
+| Power | none stated | 48.4 mW on the workload run | R12 | recorded |
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
 The clock-path slew check does not apply either, since the constraints set
@@ -87,7 +88,7 @@ Closed:
   back (`make views`).
 - Per-layer wire R and C fitted to the block's own extraction
   (`flow/mizar_sdp/layer_rc.tcl`, from run R10d), and both correlation
-  targets met in one run (R11). The layout spreads the cells evenly and
+  targets met in one run (R11, and again in R12). The layout spreads the cells evenly and
   keeps signal wires at twice the layers' spacing, which makes coupling
   small and alike (R09, R10, `doc/correlation.rst`).
 - The own checks: latency, four-state reset, scan shift, TopMetal2,
