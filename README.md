@@ -13,9 +13,10 @@ the safety island.
 ![Routed block](doc/images/mizar_sdp.png)
 
 The routed block (`make picture`, from `build/mizar_sdp/5_finish.def` of
-runs R11 and R12): icon banks on the north and south edges, palette and
-line buffers on the east edge, the FIFO beside the east pixel pins, the AXI, fault, clock
-and scan pins in the south-east, and the cells spread over the whole core.
+runs R11 and R12): icon banks on the north and south edges, palette and line
+buffers on the east edge, the FIFO beside the east pixel pins, the AXI,
+fault, clock and scan pins in the south-east, and the cells spread over the
+whole core.
 
 ## Release 1.0
 
