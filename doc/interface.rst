@@ -301,7 +301,11 @@ Where requests meet
        it is at (0, 1) with a transparent telltale pixel, and the plane
        goes on from (1, 1)
    * - ``in_eol`` on the pixel after an early ``in_sof``
-     - line 0 ends at (1, 0), and the plane goes on from (0, 1)
+     - line 0 ends at (1, 0), the pixel after it is at (0, 1) with a
+       transparent telltale pixel, and the plane goes on from (1, 1)
+   * - an early ``in_eol`` and the pixel after it
+     - the pixel after it has a transparent telltale pixel, and the plane
+       goes on from the pixel after that
    * - ``FALLBACK`` clear and a miss at the same frame end
      - the miss wins, the clear is used up
    * - ``FALLBACK`` clear and a forced frame's CRC mismatch

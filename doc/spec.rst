@@ -194,8 +194,13 @@ A frame is malformed when one of these is seen:
 One cycle after the pixel that shows the error, every enabled region's
 fallback state is set, and ``ERROR.frame`` is set, so the next frame's first
 pixel is already forced. After an early ``in_eol`` the rest of that line's
-telltale pixels are discarded. After an early ``in_sof`` the telltale plane
-restarts at line 0 of the new frame. A pixel with ``in_sof`` that arrives
+telltale pixels are discarded. The pixel after an early ``in_eol`` is
+accepted before the error is known, and its line's telltale pixels may not
+be generated yet, so it takes no pixel from the telltale queue. It is drawn
+with a transparent telltale pixel, the telltale pixel at its position is
+discarded too, and the plane goes on at the pixel after it. ``in_ready``
+stays low until the discard has ended. After an early ``in_sof`` the
+telltale plane restarts at line 0 of the new frame. A pixel with ``in_sof`` that arrives
 with x > 0 is accepted before the error is known, and so is the pixel after
 it. Neither takes a pixel from the telltale queue: both are drawn with a
 transparent telltale pixel. They are normally at (0, 0) and (1, 0), where
@@ -211,9 +216,10 @@ with the next line:
   after it is at (0, 1) and is drawn with a transparent telltale pixel in
   this frame, and the plane goes on at (1, 1).
 * With ``in_eol`` on the pixel after the ``in_sof`` pixel, line 0 ends at
-  (1, 0), and the next pixel, at (0, 1), takes its telltale pixel as usual.
-* With both, lines 0 and 1 hold one pixel each, and the plane goes on at
-  (0, 2).
+  (1, 0). The next pixel, at (0, 1), follows an early ``in_eol`` and is drawn
+  with a transparent telltale pixel, and the plane goes on at (1, 1).
+* With both, lines 0 and 1 hold one pixel each. The pixel at (0, 2) is drawn
+  with a transparent telltale pixel, and the plane goes on at (1, 2).
 
 The same holds where the pixel after the ``in_sof`` pixel comes later, after
 a gap in ``in_valid``, and for the first ``in_sof`` after a core reset.

@@ -49,7 +49,7 @@ module pix_in (
   // Pops that can still come before the queue level shows them.
   localparam logic [4:0] QUEUE_RESERVE = 5'd4;
 
-  // Cycles after a frame end, a restart or the start-up load in which the
+  // Cycles after a frame end, a restart, an early end of line or the start-up load in which the
   // queue level is not yet trusted and the compare is not yet registered.
   localparam logic [1:0] HOLD_CYCLES   = 2'd3;
 
@@ -84,7 +84,7 @@ module pix_in (
   logic        beyond;      // the line has passed width-1
   logic        discarding;  // waiting for in_sof
   logic        first_sof;   // no in_sof since the reset
-  logic        skip_next;   // the pixel after a restart takes no telltale
+  logic        skip_next;   // the pixel after a restart or an early end of line takes no telltale
 
   logic        accepted;
   logic        keep;
@@ -154,7 +154,7 @@ module pix_in (
           at_origin <= 1'b0;
           beyond    <= past_width || at_last_x;
         end
-        skip_next <= restart;
+        skip_next <= restart || early_eol;
       end
 
       if (frame_start) begin
@@ -202,6 +202,8 @@ module pix_in (
   // READY
   // in_ready cannot see in_valid, so it is high for a single cycle while the
   // next pixel is the frame's last, and the bubble starts right after it.
+  // After an early end of line only the pixel after it is accepted until the
+  // scaler has discarded the rest of the line.
   logic [1:0] hold;
   logic       room;
 
@@ -212,12 +214,12 @@ module pix_in (
       hold     <= '0;
       in_ready <= 1'b0;
     end else begin
-      if (frame_end || restart || boot_desc) begin
+      if (frame_end || restart || early_eol || boot_desc) begin
         hold <= HOLD_CYCLES;
       end else if (hold != 2'd0) begin
         hold <= hold - 2'd1;
       end
-      in_ready <= room && !boot_busy && (hold == 2'd0) && !frame_end && !restart
+      in_ready <= room && !boot_busy && (hold == 2'd0) && !frame_end && !restart && !early_eol
                && !(in_ready && next_is_last);
     end
   end

@@ -115,6 +115,8 @@ module tt_scale (
   logic [4:0]         occ;         // queue entries plus pixels in the pipe
   logic [4:0]         eol_count;
   logic               discard;
+  logic [1:0]         passes;      // line ends still to discard
+  logic               one;         // then the first entry of the next line
   logic               q_pop;
   logic               head_eol;
 
@@ -252,13 +254,18 @@ module tt_scale (
   logic               skip_free;
   logic               skip_first;
   logic               begin_waiting;
-  logic               abort_set;
+  logic               cut_ahead;
+  logic               discard_pop;
+  logic               pass_end;
+  logic               one_end;
+  logic [1:0]         passes_next;
+  logic               one_next;
 
   assign start = nx_valid && (x == nx.x0);
   assign start_last = (nx.x0 == nx.last);
   assign here = start || in_win;
   assign win_end = start ? start_last : (in_win && (x == cur_last));
-  assign line_end = (x == width_m1) || abort;
+  assign line_end = (x == width_m1) || abort || cut_ahead;
   assign ut = u[15:8];
   assign tnew = (ut > {2'd0, cur_tmax}) ? cur_tmax : ut[5:0];
   assign adv = in_win && !start && (tnew != tcur);
@@ -319,10 +326,6 @@ module tt_scale (
       in_win <= 1'b0;
       drain <= 6'd0;
     end else begin
-      if (abort_set) begin
-        abort <= 1'b1;
-      end
-
       if (line_begin) begin
         gstate <= RUN;
         gbuf <= rbuf;
@@ -357,10 +360,15 @@ module tt_scale (
         cut <= cut + 2'd1;
       end
 
+      // Two early ends of line after a restart leave the pixel after the second without a queue
+      // entry too, so the generator drops one more.
+      if (skip_first && (cut != 2'd0)) begin
+        drop <= drop + 2'd1;
+      end else if (go && (drop != 2'd0)) begin
+        drop <= drop - 2'd1;
+      end
+
       if (go) begin
-        if (drop != 2'd0) begin
-          drop <= drop - 2'd1;
-        end
         if (start) begin
           u <= {7'd0, nx.step};
           tcur <= 6'd0;
@@ -384,11 +392,6 @@ module tt_scale (
         end else begin
           x <= x + 11'd1;
         end
-      end
-
-      // The pixel after the restart ends line 0, so the cut line 0 is its only dropped pixel.
-      if (skip_first && (cut == 2'd0)) begin
-        drop <= 2'd1;
       end
     end
   end
@@ -443,14 +446,22 @@ module tt_scale (
 
   // QUEUE
   assign head_eol = q_mem[q_rp][32];
-  assign q_pop = tt_pop || (discard && (q_count != 5'd0));
-  // The restart pixel and the one after it take no queue entry. An early end of line on one of them
-  // cuts the generator's line to one dropped pixel while the dropped pixels are still ahead, and
-  // discards the line from the queue once they are behind.
+  assign discard_pop = discard && (q_count != 5'd0);
+  assign q_pop = tt_pop || discard_pop;
+
+  // The restart pixel, the one after it and the pixel after an early end of line take no queue
+  // entry. An early end of line on the first two cuts the generator's line to one dropped pixel
+  // while the dropped pixels are still ahead. Otherwise the queue discards the rest of the line and
+  // the next line's first entry, and the generator cuts the lines that are discarded whole.
   assign skip_free = tt_skip_line && !tt_pop;
   assign skip_first = skip_free && (drop != 2'd0);
-  assign skip = (tt_pop && tt_skip_line && !head_eol) || (skip_free && (drop == 2'd0));
-  assign abort_set = skip && (eol_count == 5'd0) && !(emit && line_end);
+  assign skip = tt_skip_line && !skip_first;
+  assign cut_ahead = {3'd0, passes} > eol_count;
+
+  assign pass_end = discard_pop && head_eol && (passes != 2'd0);
+  assign one_end = discard_pop && (passes == 2'd0);
+  assign passes_next = passes + {1'b0, skip} - {1'b0, pass_end};
+  assign one_next = skip || (one && !one_end);
 
   always_ff @(posedge clk) begin
     if (pv[3]) begin
@@ -466,6 +477,8 @@ module tt_scale (
       occ <= 5'd0;
       eol_count <= 5'd0;
       discard <= 1'b0;
+      passes <= 2'd0;
+      one <= 1'b0;
     end else if (restart) begin
       q_wp <= 4'd0;
       q_rp <= 4'd0;
@@ -473,6 +486,8 @@ module tt_scale (
       occ <= 5'd0;
       eol_count <= 5'd0;
       discard <= 1'b0;
+      passes <= 2'd0;
+      one <= 1'b0;
     end else begin
       if (pv[3]) begin
         q_wp <= q_wp + 4'd1;
@@ -483,11 +498,9 @@ module tt_scale (
       q_count <= q_count + {4'd0, pv[3]} - {4'd0, q_pop};
       occ <= occ + {4'd0, emit} - {4'd0, q_pop};
       eol_count <= eol_count + {4'd0, emit && line_end} - {4'd0, q_pop && head_eol};
-      if (skip) begin
-        discard <= 1'b1;
-      end else if (discard && (q_count != 5'd0) && head_eol) begin
-        discard <= 1'b0;
-      end
+      passes <= passes_next;
+      one <= one_next;
+      discard <= (passes_next != 2'd0) || one_next;
     end
   end
 
