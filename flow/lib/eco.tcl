@@ -305,12 +305,27 @@ dict for {name net} $eco_touched_nets {
 puts "ECO: [llength $added] added, [llength $removed] removed, [llength $resized] resized, [llength $moved] moved, [llength $rerouted] nets routed again"
 
 # ROUTE THE CHANGED NETS
+# A call that leaves violations is followed by another, which goes on from
+# its wires, up to eco_route_calls in all.
 set droute_seconds 0.0
+set droute_calls 0
+set markers 0
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 if {[llength $rerouted] > 0} {
   set droute_start [clock milliseconds]
-  detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer -verbose 1
+  while {$droute_calls < $eco_route_calls} {
+    detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $min_routing_layer \
+      -top_routing_layer $max_routing_layer -verbose 1
+    incr droute_calls
+    set markers 0
+    if {[file exists $reports/drc.rpt]} {
+      set text [read [set handle [open $reports/drc.rpt]]]
+      close $handle
+      set markers [regexp -all -line {^\s*violation type:} $text]
+    }
+    puts "ECO: detailed route call $droute_calls leaves $markers violations"
+    if {$markers == 0} { break }
+  }
   set droute_seconds [expr {([clock milliseconds] - $droute_start) / 1000.0}]
 }
 
@@ -436,6 +451,8 @@ puts $handle "nets_rerouted [llength $rerouted]"
 puts $handle [format "wire_length_before_um %.1f" $length_before]
 puts $handle [format "wire_length_after_um %.1f" $length_after]
 puts $handle [format "wire_length_change_um %.1f" [expr {$length_after - $length_before}]]
+puts $handle "detailed_route_calls $droute_calls"
+puts $handle "router_violations $markers"
 puts $handle "antenna_violations $antennas"
 puts $handle "setup_failing_after [llength $setup_after]"
 puts $handle "hold_failing_after [llength $hold_after]"
@@ -454,6 +471,9 @@ if {[catch {exec env QT_QPA_PLATFORM=offscreen openroad -gui -no_splash $lib_dir
 if {![file exists $picture]} { stage_fail "no picture $picture, see $reports/image.log" }
 
 if {[llength $moved] > 0} { stage_fail "[llength $moved] unchanged cells moved, listed in $reports/eco_cells.txt" }
+if {$markers > 0 || $antennas > 0} {
+  stage_fail "$markers router violations and $antennas antenna violations, listed in $reports"
+}
 if {[llength $setup_after] + [llength $hold_after] > 0} {
   stage_fail "[llength $setup_after] setup and [llength $hold_after] hold endpoints fail after the ECO"
 }
