@@ -260,30 +260,6 @@ ci-flow: platform synth floorplan place
 ci-equivalence: $(PLACED_NETLIST)
 	$(MAKE) equivalence NETLIST=$(PLACED_NETLIST)
 
-# FIGURES WITHOUT THE OPEN CASES
-# Coverage and mutants need every run to pass, so while the listed run
-# frame_size fails (design review R3-2), their figures are measured on a copy
-# of the configuration whose frame_size run stops before its first failing
-# case. The listed run and its verdict are unchanged. The copy's verdict
-# fails on the pending rows, under which nothing fails there, so the target
-# judges only that the figures were measured.
-MEASURE_DIR = build/measure
-MEASURE_CASES = 10
-
-.PHONY: measure-function
-measure-function:
-	mkdir -p $(MEASURE_DIR)
-	python3 -c "import json; d = json.load(open('design.json')); \
-	  d['bench']['plusargs'] = [a + ' +line_end_cases=$(MEASURE_CASES)' if a.startswith('+test=frame_size') else a \
-	  for a in d['bench']['plusargs']]; json.dump(d, open('$(MEASURE_DIR)/design.json', 'w'), indent=2)"
-	sed 's|^design = "design.json"|design = "$(MEASURE_DIR)/design.json"|' $(SIGNOFF_CONFIG) > $(MEASURE_DIR)/$(BLOCK).toml
-	grep -q '^design = "$(MEASURE_DIR)/design.json"' $(MEASURE_DIR)/$(BLOCK).toml
-	signoff run $(MEASURE_DIR)/$(BLOCK).toml --only bench,coverage,mutants -j $(NUM_THREADS) --out build/signoff/measure \
-	  || true
-	python3 -c "import json, sys; f = json.load(open('build/signoff/measure/report.json'))['figures']; \
-	  names = ['lines_percent', 'branches_percent', 'mutants_percent', 'control_mutants_percent']; \
-	  [print(name, f[name]) for name in names if name in f]; sys.exit(0 if all(n in f for n in names) else 1)"
-
 # FLOORPLAN CHECK
 check-floorplan: $(BUILD_DIR)/2_place.odb
 	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/2_place.def --setup $(BLOCK_DIR)/setup.tcl

@@ -17,11 +17,15 @@ gds = "build/mizar_sdp/6_eco.gds"
 start = "build/mizar_sdp/5_finish.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
 layers = ["TopMetal1", "TopMetal2"]
-except = ["u_core.u_in.pixel_skip_line", "u_core.u_tt.u_scale.abort", "u_core.u_tt.u_scale.discard",
+except = ["u_core.u_in.pixel_skip_line", "u_core.u_in.skip_next", "u_core.u_in.hold[0]", "u_core.u_in.hold[1]",
+          "u_core.u_in.in_ready", "u_core.u_tt.u_scale.abort", "u_core.u_tt.u_scale.discard",
           "u_core.u_tt.u_scale.drop[0]", "u_core.u_tt.u_scale.drop[1]",
           "u_core.u_tt.u_scale.cut[0]", "u_core.u_tt.u_scale.cut[1]",
-          "u_core.u_tt.u_scale.cut[0]$_DFFE_PP0P_", "u_core.u_tt.u_scale.cut[1]$_DFFE_PP0P_"]
-reason = "the ECO starts from release 1.0's 5_finish database, whose pins, outline, clock trees and TopMetal1 straps the chip already uses; release 1.1's fix changes the next state of pixel_skip_line, abort, discard and drop and adds the two cut flops, which join the clock tree's leaf net of drop[1]"
+          "u_core.u_tt.u_scale.cut[0]$_DFFE_PP0P_", "u_core.u_tt.u_scale.cut[1]$_DFFE_PP0P_",
+          "u_core.u_tt.u_scale.passes[0]", "u_core.u_tt.u_scale.passes[1]", "u_core.u_tt.u_scale.one",
+          "u_core.u_tt.u_scale.passes[0]$_DFF_PP0_", "u_core.u_tt.u_scale.passes[1]$_DFF_PP0_",
+          "u_core.u_tt.u_scale.one$_DFF_PP0_"]
+reason = "the ECO starts from release 1.0's 5_finish database, whose pins, outline, clock trees and TopMetal1 straps the chip already uses; release 1.1's fix changes the next state of pixel_skip_line, skip_next, hold, in_ready, abort, discard and drop and adds five flops, cut[1:0] on the clock tree's leaf net of drop[1] and passes[1:0] and one on that of discard"
 
 # MODES
 [[mode]]
