@@ -24,8 +24,12 @@ except = ["u_core.u_in.pixel_skip_line", "u_core.u_in.skip_next", "u_core.u_in.h
           "u_core.u_tt.u_scale.cut[0]$_DFFE_PP0P_", "u_core.u_tt.u_scale.cut[1]$_DFFE_PP0P_",
           "u_core.u_tt.u_scale.passes[0]", "u_core.u_tt.u_scale.passes[1]", "u_core.u_tt.u_scale.one",
           "u_core.u_tt.u_scale.passes[0]$_DFF_PP0_", "u_core.u_tt.u_scale.passes[1]$_DFF_PP0_",
-          "u_core.u_tt.u_scale.one$_DFF_PP0_"]
-reason = "the ECO starts from release 1.0's 5_finish database, whose pins, outline, clock trees and TopMetal1 straps the chip already uses; release 1.1's fix changes the next state of pixel_skip_line, skip_next, hold, in_ready, abort, discard and drop and adds five flops, cut[1:0] on the clock tree's leaf net of drop[1] and passes[1:0] and one on that of discard"
+          "u_core.u_tt.u_scale.one$_DFF_PP0_",
+          "u_core.u_tt.u_scale.x*", "u_core.u_tt.u_scale.width_m1*", "u_core.u_tt.u_scale.nx*",
+          "u_core.u_tt.u_scale.drain*", "u_core.u_tt.u_scale.eol_count*", "u_core.u_tt.u_scale.gstate*",
+          "u_core.u_tt.u_scale.gbuf", "u_core.u_tt.u_scale.line0", "u_core.u_tt.u_scale.in_win",
+          "u_core.u_tt.u_scale.pe[1]"]
+reason = "the ECO starts from release 1.0's 5_finish database, whose pins, outline, clock trees and TopMetal1 straps the chip already uses; release 1.1's fix changes the next state of pixel_skip_line, skip_next, hold, in_ready, abort, discard and drop, and adds a term to the scaler's line end, on which the generator's registers (x, width_m1, nx, nx_slot, nx_valid, drain, eol_count, gstate, gbuf, line0, in_win, pe[1]) depend; it adds five flops, cut[1:0] on the clock leaf of drop[1] and passes[1:0] and one on that of q_count[3]"
 
 # MODES
 [[mode]]

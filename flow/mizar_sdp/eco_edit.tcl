@@ -55,11 +55,15 @@ proc move_loads {pins net} {
   }
 }
 
-# New scan flops, in a chain right ahead of a register: name d_net q_net ...
-proc add_flops {neighbour flops} {
+# New scan flops, in a chain right ahead of a register, on the clock leaf of
+# another register: name d_net q_net ... The cells allow a fanout of 8.
+proc add_flops {neighbour clock_from flops} {
+  set clock [eco_pin_net $clock_from CLK]
+  set sinks [expr {[llength [$clock getITerms]] - 1 + [llength $flops] / 3}]
+  if {$sinks > 8} { eco_fail "[$clock getName] would drive $sinks flops" }
   set scan [eco_pin_net $neighbour SCD]
   foreach {name d out} $flops {
-    eco_add_cell sg13g2_sdfrbpq_1 $name [list D $d Q $out SCD $scan CLK [eco_pin_net $neighbour CLK] \
+    eco_add_cell sg13g2_sdfrbpq_1 $name [list D $d Q $out SCD $scan CLK $clock \
       RESET_B [eco_pin_net $neighbour RESET_B] SCE [eco_pin_net $neighbour SCE]]
     set scan $out
   }
@@ -101,8 +105,9 @@ set discard [q "$scale.discard\$_DFFE_PP0P_"]
 # discard and abort without their set terms.
 move_loads [loads $skip_line] [gate sg13g2_tielo skip_off]
 
-# tt_scale: the new registers, cut[1:0] in drop[1]'s chain position and
-# passes[1:0] and one in discard's
+# tt_scale: the new registers, cut[1:0] in drop[1]'s chain position and on
+# its clock leaf, passes[1:0] and one in discard's chain position and on the
+# leaf of q_count[3], since discard's leaf has no room for three
 set names {}
 foreach bit {0 1} {
   dict set names cut$bit [list "$scale.cut\\\[$bit\\\]\$_DFFE_PP0P_" [eco_new_net eco1_cut_d$bit] \
@@ -111,8 +116,9 @@ foreach bit {0 1} {
     [eco_new_net "$scale.passes\\\[$bit\\\]"]]
 }
 dict set names one [list "$scale.one\$_DFF_PP0_" [eco_new_net eco1_one_d] [eco_new_net "$scale.one"]]
-add_flops [flop "$scale.drop\[1\]\$_DFFE_PP0P_"] [concat [dict get $names cut0] [dict get $names cut1]]
-add_flops [flop "$scale.discard\$_DFFE_PP0P_"] \
+set drop1_flop [flop "$scale.drop\[1\]\$_DFFE_PP0P_"]
+add_flops $drop1_flop $drop1_flop [concat [dict get $names cut0] [dict get $names cut1]]
+add_flops [flop "$scale.discard\$_DFFE_PP0P_"] [flop "$scale.q_count\[3\]\$_DFF_PP0_"] \
   [concat [dict get $names passes0] [dict get $names passes1] [dict get $names one]]
 foreach {key} {cut0 cut1 passes0 passes1 one} {
   lassign [dict get $names $key] name d_net q_net
