@@ -8,7 +8,7 @@ carries, and the test or run that covers it. A second reading of the plan
 found the cases R2-1 to R2-6. The bench runs of release 1.1 found R3-1
 and R3-2. The status column says what has been run on the design as it
 stands: the bench runs of R2 rows at commit ``9badf12``, those of R3 rows
-on release 1.1's RTL, the layout runs as named.
+on release 1.1's RTL at ``b0ebf2b``, the layout runs as named.
 
 .. list-table::
    :header-rows: 1
@@ -192,7 +192,7 @@ on release 1.1's RTL, the layout runs as named.
        ``stall_sof_eol``, ``stall_next_eol``, ``gap_sof_eol``,
        ``last_sof_eol``, ``last_sof``, ``reset_sof_eol``,
        ``reset_next_eol``, ``reset_both_eol``, ``reset_gap_sof_eol``
-       (``+case=NAME``); ECO run R13
+       (``+case=NAME``); ECO runs R13 and R16d
      - pass on RTL for these ten cases (``last_sof`` passed before the
        fix too); the two-line step that failed in release 1.0 passes
    * - R3-2
@@ -203,11 +203,14 @@ on release 1.1's RTL, the layout runs as named.
        and after a restart where the pixel after the restart pixel ends its
        line while the queue already holds line 0.
      - serious
-     - open. The pixel right after an early ``in_eol`` is always accepted
-       before the error is known, and its line's first telltale pixel is
-       not yet generated when the rest of the line is long, so the fix
-       needs a rule for that pixel in the specification and an RTL change.
+     - ``in_ready`` falls at an early ``in_eol``, so only the pixel after
+       it is accepted before the error is known. That pixel takes no
+       telltale pixel and is drawn with a transparent one (a rule of the
+       specification, Frame errors). The scaler counts the line ends still
+       to discard and then drops the next line's first entry, and its
+       generator cuts every line that is discarded whole.
      - bench run ``frame_size +dot_windows``, cases ``next_eol``,
        ``both_eol``, ``gap_next_eol``, ``reset_gap_next_eol``,
-       ``short_line0``, ``short_line5``
-     - fails on release 1.0's and 1.1's RTL; listed in ``signoff/pending``
+       ``short_line0``, ``short_line5`` (``+case=NAME``); ECO run R16d
+     - pass on RTL for all 16 cases, each alone and in the whole run; the
+       six failed on release 1.0's and the first release 1.1 RTL (R14)

@@ -17,6 +17,10 @@ Changes from 1.0
   cell locked, where 1.0 legalized with nothing locked, so that a clock
   buffer could move. The changed nets are routed inside an incremental
   global route.
+* A detailed route of the changed nets that leaves violations is followed
+  by another call, which goes on from its wires, up to ``eco_route_calls``
+  calls. The stage fails where router or antenna violations remain, as the
+  route stage does.
 * The ECO stage records the changed cells and nets, the wire length and the
   timing of every scene before and after, traces the scan chains of the new
   netlist and draws the ECO's cells.
@@ -215,8 +219,8 @@ and slacks in ns.
 ``cts_balance_buffers_max``. The balance step always runs: a block with no
 pair of clocks to balance names the same clock twice, and the loop then
 adds nothing. ``eco.tcl`` sets ``eco_setup_margin``, ``eco_hold_margin``,
-``eco_delay_cell``, ``eco_max_endpoints`` and ``eco_edit_script`` (empty
-for none).
+``eco_delay_cell``, ``eco_max_endpoints``, ``eco_route_calls`` and
+``eco_edit_script`` (empty for none).
 
 The edit script has these procedures. Each stops the stage with
 ``ERROR: netlist edit:`` where an object is missing or a name is taken.
@@ -290,6 +294,10 @@ Known limits of 1.1
 * New nets of an edit take the default spacing, not the block's
   ``signal_spacing`` rule, and the router may move neighbouring wires to
   make way.
+* A new cell is seeded at the mean place of the cells it connects to, so a
+  cell between two far groups lands between them, beside a macro where one
+  lies in the way. An edit anchors such a cell by giving it an input from a
+  placed cell of the group it should join.
 * The ECO picture needs OpenROAD's GUI, run off screen, for its selection.
 * The technology set-up in ``build/platform`` names its LEF, Liberty,
   wire and extraction files by absolute path. A copied build keeps reading

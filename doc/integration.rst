@@ -9,17 +9,22 @@ TopMetal1, and nothing is drawn on TopMetal2.
 Changes from release 1.0
 ------------------------
 
-Release 1.1 is release 1.0's layout with one functional ECO (run R13). For
-the chip nothing changes at the pins: the abstract LEF equals release
-1.0's but for its header, and the sign-off command's ``frozen`` check holds
-the ports, pin shapes, pin order, outline, clock trees and TopMetal1 and
-TopMetal2 against release 1.0's layout (run R14). The netlist gains 39
-cells and loses 2, and scan chain 6 is two flops longer (992), so the
-chip's scan patterns must be made again from the new netlist.
+Release 1.1 is release 1.0's layout with one functional ECO (run R16d),
+which fixes the telltale plane after a restart and after an early
+``in_eol`` (design review R3-1 and R3-2). The pixel after an early
+``in_eol`` is now drawn with a transparent telltale pixel, and ``in_ready``
+falls at an early ``in_eol`` until the rest of the line is discarded
+(specification, Frame errors). For the chip nothing changes at the pins:
+the abstract LEF equals release 1.0's but for its header, and the sign-off
+command's ``frozen`` check holds the ports, pin shapes, pin order, outline,
+clock trees and TopMetal1 and TopMetal2 against release 1.0's layout (run
+R17). The netlist gains 73 cells and loses 2, and scan chains 5 and 6 are
+three and two flops longer (994 and 992), so the chip's scan patterns must
+be made again from the new netlist.
 
 ``make compare-models`` compares every timing table of the new models with
 release 1.0's, built from the rebuilt release 1.0 layout in the same run
-(R14):
+(R17):
 
 .. list-table::
    :header-rows: 1
@@ -30,24 +35,26 @@ release 1.0's, built from the rebuilt release 1.0 layout in the same run
      - Largest change
    * - functional, slow
      - 823
-     - 124
-     - 34 ps, clock to output of ``s_axi_rdata[1]``
+     - 88
+     - 33 ps, the minimum period of ``clk_pix``
    * - functional, typical
      - 823
-     - 81 (8 tables have other sizes and are not compared)
-     - 29 ps, ``s_axi_rdata[8]``
+     - 87
+     - 24 ps, clock to output of ``fault_crc``
    * - functional, fast
      - 823
-     - 40
-     - 26 ps, ``s_axi_rdata[8]``
+     - 81
+     - 18 ps, ``fault_crc``
    * - shift, slow, typical, fast
      - 846 each
-     - 142, 94, 53
-     - 34, 29 and 26 ps, as above
+     - 105, 103, 92
+     - 33, 24 and 18 ps, as above
 
-The largest changes are on the AXI read data outputs, some of whose nets
-the router moved to make way for the ECO's nets (R13). Every other table
-changes by less.
+The largest changes are the minimum period of ``clk_pix`` at the slow
+corner and the clock to output of ``fault_crc`` (31 ps slow), then
+``scan_out[5]`` (25 ps slow), whose chain gained three flops, and the AXI
+read data outputs. Some of their nets were moved by the router to make way
+for the ECO's nets. Every other table changes by less.
 
 Views
 -----
@@ -115,10 +122,10 @@ The one port path among them is ``scan_in[11]`` into its ``clk_pix``
 chain in functional mode, where the scan data has no effect.
 
 Timed flat from the netlist, SPEF and SDC with the kit's Liberty, the block
-has +0.695 ns of setup slack at the slow corner and +0.068 ns of hold slack
-at the fast one (run R14). Sign-off reads the flow platform's copy of the
-cell Liberty, revision 0.1.3 against the kit's 0.1.4, and gives +0.730 and
-+0.088 ns on the same layout (run R14). In run R07 the views with sign-off's
+has +0.694 ns of setup slack at the slow corner and +0.068 ns of hold slack
+at the fast one (run R17). Sign-off reads the flow platform's copy of the
+cell Liberty, revision 0.1.3 against the kit's 0.1.4, and gives +0.731 and
++0.078 ns on the same layout (run R17). In run R07 the views with sign-off's
 Liberty gave exactly the sign-off figures of that layout.
 
 Pins and budgets

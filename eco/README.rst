@@ -4,8 +4,9 @@ Mizar-SDP ECO procedure
 An ECO changes the released block in place. Chip integration already holds
 release 1.0's pins, outline, clock trees and supply straps, so a change of
 function after release 1.0 is made on its routed database and never by a
-new layout. Release 1.1 is such an ECO (the fix of the line skip after a
-restart, run R13).
+new layout. Release 1.1 is such an ECO: the fixes of the line skip after a
+restart and of the discard after an early ``in_eol`` (design review R3-1 and
+R3-2), run R16d, judged in runs R17 and R18.
 
 Sources
 -------
@@ -51,13 +52,19 @@ Steps of an ECO
    ``eco_connect``, ``eco_sweep``), adds and rewires only the cells of the
    fix, and says by each edit which RTL statement it implements. A
    register's old next-state net is read from its D pin and kept, and the
-   new terms go in front of the pin. A new flop joins a scan chain beside a
-   flop of the same clock.
+   new terms go in front of the pin. Where an old term must go, its input
+   is tied off and the old gates stay (release 1.0's skip), or the loads of
+   a register move to a new net that adds the term (``abort``). A new flop
+   joins a scan chain right ahead of a flop of the same clock. A net that
+   must cross a macro is driven by a gate of at least twice the minimum
+   drive, anchored beside the group it starts from by one of its inputs.
 #. ``make eco`` runs the ECO stage. It places each new cell at the mean
    place of the cells it connects to and legalizes it with every other cell
-   locked, routes the changed nets inside an incremental global route, puts
-   the fill back and extracts the DEF as sign-off does. It fails where an
-   unchanged cell moved or an endpoint fails afterwards.
+   locked, routes the changed nets inside an incremental global route
+   (detailed route up to three calls while violations remain), puts the
+   fill back and extracts the DEF as sign-off does. It fails where an
+   unchanged cell moved, a router or antenna violation remains or an
+   endpoint fails afterwards.
 #. ``make eco-equivalence`` proves ``6_eco.v`` equal to the repository's
    RTL, with the inner stages of ``eco_synth``. Only exit 0 passes.
 #. ``make signoff`` judges ``6_eco`` with ``signoff/mizar_sdp.toml``,
@@ -77,7 +84,8 @@ Records of the stage
      - Contents
    * - ``eco.txt``
      - cells added, removed, resized and moved, nets routed again, wire
-       length before and after, failing endpoints before and after, times
+       length before and after, detailed route calls and violations left,
+       failing endpoints before and after, times
    * - ``eco_cells.txt``, ``eco_nets.txt``
      - each changed cell with its master and place, each net routed again
        with its length

@@ -171,3 +171,63 @@ check compares; it is written by ``signoff run --record``.
      - 1,190,332
      - R14 release run
 
+   * - R16a
+     - ``b0ebf2b`` RTL, first edit
+     - functional ECO 2 on release 1.0's layout
+     - 0.000 (+0.695, the stage's own timing)
+     - 0.000
+     - +0.068
+     - 0
+     - 171 router, 2 antenna
+     - n/a
+     - R16 ECO
+   * - R16b
+     - edit with anchored crossing gates
+     - functional ECO 2
+     - -1.493
+     - -85.508
+     - +0.068
+     - 0
+     - 0
+     - n/a
+     - R16 ECO
+   * - R16c
+     - ``31c67d9``
+     - functional ECO 2, stopped during sign-off
+     - 0.000 (+0.695, the stage's own timing)
+     - 0.000
+     - +0.068
+     - 0
+     - 0
+     - n/a
+     - R16 ECO
+   * - R16d
+     - ``a2be4b3``
+     - functional ECO 2
+     - 0.000 (+0.695, the stage's own timing)
+     - 0.000
+     - +0.068
+     - 0
+     - 0
+     - 1,190,850
+     - R16 ECO
+   * - R17
+     - ``a2be4b3``
+     - release 1.1 run from a clean checkout, with record
+     - 0.000 (+0.731)
+     - 0.000
+     - +0.078
+     - 0
+     - 0
+     - 1,190,850
+     - R17 release run
+   * - R18
+     - ``29a6bc4``
+     - sign-off of R17's build with ``--release``, record compared
+     - 0.000 (+0.731)
+     - 0.000
+     - +0.078
+     - 0
+     - 0
+     - 1,190,850
+     - R17 release run

@@ -13,100 +13,106 @@ the safety island.
 ![Routed block](doc/images/mizar_sdp.png)
 
 The routed block (`make picture`, from `build/mizar_sdp/6_eco.def` of run
-R14): icon banks on the north and south edges, palette and line buffers on
+R17): icon banks on the north and south edges, palette and line buffers on
 the east edge, the FIFO beside the east pixel pins, the AXI, fault, clock
 and scan pins in the south-east, and the cells spread over the whole core.
 
 ## Release 1.1
 
-Release 1.1 is release 1.0's routed layout with one functional ECO, the
-fix of the line skip after a frame restart (design review R3-1, run R13),
-and flow library 1.1.0 (`flow/lib/VERSION`, notes in `doc/flow_lib.rst`).
-Chip integration keeps release 1.0's pins, outline, clock trees and straps:
-the sign-off command's `frozen` check holds them against release 1.0's
-layout. Release 1.1 is not signed off. Its bench found a second fault of
-the same discard, after an early `in_eol` with two or more telltale pixels
-left in the line (design review R3-2), which stays open in
-`signoff/pending`, so the verdict is SIGNOFF OPEN and `signoff run
---release`, which needs an empty pending list, was not run.
+Release 1.1 is release 1.0's routed layout with one functional ECO (run
+R16d), and flow library 1.1.0 (`flow/lib/VERSION`, notes in
+`doc/flow_lib.rst`). The ECO fixes two faults of the telltale plane that
+the bench found in release 1.0: the line skip after a frame restart whose
+pixel, or the pixel after it, ends its line (design review R3-1), and the
+discard after an early `in_eol`, which the pixels accepted before `in_ready`
+fell disturbed (R3-2). Chip integration keeps release 1.0's pins, outline,
+clock trees and straps: the sign-off command's `frozen` check holds them
+against release 1.0's layout.
 
 | Release | Commit | RTL of its netlist | Layout |
 |---|---|---|---|
 | 1.0 | `a07e942` (tags `mizar-sdp-1.0`, `flow-lib-1.0`) | `rtl/` at `a07e942`, which is the repository's RTL with `eco/rtl.patch` reversed | `5_finish`, rebuilt from that RTL by every clean checkout and checked against release 1.0's digest (`make check-base`) |
-| 1.1, not signed off | `428f61f`, built in R14; later commits add records, documents and the reset check's change (tags `mizar-sdp-1.1`, `flow-lib-1.1` on the head of main) | the repository's `rtl/` | `6_eco`: `5_finish` with the netlist edit of `flow/mizar_sdp/eco_edit.tcl` |
+| 1.1 | `29a6bc4`, judged in R18 (tags `mizar-sdp-1.1`, `flow-lib-1.1` on the head of main, which adds records and documents) | the repository's `rtl/` | `6_eco`: `5_finish` with the netlist edit of `flow/mizar_sdp/eco_edit.tcl` |
 
-The ECO adds 39 cells (two of them the new scan flops `cut[1:0]`), removes
-2, resizes and moves none, and routes 67 nets again; signal wire grows by
-7.7 mm, and no endpoint fails before or after it. `make eco-equivalence`
-proves `6_eco.v` equal to the RTL (exit 0, no difference). The release run
-R14, `make signoff` from a clean checkout with `build/` empty, gave:
+The ECO adds 73 cells (five of them the new scan flops `cut[1:0]`,
+`passes[1:0]` and `one`), removes 2, resizes and moves none, and routes 113
+nets again; signal wire grows by 12.9 mm, the route closes on its second
+call, and no endpoint fails before or after it. `make eco-equivalence`
+proves `6_eco.v` equal to the RTL (exit 0, no difference). Run R17, `make
+signoff` from a clean checkout of `a2be4b3` with `build/` empty, wrote
+`runs/signoff.csv` (`--record`) and ended without an error:
 
-    SIGNOFF OPEN mizar_sdp (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS mizar_sdp: 29 passed; not applicable: lock, rebuilt, levels, faults, record
 
-That run wrote `runs/signoff.csv` (`--record`). Run R15 judged the same
-build once more at commit `93cadcf`, with the record check comparing
-against that file:
+Run R18 added the bench case that kills mutant 93 and ran `make signoff
+SIGNOFF_FLAGS=--release` at `29a6bc4` on R17's build, with the record check
+comparing against R17's figures:
 
-    SIGNOFF OPEN mizar_sdp (not signed off): 27 passed; open: bench, coverage, mutants, gatesim; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS mizar_sdp: 31 passed; not applicable: rebuilt, levels, faults
 
-`make signoff` ended with an error in R14, because the four-state reset
-check failed on the ECO netlist's `scan_out`. The check was changed to
-report that port without judging it (`632788e`) and passed when run again
-on R14's build; a whole `make signoff` has not been run since that change.
+Release 1.1 is signed off by that run. `make signoff` ended without an
+error in both runs, with every own check passing and failing on its bad
+input (run records R16 and R17).
 
 ## Targets and results
 
-Run R14 (commit `428f61f`) at the slow corner (1.08 V, 125 C) with 5% OCV
-unless a row says otherwise. The sign-off figures are the ECO layout's; the
-stage margins compare release 1.0's layout stages with the ECO's sign-off
-slack.
+Run R18 (commit `29a6bc4`, R17's build) at the slow corner (1.08 V, 125 C)
+with 5% OCV unless a row says otherwise. The sign-off figures are the ECO
+layout's; the stage margins compare release 1.0's layout stages, which the
+ECO keeps, with the ECO's sign-off slack.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| clk_core setup, func | 8.333 ns, slow corner | +0.730 ns worst slack (typical +1.509, fast +1.905) | R14 | met |
-| clk_axi, clk_pix setup, func | 16.667 ns, 10.101 ns | included in the slack above | R14 | met |
-| Hold, every mode and corner | 50 ps uncertainty | +0.088 ns worst (fast corner) | R14 | met |
-| Shift mode | 40 ns | setup +14.34 ns, hold +0.312 ns at slow | R14 | met |
-| Port budgets and skew at port registers | 5.4 / 4.0 / 7.5 / 4.2 ns | sign-off `sdc` and `clocks` pass, port skew 0.103 ns | R14 | met |
-| Throughput | 119.9 Mpix/s | 120.00 Mpix/s | bench, R14 | met |
-| Main-pipe latency | at most 7 core cycles | 5 cycles for all 1,536 pixels | own check, R14 | met |
-| Static IR drop | 3% per rail | 0.059% (0.71 mV) on VDD, 0.051% on VSS | R14 | met |
-| Outline | die at most 4,110,070 um2 | 2,460.00 x 1,670.76 um, 4,110,070 um2 | R14 | met |
-| Layers | signals Metal1 to Metal5, nothing on TopMetal2 | sign-off `routing` passes, 0 TopMetal2 shapes | R14 | met |
-| Released layout kept | pins, outline, clock trees, straps of release 1.0 | sign-off `frozen` 9 of 9, with 7 changed registers and 2 added flops excepted | R14 | met |
-| Wire capacitance, mean | within 10% of extraction | -4.9% | own check, R14 | met |
-| Wire capacitance, per net | 90% of nets over 20 um within 20% | 90.6% of 45,638 | own check, R14 | met |
-| Stage margins | 200 worst endpoints within each stage's margin | largest +0.247 / +0.066 / +0.128 ns against 0.30 / 0.15 / 0.25 ns | own check, R14 | met |
-| DRC, LVS | no marker, no waiver | 0 markers (main and extra rules), LVS 13 of 13 | R14 | met |
-| Bench | every run passes | 11 of 12; `frame_size +dot_windows` fails at its case `both_eol` (R3-2) | R14 | missed |
-| Coverage | 90% of lines and branches | not judged by the sign-off command (a run fails); 99.2% lines, 98.3% branches without the open cases | R14 | open |
-| Mutants | 26 of 30, 14 of 20 in control logic | not judged by the sign-off command; 30 of 30, 17 of 20 without the open cases | R14 | open |
-| Gate-level bench | every run, four starts, both netlists | 22 of 24 (the failing run on both netlists) | R14 | open |
-| Instances | about 31,000 (limit 62,000 planned) | 47,403 synthesized, 62,214 placed with clock-tree, hold and repair cells | R14 | over the estimate |
-| Power | none stated | 48.4 mW on the workload run | R14 | recorded |
+| clk_core setup, func | 8.333 ns, slow corner | +0.731 ns worst slack (typical +1.509, fast +1.905) | R18 | met |
+| clk_axi, clk_pix setup, func | 16.667 ns, 10.101 ns | included in the slack above | R18 | met |
+| Hold, every mode and corner | 50 ps uncertainty | +0.078 ns worst (fast corner) | R18 | met |
+| Shift mode | 40 ns | setup +14.34 ns, hold +0.312 ns at slow | R18 | met |
+| Port budgets and skew at port registers | 5.4 / 4.0 / 7.5 / 4.2 ns | sign-off `sdc` and `clocks` pass, port skew 0.103 ns | R18 | met |
+| Throughput | 119.9 Mpix/s | 120.00 Mpix/s | bench, R18 | met |
+| Main-pipe latency | at most 7 core cycles | 5 cycles for all 1,536 pixels | own check, R18 | met |
+| Static IR drop | 3% per rail | 0.059% (0.71 mV) on VDD, 0.051% on VSS | R18 | met |
+| Outline | die at most 4,110,070 um2 | 2,460.00 x 1,670.76 um, 4,110,070 um2 | R18 | met |
+| Layers | signals Metal1 to Metal5, nothing on TopMetal2 | sign-off `routing` passes, 0 TopMetal2 shapes | R18 | met |
+| Released layout kept | pins, outline, clock trees, straps of release 1.0 | sign-off `frozen` 9 of 9, with 164 changed registers and 5 added flops excepted | R18 | met |
+| Wire capacitance, mean | within 10% of extraction | -4.9% | own check, R18 | met |
+| Wire capacitance, per net | 90% of nets over 20 um within 20% | 90.5% of 45,638 | own check, R18 | met |
+| Stage margins | 200 worst endpoints within each stage's margin | largest +0.246 / +0.065 / +0.128 ns against 0.30 / 0.15 / 0.25 ns | own check, R18 | met |
+| DRC, LVS | no marker, no waiver | 0 markers (main and extra rules), LVS 13 of 13 | R18 | met |
+| Bench | every run passes | 12 of 12 runs | R18 | met |
+| Coverage | 90% of lines and branches | 99.2% lines, 98.2% branches | R18 | met |
+| Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 18 of 20 | R18 | met |
+| Gate-level bench | every run, four starts, both netlists | 24 of 24 | R18 | met |
+| Instances | about 31,000 (62,000 planned in the limits, at most 93,000 logic cells) | 44,093 logic cells without buffers and ties (47,552 synthesized), 62,248 placed with clock-tree, hold and repair cells | R18 | met, over the estimate |
+| Power | none stated | 48.5 mW on the workload run | R18 | recorded |
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
 The clock-path slew check does not apply either, since the constraints set
-no clock-path slew limit. The sign-off equivalence of the final netlist
-with the RTL notes that 126 of its 35,167 compare points rest on 20,000
-random cycles rather than a proof.
+no clock-path slew limit. The stage margins in `flow/mizar_sdp/setup.tcl`
+state the spread of runs R10e and R10f to R13; R14, R17 and R18 measured
+the same figures within 1 ps.
 
 ## State
 
 The RTL was frozen at commit `94f36e5` for release 1.0. Release 1.1 changes
-`pix_in` and `tt_scale` for the failing bench run that design review R3-1
-names. The outline is fixed at a die of 2,460.0 x 1,670.8 um with a core of
-2,379.4 x 1,587.6 um.
+`pix_in` and `tt_scale` for the failing bench runs that design review R3-1
+and R3-2 name. The outline is fixed at a die of 2,460.0 x 1,670.8 um with a
+core of 2,379.4 x 1,587.6 um.
 
 Closed:
 
-- The fix of the restart whose pixel, or the pixel after it, ends its
-  line (R3-1): specification and interface document, RTL, bench cases and
-  model, the functional ECO on release 1.0's routed layout (R13), its
-  equivalence with the RTL and its sign-off against release 1.0's layout.
-- Flow library 1.1.0: the ECO stage takes a scripted netlist edit and
-  legalizes with every other cell locked, routes the changed nets inside
-  an incremental global route, and records and draws the change.
+- The fix of the restart whose pixel, or the pixel after it, ends its line
+  (R3-1), and of the discard after an early `in_eol` (R3-2): specification
+  (Frame errors) and interface document, RTL, model, the 16 line-end cases
+  of the bench run `frame_size`, each seen to fail before its fix, the
+  functional ECO on release 1.0's routed layout (R16d), its equivalence
+  with the RTL and its sign-off against release 1.0's layout.
+- Mutant 93 (the line context's width loaded every cycle) is killed by the
+  bench case `commit_short_line0`, which commits a narrower frame at (0, 1)
+  after a line 0 of three pixels, while the scaler still drains line 0.
+- Flow library 1.1.0: the ECO stage takes a scripted netlist edit,
+  legalizes with every other cell locked, routes the changed nets inside an
+  incremental global route with up to three detailed route calls, fails on
+  any violation left, and records and draws the change.
 - Shift-mode timing models and a shift-mode SDC written by the timer among
   the views, so the chip's scan timing needs no file of the sign-off
   tool's installation; every view read back (23 of 23).
@@ -115,40 +121,31 @@ Closed:
   through every chain of `6_eco.v`, TopMetal2, both correlation targets,
   the three stage margins, the floorplan, metal density, release 1.0's
   rebuilt layout, and the flow library names.
-- Mutants 92 and 96 (the queue read pointer's reset, 97 in release 1.0's
-  draw) are proven equivalent at their scopes' outputs by `make formal`.
+- Mutants 92 and 97 (the queue read pointer's reset) are proven equivalent
+  at their scopes' outputs by `make formal`.
 
 Open:
 
-- Design review R3-2: after an early `in_eol` with two or more telltale
-  pixels left in its line, the pixels accepted before `in_ready` falls pop
-  the entries that are being discarded, and the plane stays that many
-  pixels off until the next restart. Six cases of the listed run
-  `+test=frame_size +dot_windows` show it (`next_eol`, `both_eol`,
-  `gap_next_eol`, `reset_gap_next_eol`, `short_line0`, `short_line5`), on
-  release 1.0's RTL as well. The pixel right after an early `in_eol` is
-  always accepted before the error is known, so the fix needs a rule for
-  that pixel in the specification and an RTL change, then another ECO.
-- Because that listed run fails, the sign-off command's coverage, mutants
-  and gate-level checks cannot judge the bench (pending rows). Their
-  figures are measured with `make measure-function` on a copy of the
-  configuration whose `frame_size` run stops before its first failing
-  case; the listed run is unchanged.
-- Mutant 93 (the line context's width loaded every cycle) survives. It
-  differs at the ports only where a commit becomes pending in the one cycle
-  after a restart pixel that ends line 0 of a two-line frame, which no run
-  drives.
-- Mutants 92 and 96 stay survivors in the sign-off command's count, whose
-  own proof gives up after about a minute.
-- The router moved the wires of 893 nets beside the ECO's 67 to make way
-  (R13); the new nets keep the default spacing, not the signal spacing
-  rule.
+- Mutants 92 and 97 stay survivors in the sign-off command's count, whose
+  own proof gives up after about a minute; the proofs of `make formal` rest
+  on scopes with constraints taken from the RTL, not on the whole block.
+- Not confirmed by any run: where a commit becomes pending in the one cycle
+  between a restart and a sample point right after it (the pixel after a
+  restart pixel that ends line 0 of a two-line frame), reading the fetch
+  and shadow logic suggests that the restarted frame's line fills take the
+  set staged for the next frame while the pipe and regions keep the old
+  one, against the specification's rule that every line of a frame is
+  drawn with the set in force for it.
+- The router moved neighbouring wires to make way for the ECO's nets, and
+  the new nets keep the default spacing, not the signal spacing rule.
 - Metal fill and the kit's density rules are the chip's. The block's own
   metal breaks no maximum (`make density`); Activ and GatPoly densities
   were not judged.
 - The flow and views use the kit's cell Liberty while sign-off reads the
-  flow platform's copy, whose flat timing differs by about 25 ps setup and
-  16 ps hold (integration notes).
+  flow platform's copy, whose flat timing differs by about 37 ps setup and
+  10 ps hold (integration notes).
+- The sign-off equivalence of the final netlist with the RTL rests on
+  random simulation for 125 of its 35,176 compare points.
 
 ## Building and testing
 
@@ -165,7 +162,6 @@ synthesis, layout, simulation and equivalence, which the tool notes in
 | `make signoff` | release 1.0's layout, the ECO, GDS and views, the whole sign-off on the ECO's layout, then release 1.0's layout check, the own checks and their bad inputs, the ECO's equivalence and the comparison of the models with release 1.0's |
 | `make eco`, `make eco-equivalence`, `make eco-patch` | the ECO stage, its equivalence, and the RTL patch against release 1.0 (`eco/README.rst`) |
 | `make views`, `make compare-models` | the hand-off views of the ECO's layout, read back, and their timing tables against release 1.0's |
-| `make measure-function` | coverage and mutant figures without the failing cases of the listed run |
 | `make correlation-data`, `make fit-layer-rc`, `make correlation-diagnosis` | the per-layer fit and the correlation split (`doc/correlation.rst`) |
 | `make density`, `make formal` | metal density, mutant proofs |
 | `make picture`, `make eco-picture` | the picture above, and the ECO's cells (`doc/images/mizar_sdp_eco.png`) |
