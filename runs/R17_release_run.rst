@@ -16,7 +16,8 @@ bench and mutant run beside it, and ended without an error.
 R18 pulled ``29a6bc4`` into the same checkout, which adds the bench case
 ``commit_short_line0`` and the record, and ran ``make signoff
 SIGNOFF_FLAGS=--release NUM_THREADS=8`` on R17's build. No stage was
-redone, since no input of one had changed.
+redone, since no input of one had changed, and the run took 34 minutes and
+ended without an error.
 
 Release 1.0's layout was rebuilt with its digest, and the ECO's DEF equals
 the one of R16d (md5 ``952909ed``)::
