@@ -53,6 +53,8 @@ module tt_fetch (
   sdp_pkg::window_t [7:0]  win;
   logic                    loaded;     // a descriptor set was taken since reset
   logic                    set_ready;  // set for line 0 not yet used
+  logic                    set_load;
+  logic                    restart_set; // set taken at a restart, its line 0 not yet started
   logic [10:0]             width_m1;
   logic [9:0]              height_m1;
   logic [9:0]              line;
@@ -152,6 +154,11 @@ module tt_fetch (
   assign n_d = (cw_tmax == 6'd0) ? 6'd0 : ((h_texel < {3'd0, cw_tmax}) ? h_texel[5:0] : (cw_tmax - 6'd1));
 
   assign start = (state == IDLE) && !fill_done && ((line != 10'd0) || set_ready);
+
+  // A sample point can come while the last line of its own frame is still being filled, and a second one right
+  // after a restart, so the fetch takes the staged set when its line-0 fill starts. A restart takes it at once,
+  // before a sample point right after it can stage the next frame's set.
+  assign set_load = restart || (start && (line == 10'd0) && !restart_set);
   assign loop_end = (state == LOOP) && phase && (col == cw_tmax);
   assign last_window = (k == 3'd7);
 
@@ -161,6 +168,7 @@ module tt_fetch (
       state <= IDLE;
       loaded <= 1'b0;
       set_ready <= 1'b0;
+      restart_set <= 1'b0;
       width_m1 <= 11'd0;
       height_m1 <= 10'd0;
       line <= 10'd0;
@@ -177,10 +185,19 @@ module tt_fetch (
       if (desc_load) begin
         loaded <= 1'b1;
         set_ready <= 1'b1;
-        width_m1 <= frame_width - 11'd1;
-        height_m1 <= frame_height - 10'd1;
       end else if (start && (line == 10'd0)) begin
         set_ready <= 1'b0;
+      end
+
+      if (set_load) begin
+        width_m1 <= frame_width - 11'd1;
+        height_m1 <= frame_height - 10'd1;
+      end
+
+      if (restart) begin
+        restart_set <= 1'b1;
+      end else if (start && (line == 10'd0)) begin
+        restart_set <= 1'b0;
       end
 
       if (swap) begin
@@ -280,7 +297,7 @@ module tt_fetch (
 
   // DESCRIPTOR SET AND WALK DATA
   always_ff @(posedge clk) begin
-    if (desc_load) begin
+    if (set_load) begin
       win <= desc;
     end
     if (state == COVER) begin
