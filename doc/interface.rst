@@ -296,6 +296,11 @@ Where requests meet
    * - ``COMMIT`` and an early ``in_sof``
      - a commit pending at the early ``in_sof`` applies to the frame it
        starts
+   * - ``COMMIT`` taken at the pixel right after an early ``in_sof`` or an
+       early ``in_eol``, where that pixel is the sample point
+     - every line of the current frame keeps the set in force for it, also
+       a line whose fill is still under way; the commit applies at the
+       frame end
    * - an early ``in_sof`` on a pixel that also carries ``in_eol``
      - the pixel is the whole of line 0 of the new frame, the pixel after
        it is at (0, 1) with a transparent telltale pixel, and the plane

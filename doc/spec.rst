@@ -288,7 +288,13 @@ Descriptor sets
    frame. The fill for line 0 of frame N+1 starts at the commit sample point
    of frame N (below), from the set that frame N+1 will use, and every later
    fill that belongs to frame N+1 uses that set too, even where it starts
-   before frame N has ended.
+   before frame N has ended. A fill of frame N that is still under way at
+   the sample point keeps frame N's set. This happens where an early
+   ``in_eol`` on the line before the last makes the pixel after it the
+   sample point, and where that pixel follows a restart pixel that ends
+   line 0. A restart takes its set for line 0 at once, so a commit sampled
+   at the pixel right after it applies at the end of the frame that the
+   restart begins.
 
 Region checkers
 ---------------
