@@ -54,7 +54,7 @@ module tt_fetch (
   logic                    loaded;     // a descriptor set was taken since reset
   logic                    set_ready;  // set for line 0 not yet used
   logic                    set_load;
-  logic                    restart_set; // set taken at a restart, its line 0 not yet started
+  logic                    frame_busy; // fills of the set's frame under way
   logic [10:0]             width_m1;
   logic [9:0]              height_m1;
   logic [9:0]              line;
@@ -156,9 +156,9 @@ module tt_fetch (
   assign start = (state == IDLE) && !fill_done && ((line != 10'd0) || set_ready);
 
   // A sample point can come while the last line of its own frame is still being filled, and a second one right
-  // after a restart, so the fetch takes the staged set when its line-0 fill starts. A restart takes it at once,
-  // before a sample point right after it can stage the next frame's set.
-  assign set_load = restart || (start && (line == 10'd0) && !restart_set);
+  // after a restart, so the fetch follows the staged set only between the last fill of a frame and the first of
+  // the next. A restart takes it at once, before a sample point right after it can stage the next frame's set.
+  assign set_load = restart || !frame_busy;
   assign loop_end = (state == LOOP) && phase && (col == cw_tmax);
   assign last_window = (k == 3'd7);
 
@@ -168,7 +168,7 @@ module tt_fetch (
       state <= IDLE;
       loaded <= 1'b0;
       set_ready <= 1'b0;
-      restart_set <= 1'b0;
+      frame_busy <= 1'b0;
       width_m1 <= 11'd0;
       height_m1 <= 10'd0;
       line <= 10'd0;
@@ -195,9 +195,13 @@ module tt_fetch (
       end
 
       if (restart) begin
-        restart_set <= 1'b1;
-      end else if (start && (line == 10'd0)) begin
-        restart_set <= 1'b0;
+        frame_busy <= 1'b1;
+      end else if ((state == IDLE) && (line == 10'd0)) begin
+        if (fill_done) begin
+          frame_busy <= 1'b0;
+        end else if (set_ready) begin
+          frame_busy <= 1'b1;
+        end
       end
 
       if (swap) begin
