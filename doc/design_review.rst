@@ -6,9 +6,11 @@ working concrete cases through it. Each row below is a fault that was shown
 with a failing case, the fix that the plan or the specification now
 carries, and the test or run that covers it. A second reading of the plan
 found the cases R2-1 to R2-6. The bench runs of release 1.1 found R3-1
-and R3-2. The status column says what has been run on the design as it
+and R3-2, and the directed commit cases of release 1.2 found R4-1 and
+R4-2. The status column says what has been run on the design as it
 stands: the bench runs of R2 rows at commit ``9badf12``, those of R3 rows
-on release 1.1's RTL at ``b0ebf2b``, the layout runs as named.
+on release 1.1's RTL at ``b0ebf2b``, those of R4 rows on release 1.2's
+RTL, the layout runs as named.
 
 .. list-table::
    :header-rows: 1
@@ -214,3 +216,35 @@ on release 1.1's RTL at ``b0ebf2b``, the layout runs as named.
        ``short_line0``, ``short_line5`` (``+case=NAME``); ECO run R16d
      - pass on RTL for all 16 cases, each alone and in the whole run; the
        six failed on release 1.0's and the first release 1.1 RTL (R14)
+   * - R4-1
+     - Line 14 of a 64 x 16 frame ends at its first pixel, so the pixel
+       after it, (0, 15), is the sample point while line 15 is still being
+       filled. A commit taken there made the fetch load the next frame's
+       windows and height at once: line 15 showed the new windows (region 0
+       read 0x6a579ec4 against 0xe8e324c6), and with a taller frame
+       committed the fetch wrapped at the wrong line, which shifted the
+       telltale plane of every later frame until a restart (release 1.1).
+     - serious
+     - The fetch holds its descriptor set, width and height from the first
+       fill of a frame to the last, follows the staged set only between
+       frames, and takes it at once at a restart (specification,
+       Descriptor sets).
+     - bench run ``frame_size +dot_windows``, case ``commit_short_last``
+       (``+case=NAME``); ECO 2
+     - pass on RTL, alone and in the whole run; fails on release 1.1's RTL
+   * - R4-2
+     - A restart pixel ends line 0 of a two-line frame, so the pixel after
+       it, (0, 1), is the sample point. A commit that becomes pending in
+       the one cycle between them was taken at (0, 1) and staged for the
+       next frame, but the fetch loaded the staged set for the restarted
+       frame's lines, while its regions kept the old set (region 0 read
+       0xa759259e against 0x49b969df at a write response 3 cycles after
+       the restart pixel, release 1.1).
+     - serious
+     - As R4-1: the restart loads the fetch's set at once, and the sample
+       point after it no longer reaches the fetch until the restarted
+       frame's last fill is done.
+     - bench run ``frame_size +dot_windows``, case ``commit_at_restart``,
+       which sweeps the write response from 12 cycles before to 8 after
+       the restart pixel, and around the sample point; ECO 2
+     - pass on RTL, alone and in the whole run; fails on release 1.1's RTL
