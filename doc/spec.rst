@@ -146,7 +146,9 @@ Position
    programmed frame size (``FRAME_SIZE``). A pixel with ``in_sof`` is at
    (0, 0). A pixel with ``in_eol`` ends its line, and the next pixel is at
    x = 0 of the next line. A pixel accepted at x = width-1 of line
-   height-1 with ``in_eol`` ends the frame (frame end).
+   height-1 with ``in_eol`` ends the frame (frame end). The count of x stops
+   at 2047, so the pixels of a long line from x = 2047 on all take
+   x = 2047, for the region checkers too, and never a second x = 0.
 
 Blend
    The telltale pixel is ARGB (alpha in bits 31:24). With a = A + (A >> 7),

@@ -149,7 +149,8 @@ module pix_in (
           at_origin <= in_last_line;
           beyond    <= 1'b0;
         end else begin
-          next_x    <= x_now + 11'd1;
+          // A long line can run past any width, so x stops at 2047 rather than wrap to a second x = 0.
+          next_x    <= (x_now == 11'h7FF) ? x_now : x_now + 11'd1;
           next_y    <= y_now;
           at_origin <= 1'b0;
           beyond    <= past_width || at_last_x;
