@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import re
 import shutil
 import subprocess
@@ -73,7 +74,7 @@ def yosys_script(check, changes, work):
     return "\n".join(script) + "\n"
 
 
-def run_check(check, changes, work, seconds):
+def run_check(check, changes, work, seconds, bmc=0):
     if work.exists():
         shutil.rmtree(work)
     work.mkdir(parents=True)
@@ -93,10 +94,17 @@ def run_check(check, changes, work, seconds):
 
     # SIGNAL CORRESPONDENCE UNDER THE CONSTRAINTS, THEN PROPERTY DIRECTED REACHABILITY
     # A model that correspondence leaves without flops is finished by a combinational check instead.
+    # A check with an induction depth tries k-induction first (base case by BMC, then the inductive
+    # step) and falls back on PDR where the step does not close. The step runs on the model before
+    # correspondence, because on the reduced model ABC's ind gave no answer where the original closed.
+    # A bad input with a BMC depth is searched by BMC first, which finds deep counterexamples that PDR
+    # can take minutes over.
     reduced = work / "reduced.aig"
     commands = [f"read_aiger {work / 'check.aig'}; scorr -c; fold; strash; print_stats; write_aiger {reduced}"]
+    depth = check.get("induction", 0)
     text = ""
-    for step in range(2):
+    step = 0
+    while step < len(commands):
         try:
             run = subprocess.run(["yosys-abc", "-c", commands[step]], capture_output=True, text=True,
                                  timeout=seconds + 120)
@@ -110,18 +118,37 @@ def run_check(check, changes, work, seconds):
                 (work / "abc.log").write_text(text)
                 return "error", "signal correspondence did not finish, see abc.log", time.monotonic() - start
             flops = int(latches[-1])
-            commands.append(f"read_aiger {reduced}; dprove" if flops == 0 else f"read_aiger {reduced}; pdr -T {seconds}")
+            if flops == 0:
+                commands.append(f"read_aiger {reduced}; dprove")
+                step += 1
+                continue
+            if bmc:
+                commands.append(f"read_aiger {reduced}; bmc3 -F {bmc} -T {seconds}")
+            if depth:
+                commands.append(f"read_aiger {work / 'check.aig'}; bmc3 -F {depth + 1}")
+                commands.append(f"read_aiger {work / 'check.aig'}; ind -F {depth + 1} -T {seconds} -v")
+            else:
+                commands.append(f"read_aiger {reduced}; pdr -T {seconds}")
+        elif " bmc3 " in commands[step] and "was asserted in frame" in run.stdout:
+            break
+        elif " ind -F " in commands[step] and "Networks are equivalent" not in run.stdout:
+            commands.append(f"read_aiger {reduced}; pdr -T {seconds}")
+        step += 1
     (work / "abc.log").write_text(text)
     elapsed = time.monotonic() - start
     invariant = re.search(r"Invariant F\[(\d+)\] : (\d+) clauses", text)
     failed = re.search(r"Output (\d+) of miter .* was asserted in frame (\d+)", text)
+    base = re.findall(r"No output asserted in (\d+) frames", text)
     if flops == 0 and "Running CEC" in text and "UNSATISFIABLE" in text:
         return "proved", "no flop left after signal correspondence, outputs constant", elapsed
+    if failed:
+        return "failed", f"assertion {failed.group(1)} fails in frame {failed.group(2)}", elapsed
+    if depth and base and int(base[-1]) > depth and "Networks are equivalent" in text:
+        return "proved", f"{depth}-induction on the model before correspondence, base case over " \
+                         f"{base[-1]} frames", elapsed
     if "Property proved" in text and invariant:
         return "proved", f"{flops} flops after signal correspondence, inductive invariant at frame " \
                          f"{invariant.group(1)} with {invariant.group(2)} clauses", elapsed
-    if failed:
-        return "failed", f"assertion {failed.group(1)} fails in frame {failed.group(2)}", elapsed
     if flops == 0 and "SATISFIABLE" in text.replace("UNSATISFIABLE", ""):
         return "failed", "an output is not constant after signal correspondence", elapsed
     return "undecided", "no proof and no counterexample, see abc.log", elapsed
@@ -140,20 +167,23 @@ def main():
     runs = []
     if args.bad:
         for bad in cases["bad"]:
-            runs.append((f"{bad['check']}.bad", checks[bad["check"]], bad["changes"], "failed", bad["what"]))
+            runs.append((f"{bad['check']}.bad", checks[bad["check"]], bad["changes"], "failed", bad["what"],
+                         bad.get("bmc", 0)))
     else:
         for check in cases["check"]:
-            runs.append((check["name"], check, check.get("changes", []), "proved", check["what"]))
+            runs.append((check["name"], check, check.get("changes", []), "proved", check["what"], 0))
     if args.names:
-        runs = [run for run in runs if run[0] in args.names or run[0].removesuffix(".bad") in args.names]
+        runs = [run for run in runs if any(fnmatch.fnmatchcase(run[0], name)
+                                           or fnmatch.fnmatchcase(run[0].removesuffix(".bad"), name)
+                                           for name in args.names)]
         if not runs:
             raise SystemExit(f"no check named {' '.join(args.names)}")
 
     work_root = Path(args.work).resolve()
     lines = []
     status = 0
-    for name, check, changes, wanted, what in runs:
-        result, detail, elapsed = run_check(check, changes, work_root / name, check.get("seconds", 900))
+    for name, check, changes, wanted, what, bmc in runs:
+        result, detail, elapsed = run_check(check, changes, work_root / name, check.get("seconds", 900), bmc)
         verdict = "PASS" if result == wanted else "FAIL"
         if verdict == "FAIL":
             status = 1
