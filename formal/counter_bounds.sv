@@ -61,7 +61,8 @@ module input_bounds (
                    : (u_in.hold != '0) ? hold - 16'd1 : hold;
 
   assign next_x      = 16'(u_in.next_x);
-  assign next_x_next = !u_in.keep ? next_x : u_in.port_eol ? 16'd0 : 16'(u_in.x_now) + 16'd1;
+  assign next_x_next = !u_in.keep ? next_x : u_in.port_eol ? 16'd0 : (u_in.x_now == 11'h7FF) ? 16'd2047 :
+                       16'(u_in.x_now) + 16'd1;
 
 endmodule
 
