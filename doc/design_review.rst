@@ -6,8 +6,8 @@ working concrete cases through it. Each row below is a fault that was shown
 with a failing case, the fix that the plan or the specification now
 carries, and the test or run that covers it. A second reading of the plan
 found the cases R2-1 to R2-6. The bench runs of release 1.1 found R3-1
-and R3-2, and the directed commit cases of release 1.2 found R4-1 and
-R4-2. The status column says what has been run on the design as it
+and R3-2. The directed commit cases of release 1.2 found R4-1 and R4-2,
+and its counter proofs R4-3. The status column says what has been run on the design as it
 stands: the bench runs of R2 rows at commit ``9badf12``, those of R3 rows
 on release 1.1's RTL at ``b0ebf2b``, those of R4 rows on release 1.2's
 RTL, the layout runs as named.
@@ -248,3 +248,17 @@ RTL, the layout runs as named.
        which sweeps the write response from 12 cycles before to 8 after
        the restart pixel, and around the sample point; ECO 2
      - pass on RTL, alone and in the whole run; fails on release 1.1's RTL
+   * - R4-3
+     - The input stage's 11-bit x count wrapped to 0 after 2,048 pixels of
+       a long line, so the far pixels fell into a region at x = 0 (region 0
+       read 0xaa92d317 against 0xfabd62df after a line of 2,100 pixels),
+       and on the last line the pixel after the wrap was a second commit
+       sample point (release 1.1; found by the proof ``bound_next_x``).
+     - minor: the frame is malformed and every enabled region is already
+       forced
+     - The count of x stops at 2047 (specification, Position).
+     - proof ``bound_next_x`` (``make formal``, its narrowed bad input
+       fails); bench run ``frame_size +dot_windows``, cases ``long_line5``
+       and ``long_last_line``; ECO 2
+     - pass on RTL; ``long_line5`` and the proof fail on release 1.1's RTL,
+       ``long_last_line`` passes on both
