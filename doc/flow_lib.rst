@@ -1,12 +1,38 @@
-Flow library 1.1
+Flow library 1.2
 ================
 
 The flow library in ``flow/lib`` takes a synthesized netlist of a hardened
 block on IHP SG13G2 through floorplan, placement with scan, clock trees,
-routing, fill, an ECO stage and the hand-off views. A block brings its own
+routing, fill, ECO stages and the hand-off views. A block brings its own
 settings in ``flow/BLOCK/`` and its constraints in ``constraints/``. The
-release is 1.1.0 (``flow/lib/VERSION``). These notes describe the library as
+release is 1.2.0 (``flow/lib/VERSION``). These notes describe the library as
 committed with that file. Mizar-SDP is the first block built with it.
+
+Changes from 1.1
+----------------
+
+* The ECO stage can run more than once. ``ECO_STAGE`` names the stage it
+  writes and ``ECO_START`` the stage it starts from, and each ECO stage has
+  its own settings, records and extraction. Mizar-SDP's Makefile runs ECO 1
+  (``6_eco``, from ``5_finish``) and ECO 2 (``7_eco2``, from ``6_eco``), and
+  ``FINAL`` defaults to ``7_eco2``.
+* With ``eco_spacing_rule``, the nets that an ECO routes again take the
+  block's ``signal_spacing`` rule as the route stage gives it, where 1.1 left
+  them at the default spacing.
+* With ``eco_keep_wires``, every net that the ECO does not route again keeps
+  its wires exactly. 1.1 let the router move neighbouring wires, which
+  changed the wiring of 1,263 nets besides the 113 that release 1.1's ECO
+  routed again.
+* The ECO stage compares every net's wiring before and after, counts the
+  nets whose wiring changed and lists those that it did not route again.
+  With ``eco_keep_wires`` it fails where such a net is found.
+* Both settings are off unless a block's ECO settings turn them on. ECO 1
+  keeps them off and rebuilds release 1.1's layout with its digest
+  (``make check-eco1``).
+* The ECO scripts and a block's ECO settings and edits count as inputs of
+  the ECO stages only, so the first build after this change redoes every
+  layout stage once.
+* An ECO whose edit adds no cell draws no picture.
 
 Changes from 1.0
 ----------------
@@ -79,18 +105,20 @@ fault, so make never takes a broken database further.
      - repair on the route's extraction with the changed nets routed again,
        fill cells, final checks, the netlist without fill, the final
        extraction (``extract.tcl``) and timing, area figures and a picture
-   * - eco
+   * - eco, eco2
      - ``eco.tcl``, ``eco_image.tcl``
-     - ``5_finish``
-     - the block's netlist edit, then timing repair on the finished block's
-       extraction where endpoints fail, legalization of the new and changed
-       cells with all others locked, the changed nets routed again, fill
-       put back, extraction, the record of the changes and a picture.
-       With no edit and nothing failing it writes the block unchanged (the
-       Mizar-SDP ECO procedure in ``eco/``)
+     - ``ECO_START`` (``5_finish`` and ``6_eco``)
+     - the block's netlist edit, then timing repair on the extraction of
+       the stage before where endpoints fail, legalization of the new and
+       changed cells with all others locked, the changed nets routed again
+       (with the signal spacing and with every other net's wires held,
+       where the settings ask for them), fill put back, extraction, the
+       record of the changes and a picture. With no edit and nothing
+       failing it writes the block unchanged (the Mizar-SDP ECO procedure
+       in ``eco/``)
    * - views
      - ``views.tcl``
-     - ``FINAL`` (``5_finish`` or ``6_eco``)
+     - ``FINAL`` (``5_finish``, ``6_eco`` or ``7_eco2``)
      - one session a corner on the SPEF that the make rule extracts
        beforehand as the sign-off does: the Liberty timing model of each
        mode from its SDC without ``set_driving_cell``, and with the first
@@ -139,11 +167,11 @@ Files a block supplies
    * - ``flow/BLOCK/clock.tcl``
      - the cts stage
      - the clock tree settings below
-   * - ``flow/BLOCK/eco.tcl``
-     - the eco stage
+   * - ``flow/BLOCK/NAME.tcl``, for each ECO stage ``N_NAME``
+     - that ECO stage
      - the ECO settings below
    * - the script that ``eco_edit_script`` names
-     - the eco stage, after the finished block and its parasitics are read
+     - the ECO stage, after the block and its parasitics are read
      - the netlist edit, with the stage's procedures
    * - ``constraints/BLOCK.func.sdc``, ``constraints/BLOCK.shift.sdc``
      - every stage from the floorplan, by default
@@ -153,7 +181,9 @@ Files a block supplies
 Every ``.tcl`` file in ``flow/lib`` and in ``flow/BLOCK`` that is not a
 stage script counts as an input of every stage, so a new one there makes
 make redo the whole layout. Mizar-SDP's Makefile counts ``clock.tcl`` for
-the cts stage alone and ``eco_edit.tcl`` for the eco stage alone.
+the cts stage alone, and ``eco.tcl``, ``eco_image.tcl`` and the block's
+``eco*.tcl`` for the ECO stages alone. An ECO stage ``N_NAME`` reads the
+block's ``NAME.tcl`` and ``NAME_edit.tcl``.
 
 Variables of setup.tcl
 ----------------------
@@ -218,9 +248,10 @@ and slacks in ns.
 ``cts_balance_cell``, ``cts_balance_tolerance`` and
 ``cts_balance_buffers_max``. The balance step always runs: a block with no
 pair of clocks to balance names the same clock twice, and the loop then
-adds nothing. ``eco.tcl`` sets ``eco_setup_margin``, ``eco_hold_margin``,
-``eco_delay_cell``, ``eco_max_endpoints``, ``eco_route_calls`` and
-``eco_edit_script`` (empty for none).
+adds nothing. An ECO stage's settings set ``eco_setup_margin``,
+``eco_hold_margin``, ``eco_delay_cell``, ``eco_max_endpoints``,
+``eco_route_calls`` and ``eco_edit_script`` (empty for none), and may turn on
+``eco_spacing_rule`` and ``eco_keep_wires``, which are 0 unless set.
 
 The edit script has these procedures. Each stops the stage with
 ``ERROR: netlist edit:`` where an object is missing or a name is taken.
@@ -244,13 +275,54 @@ The edit script has these procedures. Each stops the stage with
 
 Every net whose pins changed is routed again.
 
+Routing of an ECO
+-----------------
+
+The changed nets are routed inside an incremental global route, then in
+detail. Two settings shape that route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - At 1
+   * - ``eco_spacing_rule``
+     - every net routed again takes the block's ``signal_spacing`` rule,
+       unless it is a clock net, has a rule of its own or touches a macro
+       pin, as in the route stage. The rule is created where the database
+       lacks it
+   * - ``eco_keep_wires``
+     - every net that is not routed again keeps its wires
+
+The router moves other nets' wires to make way, whatever their wire type or
+``dont_touch``. To keep them, each held net is made a special net for the
+detailed route, with a special wire for each shape of its wire, which the
+router leaves as it is. The net's own wire is detached meanwhile and
+attached again afterwards, so that it comes back exactly. The stage does
+this itself, on its database. The release 1.1 ECO's edit, run
+with both settings (run R19), routed clean in one call and left every
+other net's wiring as it was.
+
+A new cell is placed where other nets' wires already run. Held wire on the
+lowest routing layer or below over its pins shuts them in, and the router
+then stops without routing. So with ``eco_keep_wires`` the nets that have
+such wire within one track of a new or resized cell are routed again too.
+The record lists them as cleared.
+
+Before and after the route, each net's wiring is taken as a checksum of its
+shapes. ``eco.txt`` counts the nets routed again whose wiring changed and
+the other nets whose wiring changed, and ``moved_nets.txt`` lists the
+cleared nets and the others. With ``eco_keep_wires`` the stage fails where
+any other net's wiring changed.
+
 The environment gives ``BLOCK``, ``BLOCK_DIR`` and ``BUILD_DIR`` (all
 stages), and optionally ``SDC_FUNC``, ``SDC_SHIFT``, ``SYNTH_NETLIST``
 (default ``BUILD_DIR/synth/BLOCK.v``), ``CTS_TOOL_FLAGS`` (the tree builder's
-own options), ``FINAL``, ``VIEWS_DIR``, ``VIEW_CORNER`` and ``VIEW_CORNERS``
-(views) and ``IMAGE_STAGE``, ``IMAGE_REPORTS`` and ``IMAGE_PIXELS``
-(pictures). Mizar-SDP's ``setup.tcl`` also reads ``PLATFORM_DIR`` and
-``NUM_THREADS``, which the library itself does not.
+own options), ``ECO_STAGE`` and ``ECO_START`` (an ECO stage, by default
+``6_eco`` from ``5_finish``), ``FINAL``, ``VIEWS_DIR``, ``VIEW_CORNER`` and
+``VIEW_CORNERS`` (views) and ``IMAGE_STAGE``, ``IMAGE_REPORTS`` and
+``IMAGE_PIXELS`` (pictures). Mizar-SDP's ``setup.tcl`` also reads
+``PLATFORM_DIR`` and ``NUM_THREADS``, which the library itself does not.
 
 Conventions
 -----------
@@ -283,7 +355,7 @@ through ``tools/tools.mk`` only, and the layout scripts keep to OpenROAD's
 commands. The pictures are drawn by OpenROAD 26Q2 and the GDS is merged
 with the klayout module 0.30.12 of ``$PYTHON_EXE``.
 
-Known limits of 1.1
+Known limits of 1.2
 -------------------
 
 * A stage's stamp holds the names of its inputs as well as their contents,
@@ -291,9 +363,16 @@ Known limits of 1.1
   from synthesis, even where every file is the same.
 * The edit script is written by hand. No tool here computes a functional
   patch, so each edit must be proven by the equivalence check afterwards.
-* New nets of an edit take the default spacing, not the block's
-  ``signal_spacing`` rule, and the router may move neighbouring wires to
-  make way.
+* With ``eco_keep_wires`` the cleared nets are routed again although the
+  edit did not change them (90 for release 1.1's edit in R19, against
+  1,263 nets moved without the setting).
+* A held net is a special net while the router runs, so its own spacing
+  rule is not seen. A net routed again keeps its rule's spacing to it only
+  where the net has that rule itself. Where the router cannot keep a
+  rule's spacing it writes the wire at the default spacing (``TAPER``), as
+  in the route stage.
+* The wiring checksum is a CRC-32 of a net's sorted shapes, so a changed
+  wire can in rare cases go unseen.
 * A new cell is seeded at the mean place of the cells it connects to, so a
   cell between two far groups lands between them, beside a macro where one
   lies in the way. An edit anchors such a cell by giving it an input from a

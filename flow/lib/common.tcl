@@ -111,6 +111,13 @@ proc find_macro {master pattern} {
   return [lindex $found 0]
 }
 
+proc on_macro_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { return 1 }
+  }
+  return 0
+}
+
 proc check_macros {} {
   set die [[ord::get_db_block] getDieArea]
   set macros [block_macros]

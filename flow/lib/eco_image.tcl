@@ -1,10 +1,11 @@
 set build_dir $::env(BUILD_DIR)
+set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "6_eco"}]
 source $::env(BLOCK_DIR)/setup.tcl
 foreach lef [concat [list $tech_lef $cell_lef] $macro_lefs] {
   read_lef $lef
 }
-read_def $build_dir/6_eco.def
-set reports $build_dir/reports/eco
+read_def $build_dir/$stage.def
+set reports $build_dir/reports/[regsub {^\d+_} $stage ""]
 set block [ord::get_db_block]
 
 # ECO CELLS AND THEIR NETS
@@ -25,7 +26,7 @@ set box ""
 foreach name $names {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
-    puts "ERROR: no instance $name in 6_eco.def"
+    puts "ERROR: no instance $name in $stage.def"
     exit 1
   }
   set pattern [string map {\\ \\\\ [ \\[ ] \\] * \\* ? \\?} $name]
@@ -48,7 +49,7 @@ foreach name $names {
 set margin 40.0
 lassign [lmap value $box {ord::dbu_to_microns $value}] x0 y0 x1 y1
 set area [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
-set picture $reports/6_eco_cells.png
+set picture $reports/${stage}_cells.png
 file delete -force $picture
 save_image -area $area -resolution [expr {($x1 - $x0 + 2 * $margin) / 1200.0}] \
   -display_option {Nets/Signal false} -display_option {Nets/Clock false} \

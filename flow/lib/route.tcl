@@ -45,12 +45,6 @@ foreach {layer adjustment} $route_layer_adjustments {
 # small and alike from net to net. Nets on a macro's pins keep the default
 # rule, since the pins stand closer than the wider spacing allows and the
 # gcells along a macro's pin edge overflowed with it.
-proc on_macro_pin {net} {
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} { return 1 }
-  }
-  return 0
-}
 if {[info exists signal_spacing]} {
   create_ndr -name signal_spacing -spacing $signal_spacing
   set spaced 0
