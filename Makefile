@@ -22,7 +22,7 @@ SIGNOFF_CONFIG = signoff/$(BLOCK).toml
 TOP := $(shell python3 scripts/design_sources.py top)
 RTL_FILES := $(shell python3 scripts/design_sources.py files)
 
-.PHONY: all platform synth floorplan place cts route finish eco gds views equivalence early signoff \
+.PHONY: all platform synth floorplan place cts route finish eco eco2 gds views equivalence early signoff \
         ci-signoff ci-flow ci-equivalence check-floorplan check-floorplan-bad picture clean FORCE
 all: finish
 
@@ -87,15 +87,18 @@ ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/$(BLOCK).v
 # and .def there. Its inputs are its own script in each folder, the scripts
 # named after no stage, which all share, and the stage before it.
 FLOW_LIB = flow/lib
-STAGES = floorplan place cts route finish eco views
+STAGES = floorplan place cts route finish views
 STAGE_SCRIPTS = $(foreach dir,$(FLOW_LIB) $(BLOCK_DIR),$(addprefix $(dir)/,$(addsuffix .tcl,$(STAGES))))
-# The clock tree settings count for the cts stage alone, and the netlist
-# edit for the eco stage.
+# The clock tree settings count for the cts stage alone. The ECO scripts, and
+# the block's ECO settings and edits (eco*.tcl), count for the ECO stages
+# alone.
 CLOCK_SETTINGS = $(BLOCK_DIR)/clock.tcl
-ECO_EDIT = $(BLOCK_DIR)/eco_edit.tcl
-SHARED_SCRIPTS = $(filter-out $(STAGE_SCRIPTS) $(CLOCK_SETTINGS) $(ECO_EDIT),$(wildcard $(FLOW_LIB)/*.tcl $(BLOCK_DIR)/*.tcl))
+ECO_SCRIPTS = $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/eco_image.tcl
+ECO_SETTINGS = $(wildcard $(BLOCK_DIR)/eco*.tcl)
+SHARED_SCRIPTS = $(filter-out $(STAGE_SCRIPTS) $(CLOCK_SETTINGS) $(ECO_SCRIPTS) $(ECO_SETTINGS), \
+                   $(wildcard $(FLOW_LIB)/*.tcl $(BLOCK_DIR)/*.tcl))
 stage_scripts = $(FLOW_LIB)/$(1).tcl $(wildcard $(BLOCK_DIR)/$(1).tcl) $(SHARED_SCRIPTS) \
-                $(if $(filter cts,$(1)),$(CLOCK_SETTINGS)) $(if $(filter eco,$(1)),$(ECO_EDIT))
+                $(if $(filter cts,$(1)),$(CLOCK_SETTINGS))
 LAYOUT_ENV = BLOCK=$(BLOCK) BLOCK_DIR=$(BLOCK_DIR) BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
              NUM_THREADS=$(NUM_THREADS) SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FUNC=$(SDC_FUNC) \
              SDC_SHIFT=$(SDC_SHIFT) CTS_TOOL_FLAGS="$(PNR_CTS_FLAGS)"
@@ -121,13 +124,41 @@ $(eval $(call layout_stage,2,place,$(BUILD_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,3,cts,$(BUILD_DIR)/2_place.odb))
 $(eval $(call layout_stage,4,route,$(BUILD_DIR)/3_cts.odb))
 $(eval $(call layout_stage,5,finish,$(BUILD_DIR)/4_route.odb))
-$(eval $(call layout_stage,6,eco,$(BUILD_DIR)/5_finish.odb))
+
+# ECOS
+# Each ECO stage runs the library's eco.tcl on the stage before it, with the
+# block's settings NAME.tcl and the edit that these name (NAME_edit.tcl).
+# Release 1.1 is ECO 1 on release 1.0's 5_finish, and release 1.2 ECO 2 on
+# release 1.1's 6_eco.
+# $(1) number, $(2) name, $(3) the stage it starts from
+define eco_stage
+$(2): $(BUILD_DIR)/$(1)_$(2).odb
+
+$(STAMPS)/$(2).md5: FORCE $(BUILD_DIR)/$(3).odb $(PLATFORM_DIR)/platform.tcl
+	scripts/stamp $$@ -v "$(1)_$(2) $(3)" $(ECO_SCRIPTS) $(BLOCK_DIR)/$(2).tcl $(BLOCK_DIR)/$(2)_edit.tcl \
+	  $(SHARED_SCRIPTS) $(BUILD_DIR)/$(3).odb $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk $(PLATFORM_FILES)
+
+$(BUILD_DIR)/$(1)_$(2).odb: $(STAMPS)/$(2).md5
+	mkdir -p $(BUILD_DIR)/reports $(LOGS)
+	$(LAYOUT_ENV) ECO_STAGE=$(1)_$(2) ECO_START=$(3) $(PNR) $(PNR_FLAGS) -threads $(NUM_THREADS) \
+	  -exit $(FLOW_LIB)/eco.tcl 2>&1 | tee $(LOGS)/$(1)_$(2).log
+	test -s $(BUILD_DIR)/$(1)_$(2).odb
+	test -s $(BUILD_DIR)/$(1)_$(2).def
+endef
+
+ECO_STAGES = 6_eco 7_eco2
+$(eval $(call eco_stage,6,eco,5_finish))
+$(eval $(call eco_stage,7,eco2,6_eco))
+
+# The scan chains of a stage's netlist: an ECO stage traces them anew, and
+# every other stage keeps those of the place stage.
+scan_chains = $(BUILD_DIR)/reports/$(if $(filter $(ECO_STAGES),$(1)),$(word 2,$(subst _, ,$(1))),place)/scan_chains.txt
 
 # GDS
 # The routed DEF with the layouts of the kit's cells and SRAMs, merged in
-# KLayout. The released block is the ECO's; FINAL=5_finish streams release
-# 1.0's layout instead.
-FINAL ?= 6_eco
+# KLayout. The released block is the last ECO's; FINAL=6_eco streams release
+# 1.1's layout and FINAL=5_finish release 1.0's instead.
+FINAL ?= 7_eco2
 GDS_MERGE = flow/lib/gds.py
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 GDS_LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
@@ -199,7 +230,7 @@ views-check: $(VIEWS_DIR)/done $(BUILD_DIR)/$(FINAL).gds
 views-doc: $(VIEWS_DIR)/checked
 	test -n "$(VIEWS_RUN)" || { echo "views-doc: name the run, as in VIEWS_RUN=R07"; exit 1; }
 	python3 scripts/views/port_table.py --views $(VIEWS_DIR) --block $(BLOCK) --def $(BUILD_DIR)/$(FINAL).def \
-	  --chains $(BUILD_DIR)/reports/$(if $(filter 6_eco,$(FINAL)),eco,place)/scan_chains.txt --run $(VIEWS_RUN) \
+	  --chains $(call scan_chains,$(FINAL)) --run $(VIEWS_RUN) \
 	  --out doc/integration_ports.inc
 
 # MODELS AGAINST RELEASE 1.0
@@ -245,8 +276,8 @@ SIGNOFF_FLAGS ?=
 signoff: $(BUILD_DIR)/$(FINAL).gds views $(ECO_SYNTH_NETLIST)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) -k --no-print-directory check-base check-base-bad check-floorplan own-checks own-checks-bad \
-	  eco-equivalence compare-models || status=1; \
+	$(MAKE) -k --no-print-directory check-base check-base-bad check-eco1 check-eco1-bad check-floorplan own-checks \
+	  own-checks-bad eco-equivalence compare-models || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
@@ -275,14 +306,17 @@ clean:
 # doc/images/mizar_sdp.png is generated here from the latest stage's DEF:
 # drawn at full size, so that every cell shows, then scaled down (Debian's
 # imagemagick).
-PICTURE_STAGE ?= 6_eco
+PICTURE_STAGE ?= $(FINAL)
 
-# The ECO stage draws its cells and nets; doc/images/mizar_sdp_eco.png is
-# that picture scaled down.
+# An ECO stage draws its cells and nets where its edit adds cells;
+# doc/images/mizar_sdp_eco.png is that picture scaled down. ECO_PICTURE=6_eco
+# takes release 1.1's.
+ECO_PICTURE ?= $(lastword $(ECO_STAGES))
 .PHONY: eco-picture
-eco-picture: $(BUILD_DIR)/6_eco.odb
+eco-picture: $(BUILD_DIR)/$(ECO_PICTURE).odb
 	mkdir -p doc/images
-	/usr/bin/convert $(BUILD_DIR)/reports/eco/6_eco_cells.png -resize 640x -colors 64 doc/images/mizar_sdp_eco.png
+	/usr/bin/convert $(BUILD_DIR)/reports/$(word 2,$(subst _, ,$(ECO_PICTURE)))/$(ECO_PICTURE)_cells.png -resize 640x \
+	  -colors 64 doc/images/mizar_sdp_eco.png
 
 picture: $(BUILD_DIR)/$(PICTURE_STAGE).def
 	$(LAYOUT_ENV) IMAGE_STAGE=$(PICTURE_STAGE) IMAGE_REPORTS=picture QT_QPA_PLATFORM=offscreen \

@@ -6,7 +6,31 @@ release 1.0's pins, outline, clock trees and supply straps, so a change of
 function after release 1.0 is made on its routed database and never by a
 new layout. Release 1.1 is such an ECO: the fixes of the line skip after a
 restart and of the discard after an early ``in_eol`` (design review R3-1 and
-R3-2), run R16d, judged in runs R17 and R18.
+R3-2), run R16d, judged in runs R17 and R18. A second ECO, for release 1.2,
+is made on release 1.1's routed database in a stage of its own, and its
+edit is not written yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO
+     - Stage
+     - Starts from
+     - Settings and edit
+     - Spacing rule, held wires
+   * - 1 (release 1.1)
+     - ``6_eco``
+     - ``5_finish``
+     - ``flow/mizar_sdp/eco.tcl``, ``eco_edit.tcl``
+     - off, so that release 1.1's layout is rebuilt exactly
+   * - 2 (release 1.2)
+     - ``7_eco2``
+     - ``6_eco``
+     - ``flow/mizar_sdp/eco2.tcl``, ``eco2_edit.tcl``
+     - on
+
+``eco2_edit.tcl`` changes nothing for now, so ``7_eco2`` is release 1.1's
+block written again.
 
 Sources
 -------
@@ -34,19 +58,26 @@ build release 1.0 from that copy:
      - ``make eco-synth``, for the ECO's equivalence and sign-off
    * - ``build/mizar_sdp/6_eco``
      - release 1.1
-     - the ECO stage: ``5_finish`` with the netlist edit
+     - the first ECO stage: ``5_finish`` with the netlist edit
+   * - ``build/mizar_sdp/7_eco2``
+     - the repository's, once release 1.2's edit is written
+     - the second ECO stage: ``6_eco`` with its netlist edit
 
 ``make check-base`` compares the rebuilt ``5_finish.def`` with the digest
-of release 1.0's in ``release_1.0.md5`` (run R12), so a clean checkout is
-seen to start from the released layout. ``rtl.patch`` is generated from git
-by ``make eco-patch`` after each RTL change.
+of release 1.0's in ``release_1.0.md5`` (run R12), and ``make check-eco1``
+the rebuilt ``6_eco.def`` with release 1.1's in ``release_1.1.md5`` (run
+R17), so a clean checkout is seen to start from the released layouts.
+``rtl.patch`` is generated from git by ``make eco-patch`` after each RTL
+change. It holds every change since release 1.0, so that reversing it
+still gives release 1.0's RTL.
 
 Steps of an ECO
 ---------------
 
 #. Change the RTL and the bench in the repository, run the bench, and run
    ``make eco-patch``.
-#. Write the netlist edit in ``flow/mizar_sdp/eco_edit.tcl``. It finds its
+#. Write the netlist edit in the ECO's edit script (``eco2_edit.tcl`` for
+   release 1.2). It finds its
    cells and nets by name, with the ECO stage's procedures
    (``eco_inst``, ``eco_pin_net``, ``eco_new_net``, ``eco_add_cell``,
    ``eco_connect``, ``eco_sweep``), adds and rewires only the cells of the
@@ -58,21 +89,28 @@ Steps of an ECO
    joins a scan chain right ahead of a flop of the same clock. A net that
    must cross a macro is driven by a gate of at least twice the minimum
    drive, anchored beside the group it starts from by one of its inputs.
-#. ``make eco`` runs the ECO stage. It places each new cell at the mean
-   place of the cells it connects to and legalizes it with every other cell
-   locked, routes the changed nets inside an incremental global route
-   (detailed route up to three calls while violations remain), puts the
-   fill back and extracts the DEF as sign-off does. It fails where an
-   unchanged cell moved, a router or antenna violation remains or an
-   endpoint fails afterwards.
-#. ``make eco-equivalence`` proves ``6_eco.v`` equal to the repository's
-   RTL, with the inner stages of ``eco_synth``. Only exit 0 passes.
-#. ``make signoff`` judges ``6_eco`` with ``signoff/mizar_sdp.toml``,
-   whose ``[frozen]`` table names the changed registers and added flops
-   under ``except``, and runs the own checks on it.
+#. ``make eco2`` (``make eco`` for ECO 1) runs the ECO stage. It places
+   each new cell at the mean place of the cells it connects to and
+   legalizes it with every other cell locked, routes the changed nets
+   inside an incremental global route (detailed route up to three calls
+   while violations remain), puts the fill back and extracts the DEF as
+   sign-off does. In ECO 2 the changed nets take the signal spacing and
+   every other net keeps its wires, but for the nets whose wire lies over a
+   new cell. It fails where an unchanged cell moved, a held net's wiring
+   changed, a router or antenna violation remains or an endpoint fails
+   afterwards.
+#. ``make eco-equivalence`` proves the last ECO's netlist (``FINAL``,
+   ``7_eco2.v``) equal to the repository's RTL, with the inner stages of
+   ``eco_synth``. Only exit 0 passes.
+#. ``make signoff`` builds release 1.0, ECO 1 and ECO 2 in turn and judges
+   the layout that ``signoff/mizar_sdp.toml`` names, whose ``[frozen]``
+   table names the changed registers and added flops under ``except``, and
+   runs the own checks on it. For release 1.2 its ``def`` and ``gds`` name
+   ``7_eco2``, and ``[frozen]`` starts from release 1.1's ``6_eco.def`` and
+   excepts the registers and flops of ECO 2 alone.
 
-The ECO stage also repairs timing where endpoints fail on the finished
-block's extraction (margins and delay cell in ``flow/mizar_sdp/eco.tcl``).
+The ECO stage also repairs timing where endpoints fail on the extraction of
+the stage it starts from (margins and delay cell in the ECO's settings).
 
 Records of the stage
 --------------------
@@ -80,12 +118,17 @@ Records of the stage
 .. list-table::
    :header-rows: 1
 
-   * - File in ``build/mizar_sdp/reports/eco``
+   * - File in ``build/mizar_sdp/reports/eco`` (``reports/eco2``)
      - Contents
    * - ``eco.txt``
-     - cells added, removed, resized and moved, nets routed again, wire
-       length before and after, detailed route calls and violations left,
-       failing endpoints before and after, times
+     - cells added, removed, resized and moved, nets routed again, nets
+       given the spacing rule, held and cleared, nets routed again and other
+       nets whose wiring changed, wire length before and after, detailed
+       route calls and violations left, failing endpoints before and after,
+       times
+   * - ``moved_nets.txt``
+     - the cleared nets, and the nets whose wiring changed although they
+       were not routed again
    * - ``eco_cells.txt``, ``eco_nets.txt``
      - each changed cell with its master and place, each net routed again
        with its length
@@ -95,8 +138,9 @@ Records of the stage
    * - ``scan_chains.txt``
      - the chains traced back from every scan flop to its ``scan_in`` port,
        which the scan-shift check reads
-   * - ``6_eco_cells.png``
-     - the ECO's cells and nets over the placement
+   * - ``6_eco_cells.png`` (``7_eco2_cells.png``)
+     - the ECO's cells and nets over the placement, where the edit adds
+       cells
 
 Sign-off of the ECO
 -------------------
@@ -116,15 +160,17 @@ Targets
 
    * - Target
      - What it does
-   * - ``make eco``
-     - the ECO stage on ``5_finish``
+   * - ``make eco``, ``make eco2``
+     - ECO 1 on ``5_finish``, ECO 2 on ``6_eco``
    * - ``make eco-patch``
      - ``rtl.patch`` from git, against release 1.0
    * - ``make eco-synth``
      - synthesis of the repository's RTL
    * - ``make eco-equivalence``
-     - ``6_eco.v`` against the repository's RTL
+     - the netlist of ``FINAL`` against the repository's RTL
    * - ``make check-base``, ``make check-base-bad``
      - the rebuilt ``5_finish.def`` against release 1.0's, and its bad case
+   * - ``make check-eco1``, ``make check-eco1-bad``
+     - the rebuilt ``6_eco.def`` against release 1.1's, and its bad case
    * - ``make check-flow-lib``, ``make check-flow-lib-bad``
      - the flow library names no part of the block, and its bad case

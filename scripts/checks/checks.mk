@@ -52,7 +52,7 @@ check-reset-x-bad:
 # The ECO stage writes the chains of its netlist, new flops included.
 check-scan-shift:
 	python3 scripts/checks/check_scan_shift.py --sim-gates '$(SIM_RUN_GATES)' --netlist $(BUILD_DIR)/$(FINAL).v \
-	  --chains $(BUILD_DIR)/reports/$(if $(filter 6_eco,$(FINAL)),eco,place)/scan_chains.txt
+	  --chains $(call scan_chains,$(FINAL))
 
 check-scan-shift-bad:
 	$(call expect_failure,python3 scripts/checks/check_scan_shift.py --sim-gates '$(SIM_RUN_GATES)' \

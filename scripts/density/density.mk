@@ -1,7 +1,8 @@
 # METAL DENSITY
 # Each metal's density over the kit's windows and over the whole block, from
 # the block's GDS without fill. Under a minimum is the chip's to fill; over a
-# maximum fails, since fill cannot take metal away. FINAL=6_eco reads the ECO.
+# maximum fails, since fill cannot take metal away. FINAL=6_eco reads release
+# 1.1's layout.
 DENSITY_GDS = $(BUILD_DIR)/$(FINAL).gds
 DENSITY_REPORT = $(BUILD_DIR)/reports/density/$(FINAL).txt
 DENSITY_BAD = $(CHECKS_DIR)/density_bad
