@@ -231,3 +231,14 @@ check compares; it is written by ``signoff run --record``.
      - 0
      - 1,190,850
      - R17 release run
+   * - R19
+     - ``e0de8e1``
+     - release 1.1's edit with the signal spacing and held wires, in a
+       scratch build
+     - 0.000 (+0.696, the stage's own timing)
+     - 0.000
+     - +0.064
+     - 0
+     - 0
+     - 1,190,850
+     - R19 ECO stage with the signal spacing and held wires
