@@ -256,6 +256,77 @@ proc eco_seed_place {inst} {
   return [expr {$count == 0 ? "" : [list [expr {round($x / $count)}] [expr {round($y / $count)}]]}]
 }
 
+# The Q and D nets of a register
+proc eco_q {name} {
+  return [eco_pin_net [eco_inst $name] Q]
+}
+
+proc eco_d {name} {
+  return [eco_pin_net [eco_inst $name] D]
+}
+
+# A new gate and its output net, named eco_gate_prefix_NAME and
+# eco_gate_prefix_NAME_net. The inputs follow the cell's input pins in the
+# order of their names.
+proc eco_gate {master name args} {
+  set cell [[ord::get_db] findMaster $master]
+  if {$cell eq "NULL"} { eco_fail "no cell $master" }
+  set inputs {}
+  set output ""
+  foreach mterm [$cell getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} { continue }
+    if {[$mterm getIoType] eq "OUTPUT"} { set output [$mterm getName] } else { lappend inputs [$mterm getName] }
+  }
+  set inputs [lsort $inputs]
+  if {[llength $inputs] != [llength $args]} { eco_fail "$name: $master takes [llength $inputs] inputs" }
+  set out [eco_new_net ${::eco_gate_prefix}_${name}_net]
+  set connections {}
+  foreach pin $inputs net $args {
+    lappend connections $pin $net
+  }
+  lappend connections $output $out
+  eco_add_cell $master ${::eco_gate_prefix}_$name $connections
+  return $out
+}
+
+# Moves a register's D pin from its old net to a new one.
+proc eco_drive_d {name net} {
+  eco_connect [eco_inst $name] D $net
+}
+
+# The loads of a net but the scan chain's, as instance and pin pairs.
+proc eco_loads {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
+      lappend pins [$iterm getInst] [[$iterm getMTerm] getName]
+    }
+  }
+  return $pins
+}
+
+proc eco_move_loads {pins net} {
+  foreach {inst pin} $pins {
+    eco_connect $inst $pin $net
+  }
+}
+
+# New scan flops (eco_scan_flop), in a chain right ahead of a register, on
+# the clock leaf of another register: name d_net q_net ... The cells allow a
+# fanout of 8.
+proc eco_add_flops {neighbour clock_from flops} {
+  set clock [eco_pin_net $clock_from CLK]
+  set sinks [expr {[llength [$clock getITerms]] - 1 + [llength $flops] / 3}]
+  if {$sinks > 8} { eco_fail "[$clock getName] would drive $sinks flops" }
+  set scan [eco_pin_net $neighbour SCD]
+  foreach {name d out} $flops {
+    eco_add_cell $::eco_scan_flop $name [list D $d Q $out SCD $scan CLK $clock \
+      RESET_B [eco_pin_net $neighbour RESET_B] SCE [eco_pin_net $neighbour SCE]]
+    set scan $out
+  }
+  eco_connect $neighbour SCD $scan
+}
+
 if {$eco_edit_script ne ""} {
   if {![file exists $eco_edit_script]} { stage_fail "missing netlist edit $eco_edit_script" }
   source $eco_edit_script
