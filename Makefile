@@ -292,6 +292,7 @@ picture: $(BUILD_DIR)/$(PICTURE_STAGE).def
 	  doc/images/mizar_sdp.png
 
 include scripts/checks/checks.mk
+include tb/regress.mk
 include scripts/correlation/correlation.mk
 include eco/eco.mk
 include scripts/density/density.mk
