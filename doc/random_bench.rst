@@ -1,0 +1,245 @@
+Mizar-SDP random bench run
+==========================
+
+The random run drives the block with settings, pixel streams, bus traffic
+and resets drawn from one seed, and judges every output pixel, the fault
+ports, ``in_ready`` and the core registers against the model, as the
+directed runs do. We use it to find what the directed cases do not reach,
+and we reduce each failing seed to a named case of the ``frame_size`` run.
+
+Running it
+----------
+
+``+test=random +seed=N`` runs 24 episodes after the usual start-up. Any
+other run given ``+seed=N`` adds 6 episodes at its end, after a reset of
+every domain; the sign-off bench runs ``frozen`` with seed 1 and ``axi``
+with seed 2 this way, 12 episodes each. The same seed gives the same run,
+since every draw is made by the run's own process after ``$urandom(seed)``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Effect
+   * - ``+seed=N``
+     - the seed (1 by default)
+   * - ``+episodes=N``
+     - episodes to run
+   * - ``+bins=off|report|check``
+     - print the bins (``report``, the default), or also fail on an empty
+       one (``check``)
+   * - ``+kinds=MASK``
+     - episode kinds that may be drawn (hex, bit order of the table
+       below); the others run plain frames
+   * - ``+bad=MASK``
+     - malformed frame kinds: bit 0 early ``in_eol``, 1 long line, 2 early
+       ``in_sof``, 3 long frame, 4 one-pixel lines
+   * - ``+ops=MASK``
+     - operations placed at an offset: bit 0 COMMIT, 1 FALLBACK clear,
+       2 STATUS read, 3 setting write; the others become COMMIT
+   * - ``+skip_open``
+     - keep the last line whole where no ``in_sof`` cuts it (the open case
+       below)
+   * - ``+no_restart_ends``, ``+no_result_reads``, ``+no_ready_rule``
+     - no ``in_eol`` on the first two pixels of a restart, no
+       ``REGION_RESULT`` reads but the final ones, no ``in_ready`` rule
+
+Every fourth seed (seed mod 4 = 3), or any seed with ``+resets``, may draw
+a reset episode.
+
+What it draws
+-------------
+
+The frame is 16 to 200 pixels wide and 2 to 10 lines high, in a raster
+whose line is either a little longer than the frame's (the FIFO runs near
+empty) or two to four times longer (the FIFO fills and ``in_ready``
+follows the panel). A line of the raster takes at least 25% longer than a
+line of pixels, and the telltale fill of the busiest line, counted as 24
+cycles plus 2 per texel and 8 per window, stays within 80% of it, so that
+no frame underflows unless an episode asks for it. Windows and regions are
+drawn at the frame's edges, off its right edge, as single pixels, empty,
+whole-frame and overlapping, and 15% of the expected CRCs are wrong.
+Pixel (width-4, height-1) carries a frame tag and is left free by every
+window and region, so that frames stay apart on the display whatever is
+in fallback.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Episode
+     - Share
+   * - 0
+     - good frames with no gaps, sparse 1 to 4 cycle gaps, or line-start
+       gaps within the budget
+     - 18%
+   * - 1
+     - 1 to 3 malformed frames, then a held good frame offered after a
+       raster start
+     - 28%
+   * - 2
+     - a new set, COMMIT (or another operation) at -3 to +3 cycles, or -12
+       to +12, of a sample point, the source held or running
+     - 14%
+   * - 3
+     - the same at an early ``in_sof``, with ``in_eol`` on its first or
+       second pixel in half of them
+     - 14%
+   * - 4
+     - an operation at an offset from a frame end
+     - 8%
+   * - 5
+     - a source stall of 2 to 4 rasters, which underflows the panel side
+     - 5%
+   * - 6
+     - a new frame size and raster, committed at a sample point and shown
+       after a pixel-side reset
+     - 6%
+   * - 7
+     - one domain reset for 200 to 400 ns in running frames and traffic
+     - 7%
+
+A restart in a stalled line waits 64 to 1,500 cycles before the
+``in_sof`` or at one of the 18 pixels before it. Between the episodes the
+bus reads ``STATUS``, ``ERROR``, ``FRAME_COUNT`` or a ``REGION_RESULT`` at
+every frame end and at random cycles, and clears random ``FALLBACK`` bits
+while no pixel-side event is expected.
+
+Beyond the model's comparisons, ``in_ready`` must fall after the pixel
+that follows an early ``in_eol`` or an early ``in_sof``: a third pixel in
+the next cycle fails the run (specification, Frame errors).
+
+Bins
+----
+
+A run prints one line per bin, ``BIN NAME COUNT``. A single seed fills
+only some of them, so a run fails on an empty bin only with
+``+bins=check``; the regression fails when a bin stays empty over all its
+passing seeds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bins
+     - Filled by
+   * - ``early_eol_``, ``long_line_``, ``early_sof_``, ``long_frame_`` with
+       ``x0``, ``x1``, ``mid``, ``last``
+     - the error pixel: the ``in_eol`` at x = 0, 1, mid-line or width-2;
+       the long line's ``in_eol`` at x = width, width+1, between, or
+       2 x width-1; the early ``in_sof`` at x = 0 (of a line after the
+       first), 1, mid-line or width-1; the long frame's stray pixels
+       ending at x = 0, 1, mid-line or width-1
+   * - ``restart_sof_eol``, ``restart_next_eol``, ``restart_both_eol``
+     - a restart (early ``in_sof`` or the first after a core reset) with
+       ``in_eol`` on its first pixel, its second, or both
+   * - ``dots2``, ``dots3``, ``dots4``
+     - runs of 2, 3, and 4 or more one-pixel lines
+   * - ``commit_sample_m3`` to ``commit_sample_p3``,
+       ``commit_restart_m3`` to ``commit_restart_p3``
+     - a COMMIT response at that offset from the acceptance of the sample
+       point or of an early ``in_sof``
+   * - ``full_`` and the event's kind
+     - a FIFO-full stall in the 32 cycles before the event
+   * - ``underflow``
+     - an underflow seen after a source stall
+
+A stall counts as FIFO-full where the bench's lower bound of the FIFO fill
+is 248 words or more. The bound is taken after the run from the ports:
+pixels accepted since the start of a frame that the model matched on the
+display, less the active pixels shown since that frame began, less 3. It
+is valid between that frame's first pixel and the end of its display, and
+the run fails if it ever exceeds 262.
+
+Regression
+----------
+
+``make regress`` runs ``REGRESS_SEEDS`` seeds (200) from ``REGRESS_FIRST``
+(1), ``REGRESS_JOBS`` (4) at a time, in the simulator that
+``tools/tools.mk`` names, with ``+axi_phase`` alternating by seed. It
+prints each seed's result, each failure with its first mismatch, and the
+bins over the seeds, and fails on a failing seed or an empty bin.
+``REGRESS_RTL`` takes the RTL from another folder and ``REGRESS_ARGS``
+adds plusargs. ``make regress-bad`` runs 8 seeds of good and malformed
+frames on release 1.0's RTL and must fail. A seed takes 2 to 5 s; 200
+seeds take about 2 minutes on 4 cores.
+
+Results
+-------
+
+Release 1.0 against release 1.1, 200 seeds of good and malformed frames
+(``+skip_open +kinds=03``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Seeds passed
+     - First failure
+   * - release 1.0
+     - 7 of 200
+     - ``in_ready`` high after an early ``in_eol`` (130 seeds) or a
+       restart ``in_sof`` (35), a ``REGION_RESULT`` mismatch (28)
+   * - release 1.1
+     - 194 of 200
+     - an underflow in a checked frame (3), a ``REGION_RESULT``
+       mismatch (3)
+
+With the ``in_ready`` rule off, release 1.0 shows the telltale plane's
+shift on the display, which then matches no expected frame. Early
+``in_eol`` only (design review R3-2, ``+bad=01 +no_restart_ends``): seeds
+2, 4, 5, 6, 7, 9, 10 and 11 of 12 fail, the first differing capture 3,000
+to 13,000 cycles after the early ``in_eol``. Seed 2 reports pixel (38,0)
+of frame 20 after an ``in_eol`` at mid-line, seed 5 pixel (1,0) of frame
+6 after one at x = 1, seed 7 pixel (2,0) of frame 9 after one at x = 0. Early
+``in_sof`` with line ends on its first pixels (R3-1, ``+bad=04``): seeds 1
+to 8 and 12 fail, seeds 7 and 8 after ``in_eol`` on the ``in_sof`` pixel
+alone (pixels (135,0) of frame 9 and (161,0) of frame 4), the others after
+``in_eol`` on the next pixel or on both. Release 1.1 passes all 24.
+
+The whole draw on release 1.1 passes 67 of 200 seeds with ``+skip_open``
+and 31 without it:
+
+* The open case ``last_line_sof`` accounts for 66 of the failures without
+  ``+skip_open``: after an early ``in_eol`` on the frame's last line the
+  frame has not ended, so the next ``in_sof`` is early (Frame errors,
+  Position), but ``in_ready`` stays high for the third pixel.
+  ``+test=frame_size +dot_windows +case=last_line_sof`` fails on release
+  1.0 and 1.1 with ``in_ready high two cycles after the restart in_sof``.
+* Commits at or near an early ``in_sof`` (kind 3) fail 22 of 60 seeds
+  with ``REGION_RESULT`` mismatches, also with COMMIT alone (``+ops=1``).
+  The cases ``commit_sof_eol``, ``commit_next_eol``, ``commit_both_eol``
+  and ``commit_restart``, which commit a moved window at a restart, pass,
+  so the cause is not reduced yet.
+* Raster changes (kind 6) fail 12 of 60 seeds with ``FALLBACK``
+  mismatches after the pixel-side reset. Not reduced yet; the episode
+  reuses the ``frame_size`` run's resize steps with wrong CRCs off.
+* A set that disables the monitor, committed at a sample point, leaves
+  ``FREEZE_STATUS`` set after the frame end that applies it (seed 6 and
+  4 others of 200). The case ``monitor_off`` passes, so this is not
+  reduced yet either.
+* Two seeds leave more than the model's 16 histories open.
+* Without kinds 3 and 6 (``+kinds=B7``) 58 of 60 seeds pass.
+
+The bin ``full_commit_restart`` stayed empty over 200 seeds: a COMMIT at
+an early ``in_sof`` rarely follows a frame that the display matched while
+the FIFO was full.
+
+Model changes
+-------------
+
+The model gained these, each allowed by the specification:
+
+* a second COMMIT answered within 9 cycles after a sample point may be
+  taken with the pending one (Configuration and commit);
+* the error of an early ``in_sof`` that takes a commit at once may set the
+  regions of the old set, the new one or both (Frame errors, Configuration
+  and commit);
+* one ``ERROR`` bit may stand for pixel-side events under several sets of
+  enables;
+* ``ERROR.overlap`` may be set by a fill before its line's pixels, up to a
+  raster ahead, and a clear in that time may come after the event;
+* each region's result stays unknown until it is latched again with no
+  pixel-side event uncertain.
+
+The event window, fill lead and display queue depths are settings that
+only the random run widens, so the directed runs see the model as before.
