@@ -199,8 +199,8 @@ alone (pixels (135,0) of frame 9 and (161,0) of frame 4), the others after
 The whole draw on release 1.1 passes 67 of 200 seeds with ``+skip_open``
 and 31 without it:
 
-* The open case ``last_line_sof`` accounts for 66 of the failures without
-  ``+skip_open``: after an early ``in_eol`` on the frame's last line the
+* The open case ``last_line_sof`` accounts for all 66 ``in_ready``
+  failures without ``+skip_open``: after an early ``in_eol`` on the frame's last line the
   frame has not ended, so the next ``in_sof`` is early (Frame errors,
   Position), but ``in_ready`` stays high for the third pixel.
   ``+test=frame_size +dot_windows +case=last_line_sof`` fails on release
@@ -213,10 +213,14 @@ and 31 without it:
 * Raster changes (kind 6) fail 12 of 60 seeds with ``FALLBACK``
   mismatches after the pixel-side reset. Not reduced yet; the episode
   reuses the ``frame_size`` run's resize steps with wrong CRCs off.
-* A set that disables the monitor, committed at a sample point, leaves
-  ``FREEZE_STATUS`` set after the frame end that applies it (seed 6 and
-  4 others of 200). The case ``monitor_off`` passes, so this is not
-  reduced yet either.
+* The open case ``monitor_off_offset`` (seed 6 and 4 others of 200): a
+  set that disables the monitor, taken at a sample point, applies at that
+  frame end, so the count and the previous values must read 0 from then
+  on (Frozen-frame monitor). 40 cycles after that frame end
+  ``FREEZE_STATUS`` still reads 0x00000500, the last frame's ``in_frame``,
+  on release 1.0 and 1.1 alike, whatever the commit's offset from -200 to
+  +3 cycles. Either the clear waits for a later frame end, which the
+  specification would then have to say, or the RTL misses it.
 * Two seeds leave more than the model's 16 histories open.
 * Without kinds 3 and 6 (``+kinds=B7``) 58 of 60 seeds pass.
 
