@@ -2,34 +2,26 @@ include = "signoff/mizar_sdp.limits.toml"
 design = "design.json"
 related_clocks = [["clk_core", "clk_axi"]]
 
-# RELEASE 1.1
-# The block is release 1.0's routed layout with the ECO of release 1.1, and
-# the synthesized netlist is the repository's RTL synthesized again.
+# RELEASE 1.2
+# The block is release 1.0's routed layout with the ECOs of releases 1.1 and
+# 1.2, and the synthesized netlist is the repository's RTL synthesized again.
 [files]
 synth = "build/mizar_sdp/eco_synth/mizar_sdp.v"
-def = "build/mizar_sdp/6_eco.def"
-gds = "build/mizar_sdp/6_eco.gds"
+def = "build/mizar_sdp/7_eco2.def"
+gds = "build/mizar_sdp/7_eco2.gds"
 
 # RELEASED LAYOUT
-# Chip integration holds release 1.0's pins, outline, clock trees and supply
+# Chip integration holds release 1.1's pins, outline, clock trees and supply
 # straps, so the ECO may change cells and signal wires only.
 [frozen]
-start = "build/mizar_sdp/5_finish.def"
+start = "build/mizar_sdp/6_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
 layers = ["TopMetal1", "TopMetal2"]
-except = ["u_core.u_in.pixel_skip_line", "u_core.u_in.skip_next", "u_core.u_in.hold[0]", "u_core.u_in.hold[1]",
-          "u_core.u_in.in_ready", "u_core.u_tt.u_scale.abort", "u_core.u_tt.u_scale.discard",
-          "u_core.u_tt.u_scale.drop[0]", "u_core.u_tt.u_scale.drop[1]",
-          "u_core.u_tt.u_scale.cut[0]", "u_core.u_tt.u_scale.cut[1]",
-          "u_core.u_tt.u_scale.cut[0]$_DFFE_PP0P_", "u_core.u_tt.u_scale.cut[1]$_DFFE_PP0P_",
-          "u_core.u_tt.u_scale.passes[0]", "u_core.u_tt.u_scale.passes[1]", "u_core.u_tt.u_scale.one",
-          "u_core.u_tt.u_scale.passes[0]$_DFF_PP0_", "u_core.u_tt.u_scale.passes[1]$_DFF_PP0_",
-          "u_core.u_tt.u_scale.one$_DFF_PP0_",
-          "u_core.u_tt.u_scale.x*", "u_core.u_tt.u_scale.width_m1*", "u_core.u_tt.u_scale.nx*",
-          "u_core.u_tt.u_scale.drain*", "u_core.u_tt.u_scale.eol_count*", "u_core.u_tt.u_scale.gstate*",
-          "u_core.u_tt.u_scale.gbuf", "u_core.u_tt.u_scale.line0", "u_core.u_tt.u_scale.in_win",
-          "u_core.u_tt.u_scale.pe[1]"]
-reason = "the ECO starts from release 1.0's 5_finish database, whose pins, outline, clock trees and TopMetal1 straps the chip already uses; release 1.1's fix changes the next state of pixel_skip_line, skip_next, hold, in_ready, abort, discard and drop, and adds a term to the scaler's line end, on which the generator's registers (x, width_m1, nx, nx_slot, nx_valid, drain, eol_count, gstate, gbuf, line0, in_win, pe[1]) depend; it adds five flops, cut[1:0] on the clock leaf of drop[1] and passes[1:0] and one on that of q_count[3]"
+except = ["u_core.u_tt.u_fetch.win*", "u_core.u_tt.u_fetch.width_m1*", "u_core.u_tt.u_fetch.height_m1*",
+          "u_core.u_tt.u_fetch.set_ready", "u_core.u_tt.u_fetch.loaded",
+          "u_core.u_tt.u_fetch.frame_busy", "u_core.u_tt.u_fetch.frame_busy$_DFFE_PP0P_",
+          "u_core.u_in.next_x*"]
+reason = "the ECO starts from release 1.1's 6_eco database, whose pins, outline, clock trees and TopMetal1 straps the chip already uses; release 1.2's fix loads the fetch's window set, width and height (win, width_m1, height_m1) from the new register frame_busy and the restart instead of desc_load, moves the loads of set_ready and loaded that sat on those branches back to desc_load, and stops the input stage's x count (next_x) at 2047; it adds one flop, frame_busy, on the clock leaf of set_ready"
 
 # MODES
 [[mode]]
