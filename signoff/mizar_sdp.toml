@@ -18,10 +18,10 @@ start = "build/mizar_sdp/6_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
 layers = ["TopMetal1", "TopMetal2"]
 except = ["u_core.u_tt.u_fetch.win*", "u_core.u_tt.u_fetch.width_m1*", "u_core.u_tt.u_fetch.height_m1*",
-          "u_core.u_tt.u_fetch.set_ready", "u_core.u_tt.u_fetch.loaded",
+          "u_core.u_tt.u_fetch.set_ready",
           "u_core.u_tt.u_fetch.frame_busy", "u_core.u_tt.u_fetch.frame_busy$_DFFE_PP0P_",
           "u_core.u_in.next_x*"]
-reason = "the ECO starts from release 1.1's 6_eco database, whose pins, outline, clock trees and TopMetal1 straps the chip already uses; release 1.2's fix loads the fetch's window set, width and height (win, width_m1, height_m1) from the new register frame_busy and the restart instead of desc_load, moves the loads of set_ready and loaded that sat on those branches back to desc_load, and stops the input stage's x count (next_x) at 2047; it adds one flop, frame_busy, on the clock leaf of set_ready"
+reason = "the ECO starts from release 1.1's 6_eco database, whose pins, outline, clock trees and TopMetal1 straps the chip already uses; release 1.2's fix loads the fetch's window set, width and height (win, width_m1, height_m1) from the new register frame_busy and the restart instead of desc_load, moves the loads of set_ready and loaded that sat on those branches back to desc_load, set_ready's through a new inverter, and stops the input stage's x count (next_x) at 2047; it adds one flop, frame_busy, on the clock leaf of set_ready"
 
 # MODES
 [[mode]]
