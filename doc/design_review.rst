@@ -7,7 +7,7 @@ with a failing case, the fix that the plan or the specification now
 carries, and the test or run that covers it. A second reading of the plan
 found the cases R2-1 to R2-6. The bench runs of release 1.1 found R3-1
 and R3-2. The directed commit cases of release 1.2 found R4-1 and R4-2,
-and its counter proofs R4-3. The status column says what has been run on the design as it
+its counter proofs R4-3 and its random run R4-4. The status column says what has been run on the design as it
 stands: the bench runs of R2 rows at commit ``9badf12``, those of R3 rows
 on release 1.1's RTL at ``b0ebf2b``, those of R4 rows on release 1.2's
 RTL, the layout runs as named.
@@ -262,3 +262,17 @@ RTL, the layout runs as named.
        and ``long_last_line``; ECO 2
      - pass on RTL; ``long_line5`` and the proof fail on release 1.1's RTL,
        ``long_last_line`` passes on both
+   * - R4-4
+     - After an early ``in_eol`` on the last line the input stage predicts
+       (0, 0), so an ``in_sof`` there starts the next frame on time, while
+       the random run took it as early and expected ``in_ready`` to fall
+       after the pixel that follows it and a pending commit to be taken at
+       once. The specification did not say what is predicted there.
+     - minor: the frame is already malformed and forced
+     - The specification (Position, Frame errors) now says that any
+       ``in_eol`` on the last line ends the frame's lines and (0, 0) is
+       predicted next; only the one at x = width-1 is a frame end. The
+       model and the random run follow; the RTL is unchanged.
+     - bench run ``frame_size +dot_windows``, case ``last_line_sof``;
+       ``make regress``
+     - pass on RTL; 72 of 200 random seeds pass against 31 before

@@ -146,7 +146,10 @@ Position
    programmed frame size (``FRAME_SIZE``). A pixel with ``in_sof`` is at
    (0, 0). A pixel with ``in_eol`` ends its line, and the next pixel is at
    x = 0 of the next line. A pixel accepted at x = width-1 of line
-   height-1 with ``in_eol`` ends the frame (frame end). The count of x stops
+   height-1 with ``in_eol`` ends the frame (frame end). Any ``in_eol`` on
+   line height-1, early or late, ends the frame's lines, so (0, 0) is
+   predicted for the next pixel, but only the one at x = width-1 is a frame
+   end. The count of x stops
    at 2047, so the pixels of a long line from x = 2047 on all take
    x = 2047, for the region checkers too, and never a second x = 0.
 
@@ -189,8 +192,8 @@ A frame is malformed when one of these is seen:
   the telltale queue, and the line ends at the next ``in_eol``;
 * a pixel with ``in_sof`` anywhere but at the predicted position (0, 0)
   (early ``in_sof``, a short frame); it starts a new frame at (0, 0);
-* a pixel without ``in_sof`` where (0, 0) is predicted, after a frame end
-  (long frame); such pixels are accepted and discarded, without reaching
+* a pixel without ``in_sof`` where (0, 0) is predicted, after the last
+  line (long frame); such pixels are accepted and discarded, without reaching
   the FIFO, up to the next ``in_sof``.
 
 One cycle after the pixel that shows the error, every enabled region's
