@@ -6,9 +6,11 @@ release 1.0's pins, outline, clock trees and supply straps, so a change of
 function after release 1.0 is made on its routed database and never by a
 new layout. Release 1.1 is such an ECO: the fixes of the line skip after a
 restart and of the discard after an early ``in_eol`` (design review R3-1 and
-R3-2), run R16d, judged in runs R17 and R18. A second ECO, for release 1.2,
-is made on release 1.1's routed database in a stage of its own, and its
-edit is not written yet.
+R3-2), run R16d, judged in runs R17 and R18. Release 1.2 is a second ECO,
+made on release 1.1's routed database in a stage of its own: the fixes of
+the fetch's descriptor set at a sample point that comes during a fill of
+its own frame (R4-1, R4-2) and of the x count's wrap on a long line (R4-3),
+run R20.
 
 .. list-table::
    :header-rows: 1
@@ -29,13 +31,10 @@ edit is not written yet.
      - ``flow/mizar_sdp/eco2.tcl``, ``eco2_edit.tcl``
      - on
 
-``eco2_edit.tcl`` changes nothing for now, so ``7_eco2`` is release 1.1's
-block written again.
-
 Sources
 -------
 
-The repository's RTL, bench and model are release 1.1's. Release 1.0's RTL
+The repository's RTL, bench and model are release 1.2's. Release 1.0's RTL
 is the repository's with ``rtl.patch`` reversed, and the layout stages
 build release 1.0 from that copy:
 
@@ -54,13 +53,13 @@ build release 1.0 from that copy:
      - release 1.0
      - the layout stages, as released
    * - ``build/mizar_sdp/eco_synth``
-     - release 1.1, the repository's
+     - release 1.2, the repository's
      - ``make eco-synth``, for the ECO's equivalence and sign-off
    * - ``build/mizar_sdp/6_eco``
      - release 1.1
      - the first ECO stage: ``5_finish`` with the netlist edit
    * - ``build/mizar_sdp/7_eco2``
-     - the repository's, once release 1.2's edit is written
+     - release 1.2, the repository's
      - the second ECO stage: ``6_eco`` with its netlist edit
 
 ``make check-base`` compares the rebuilt ``5_finish.def`` with the digest
@@ -77,9 +76,9 @@ Steps of an ECO
 #. Change the RTL and the bench in the repository, run the bench, and run
    ``make eco-patch``.
 #. Write the netlist edit in the ECO's edit script (``eco2_edit.tcl`` for
-   release 1.2). It finds its
-   cells and nets by name, with the ECO stage's procedures
-   (``eco_inst``, ``eco_pin_net``, ``eco_new_net``, ``eco_add_cell``,
+   release 1.2). It finds its cells and nets by name, with the ECO stage's
+   procedures (``eco_inst``, ``eco_q``, ``eco_d``, ``eco_gate``,
+   ``eco_drive_d``, ``eco_loads``, ``eco_move_loads``, ``eco_add_flops``,
    ``eco_connect``, ``eco_sweep``), adds and rewires only the cells of the
    fix, and says by each edit which RTL statement it implements. A
    register's old next-state net is read from its D pin and kept, and the
@@ -89,6 +88,10 @@ Steps of an ECO
    joins a scan chain right ahead of a flop of the same clock. A net that
    must cross a macro is driven by a gate of at least twice the minimum
    drive, anchored beside the group it starts from by one of its inputs.
+   Where a register's load enable changes and a buffer tree carries the
+   old one, the tree's branches move to the new enable, and the loads on
+   them that are not the register's go back to the old net (release 1.2's
+   fetch set).
 #. ``make eco2`` (``make eco`` for ECO 1) runs the ECO stage. It places
    each new cell at the mean place of the cells it connects to and
    legalizes it with every other cell locked, routes the changed nets
