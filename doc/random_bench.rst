@@ -38,8 +38,8 @@ since every draw is made by the run's own process after ``$urandom(seed)``.
      - operations placed at an offset: bit 0 COMMIT, 1 FALLBACK clear,
        2 STATUS read, 3 setting write; the others become COMMIT
    * - ``+skip_open``
-     - keep the last line whole where no ``in_sof`` cuts it (the open case
-       below)
+     - keep the last line whole where no ``in_sof`` cuts it, as the runs
+       on release 1.1 below did
    * - ``+no_restart_ends``, ``+no_result_reads``, ``+no_ready_rule``
      - no ``in_eol`` on the first two pixels of a restart, no
        ``REGION_RESULT`` reads but the final ones, no ``in_ready`` rule
@@ -196,33 +196,48 @@ to 8 and 12 fail, seeds 7 and 8 after ``in_eol`` on the ``in_sof`` pixel
 alone (pixels (135,0) of frame 9 and (161,0) of frame 4), the others after
 ``in_eol`` on the next pixel or on both. Release 1.1 passes all 24.
 
-The whole draw on release 1.1 passes 67 of 200 seeds with ``+skip_open``
-and 31 without it:
+The whole draw on release 1.1 passed 67 of 200 seeds with ``+skip_open``
+and 31 without it. Of the failures without ``+skip_open``, 66 came from
+the ``in_sof`` after an early ``in_eol`` on the last line, which the run
+took as early. The input stage predicts (0, 0) there, and the
+specification now says so (Position, design review R4-4), so the model
+and the run follow it and ``last_line_sof`` passes. On release 1.2's RTL
+the whole draw passes 72 of 200 seeds. The 128 that fail are listed in
+``tb/regress_misses.txt`` with their first mismatch, and ``make regress``
+reports them as misses:
 
-* The open case ``last_line_sof`` accounts for all 66 ``in_ready``
-  failures without ``+skip_open``: after an early ``in_eol`` on the frame's last line the
-  frame has not ended, so the next ``in_sof`` is early (Frame errors,
-  Position), but ``in_ready`` stays high for the third pixel.
-  ``+test=frame_size +dot_windows +case=last_line_sof`` fails on release
-  1.0 and 1.1 with ``in_ready high two cycles after the restart in_sof``.
-* Commits at or near an early ``in_sof`` (kind 3) fail 22 of 60 seeds
-  with ``REGION_RESULT`` mismatches, also with COMMIT alone (``+ops=1``).
-  The cases ``commit_sof_eol``, ``commit_next_eol``, ``commit_both_eol``
-  and ``commit_restart``, which commit a moved window at a restart, pass,
-  so the cause is not reduced yet.
-* Raster changes (kind 6) fail 12 of 60 seeds with ``FALLBACK``
-  mismatches after the pixel-side reset. Not reduced yet; the episode
-  reuses the ``frame_size`` run's resize steps with wrong CRCs off.
-* The open case ``monitor_off_offset`` (seed 6 and 4 others of 200): a
-  set that disables the monitor, taken at a sample point, applies at that
-  frame end, so the count and the previous values must read 0 from then
-  on (Frozen-frame monitor). 40 cycles after that frame end
-  ``FREEZE_STATUS`` still reads 0x00000500, the last frame's ``in_frame``,
-  on release 1.0 and 1.1 alike, whatever the commit's offset from -200 to
-  +3 cycles. Either the clear waits for a later frame end, which the
-  specification would then have to say, or the RTL misses it.
-* Two seeds leave more than the model's 16 histories open.
-* Without kinds 3 and 6 (``+kinds=B7``) 58 of 60 seeds pass.
+.. list-table::
+   :header-rows: 1
+
+   * - First mismatch
+     - Seeds
+   * - ``REGION_RESULT`` read
+     - 61
+   * - ``FALLBACK`` read
+     - 33
+   * - ``fault_crc``
+     - 12
+   * - output pixel
+     - 9
+   * - ``FREEZE_STATUS`` read
+     - 7
+   * - more than the model's 16 histories
+     - 6
+
+These are not reduced. Raster changes (kind 6) and commits at or near an
+early ``in_sof`` (kind 3) gave most of the region and fallback
+mismatches on release 1.1. Whether each is a fault of the RTL or of the
+model is open.
+
+The case ``monitor_off_offset`` fails on releases 1.0, 1.1 and 1.2 alike:
+a set that disables the monitor, taken at a sample point, leaves
+``FREEZE_STATUS`` at the last frame's value 40 cycles after that frame
+end (0x00000500, whatever the commit's offset from -200 to +3 cycles).
+The specification says that a sampled set applies at the frame end; the
+core applies it at the next frame start. A model that applies it at the
+frame start instead failed the run ``frozen +seed=1`` the other way
+(``FREEZE_STATUS`` read 0 against 0x00000e03), so neither reading is
+settled. The case runs only with ``+case=NAME``.
 
 The bin ``full_commit_restart`` stayed empty over 200 seeds: a COMMIT at
 an early ``in_sof`` rarely follows a frame that the display matched while
