@@ -242,3 +242,13 @@ check compares; it is written by ``signoff run --record``.
      - 0
      - 1,190,850
      - R19 ECO stage with the signal spacing and held wires
+   * - R20
+     - ``0160be6``
+     - ECO 2 on release 1.1's ``6_eco`` (``7_eco2``), stage's own timing
+     - 0.000 (+0.679)
+     - 0.000
+     - +0.064
+     - 0
+     - 0
+     - n/a
+     - R20 functional ECO 2 of release 1.2
