@@ -161,7 +161,8 @@ bins over the seeds, and fails on a failing seed or an empty bin.
 ``REGRESS_RTL`` takes the RTL from another folder and ``REGRESS_ARGS``
 adds plusargs. ``make regress-bad`` runs 8 seeds of good and malformed
 frames on release 1.0's RTL and must fail. A seed takes 2 to 5 s; 200
-seeds take about 2 minutes on 4 cores.
+seeds take about 2 minutes on 4 cores. A failing seed reports no bins, so
+the union is over the passing ones.
 
 Results
 -------
@@ -176,57 +177,72 @@ Release 1.0 against release 1.1, 200 seeds of good and malformed frames
      - Seeds passed
      - First failure
    * - release 1.0
-     - 7 of 200
-     - ``in_ready`` high after an early ``in_eol`` (130 seeds) or a
-       restart ``in_sof`` (35), a ``REGION_RESULT`` mismatch (28)
+     - 5 of 200
+     - ``in_ready`` high after an early ``in_eol`` (133 seeds) or a
+       restart ``in_sof`` (33), a ``REGION_RESULT`` mismatch (25), no
+       expected frame on the display (3), an underflow (1)
    * - release 1.1
-     - 194 of 200
-     - an underflow in a checked frame (3), a ``REGION_RESULT``
-       mismatch (3)
+     - 197 of 200
+     - a ``REGION_RESULT`` mismatch (2), an underflow in a checked
+       frame (1)
 
 With the ``in_ready`` rule off, release 1.0 shows the telltale plane's
 shift on the display, which then matches no expected frame. Early
-``in_eol`` only (design review R3-2, ``+bad=01 +no_restart_ends``): seeds
-2, 4, 5, 6, 7, 9, 10 and 11 of 12 fail, the first differing capture 3,000
-to 13,000 cycles after the early ``in_eol``. Seed 2 reports pixel (38,0)
-of frame 20 after an ``in_eol`` at mid-line, seed 5 pixel (1,0) of frame
-6 after one at x = 1, seed 7 pixel (2,0) of frame 9 after one at x = 0. Early
-``in_sof`` with line ends on its first pixels (R3-1, ``+bad=04``): seeds 1
-to 8 and 12 fail, seeds 7 and 8 after ``in_eol`` on the ``in_sof`` pixel
-alone (pixels (135,0) of frame 9 and (161,0) of frame 4), the others after
-``in_eol`` on the next pixel or on both. Release 1.1 passes all 24.
+``in_eol`` only (design review R3-2, ``+bad=01 +no_restart_ends``): 10 of
+12 seeds fail. Seed 8 shows pixel (1,0) of frame 7 wrong 5,600 cycles
+after an ``in_eol`` at mid-line, seed 9 pixel (2,0) of frame 27 2,000
+cycles after one at x = 0, seed 5 pixel (3,0) of frame 9 4,400 cycles
+after one at x = width-2. Early ``in_sof`` with line ends on its first
+pixels (R3-1, ``+bad=04``): 9 of 12 seeds fail. Seeds 9 and 12 follow a
+restart with ``in_eol`` on the ``in_sof`` pixel alone, pixel (11,0) of
+frame 28 and (2,0) of frame 15, 2,600 and 6,000 cycles later; seeds 4, 5
+and 8 follow ``in_eol`` on both pixels. Release 1.1 passes all 24.
 
-The whole draw on release 1.1 passes 67 of 200 seeds with ``+skip_open``
-and 31 without it:
+The whole draw on release 1.1 passes 59 of 200 seeds with ``+skip_open``
+and 26 without it:
 
-* The open case ``last_line_sof`` accounts for all 66 ``in_ready``
-  failures without ``+skip_open``: after an early ``in_eol`` on the frame's last line the
-  frame has not ended, so the next ``in_sof`` is early (Frame errors,
-  Position), but ``in_ready`` stays high for the third pixel.
-  ``+test=frame_size +dot_windows +case=last_line_sof`` fails on release
-  1.0 and 1.1 with ``in_ready high two cycles after the restart in_sof``.
-* Commits at or near an early ``in_sof`` (kind 3) fail 22 of 60 seeds
-  with ``REGION_RESULT`` mismatches, also with COMMIT alone (``+ops=1``).
-  The cases ``commit_sof_eol``, ``commit_next_eol``, ``commit_both_eol``
-  and ``commit_restart``, which commit a moved window at a restart, pass,
-  so the cause is not reduced yet.
-* Raster changes (kind 6) fail 12 of 60 seeds with ``FALLBACK``
+* The open case ``last_line_sof`` accounts for all 75 ``in_ready``
+  failures without ``+skip_open``: after an early ``in_eol`` on the
+  frame's last line the frame has not ended, so the next ``in_sof`` is
+  early (Frame errors, Position), but ``in_ready`` stays high for the
+  third pixel. ``+test=frame_size +dot_windows +case=last_line_sof`` fails
+  on release 1.0 and 1.1 with ``in_ready high two cycles after the restart
+  in_sof``.
+* The open case ``monitor_off_offset`` (5 seeds): a set that disables the
+  monitor, taken at a sample point, applies at that frame end, so the
+  count and the previous values must read 0 from then on (Frozen-frame
+  monitor). 40 cycles after that frame end ``FREEZE_STATUS`` still reads
+  0x00000500, the last frame's ``in_frame``, on release 1.0 and 1.1 alike,
+  whatever the commit's offset from -200 to +3 cycles. Either the clear
+  waits for a later frame end, which the specification would then have to
+  say, or the RTL misses it.
+* Commits at or near an early ``in_sof`` (kind 3) fail 19 of 60 seeds,
+  mostly with ``REGION_RESULT`` mismatches, also with COMMIT alone
+  (``+ops=1``). The cases ``commit_sof_eol``, ``commit_next_eol``,
+  ``commit_both_eol`` and ``commit_restart``, which commit a moved window
+  at a restart, pass, so the cause is not reduced yet.
+* Raster changes (kind 6) fail 18 of 60 seeds, mostly with ``FALLBACK``
   mismatches after the pixel-side reset. Not reduced yet; the episode
   reuses the ``frame_size`` run's resize steps with wrong CRCs off.
-* The open case ``monitor_off_offset`` (seed 6 and 4 others of 200): a
-  set that disables the monitor, taken at a sample point, applies at that
-  frame end, so the count and the previous values must read 0 from then
-  on (Frozen-frame monitor). 40 cycles after that frame end
-  ``FREEZE_STATUS`` still reads 0x00000500, the last frame's ``in_frame``,
-  on release 1.0 and 1.1 alike, whatever the commit's offset from -200 to
-  +3 cycles. Either the clear waits for a later frame end, which the
-  specification would then have to say, or the RTL misses it.
-* Two seeds leave more than the model's 16 histories open.
-* Without kinds 3 and 6 (``+kinds=B7``) 58 of 60 seeds pass.
+* With ``+skip_open``, 60 seeds fail on ``REGION_RESULT``, 44 on
+  ``FALLBACK`` and 14 on ``fault_crc``, most of them after the two kinds
+  above; 3 seeds leave more than the model's 16 histories open. Without
+  kinds 3 and 6 (``+kinds=B7``) 51 of 60 seeds pass.
 
-The bin ``full_commit_restart`` stayed empty over 200 seeds: a COMMIT at
-an early ``in_sof`` rarely follows a frame that the display matched while
-the FIFO was full.
+No bin stayed empty over the 200 seeds with ``+skip_open``; without it
+``full_dots3`` and ``full_dots4`` stay empty, since only 26 seeds pass and
+report their bins.
+
+Bench time
+----------
+
+The sign-off bench's 12 runs took 12.8 s before (``rtl_simulation_s``)
+and 24.7 s with the two random parts and the added cases, on a machine
+with a load of about 25. Run back to back on that machine, the two builds
+took 15.6 s and 23.6 s of processor time. The random parts take 0.7 s
+(``axi``) and 1.3 s (``frozen``), the added ``frame_size`` cases about
+3 s; the other runs are about 40% slower in the new build, from the
+larger generated code as far as we can tell.
 
 Model changes
 -------------
