@@ -275,4 +275,4 @@ RTL, the layout runs as named.
        model and the random run follow; the RTL is unchanged.
      - bench run ``frame_size +dot_windows``, case ``last_line_sof``;
        ``make regress``
-     - pass on RTL; 72 of 200 random seeds pass against 31 before
+     - pass on RTL; 61 of 200 random seeds pass against 26 before
