@@ -61,8 +61,29 @@ proc fanin_cells {net depth} {
 set desc_load [eco_q "$cfg.desc_load\$_DFF_PP0_"]
 set restart [eco_q "$cfg.tt_restart\$_DFF_PP0_"]
 
+# A register's output for one more load. Where it drives the cells' fanout
+# of 8 already, a new buffer takes that load and one of the others, the scan
+# chain's where there is one.
+proc output_with_room {name} {
+  set net [eco_q $name]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend pins $iterm }
+  }
+  if {[llength $pins] < 8} { return $net }
+  set moved [lindex $pins 0]
+  foreach iterm $pins {
+    if {[[$iterm getMTerm] getName] eq "SCD"} { set moved $iterm }
+  }
+  set base [string map {[ "" ] ""} [regsub {\$.*$} [lindex [split $name .] end] ""]]
+  set copy [eco_gate sg13g2_buf_1 ${base}_copy $net]
+  eco_connect [$moved getInst] [[$moved getMTerm] getName] $copy
+  return $copy
+}
+
 # tt_fetch: state == IDLE && line == 0
-set state_idle [eco_gate sg13g2_nor4_1 state_idle {*}[lmap bit {0 1 2 3} { eco_q "$fetch.state\[$bit\]\$_DFFE_PP0P_" }]]
+set state_idle [eco_gate sg13g2_nor4_1 state_idle \
+  {*}[lmap bit {0 1 2 3} { output_with_room "$fetch.state\[$bit\]\$_DFFE_PP0P_" }]]
 set line_low [eco_gate sg13g2_nor4_1 line_low {*}[lmap bit {0 1 2 3} { eco_q "$fetch.line\[$bit\]\$_DFFE_PP0P_" }]]
 set line_mid [eco_gate sg13g2_nor4_1 line_mid {*}[lmap bit {4 5 6 7} { eco_q "$fetch.line\[$bit\]\$_DFFE_PP0P_" }]]
 set line_high [eco_gate sg13g2_nor2_1 line_high [eco_q "$fetch.line\[8\]\$_DFFE_PP0P_"] [eco_q "$fetch.line\[9\]\$_DFFE_PP0P_"]]
@@ -126,13 +147,18 @@ puts "ECO: $branches branches of desc_load's tree with $moved set loads take set
 # pix_in: next_x <= (x_now == 11'h7FF) ? x_now : x_now + 1
 # x_now is next_x without in_sof, and with in_eol the count goes to 0, so the
 # old next state only needs all ones where a kept pixel neither starts nor
-# ends a line at x = 2047. A pixel that is not kept holds 2047 anyway.
+# ends a line at x = 2047. A pixel that is not kept holds 2047 anyway. Two
+# copies of the term keep each within the cells' fanout of 8.
 set in u_core.u_in
 set ones_low [eco_gate sg13g2_and4_1 x_ones_low {*}[lmap bit {0 1 2 3} { eco_q "$in.next_x\[$bit\]\$_DFFE_PP0P_" }]]
 set ones_mid [eco_gate sg13g2_and4_1 x_ones_mid {*}[lmap bit {4 5 6 7} { eco_q "$in.next_x\[$bit\]\$_DFFE_PP0P_" }]]
 set ones_high [eco_gate sg13g2_and3_1 x_ones_high {*}[lmap bit {8 9 10} { eco_q "$in.next_x\[$bit\]\$_DFFE_PP0P_" }]]
-set x_stop [eco_gate sg13g2_and4_1 x_stop $ones_low $ones_mid $ones_high \
-  [eco_gate sg13g2_nor2_1 x_inside_line [eco_q "$in.port_eol\$_DFF_P_"] [eco_q "$in.port_sof\$_DFF_P_"]]]
+set inside_line [eco_gate sg13g2_nor2_1 x_inside_line [eco_q "$in.port_eol\$_DFF_P_"] [eco_q "$in.port_sof\$_DFF_P_"]]
+foreach part {low high} {
+  set x_stop_$part [eco_gate sg13g2_and4_1 x_stop_$part $ones_low $ones_mid $ones_high $inside_line]
+}
 for {set bit 0} {$bit < 11} {incr bit} {
-  eco_drive_d "$in.next_x\[$bit\]\$_DFFE_PP0P_" [eco_gate sg13g2_or2_1 x_next$bit [eco_d "$in.next_x\[$bit\]\$_DFFE_PP0P_"] $x_stop]
+  set x_stop [expr {$bit < 6 ? $x_stop_low : $x_stop_high}]
+  eco_drive_d "$in.next_x\[$bit\]\$_DFFE_PP0P_" \
+    [eco_gate sg13g2_or2_1 x_next$bit [eco_d "$in.next_x\[$bit\]\$_DFFE_PP0P_"] $x_stop]
 }
