@@ -26,6 +26,11 @@ Changes from 1.1
 * The ECO stage compares every net's wiring before and after, counts the
   nets whose wiring changed and lists those that it did not route again.
   With ``eco_keep_wires`` it fails where such a net is found.
+* The procedures that an edit uses for registers, gates, loads and new
+  scan flops (``eco_q``, ``eco_d``, ``eco_gate``, ``eco_drive_d``,
+  ``eco_loads``, ``eco_move_loads``, ``eco_add_flops``) are the stage's,
+  where 1.1 had them in release 1.1's edit script. Release 1.1's edit uses
+  them and rebuilds its layout with the same digest.
 * Both settings are off unless a block's ECO settings turn them on. ECO 1
   keeps them off and rebuilds release 1.1's layout with its digest
   (``make check-eco1``).
@@ -250,7 +255,8 @@ and slacks in ns.
 pair of clocks to balance names the same clock twice, and the loop then
 adds nothing. An ECO stage's settings set ``eco_setup_margin``,
 ``eco_hold_margin``, ``eco_delay_cell``, ``eco_max_endpoints``,
-``eco_route_calls`` and ``eco_edit_script`` (empty for none), and may turn on
+``eco_route_calls``, ``eco_edit_script`` (empty for none), and for an edit
+``eco_scan_flop`` and ``eco_gate_prefix``, and may turn on
 ``eco_spacing_rule`` and ``eco_keep_wires``, which are 0 unless set.
 
 The edit script has these procedures. Each stops the stage with
@@ -272,6 +278,19 @@ The edit script has these procedures. Each stops the stage with
    * - ``eco_sweep NETS``
      - removes the cells that now drive nothing, from these nets' drivers
        back, and the nets left empty
+   * - ``eco_q NAME``, ``eco_d NAME``
+     - the nets on a register's Q and D pins
+   * - ``eco_gate MASTER NAME NET ...``
+     - a new gate named ``eco_gate_prefix_NAME`` on a new output net, its
+       inputs in the order of the cell's input pin names
+   * - ``eco_drive_d NAME NET``
+     - moves a register's D pin to a net
+   * - ``eco_loads NET``, ``eco_move_loads PINS NET``
+     - a net's loads but its scan inputs, and moves such loads to a net
+   * - ``eco_add_flops NEIGHBOUR CLOCK_FROM {NAME D Q ...}``
+     - new scan flops (``eco_scan_flop``) on the clock leaf of
+       ``CLOCK_FROM``, in the chain right ahead of ``NEIGHBOUR``; the stage
+       stops where the leaf would drive more than 8
 
 Every net whose pins changed is routed again.
 
