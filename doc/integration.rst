@@ -6,6 +6,30 @@ Mizar-SDP is delivered as a hardened block, ``mizar_sdp``, with a die of
 display output. Signals route on Metal1 to Metal5, the supply pins are on
 TopMetal1, and nothing is drawn on TopMetal2.
 
+Changes from release 1.1
+------------------------
+
+Release 1.2 is release 1.1's layout with a second functional ECO (run R20),
+which fixes the telltale fetch's descriptor set where a sample point comes
+during a fill of its own frame and stops the input stage's x count at 2047
+on a long line (design review R4-1 to R4-3). The specification also says
+now that any ``in_eol`` on the last line ends the frame's lines (R4-4).
+Release 1.2 is held open (README). For the chip nothing changes at the
+pins: the sign-off command's ``frozen`` check holds the ports, pin shapes,
+pin order, outline, clock trees and TopMetal1 and TopMetal2 against
+release 1.1's layout (run R21). The netlist gains 31 cells, one of them the
+scan flop ``frame_busy`` in the chain of ``set_ready``, so the chip's scan
+patterns must be made again.
+
+The ECO routed 60 nets again because their wires lay over its new cells,
+among them three clock nets and the net behind ``scan_out[0]``. Against
+release 1.0's models (``make compare-models``, R21) the clock to output of
+``scan_out[0]`` grows by 0.56 ns at the slow corner (0.48 ns typical,
+0.40 ns fast), and in the shift-mode models the setup of ``rst_core_n``
+grows by up to 0.39 ns. In the functional models every other table
+changes by at most 37 ps (the clock to output of ``fault_crc`` at slow).
+The chip's timing must be checked again with the new models.
+
 Changes from release 1.0
 ------------------------
 
@@ -59,9 +83,9 @@ for the ECO's nets. Every other table changes by less.
 Views
 -----
 
-Every view is made from the same routed database, ``6_eco``: release 1.0's
-layout with the ECO of release 1.1 (``FINAL=5_finish`` builds release
-1.0's views instead). The files are in ``build/mizar_sdp`` and are never
+Every view is made from the same routed database, ``7_eco2``: release
+1.0's layout with the ECOs of releases 1.1 and 1.2 (``FINAL=5_finish``
+builds release 1.0's views instead). The files are in ``build/mizar_sdp`` and are never
 committed.
 
 .. list-table::
@@ -72,7 +96,7 @@ committed.
      - File
      - Contents
    * - Layout
-     - ``6_eco.gds`` (``5_finish.gds`` for release 1.0)
+     - ``7_eco2.gds`` (``5_finish.gds`` for release 1.0)
      - the routed DEF merged with the kit's cell and SRAM layouts
    * - Abstract
      - ``views/mizar_sdp.lef``
@@ -381,7 +405,7 @@ Rebuilding the views
    * - Command
      - What it does
    * - ``make views``
-     - every view from ``6_eco`` with its GDS, then the read-back
+     - every view from ``7_eco2`` with its GDS, then the read-back
    * - ``make views FINAL=5_finish VIEWS_DIR=build/mizar_sdp/views_1.0``
      - the same from release 1.0's database
    * - ``make compare-models``

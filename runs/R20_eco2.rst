@@ -28,7 +28,7 @@ changed to take the enable from two registers. The x count stops at 2047
 The edit
 --------
 
-``flow/mizar_sdp/eco2_edit.tcl`` (at ``0160be6``) adds 29 cells. The
+``flow/mizar_sdp/eco2_edit.tcl`` (at ``0160be6``, R20a) adds 29 cells. The
 enable of the 605 registers ``win``, ``width_m1`` and ``height_m1`` was
 ``desc_load`` through a buffer tree; the edit moves the tree's two branches
 that carry those 1,210 loads to the new ``set_load`` (a NAND2B of
@@ -88,4 +88,14 @@ eco-equivalence`` proves ``7_eco2.v`` equal to the repository's RTL::
 
    eqcheck: equivalent (exit 0)
 
-The sign-off of the layout is run R21.
+The first sign-off of R20a in a scratch build failed ``electrical``: the
+x count's stop term drove 11 gates and ``state[3]`` 9, against the cells'
+fanout of 8. R20b (``30c41d4``) splits the term in two and takes
+``state[3]`` through a new buffer that also takes its scan load
+(``win[59]``). It adds 31 cells and routes 139 nets again (79 changed, 60
+cleared over the new cells); 33 nets take the spacing rule, the route
+closes in one call with no violation, no other net's wiring changes, wire
+grows by 9.0 mm, no endpoint fails (slow setup +0.696 ns, fast hold
++0.064 ns in the stage's timing), and the stage takes 112 s. The clean
+checkout of R21 rebuilt it with the same figures, and its sign-off is run
+R21.

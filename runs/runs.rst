@@ -252,3 +252,14 @@ check compares; it is written by ``signoff run --record``.
      - 0
      - n/a
      - R20 functional ECO 2 of release 1.2
+   * - R21
+     - ``30c41d4``
+     - clean checkout, release 1.0, ECO 1 and ECO 2 (R20b), views and
+       ``make signoff --record``: SIGNOFF PASS, 30 checks
+     - 0.000 (+0.728)
+     - 0.000
+     - +0.078
+     - 0
+     - 0
+     - 1,191,221
+     - R21 record run of release 1.2

@@ -12,140 +12,186 @@ the safety island.
 
 ![Routed block](doc/images/mizar_sdp.png)
 
-The routed block (`make picture`, from `build/mizar_sdp/6_eco.def` of run
-R17): icon banks on the north and south edges, palette and line buffers on
+The routed block (`make picture`, from `build/mizar_sdp/7_eco2.def` of run
+R21): icon banks on the north and south edges, palette and line buffers on
 the east edge, the FIFO beside the east pixel pins, the AXI, fault, clock
 and scan pins in the south-east, and the cells spread over the whole core.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is release 1.0's routed layout with one functional ECO (run
-R16d), and flow library 1.1.0 (`flow/lib/VERSION`, notes in
-`doc/flow_lib.rst`). The ECO fixes two faults of the telltale plane that
-the bench found in release 1.0: the line skip after a frame restart whose
-pixel, or the pixel after it, ends its line (design review R3-1), and the
-discard after an early `in_eol`, which the pixels accepted before `in_ready`
-fell disturbed (R3-2). Chip integration keeps release 1.0's pins, outline,
-clock trees and straps: the sign-off command's `frozen` check holds them
-against release 1.0's layout.
+Release 1.2 is release 1.1's routed layout with a second functional ECO
+(run R20), and flow library 1.2.0 (`flow/lib/VERSION`, notes in
+`doc/flow_lib.rst`). It fixes three faults that release 1.2's new checks
+found in release 1.1:
+
+- a commit taken at a sample point that comes while the fetch still fills
+  the last line of its own frame, after an early `in_eol` on the line
+  before last: the fetch loaded the next frame's windows and height at
+  once, and with a taller frame committed it wrapped at the wrong line for
+  every later frame (design review R4-1, bench case `commit_short_last`);
+- a commit pending in the one cycle between a restart pixel that ends
+  line 0 and the sample point (0, 1) after it: the restarted frame's fills
+  took the next frame's set while its regions kept the old one (R4-2, bench
+  case `commit_at_restart`, which sweeps the commit over 21 cycles around
+  the restart and around the sample point);
+- the input stage's x count, which wrapped to 0 after 2,048 pixels of a
+  long line (R4-3, the proof `bound_next_x` and the bench case
+  `long_line5`).
+
+The fetch now holds its descriptor set from the first fill of a frame to
+its last and takes it at once at a restart, and the x count stops at 2047
+(specification, Descriptor sets and Position). The specification also
+states now what the input stage does after an early `in_eol` on the last
+line (R4-4). Chip integration keeps release 1.1's pins, outline, clock
+trees and straps: the sign-off command's `frozen` check holds them against
+release 1.1's layout.
 
 | Release | Commit | RTL of its netlist | Layout |
 |---|---|---|---|
-| 1.0 | `a07e942` (tags `mizar-sdp-1.0`, `flow-lib-1.0`) | `rtl/` at `a07e942`, which is the repository's RTL with `eco/rtl.patch` reversed | `5_finish`, rebuilt from that RTL by every clean checkout and checked against release 1.0's digest (`make check-base`) |
-| 1.1 | `29a6bc4`, judged in R18 (tags `mizar-sdp-1.1`, `flow-lib-1.1` on the head of main, which adds records and documents) | the repository's `rtl/` | `6_eco`: `5_finish` with the netlist edit of `flow/mizar_sdp/eco_edit.tcl` |
+| 1.0 | `a07e942` (tags `mizar-sdp-1.0`, `flow-lib-1.0`) | `rtl/` at `a07e942`, the repository's RTL with `eco/rtl.patch` reversed | `5_finish`, rebuilt by every clean checkout and checked against release 1.0's digest (`make check-base`) |
+| 1.1 | `29a6bc4`, judged in R18 (tags `mizar-sdp-1.1`, `flow-lib-1.1`) | `rtl/` at `29a6bc4` | `6_eco`: `5_finish` with `flow/mizar_sdp/eco_edit.tcl`, checked against release 1.1's digest (`make check-eco1`) |
+| 1.2, not signed off | `30c41d4`, judged in R21 | the repository's `rtl/` | `7_eco2`: `6_eco` with `flow/mizar_sdp/eco2_edit.tcl` |
 
-The ECO adds 73 cells (five of them the new scan flops `cut[1:0]`,
-`passes[1:0]` and `one`), removes 2, resizes and moves none, and routes 113
-nets again; signal wire grows by 12.9 mm, the route closes on its second
-call, and no endpoint fails before or after it. `make eco-equivalence`
-proves `6_eco.v` equal to the RTL (exit 0, no difference). Run R17, `make
-signoff` from a clean checkout of `a2be4b3` with `build/` empty, wrote
-`runs/signoff.csv` (`--record`) and ended without an error:
+The ECO adds 31 cells (one of them the new scan flop `frame_busy`),
+removes, resizes and moves none, and routes 139 nets again: 79 that it
+changed and 60 whose wires lay over its new cells. Its new nets take the
+block's signal spacing, every other net keeps its wires (0 moved, against
+1,263 in release 1.1's ECO), the route closes on its first call, and no
+endpoint fails before or after it. `make eco-equivalence` proves
+`7_eco2.v` equal to the RTL (exit 0, no difference). Run R21, `make
+signoff` from a clean checkout of `30c41d4` with `build/` empty, rebuilt
+releases 1.0 and 1.1 with their digests, wrote `runs/signoff.csv`
+(`--record`) and ended without an error:
 
-    SIGNOFF PASS mizar_sdp: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    SIGNOFF PASS mizar_sdp: 30 passed; not applicable: rebuilt, levels, faults, record
 
-Run R18 added the bench case that kills mutant 93 and ran `make signoff
-SIGNOFF_FLAGS=--release` at `29a6bc4` on R17's build, with the record check
-comparing against R17's figures:
-
-    SIGNOFF PASS mizar_sdp: 31 passed; not applicable: rebuilt, levels, faults
-
-Release 1.1 is signed off by that run. `make signoff` ended without an
-error in both runs, with every own check passing and failing on its bad
-input (run records R16 and R17).
+Release 1.2 is nevertheless held open, and no `--release` run was made:
+its new random regression passes 61 of 200 seeds, and the directed case
+`monitor_off_offset` fails, with causes not yet reduced (State, Open).
+Releases 1.0 and 1.1 stand as released.
 
 ## Targets and results
 
-Run R18 (commit `29a6bc4`, R17's build) at the slow corner (1.08 V, 125 C)
-with 5% OCV unless a row says otherwise. The sign-off figures are the ECO
-layout's; the stage margins compare release 1.0's layout stages, which the
-ECO keeps, with the ECO's sign-off slack.
+Run R21 (commit `30c41d4`, clean checkout) at the slow corner (1.08 V,
+125 C) with 5% OCV unless a row says otherwise. The sign-off figures are
+release 1.2's layout (`7_eco2`); the stage margins compare release 1.0's
+layout stages, which both ECOs keep, with its sign-off slack.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| clk_core setup, func | 8.333 ns, slow corner | +0.731 ns worst slack (typical +1.509, fast +1.905) | R18 | met |
-| clk_axi, clk_pix setup, func | 16.667 ns, 10.101 ns | included in the slack above | R18 | met |
-| Hold, every mode and corner | 50 ps uncertainty | +0.078 ns worst (fast corner) | R18 | met |
-| Shift mode | 40 ns | setup +14.34 ns, hold +0.312 ns at slow | R18 | met |
-| Port budgets and skew at port registers | 5.4 / 4.0 / 7.5 / 4.2 ns | sign-off `sdc` and `clocks` pass, port skew 0.103 ns | R18 | met |
-| Throughput | 119.9 Mpix/s | 120.00 Mpix/s | bench, R18 | met |
-| Main-pipe latency | at most 7 core cycles | 5 cycles for all 1,536 pixels | own check, R18 | met |
-| Static IR drop | 3% per rail | 0.059% (0.71 mV) on VDD, 0.051% on VSS | R18 | met |
-| Outline | die at most 4,110,070 um2 | 2,460.00 x 1,670.76 um, 4,110,070 um2 | R18 | met |
-| Layers | signals Metal1 to Metal5, nothing on TopMetal2 | sign-off `routing` passes, 0 TopMetal2 shapes | R18 | met |
-| Released layout kept | pins, outline, clock trees, straps of release 1.0 | sign-off `frozen` 9 of 9, with 164 changed registers and 5 added flops excepted | R18 | met |
-| Wire capacitance, mean | within 10% of extraction | -4.9% | own check, R18 | met |
-| Wire capacitance, per net | 90% of nets over 20 um within 20% | 90.5% of 45,638 | own check, R18 | met |
-| Stage margins | 200 worst endpoints within each stage's margin | largest +0.246 / +0.065 / +0.128 ns against 0.30 / 0.15 / 0.25 ns | own check, R18 | met |
-| DRC, LVS | no marker, no waiver | 0 markers (main and extra rules), LVS 13 of 13 | R18 | met |
-| Bench | every run passes | 12 of 12 runs | R18 | met |
-| Coverage | 90% of lines and branches | 99.2% lines, 98.2% branches | R18 | met |
-| Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 18 of 20 | R18 | met |
-| Gate-level bench | every run, four starts, both netlists | 24 of 24 | R18 | met |
-| Instances | about 31,000 (62,000 planned in the limits, at most 93,000 logic cells) | 44,093 logic cells without buffers and ties (47,552 synthesized), 62,248 placed with clock-tree, hold and repair cells | R18 | met, over the estimate |
-| Power | none stated | 48.5 mW on the workload run | R18 | recorded |
+| clk_core setup, func | 8.333 ns, slow corner | +0.728 ns worst slack (typical +1.507, fast +1.904) | R21 | met |
+| clk_axi, clk_pix setup, func | 16.667 ns, 10.101 ns | included in the slack above | R21 | met |
+| Hold, every mode and corner | 50 ps uncertainty | +0.078 ns worst (fast corner) | R21 | met |
+| Shift mode | 40 ns | setup +14.33 ns, hold +0.312 ns at slow | R21 | met |
+| Port budgets and skew at port registers | 5.4 / 4.0 / 7.5 / 4.2 ns | sign-off `sdc` and `clocks` pass, port skew 0.102 ns | R21 | met |
+| Throughput | 119.9 Mpix/s | 120.00 Mpix/s | bench, R21 | met |
+| Main-pipe latency | at most 7 core cycles | 5 cycles for all 1,536 pixels | own check, R21 | met |
+| Static IR drop | 3% per rail | 0.059% (0.71 mV) on VDD, 0.051% on VSS | R21 | met |
+| Outline | die at most 4,110,070 um2 | 2,460.00 x 1,670.76 um, 4,110,070 um2 | R21 | met |
+| Layers | signals Metal1 to Metal5, nothing on TopMetal2 | sign-off `routing` passes, 0 TopMetal2 shapes | R21 | met |
+| Released layout kept | pins, outline, clock trees, straps of release 1.1 | sign-off `frozen` 9 of 9, with 618 changed registers and 1 added flop excepted | R21 | met |
+| Wire capacitance, mean | within 10% of extraction | -5.2% | own check, R21 | met |
+| Wire capacitance, per net | 90% of nets over 20 um within 20% | 90.4% of 45,638 | own check, R21 | met |
+| Stage margins | 200 worst endpoints within each stage's margin | largest +0.249 / +0.068 / +0.131 ns against 0.30 / 0.15 / 0.25 ns | own check, R21 | met |
+| DRC, LVS | no marker, no waiver | 0 markers (main and extra rules), LVS 13 of 13 | R21 | met |
+| Bench | every run passes | 12 of 12 sign-off runs; `make regress` 61 of 200 seeds, and `monitor_off_offset` fails | R21, `make regress` | open |
+| Coverage | 90% of lines and branches | 99.5% lines, 98.7% branches | R21 | met |
+| Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 18 of 20 | R21 | met |
+| Gate-level bench | every run, four starts, both netlists | 24 of 24 | R21 | met |
+| Instances | about 31,000 (62,000 planned in the limits, at most 93,000 logic cells) | 44,085 logic cells without buffers and ties (47,495 synthesized), 62,279 placed with clock-tree, hold and repair cells | R21 | met, over the estimate |
+| Power | none stated | 48.5 mW on the workload run | R21 | recorded |
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
 The clock-path slew check does not apply either, since the constraints set
 no clock-path slew limit. The stage margins in `flow/mizar_sdp/setup.tcl`
-state the spread of runs R10e and R10f to R13; R14, R17 and R18 measured
-the same figures within 1 ps.
+state the spread of runs R10e and R10f to R13; R14 to R21 measured the
+same figures within 5 ps.
 
 ## State
 
-The RTL was frozen at commit `94f36e5` for release 1.0. Release 1.1 changes
-`pix_in` and `tt_scale` for the failing bench runs that design review R3-1
-and R3-2 name. The outline is fixed at a die of 2,460.0 x 1,670.8 um with a
-core of 2,379.4 x 1,587.6 um.
+The RTL was frozen at commit `94f36e5` for release 1.0. Release 1.1
+changes `pix_in` and `tt_scale` (design review R3-1, R3-2), release 1.2
+`tt_fetch` and `pix_in` (R4-1 to R4-3). The outline is fixed at a die of
+2,460.0 x 1,670.8 um with a core of 2,379.4 x 1,587.6 um.
 
 Closed:
 
-- The fix of the restart whose pixel, or the pixel after it, ends its line
-  (R3-1), and of the discard after an early `in_eol` (R3-2): specification
-  (Frame errors) and interface document, RTL, model, the 16 line-end cases
-  of the bench run `frame_size`, each seen to fail before its fix, the
-  functional ECO on release 1.0's routed layout (R16d), its equivalence
-  with the RTL and its sign-off against release 1.0's layout.
-- Mutant 93 (the line context's width loaded every cycle) is killed by the
-  bench case `commit_short_line0`, which commits a narrower frame at (0, 1)
-  after a line 0 of three pixels, while the scaler still drains line 0.
-- Flow library 1.1.0: the ECO stage takes a scripted netlist edit,
-  legalizes with every other cell locked, routes the changed nets inside an
-  incremental global route with up to three detailed route calls, fails on
-  any violation left, and records and draws the change.
-- Shift-mode timing models and a shift-mode SDC written by the timer among
-  the views, so the chip's scan timing needs no file of the sign-off
-  tool's installation; every view read back (23 of 23).
-- The own checks on the ECO's layout, each seen to fail on its bad input:
-  latency, four-state reset on the RTL and both netlists, scan shift
-  through every chain of `6_eco.v`, TopMetal2, both correlation targets,
-  the three stage margins, the floorplan, metal density, release 1.0's
-  rebuilt layout, and the flow library names.
-- Mutants 92 and 97 (the queue read pointer's reset) are proven equivalent
-  at their scopes' outputs by `make formal`.
+- The fetch's descriptor set at a sample point during a fill of its own
+  frame, after an early `in_eol` (R4-1) and after a restart (R4-2), and
+  the x count's wrap (R4-3): specification, interface notes, RTL, model,
+  the bench cases `commit_short_last`, `commit_at_restart`, `long_line5`
+  and `long_last_line` (the first three seen to fail on release 1.1's
+  RTL), the proof `bound_next_x`, the functional ECO on release 1.1's
+  routed layout (R20), its equivalence with the RTL and its sign-off
+  against release 1.1's layout (R21). The hazard that release 1.1 listed
+  as not confirmed, a commit between a restart and the sample point right
+  after it, is the fault R4-2.
+- What the input stage predicts after an early `in_eol` on the last line
+  is stated (R4-4); the model and the random run follow it, and the case
+  `last_line_sof` passes.
+- A random bench run (`+test=random +seed=N`, `doc/random_bench.rst`) with
+  named coverage bins, two short seeds in the sign-off bench (the runs
+  `frozen` and `axi`), and `make regress` over 200 seeds, which reports
+  the listed misses and fails on any other failing seed or empty bin. On
+  200 seeds of good and malformed frames it finds release 1.0's faults
+  R3-1 and R3-2 (5 of 200 seeds pass on release 1.0, 197 on release 1.1);
+  `make regress-bad` must fail on release 1.0's RTL and does.
+- Counter bounds: `hold`, `cut`, `drop`, `passes`, `eol_count`,
+  `q_count`, `occ`, the texel FIFO's two counts, `drain` and `next_x`
+  never wrap, each by an unbounded proof on its unit with every input
+  free (`make formal-bounds`), and each proof fails on its counter
+  narrowed by one bit (`make formal-bounds-bad`).
+- Flow library 1.2.0: a second ECO stage on release 1.1's layout, whose
+  new nets take the block's signal spacing and whose router keeps every
+  other net's wires (0 other nets moved in R20, against 1,263 in release
+  1.1's ECO); release 1.1's layout rebuilt with its digest.
+- The own checks on release 1.2's layout, each seen to fail on its bad
+  input (R21).
 
 Open:
 
+- Release 1.2 is not signed off. `make regress` passes 61 of 200 seeds on
+  the repository's RTL; the 139 that fail are listed in
+  `tb/regress_misses.txt` by their first mismatch (`REGION_RESULT` 58,
+  `FALLBACK` 47, `fault_crc` 15, the model's history limit 8, output
+  pixel 6, `FREEZE_STATUS` 4, alignment 1). Their causes are not reduced,
+  so whether the RTL or the model is wrong is open.
+- The case `monitor_off_offset` fails on releases 1.0 to 1.2: a set that
+  disables the monitor leaves `FREEZE_STATUS` at its old value after the
+  frame end that should apply it. The specification says a sampled set
+  applies at the frame end, the core applies it at the next frame start,
+  and a model that applies it at the frame start fails another run the
+  other way. It runs only with `+case=monitor_off_offset` and is not in
+  the sign-off bench: after the commit sweeps of the `frame_size` run the
+  model stops it on its history limit, and a failing sign-off run would
+  stop the mutant and gate-level checks of every other case. So the
+  sign-off verdict does not show it; this list does.
+- The random run's bin `full_dots4` (a FIFO-full stall during a run of
+  four or more one-pixel lines) stays empty over the 61 passing seeds of
+  200, and a failing seed reports no bins, so `make regress` with its bins
+  judged fails on it as well; CI runs 40 seeds with the bins printed only.
+- `eol_count` is proven at most 16; its real bound is probably 2 with a
+  legal frame width, but that proof was undecided after 10 minutes.
 - Mutants 92 and 97 stay survivors in the sign-off command's count, whose
-  own proof gives up after about a minute; the proofs of `make formal` rest
-  on scopes with constraints taken from the RTL, not on the whole block.
-- Not confirmed by any run: where a commit becomes pending in the one cycle
-  between a restart and a sample point right after it (the pixel after a
-  restart pixel that ends line 0 of a two-line frame), reading the fetch
-  and shadow logic suggests that the restarted frame's line fills take the
-  set staged for the next frame while the pipe and regions keep the old
-  one, against the specification's rule that every line of a frame is
-  drawn with the set in force for it.
-- The router moved neighbouring wires to make way for the ECO's nets, and
-  the new nets keep the default spacing, not the signal spacing rule.
+  own proof gives up after about a minute; the proofs of `make formal`
+  rest on scopes with constraints taken from the RTL, not on the whole
+  block. The formal scopes repeat RTL instance wiring.
+- ECO 2 routes 60 nets again only because their wires lay over its new
+  cells, three clock nets and the net behind `scan_out[0]` among them, so
+  the clock to output of `scan_out[0]` in the timing models grows by
+  0.56 ns and the shift-mode setup of `rst_core_n` by 0.39 ns against
+  release 1.0's (integration notes); sign-off passes with them. A held
+  net's own spacing rule is not seen by the router while it is held.
 - Metal fill and the kit's density rules are the chip's. The block's own
   metal breaks no maximum (`make density`); Activ and GatPoly densities
-  were not judged.
+  were not judged. The kit's stricter antenna deck was not run.
 - The flow and views use the kit's cell Liberty while sign-off reads the
   flow platform's copy, whose flat timing differs by about 37 ps setup and
   10 ps hold (integration notes).
-- The sign-off equivalence of the final netlist with the RTL rests on
-  random simulation for 125 of its 35,176 compare points.
+- `make compare-models` compares release 1.2's timing models with release
+  1.0's, not with release 1.1's.
+- The sign-off seeds of the random run (runs `frozen` and `axi`) keep
+  `+skip_open`, which leaves out the case that R4-4 settled.
 
 ## Building and testing
 
@@ -157,13 +203,14 @@ synthesis, layout, simulation and equivalence, which the tool notes in
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off lock, design, bench, mutants and coverage; synthesis, floorplan and placement of release 1.0; equivalence of the placed netlist; early sign-off in both modes; the floorplan and flow library checks and their bad cases; the mutant proofs and their bad cases |
+| `bash .ci/run` | the test command: sign-off lock, design, bench, mutants and coverage; synthesis, floorplan and placement of release 1.0; equivalence of the placed netlist; early sign-off in both modes; the floorplan and flow library checks and their bad cases; the mutant and counter proofs and their bad cases; 40 seeds of the random regression against its listed misses |
 | `make ci-flow` | technology set-up, release 1.0's RTL, synthesis, floorplan and placement |
-| `make signoff` | release 1.0's layout, the ECO, GDS and views, the whole sign-off on the ECO's layout, then release 1.0's layout check, the own checks and their bad inputs, the ECO's equivalence and the comparison of the models with release 1.0's |
-| `make eco`, `make eco-equivalence`, `make eco-patch` | the ECO stage, its equivalence, and the RTL patch against release 1.0 (`eco/README.rst`) |
-| `make views`, `make compare-models` | the hand-off views of the ECO's layout, read back, and their timing tables against release 1.0's |
+| `make signoff` | release 1.0's layout, ECO 1 and ECO 2, GDS and views, the whole sign-off on release 1.2's layout, then the checks of releases 1.0 and 1.1, the own checks and their bad inputs, the ECO's equivalence and the comparison of the models with release 1.0's |
+| `make eco`, `make eco2`, `make eco-equivalence`, `make eco-patch`, `make check-eco1` | the ECO stages of releases 1.1 and 1.2, the last one's equivalence, the RTL patch against release 1.0, and release 1.1's digest (`eco/README.rst`) |
+| `make views`, `make compare-models` | the hand-off views of release 1.2's layout, read back, and their timing tables against release 1.0's |
 | `make correlation-data`, `make fit-layer-rc`, `make correlation-diagnosis` | the per-layer fit and the correlation split (`doc/correlation.rst`) |
-| `make density`, `make formal` | metal density, mutant proofs |
+| `make density`, `make formal` | metal density, mutant and counter proofs (`make formal-bounds` for the counters alone) |
+| `make regress`, `make regress-misses`, `make regress-bad` | the random regression over 200 seeds with its listed misses, the list written again, and the run that must fail on release 1.0's RTL (`doc/random_bench.rst`) |
 | `make picture`, `make eco-picture` | the picture above, and the ECO's cells (`doc/images/mizar_sdp_eco.png`) |
 
 `build/` holds every result and is never committed.
