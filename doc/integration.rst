@@ -409,7 +409,7 @@ Rebuilding the views
    * - ``make views FINAL=5_finish VIEWS_DIR=build/mizar_sdp/views_1.0``
      - the same from release 1.0's database
    * - ``make compare-models``
-     - both sets, and every timing table of release 1.1's models against
+     - both sets, and every timing table of the current models against
        release 1.0's
    * - ``make views-check``
      - the read-back alone
