@@ -64,7 +64,7 @@ Own checks
    PASS route: global route slack minus sign-off slack over 200 endpoints: mean -0.017 ns, largest +0.128 ns, margin 0.250 ns
    PASS Metal1 to TopMetal2: no density maximum broken
    views: 23 of 23 checks passed
-   eqcheck: equivalent (exit 0)
+   (make eco-equivalence: equivalent, exit 0)
 
 The stage margins compare release 1.0's layout stages, which the ECO
 keeps, with the ECO's sign-off slack. The correlation compares release

@@ -96,7 +96,7 @@ From R17:
    PASS route: global route slack minus sign-off slack over 200 endpoints: mean -0.017 ns, largest +0.128 ns, margin 0.250 ns
    PASS Metal1 to TopMetal2: no density maximum broken
    views: 23 of 23 checks passed
-   eqcheck: equivalent (exit 0)
+   (make eco-equivalence: equivalent, exit 0)
 
 Every own check failed on its bad input, and the floorplan check passed
 on every item. The stage margins compare release 1.0's layout stages, which

@@ -84,9 +84,8 @@ rebuilt ECO 1 gave release 1.1's digest first (``make check-eco1``)::
 The spacing rule goes to the 31 nets routed again that had no rule of
 their own, among them the 30 nets that the edit adds; the other nets
 routed again keep the rule that the route stage gave them. ``make
-eco-equivalence`` proves ``7_eco2.v`` equal to the repository's RTL::
-
-   eqcheck: equivalent (exit 0)
+eco-equivalence`` proves ``7_eco2.v`` equal to the repository's RTL
+(exit 0, no difference found).
 
 The first sign-off of R20a in a scratch build failed ``electrical``: the
 x count's stop term drove 11 gates and ``state[3]`` 9, against the cells'

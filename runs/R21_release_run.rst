@@ -134,7 +134,7 @@ Own checks
    PASS cts: clock tree slack minus sign-off slack over 200 endpoints: mean -0.013 ns, largest +0.068 ns, margin 0.150 ns
    PASS route: global route slack minus sign-off slack over 200 endpoints: mean -0.017 ns, largest +0.131 ns, margin 0.250 ns
    views: 23 of 23 checks passed
-   eqcheck: equivalent (exit 0)
+   (make eco-equivalence: equivalent, exit 0)
 
 Every own check failed on its bad input. The correlation and the stage
 margins compare release 1.0's global route and stages with the sign-off
