@@ -63,6 +63,13 @@ Pixel (width-4, height-1) carries a frame tag and is left free by every
 window and region, so that frames stay apart on the display whatever is
 in fallback.
 
+Half of the frames of one-pixel lines that follow a whole frame start
+with a run of four such lines at line 0. The pixel after each early
+``in_eol`` waits 20 to 40 cycles for the telltale discard and the next
+fill while the display drains the FIFO, so a FIFO-full stall comes within
+32 cycles of the fourth line mainly where the run follows the frame-end
+stall of a frame that filled the FIFO.
+
 .. list-table::
    :header-rows: 1
 
@@ -203,8 +210,39 @@ and 26 without it. Of the failures without ``+skip_open``, 75 came from
 the ``in_sof`` after an early ``in_eol`` on the last line, which the run
 took as early. The input stage predicts (0, 0) there, and the
 specification now says so (Position, design review R4-4), so the model
-and the run follow it and ``last_line_sof`` passes. On release 1.2's RTL
-the whole draw passes 61 of 200 seeds. The 139 that fail are listed in
+and the run follow it and ``last_line_sof`` passes.
+
+On release 1.2's RTL the whole draw passed 61 of 200 seeds. Fifteen of
+the failures were faults of the model, in three groups, and the RTL
+follows the specification in each:
+
+* Eight seeds went past the model's 16 histories when an underflow and a
+  realignment were reported in one ``ERROR`` read after a raster change
+  or a restart. Each event gave one history per set of region enables in
+  force over twelve rasters, and the two multiplied. A read that showed
+  the bit clear now bounds the event's cycle, since ``ERROR`` bits hold
+  until cleared. The eight seeds now peak at 3 to 15 histories after
+  merging. Seed 139 reaches 15 where five open histories meet both events
+  in one report, so the margin is small.
+* Seed 33 showed a region unforced where the model expected it forced.
+  The model compared a region of a frame that began with an early
+  ``in_sof`` because a commit taken at once had just enabled it, and
+  predicted a miss. The specification compares none of that frame's regions (Frame
+  errors), and the core forces every checker for it.
+* Seeds 38, 123, 131, 136, 148, 158 and 191 showed forced regions or the
+  underflow colour in frames that the model had taken as plain. A
+  realignment raised when the display reaches a malformed frame comes
+  through the FIFO frames later and forces the enabled regions from some
+  pixel of a frame accepted since. The settle after malformed frames can
+  also run the display dry for a raster. The bench reports both only at
+  its next ``ERROR`` read.
+
+Eleven of these fifteen seeds now pass, and 113, 123, 139 and 158 go on
+to later mismatches of the kinds below. With the model fixed, and with
+the run of four one-pixel lines drawn, the whole draw passes 81 of 200
+seeds. Seeds 105, 125 and 195, which passed before, now reach a commit at
+an early ``in_sof`` (kind 3) or a raster change (kind 6) and fail there.
+The 119 that fail are listed in
 ``tb/regress_misses.txt`` with their first mismatch, and ``make regress``
 reports them as misses:
 
@@ -214,19 +252,13 @@ reports them as misses:
    * - First mismatch
      - Seeds
    * - ``REGION_RESULT`` read
-     - 58
+     - 54
    * - ``FALLBACK`` read
-     - 47
+     - 46
    * - ``fault_crc``
      - 15
-   * - more than the model's 16 histories
-     - 8
-   * - output pixel
-     - 6
    * - ``FREEZE_STATUS`` read
      - 4
-   * - display not aligned again after malformed frames
-     - 1
 
 These are not reduced. Raster changes (kind 6) and commits at or near an
 early ``in_sof`` (kind 3) gave most of the region and fallback
@@ -243,9 +275,10 @@ frame start instead failed the run ``frozen +seed=1`` the other way
 (``FREEZE_STATUS`` read 0 against 0x00000e03), so neither reading is
 settled. The case runs only with ``+case=NAME``.
 
-No bin stayed empty over the 200 seeds with ``+skip_open``; without it
-``full_dots3`` and ``full_dots4`` stay empty, since only 26 seeds pass and
-report their bins.
+No bin stayed empty over the 200 seeds with ``+skip_open``. Without it
+``full_dots4`` stayed empty over the 61 passing seeds of release 1.2. The
+run of four lines at line 0 fills it twice over the 81 passing seeds
+(``full_dots3`` three times).
 
 Bench time
 ----------
@@ -273,7 +306,16 @@ The model gained these, each allowed by the specification:
 * ``ERROR.overlap`` may be set by a fill before its line's pixels, up to a
   raster ahead, and a clear in that time may come after the event;
 * each region's result stays unknown until it is latched again with no
-  pixel-side event uncertain.
+  pixel-side event uncertain;
+* a pixel-side event reached the core after the last ``ERROR`` read that
+  showed its bit clear;
+* no region of a frame that starts with an early ``in_sof`` is compared,
+  whatever a commit taken at once enabled (Frame errors);
+* while a malformed frame may still upset the display, a frame also
+  matches with every enabled region forced from some pixel on, and a
+  raster may end in the underflow colour, which drops alignment. Either
+  needs a pixel-side event reported before that time is over (Pixel-side
+  errors).
 
 The event window, fill lead and display queue depths are settings that
 only the random run widens, so the directed runs see the model as before.
