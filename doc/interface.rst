@@ -315,6 +315,9 @@ Where requests meet
      - the miss wins, the clear is used up
    * - ``FALLBACK`` clear and a forced frame's CRC mismatch
      - the clear wins
+   * - ``FALLBACK`` clear pending and a frame error or pixel-side error
+       before that frame end
+     - the clear applies at the frame end, and the ``ERROR`` bit stays set
    * - ``FALLBACK`` clear response within 8 core cycles of a frame end
      - order free: it applies at this frame end or the next
    * - ``ERROR`` clear and a new event of the same bit in the same cycle

@@ -323,20 +323,26 @@ Compare
    At frame end every enabled region's CRC is latched into its result
    register and compared with its expected value. A mismatch is a miss,
    unless the region was in fallback at any pixel of that frame (its output
-   was forced, so its CRC says nothing). A miss sets the region's fallback
-   state. A frame error (above) or a pixel-side error (below) sets the
-   fallback state of every enabled region directly.
+   was forced, so its CRC says nothing). A region that is not in fallback is
+   compared as usual where an overlapping region in fallback forces some of
+   its pixels, so it misses unless its expected value allows for them. A
+   miss sets the region's fallback state. A frame error (above) or a
+   pixel-side error (below) sets the fallback state of every enabled region
+   directly.
 
 Fallback and clear
    Fallback holds until software clears it. Writing 1 to a bit of
    ``FALLBACK`` requests a clear of that region. The core applies the
    request at the next frame end, and it takes effect from the first pixel
    of the next frame. A miss or a frame error at that same frame end wins
-   over it, and the request is then used up. A CRC mismatch of a frame in
-   which the region was forced is not a miss, so the clear succeeds and the
-   next, unforced frame is checked as usual. A clear write whose response
-   comes within 8 ``clk_core`` cycles of the frame-end pixel may take effect
-   at that frame end or at the next; the order is free there.
+   over it, and the request is then used up. A frame error or a pixel-side
+   error that sets the state while the request is pending does not hold it.
+   The request still clears the state at that frame end, and the error's
+   ``ERROR`` bit stays set. A CRC mismatch of a frame in which the region
+   was forced is not a miss, so the clear succeeds and the next, unforced
+   frame is checked as usual. A clear write whose response comes within 8
+   ``clk_core`` cycles of the frame-end pixel may take effect at that frame
+   end or at the next; the order is free there.
 
 Faults
    ``fault_crc`` is high while any region is in fallback or any of
