@@ -204,7 +204,8 @@ the ``in_sof`` after an early ``in_eol`` on the last line, which the run
 took as early. The input stage predicts (0, 0) there, and the
 specification now says so (Position, design review R4-4), so the model
 and the run follow it and ``last_line_sof`` passes. On release 1.2's RTL
-the whole draw passes 61 of 200 seeds. The 139 that fail are listed in
+the whole draw passed 61 of 200 seeds with the first model and passes 126
+with the model changes below. The 74 that fail are listed in
 ``tb/regress_misses.txt`` with their first mismatch, and ``make regress``
 reports them as misses:
 
@@ -214,24 +215,33 @@ reports them as misses:
    * - First mismatch
      - Seeds
    * - ``REGION_RESULT`` read
-     - 58
-   * - ``FALLBACK`` read
-     - 47
-   * - ``fault_crc``
-     - 15
-   * - more than the model's 16 histories
-     - 8
+     - 44
    * - output pixel
-     - 6
+     - 10
    * - ``FREEZE_STATUS`` read
-     - 4
+     - 9
+   * - more than the model's 16 histories
+     - 9
+   * - ``FALLBACK`` read
+     - 1
    * - display not aligned again after malformed frames
      - 1
 
-These are not reduced. Raster changes (kind 6) and commits at or near an
-early ``in_sof`` (kind 3) gave most of the region and fallback
-mismatches on release 1.1. Whether each is a fault of the RTL or of the
-model is open.
+Most of the first model's 47 FALLBACK and 15 fault_crc mismatches came
+from its handling of a pixel-side event of unknown time. It forced every
+enabled region while such an event was under way, so it dropped the misses
+of a region that an overlapping region in fallback blacks out (Compare).
+It also applied the event only when the run read ERROR, after the misses
+that the event's forced pixels cause in the next set and after a FALLBACK
+clear that takes the event back at the frame end (Fallback and clear).
+Raster changes (kind 6) and source stalls (kind 5) showed both.
+
+The one FALLBACK mismatch left, seed 92, has the same race with a clear
+that the traffic asks for as a malformed episode starts, where the display
+then realigns. Letting such clears take effect before the episode mends
+that read, but it moves the run's timing and made as many seeds fail as it
+mended, with REGION_RESULT reads, so the run keeps the race. The other
+misses are not reduced.
 
 The case ``monitor_off_offset`` fails on releases 1.0, 1.1 and 1.2 alike:
 a set that disables the monitor, taken at a sample point, leaves
@@ -273,7 +283,15 @@ The model gained these, each allowed by the specification:
 * ``ERROR.overlap`` may be set by a fill before its line's pixels, up to a
   raster ahead, and a clear in that time may come after the event;
 * each region's result stays unknown until it is latched again with no
-  pixel-side event uncertain.
+  pixel-side event uncertain, and after a reported pixel-side event until a
+  frame that ends after the report latches it;
+* a pixel-side event of unknown time forces no region before its report,
+  so a region that an overlapping region in fallback blacks out still
+  misses (Compare);
+* where the run lets the display run dry (the source held at the sample
+  point of a raster change, or stalled for rasters), a twin of each history
+  takes the underflow at the pixel after the wait, and the twins alone are
+  kept once an underflow is reported, or dropped if none is.
 
 The event window, fill lead and display queue depths are settings that
 only the random run widens, so the directed runs see the model as before.
