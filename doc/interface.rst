@@ -292,15 +292,16 @@ Where requests meet
    * - AXI write of a committed register and a pending commit
      - SLVERR, register unchanged
    * - ``COMMIT`` write response within 8 core cycles of the sample point
-     - order free: the set applies at this frame end or the next
+     - order free: the set takes effect at the next ``in_sof`` or the one
+       after
    * - ``COMMIT`` and an early ``in_sof``
      - a commit pending at the early ``in_sof`` applies to the frame it
        starts
    * - ``COMMIT`` taken at the pixel right after an early ``in_sof`` or an
        early ``in_eol``, where that pixel is the sample point
      - every line of the current frame keeps the set in force for it, also
-       a line whose fill is still under way; the commit applies at the
-       frame end
+       a line whose fill is still under way; the set takes effect at the
+       next ``in_sof``
    * - an early ``in_sof`` on a pixel that also carries ``in_eol``
      - the pixel is the whole of line 0 of the new frame, the pixel after
        it is at (0, 1) with a transparent telltale pixel, and the plane
@@ -337,8 +338,10 @@ Where requests meet
    * - AXI access and an AXI reset
      - the transfer is dropped; its memory write may or may not have been
        made
-   * - commit sampled and an AXI reset before the frame end
-     - the sampled set still applies
+   * - commit sampled and an early ``in_sof`` before the frame end
+     - the sampled set takes effect at that ``in_sof``
+   * - commit sampled and an AXI reset before the next ``in_sof``
+     - the sampled set still takes effect at that ``in_sof``
    * - commit pending and an AXI reset before the sample point
      - the commit is cancelled
    * - core reset release and a write to a committed register after the

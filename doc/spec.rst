@@ -298,8 +298,8 @@ Descriptor sets
    ``in_eol`` on the line before the last makes the pixel after it the
    sample point, and where that pixel follows a restart pixel that ends
    line 0. A restart takes its set for line 0 at once, so a commit sampled
-   at the pixel right after it applies at the end of the frame that the
-   restart begins.
+   at the pixel right after it takes effect at the ``in_sof`` that follows
+   the frame that the restart begins.
 
 Region checkers
 ---------------
@@ -365,7 +365,10 @@ the end of a well-formed frame:
 
 The frame's signature and ``in_frame`` then become the previous ones. A
 malformed frame changes nothing. The count and the previous values clear
-when the monitor is disabled.
+while the set in force has the monitor disabled. A set that disables the
+monitor is therefore seen from the ``in_sof`` at which it takes effect
+(Configuration and commit). Up to that ``in_sof`` the monitor status and
+``fault_frozen`` keep the values of the last monitored frame.
 
 Configuration and commit
 ------------------------
@@ -377,13 +380,19 @@ write to a committed register is refused with SLVERR and changes nothing.
 
 The commit sample point of a frame is the acceptance of the pixel at
 (0, height-1), the start of the last programmed line. A commit pending
-there is sampled: the core copies the whole committed set in one cycle, the
-commit is taken (``COMMIT.request`` reads 0 again) and the copy is applied at
-the frame end. The fill for line 0 of the next frame reads the copy. A
-commit requested after the sample point takes effect a frame later. A commit
-whose write response comes within 8 ``clk_core`` cycles of the sample point
-may take effect at either frame; the order is free there. So a frame never
-sees half an update.
+there is sampled: the core copies the whole committed set in one cycle and
+the commit is taken (``COMMIT.request`` reads 0 again, and
+``STATUS.no_config`` clears). The fill for line 0 of the next frame reads
+the copy. The frame's own compare and monitor check at its frame end
+still use the set in force. The copy takes effect with the next
+``in_sof`` that the core accepts, predicted or early, so it is in force
+from the first pixel of the next frame. Between the frame end and that
+``in_sof`` the old set stays in force, so the monitor status,
+``fault_frozen`` and the regions that a pixel-side error sets still follow
+it. A commit requested after the sample point takes effect a frame later.
+A commit whose write response comes within 8 ``clk_core`` cycles of the
+sample point may take effect at either frame; the order is free there. So
+a frame never sees half an update.
 
 An early ``in_sof``, and the first ``in_sof`` after a core reset, are also
 sample points: a commit pending then is sampled and applied at once, to the
