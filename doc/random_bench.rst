@@ -313,9 +313,9 @@ The model gained these, each allowed by the specification:
 
 * a second COMMIT answered within 9 cycles after a sample point may be
   taken with the pending one (Configuration and commit);
-* the error of an early ``in_sof`` that takes a commit at once may set the
-  regions of the old set, the new one or both (Frame errors, Configuration
-  and commit);
+* the error of an early ``in_sof`` that takes a commit at once sets the
+  regions of the old set, and an ``in_eol`` on that pixel is part of the
+  same error (Frame errors, Configuration and commit);
 * one ``ERROR`` bit may stand for pixel-side events under several sets of
   enables;
 * ``ERROR.overlap`` may be set by a fill before its line's pixels, up to a

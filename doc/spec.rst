@@ -228,13 +228,17 @@ with the next line:
 
 The same holds where the pixel after the ``in_sof`` pixel comes later, after
 a gap in ``in_valid``, and for the first ``in_sof`` after a core reset.
+An ``in_sof`` pixel with ``in_eol`` shows one frame error, not two, and
+after a core reset its ``in_eol`` is that error.
 
 ``in_ready`` is high again within 2,048 ``clk_core`` cycles of the pixel that
 showed a frame error, provided the FIFO has room.
 
 The frame that begins with an early ``in_sof`` is drawn but its region CRCs
 are not compared, since every region enabled when the error was seen is
-already in fallback. The next well-formed frame is checked as usual.
+already in fallback. A region that a commit taken at that ``in_sof`` enables
+is not compared in that frame either. The next well-formed frame is checked
+as usual.
 
 Telltale plane
 --------------
@@ -397,10 +401,12 @@ a frame never sees half an update.
 An early ``in_sof``, and the first ``in_sof`` after a core reset, are also
 sample points: a commit pending then is sampled and applied at once, to the
 frame that this ``in_sof`` starts, so that a source that keeps sending short
-frames cannot hold a commit pending. The telltale plane then restarts at
-line 0 with the new set, as after an early ``in_sof``: pixels (0, 0) and
-(1, 0) are accepted first, and ``in_ready`` stays low until line 0 is
-filled.
+frames cannot hold a commit pending. A frame error that the ``in_sof``
+pixel shows is seen before the copy applies, so it puts the regions of the
+set in force before it in fallback, and those of the new set keep their
+state. The telltale plane then restarts at line 0 with the new set, as after
+an early ``in_sof``: pixels (0, 0) and (1, 0) are accepted first, and
+``in_ready`` stays low until line 0 is filled.
 
 Settings outside the committed set (``CTRL``, pixel timing) take effect as
 described with each register.
