@@ -7,7 +7,7 @@ with a failing case, the fix that the plan or the specification now
 carries, and the test or run that covers it. A second reading of the plan
 found the cases R2-1 to R2-6. The bench runs of release 1.1 found R3-1
 and R3-2. The directed commit cases of release 1.2 found R4-1 and R4-2,
-its counter proofs R4-3 and its random run R4-4. The status column says what has been run on the design as it
+its counter proofs R4-3 and its random run R4-4 and R4-5. The status column says what has been run on the design as it
 stands: the bench runs of R2 rows at commit ``9badf12``, those of R3 rows
 on release 1.1's RTL at ``b0ebf2b``, those of R4 rows on release 1.2's
 RTL, the layout runs as named.
@@ -276,3 +276,18 @@ RTL, the layout runs as named.
      - bench run ``frame_size +dot_windows``, case ``last_line_sof``;
        ``make regress``
      - pass on RTL; 61 of 200 random seeds pass against 26 before
+   * - R4-5
+     - A restart forces every region's compare until the next frame end.
+       Where the restarted frame had none, because its last line ended
+       early, the flag stayed set into the next well-formed frame, so a
+       region that a commit taken in the restarted frame enabled was not
+       compared there and its miss was counted a frame late (random seed
+       37, region 10; FALLBACK read 0x6 against 0x7 in the reduced case,
+       release 1.2).
+     - serious: a wrong frame is shown unforced and not counted
+     - The forced flags start again at a frame's first pixel as well as at
+       the compare (``region_bank``, ``region_check``).
+     - bench run ``frame_size +dot_windows``, case
+       ``commit_no_frame_end`` (``+case=NAME``); ``make regress``
+     - pass on RTL, alone and in the whole run; the case fails on release
+       1.2's RTL

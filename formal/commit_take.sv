@@ -94,6 +94,7 @@ module commit_scope (
       .term          (32'd0),
       .start         (1'b0),
       .compare       (1'b0),
+      .frame_break   (1'b0),
       .set_all       (1'b0),
       .force_all     (1'b0),
       .clear_write   (1'b0),

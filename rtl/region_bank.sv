@@ -14,6 +14,7 @@ module region_bank #(
 
   // INPUT REGISTER
   input  logic                               pixel_valid,
+  input  logic                               pixel_sof,
   input  logic [10:0]                        pixel_x,
   input  logic [9:0]                         pixel_y,
   input  logic                               pixel_frame_end,
@@ -75,6 +76,13 @@ module region_bank #(
   end
 
   assign compare = frame_end_stage[6];
+
+  // A frame whose last line ends early has no frame end and no compare, so
+  // the forced flags also restart at the next frame's first pixel. Without
+  // this a restart's force would skip the compare of the next good frame.
+  logic frame_break;
+
+  assign frame_break = compare || pixel_sof;
   assign set_all = pixel_frame_error || pix_underflow || pix_realign || pix_parity;
 
   // OUTPUT PIXEL TERM
@@ -116,6 +124,7 @@ module region_bank #(
       .term          (term_copy[i/4]),
       .start         (start_copy[i/4]),
       .compare       (compare),
+      .frame_break   (frame_break),
       .set_all       (set_all),
       .force_all     (pixel_early_sof),
       .clear_write   (fallback_clear),

@@ -21,6 +21,7 @@ module region_check (
 
   // FRAME EVENTS
   input  logic                compare,
+  input  logic                frame_break,   // compare, or a frame start after no frame end
   input  logic                set_all,
   input  logic                force_all,
   input  logic                clear_write,
@@ -84,7 +85,7 @@ module region_check (
       forced        <= 1'b0;
       clear_request <= 1'b0;
     end else begin
-      forced        <= force_all || fallback_next || (forced && !compare);
+      forced        <= force_all || fallback_next || (forced && !frame_break);
       clear_request <= (clear_write && clear_bit) || (clear_request && !compare);
     end
   end

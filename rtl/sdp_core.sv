@@ -221,6 +221,7 @@ module sdp_core #(
     .origin_patch          (origin_patch),
     .origin_member         (origin_member),
     .pixel_valid           (pixel_valid),
+    .pixel_sof             (pixel_sof),
     .pixel_x               (pixel_x),
     .pixel_y               (pixel_y),
     .pixel_frame_end       (pixel_frame_end),
