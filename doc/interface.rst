@@ -296,7 +296,11 @@ Where requests meet
        after
    * - ``COMMIT`` and an early ``in_sof``
      - a commit pending at the early ``in_sof`` applies to the frame it
-       starts
+       starts; the ``in_sof``'s frame error puts the old set's regions in
+       fallback, and no region is compared in that frame
+   * - ``COMMIT`` sampled in a frame without a frame end (its last line
+       ends early, or an early ``in_sof`` cuts it)
+     - the set applies with the next ``in_sof``
    * - ``COMMIT`` taken at the pixel right after an early ``in_sof`` or an
        early ``in_eol``, where that pixel is the sample point
      - every line of the current frame keeps the set in force for it, also
