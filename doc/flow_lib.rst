@@ -38,6 +38,11 @@ Changes from 1.1
   the ECO stages only, so the first build after this change redoes every
   layout stage once.
 * An ECO whose edit adds no cell draws no picture.
+* With ``eco_protect_nets``, the changed cells are legalized off the low
+  wires of clock nets and of the nets next to the block's ports, so that
+  these nets are not cleared and routed again. Release 1.2's ECO cleared
+  three clock nets and the net ahead of ``scan_out[0]``'s output buffer
+  without it, which changed the block's timing views.
 
 Changes from 1.0
 ----------------
@@ -257,7 +262,8 @@ adds nothing. An ECO stage's settings set ``eco_setup_margin``,
 ``eco_hold_margin``, ``eco_delay_cell``, ``eco_max_endpoints``,
 ``eco_route_calls``, ``eco_edit_script`` (empty for none), and for an edit
 ``eco_scan_flop`` and ``eco_gate_prefix``, and may turn on
-``eco_spacing_rule`` and ``eco_keep_wires``, which are 0 unless set.
+``eco_spacing_rule`` and ``eco_keep_wires``, which are 0 unless set, and
+list ``eco_protect_nets`` (``clock``, ``ports``, empty unless set).
 
 The edit script has these procedures. Each stops the stage with
 ``ERROR: netlist edit:`` where an object is missing or a name is taken.
@@ -327,6 +333,14 @@ lowest routing layer or below over its pins shuts them in, and the router
 then stops without routing. So with ``eco_keep_wires`` the nets that have
 such wire within one track of a new or resized cell are routed again too.
 The record lists them as cleared.
+
+``eco_protect_nets`` keeps chosen nets off that list. For the legalization
+of the changed cells, each low wire shape of a protected net, grown by a
+track, becomes a placement blockage, which is removed again afterwards.
+``clock`` protects the clock nets, and ``ports`` the nets of every cell
+that has a pin on a port's net. Protecting every net moved release 1.2's
+new register 657 um from its seed, since few sites lie under no low wire,
+so the setting takes only these classes.
 
 Before and after the route, each net's wiring is taken as a checksum of its
 shapes. ``eco.txt`` counts the nets routed again whose wiring changed and

@@ -10,6 +10,7 @@ set eco_name [regsub {^\d+_} $eco_stage ""]
 set start_name [regsub {^\d+_} $eco_start ""]
 set eco_spacing_rule 0
 set eco_keep_wires 0
+set eco_protect_nets {}
 source $block_dir/$eco_name.tcl
 set reports [stage_reports $eco_name]
 set stage_name eco               ;# the script that the timing reports name
@@ -368,6 +369,38 @@ if {[llength $hold_failing] > 0} {
   }
 }
 
+# LOW WIRES
+# A net's wire shapes on the lowest routing layer and below, each grown by a
+# track of that layer: a cell under one shuts its pins in.
+set access_layer [[ord::get_db_tech] findLayer $min_routing_layer]
+set access_level [$access_layer getRoutingLevel]
+set access_margin [$access_layer getPitch]
+
+proc grown {box} {
+  lassign $box x0 y0 x1 y1
+  set m $::access_margin
+  return [list [expr {$x0 - $m}] [expr {$y0 - $m}] [expr {$x1 + $m}] [expr {$y1 + $m}]]
+}
+
+proc access_boxes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return {} }
+  set boxes {}
+  $::wire_shapes begin $wire
+  while {[$::wire_shapes next $::wire_shape]} {
+    if {[$::wire_shape isVia]} {
+      set via [$::wire_shape getTechVia]
+      if {$via eq "NULL"} { set via [$::wire_shape getVia] }
+      set level [[$via getBottomLayer] getRoutingLevel]
+    } else {
+      set level [[$::wire_shape getTechLayer] getRoutingLevel]
+    }
+    if {$level > $::access_level} { continue }
+    lappend boxes [grown [list [$::wire_shape xMin] [$::wire_shape yMin] [$::wire_shape xMax] [$::wire_shape yMax]]]
+  }
+  return $boxes
+}
+
 # LEGALIZATION OF THE CHANGED CELLS
 # Every cell that the edit and the repair left in place is locked, so that
 # the clock tree, the scan flops and the rest keep their sites.
@@ -380,7 +413,40 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+
+# Protected wires
+# With eco_protect_nets, the changed cells keep off the low wires of clock
+# nets and of the nets next to the block's ports, which would otherwise be
+# routed again to clear them and change the block's timing views.
+set protect_blockages {}
+if {$eco_keep_wires && [llength $eco_protect_nets] > 0} {
+  set port_cells {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+    foreach iterm [$net getITerms] { dict set port_cells [[$iterm getInst] getName] 1 }
+  }
+  set protected 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $eco_touched_nets [$net getName]]} { continue }
+    set chosen [expr {"clock" in $eco_protect_nets && [$net getSigType] eq "CLOCK"}]
+    if {!$chosen && "ports" in $eco_protect_nets} {
+      foreach iterm [$net getITerms] {
+        if {[dict exists $port_cells [[$iterm getInst] getName]]} { set chosen 1; break }
+      }
+    }
+    if {!$chosen} { continue }
+    incr protected
+    foreach box [access_boxes $net] {
+      lappend protect_blockages [odb::dbBlockage_create $block {*}$box]
+    }
+  }
+  puts "ECO: changed cells keep off the wires of $protected protected nets ([llength $protect_blockages] blockages)"
+}
 detailed_placement
+foreach blockage $protect_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -421,39 +487,25 @@ proc overlaps {box x0 y0 x1 y1} {
 
 set cleared {}
 if {$eco_keep_wires} {
-  set access_layer [[ord::get_db_tech] findLayer $min_routing_layer]
-  set access_level [$access_layer getRoutingLevel]
-  set margin [$access_layer getPitch]
   set boxes {}
   foreach name [concat $added $resized] {
     set box [[$block findInst $name] getBBox]
-    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $eco_touched_nets [$net getName]]} {
+    if {[$net getWire] eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $eco_touched_nets [$net getName]]} {
       continue
     }
-    set span [$wire getBBox]
+    set span [[$net getWire] getBBox]
     set near {}
     foreach box $boxes {
-      if {[overlaps $box [$span xMin] [$span yMin] [$span xMax] [$span yMax]]} { lappend near $box }
+      if {[overlaps [grown $box] [$span xMin] [$span yMin] [$span xMax] [$span yMax]]} { lappend near $box }
     }
     if {[llength $near] == 0} { continue }
     set over 0
-    $wire_shapes begin $wire
-    while {!$over && [$wire_shapes next $wire_shape]} {
-      if {[$wire_shape isVia]} {
-        set via [$wire_shape getTechVia]
-        if {$via eq "NULL"} { set via [$wire_shape getVia] }
-        set level [[$via getBottomLayer] getRoutingLevel]
-      } else {
-        set level [[$wire_shape getTechLayer] getRoutingLevel]
-      }
-      if {$level > $access_level} { continue }
+    foreach shape [access_boxes $net] {
       foreach box $near {
-        if {[overlaps $box [$wire_shape xMin] [$wire_shape yMin] [$wire_shape xMax] [$wire_shape yMax]]} { set over 1 }
+        if {[overlaps $shape {*}$box]} { set over 1 }
       }
     }
     if {$over} {
