@@ -233,17 +233,21 @@ views-doc: $(VIEWS_DIR)/checked
 	  --chains $(call scan_chains,$(FINAL)) --run $(VIEWS_RUN) \
 	  --out doc/integration_ports.inc
 
-# MODELS AGAINST RELEASE 1.0
-# Release 1.0's views are built from the rebuilt 5_finish into a folder of
-# their own, and each corner's timing models are compared arc by arc.
-VIEWS_1_0 = $(BUILD_DIR)/views_1.0
+# MODELS AGAINST AN EARLIER RELEASE
+# The earlier release's views are built from its rebuilt layout into a folder
+# of their own, and each corner's timing models are compared arc by arc.
+# By default that is release 1.1 (6_eco), which the chip holds; release
+# 1.0's layout is COMPARE_FINAL=5_finish.
+COMPARE_FINAL ?= 6_eco
+COMPARE_VIEWS = $(BUILD_DIR)/views_$(COMPARE_FINAL)
 
 .PHONY: compare-models
 compare-models: views
-	$(MAKE) --no-print-directory views FINAL=5_finish VIEWS_DIR=$(VIEWS_1_0)
+	$(MAKE) --no-print-directory views FINAL=$(COMPARE_FINAL) VIEWS_DIR=$(COMPARE_VIEWS)
 	for corner in $(VIEW_CORNERS); do for mode in "" shift_; do \
-	  python3 scripts/views/compare_models.py $(VIEWS_1_0)/$(BLOCK)_$$mode$$corner.lib \
-	    $(VIEWS_DIR)/$(BLOCK)_$$mode$$corner.lib; done; done 2>&1 | tee $(BUILD_DIR)/reports/compare_models.txt
+	  python3 scripts/views/compare_models.py $(COMPARE_VIEWS)/$(BLOCK)_$$mode$$corner.lib \
+	    $(VIEWS_DIR)/$(BLOCK)_$$mode$$corner.lib; done; done 2>&1 \
+	  | tee $(BUILD_DIR)/reports/compare_models_$(COMPARE_FINAL).txt
 
 # EQUIVALENCE
 # make equivalence NETLIST=build/mizar_sdp/place/mizar_sdp.v proves the placed

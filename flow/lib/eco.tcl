@@ -72,6 +72,12 @@ proc cell_states {} {
 # A net's wiring as a checksum of its sorted shapes, 0 for a net without wire.
 set wire_shapes [odb::dbWireShapeItr]
 set wire_shape [odb::dbShape]
+proc shape_via {} {
+  set via [$::wire_shape getTechVia]
+  if {$via eq "NULL"} { set via [$::wire_shape getVia] }
+  return $via
+}
+
 proc net_wiring {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} { return 0 }
@@ -79,9 +85,7 @@ proc net_wiring {net} {
   $::wire_shapes begin $wire
   while {[$::wire_shapes next $::wire_shape]} {
     if {[$::wire_shape isVia]} {
-      set via [$::wire_shape getTechVia]
-      if {$via eq "NULL"} { set via [$::wire_shape getVia] }
-      lappend shapes "[$via getName] [$::wire_shape getViaXY]"
+      lappend shapes "[[shape_via] getName] [$::wire_shape getViaXY]"
     } else {
       lappend shapes "[[$::wire_shape getTechLayer] getName] [$::wire_shape xMin] [$::wire_shape yMin]\
         [$::wire_shape xMax] [$::wire_shape yMax]"
@@ -389,9 +393,7 @@ proc access_boxes {net} {
   $::wire_shapes begin $wire
   while {[$::wire_shapes next $::wire_shape]} {
     if {[$::wire_shape isVia]} {
-      set via [$::wire_shape getTechVia]
-      if {$via eq "NULL"} { set via [$::wire_shape getVia] }
-      set level [[$via getBottomLayer] getRoutingLevel]
+      set level [[[shape_via] getBottomLayer] getRoutingLevel]
     } else {
       set level [[$::wire_shape getTechLayer] getRoutingLevel]
     }
@@ -572,9 +574,7 @@ if {$eco_keep_wires && [llength $rerouted] > 0} {
     $wire_shapes begin $wire
     while {[$wire_shapes next $wire_shape]} {
       if {[$wire_shape isVia]} {
-        set via [$wire_shape getTechVia]
-        if {$via eq "NULL"} { set via [$wire_shape getVia] }
-        odb::dbSBox_create $special $via {*}[$wire_shape getViaXY] NONE
+        odb::dbSBox_create $special [shape_via] {*}[$wire_shape getViaXY] NONE
       } else {
         odb::dbSBox_create $special [$wire_shape getTechLayer] [$wire_shape xMin] [$wire_shape yMin] \
           [$wire_shape xMax] [$wire_shape yMax] NONE

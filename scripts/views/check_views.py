@@ -315,7 +315,8 @@ class Views:
         # here the port delays count from the clock ports. The slacks then
         # differ from the flat ones by about the insertion delay, which the
         # chip's tree takes up.
-        sdc = self.work / f"{self.block}.{mode}.model.sdc"
+        # One file a corner, since the corners are checked side by side.
+        sdc = self.work / f"{self.block}.{mode}.{corner}.model.sdc"
         text = self.path(f"{self.block}.{mode}.sdc").read_text()
         text = re.sub(r"^current_design .*\n", "", text, flags=re.M)
         sdc.write_text(re.sub(r" -reference_pin \[get_pins \{[^}]*\}\]", "", text))
