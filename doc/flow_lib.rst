@@ -38,9 +38,10 @@ Changes from 1.1
   the ECO stages only, so the first build after this change redoes every
   layout stage once.
 * An ECO whose edit adds no cell draws no picture.
-* With ``eco_protect_nets``, the changed cells are legalized off the low
-  wires of clock nets and of the nets next to the block's ports, so that
-  these nets are not cleared and routed again. Release 1.2's ECO cleared
+* With ``eco_protect_nets`` and ``eco_protect_pins``, the changed cells are
+  legalized off the low wires of clock nets, of the nets next to the
+  block's ports and of the nets that load the named pins, so that these
+  nets are not cleared and routed again. Release 1.2's ECO cleared
   three clock nets and the net ahead of ``scan_out[0]``'s output buffer
   without it, which changed the block's timing views.
 
@@ -263,7 +264,8 @@ adds nothing. An ECO stage's settings set ``eco_setup_margin``,
 ``eco_route_calls``, ``eco_edit_script`` (empty for none), and for an edit
 ``eco_scan_flop`` and ``eco_gate_prefix``, and may turn on
 ``eco_spacing_rule`` and ``eco_keep_wires``, which are 0 unless set, and
-list ``eco_protect_nets`` (``clock``, ``ports``, empty unless set).
+list ``eco_protect_nets`` (``clock``, ``ports``) and ``eco_protect_pins``
+(pin names), both empty unless set.
 
 The edit script has these procedures. Each stops the stage with
 ``ERROR: netlist edit:`` where an object is missing or a name is taken.
@@ -337,8 +339,10 @@ The record lists them as cleared.
 ``eco_protect_nets`` keeps chosen nets off that list. For the legalization
 of the changed cells, each low wire shape of a protected net, grown by a
 track, becomes a placement blockage, which is removed again afterwards.
-``clock`` protects the clock nets, and ``ports`` the nets of every cell
-that has a pin on a port's net. Protecting every net moved release 1.2's
+``clock`` protects the clock nets, ``ports`` the nets of every cell that
+has a pin on a port's net, and ``eco_protect_pins`` the nets that load a pin
+of that name (Mizar-SDP names the flops' ``RESET_B`` and ``SCE``, for its
+reset and scan enable trees). Protecting every net moved release 1.2's
 new register 657 um from its seed, since few sites lie under no low wire,
 so the setting takes only these classes.
 

@@ -11,6 +11,7 @@ set start_name [regsub {^\d+_} $eco_start ""]
 set eco_spacing_rule 0
 set eco_keep_wires 0
 set eco_protect_nets {}
+set eco_protect_pins {}
 source $block_dir/$eco_name.tcl
 set reports [stage_reports $eco_name]
 set stage_name eco               ;# the script that the timing reports name
@@ -417,11 +418,12 @@ foreach inst [$block getInsts] {
 }
 
 # Protected wires
-# With eco_protect_nets, the changed cells keep off the low wires of clock
-# nets and of the nets next to the block's ports, which would otherwise be
-# routed again to clear them and change the block's timing views.
+# With eco_protect_nets and eco_protect_pins, the changed cells keep off the
+# low wires of clock nets, of the nets next to the block's ports and of the
+# nets that load the named pins, which would otherwise be routed again to
+# clear them and change the block's timing views.
 set protect_blockages {}
-if {$eco_keep_wires && [llength $eco_protect_nets] > 0} {
+if {$eco_keep_wires && [llength $eco_protect_nets] + [llength $eco_protect_pins] > 0} {
   set port_cells {}
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -432,10 +434,10 @@ if {$eco_keep_wires && [llength $eco_protect_nets] > 0} {
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [dict exists $eco_touched_nets [$net getName]]} { continue }
     set chosen [expr {"clock" in $eco_protect_nets && [$net getSigType] eq "CLOCK"}]
-    if {!$chosen && "ports" in $eco_protect_nets} {
-      foreach iterm [$net getITerms] {
-        if {[dict exists $port_cells [[$iterm getInst] getName]]} { set chosen 1; break }
-      }
+    foreach iterm [$net getITerms] {
+      if {$chosen} { break }
+      if {"ports" in $eco_protect_nets && [dict exists $port_cells [[$iterm getInst] getName]]} { set chosen 1 }
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in $eco_protect_pins} { set chosen 1 }
     }
     if {!$chosen} { continue }
     incr protected

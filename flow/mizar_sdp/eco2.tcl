@@ -11,4 +11,5 @@ set eco_route_calls 3
 set eco_spacing_rule 1
 set eco_keep_wires 1
 set eco_protect_nets {clock ports}   ;# their wires stay where the views were timed
+set eco_protect_pins {RESET_B SCE}   ;# the reset and scan enable trees
 set eco_edit_script $block_dir/eco2_edit.tcl   ;# the functional change of release 1.2
