@@ -277,8 +277,33 @@ The one FALLBACK mismatch left, seed 92, has the same race with a clear
 that the traffic asks for as a malformed episode starts, where the display
 then realigns. Letting such clears take effect before the episode mends
 that read, but it moves the run's timing and made as many seeds fail as it
-mended, with REGION_RESULT reads, so the run keeps the race. The other
-misses are not reduced.
+mended, with REGION_RESULT reads, so the run keeps the race, and the model
+now covers it (below).
+
+After the fixes for pixel-side events, early ``in_sof`` frames, sampled
+sets and restart line ends, 195 of 200 seeds passed. The last five were
+faults of the model, and the RTL follows the specification in each:
+
+* Seeds 92 and 200 read a region unforced, with its expected result,
+  where the model held it in fallback. A realignment reported at the next
+  ``ERROR`` read had reached the core before a frame end at which a
+  pending clear applied, so the clear took the event back (Fallback and
+  clear). The model applied the event only at its report, after the clear.
+* Seed 139 went to 20 histories that differed only in the mark of a
+  FALLBACK clear taken early at a frame end, which the model kept after
+  the write itself had come, so they never merged. The ``frame_size`` run
+  reached 16 histories, the limit, for the same reason, and now peaks at
+  4. Seed 139 peaks at 7.
+* Seed 31 never aligned again after ten malformed frames in a row. Frames
+  that do not fit the raster filled the search depth of the unaligned
+  display, and the frame on the display lay past it.
+* Seed 123 never aligned again after a core reset that left no set
+  loaded. The core then runs at the reset frame size, so each source frame
+  of 35x9 begins with an early ``in_sof`` and ends with the next one, after
+  whole lines whose marks the 35x9 raster accepts. The model took each
+  such frame as one that the display realigns in.
+
+With these fixed, all 200 seeds pass and no bin stays empty.
 
 The case ``monitor_off_offset`` fails on releases 1.0, 1.1 and 1.2 alike:
 a set that disables the monitor, taken at a sample point, leaves
@@ -338,7 +363,13 @@ The model gained these, each allowed by the specification:
 * where the run lets the display run dry (the source held at the sample
   point of a raster change, or stalled for rasters), a twin of each history
   takes the underflow at the pixel after the wait, and the twins alone are
-  kept once an underflow is reported, or dropped if none is.
+  kept once an underflow is reported, or dropped if none is;
+* a pixel-side event reported after a frame end at which a FALLBACK clear
+  applied may have come before it, and then leaves the clear's regions out
+  of fallback (Fallback and clear);
+* a frame that an early ``in_sof`` cuts after whole lines may be shown,
+  and only frames that the display can align to count against the depth
+  of the unaligned search.
 
 The event window, fill lead and display queue depths are settings that
 only the random run widens, so the directed runs see the model as before.

@@ -84,9 +84,13 @@ Core reset alone (``rst_core_n``)
    without raising an error. Bus-side registers keep their values. A memory
    transfer that the AXI slave accepted before the reset answers SLVERR.
    After the release the core loads the bus-side set if the last commit was
-   taken and no committed register has been written since. Otherwise every
-   region and window stays disabled, and ``STATUS.no_config`` is set, until
-   the next commit is taken. The core then fills telltale line 0 with
+   taken and no committed register has been written since. Otherwise the
+   core takes the reset values of the committed set (every region and
+   window disabled, a frame of 1920x720, the monitor off), and
+   ``STATUS.no_config`` is set, until the next commit is taken. Frames of
+   another size then show frame errors, and a source frame that an early
+   ``in_sof`` cuts after whole lines still carries the marks of a raster of
+   its own size, so the display shows it. The core then fills telltale line 0 with
    ``in_ready`` low, and accepts and discards pixels up to the first
    ``in_sof``.
 
