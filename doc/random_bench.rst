@@ -303,7 +303,8 @@ faults of the model, and the RTL follows the specification in each:
   whole lines whose marks the 35x9 raster accepts. The model took each
   such frame as one that the display realigns in.
 
-With these fixed, all 200 seeds pass and no bin stays empty.
+With these fixed, all 200 seeds pass and no bin stays empty. The most
+histories open at once over the 200 seeds is 10 (seed 107).
 
 The case ``monitor_off_offset`` fails on releases 1.0, 1.1 and 1.2 alike:
 a set that disables the monitor, taken at a sample point, leaves
@@ -366,7 +367,9 @@ The model gained these, each allowed by the specification:
   kept once an underflow is reported, or dropped if none is;
 * a pixel-side event reported after a frame end at which a FALLBACK clear
   applied may have come before it, and then leaves the clear's regions out
-  of fallback (Fallback and clear);
+  of fallback (Fallback and clear). Each stretch of time with its own
+  enables and its own later clears gives one history, so the sets of
+  enables and the clears do not multiply;
 * a frame that an early ``in_sof`` cuts after whole lines may be shown,
   and only frames that the display can align to count against the depth
   of the unaligned search.
