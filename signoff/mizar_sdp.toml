@@ -20,8 +20,8 @@ layers = ["TopMetal1", "TopMetal2"]
 except = ["u_core.u_tt.u_fetch.win*", "u_core.u_tt.u_fetch.width_m1*", "u_core.u_tt.u_fetch.height_m1*",
           "u_core.u_tt.u_fetch.set_ready",
           "u_core.u_tt.u_fetch.frame_busy", "u_core.u_tt.u_fetch.frame_busy$_DFFE_PP0P_",
-          "u_core.u_in.next_x*"]
-reason = "the ECO starts from release 1.1's 6_eco database, whose pins, outline, clock trees and TopMetal1 straps the chip already uses; release 1.2's fix loads the fetch's window set, width and height (win, width_m1, height_m1) from the new register frame_busy and the restart instead of desc_load, moves the loads of set_ready and loaded that sat on those branches back to desc_load, set_ready's through a new inverter, and stops the input stage's x count (next_x) at 2047; it adds one flop, frame_busy, on the clock leaf of set_ready"
+          "u_core.u_in.next_x*", "u_core.u_regions.g_region*.u_check.forced*"]
+reason = "the ECO starts from release 1.1's 6_eco database, whose pins, outline, clock trees and TopMetal1 straps the chip already uses; release 1.2's fix loads the fetch's window set, width and height (win, width_m1, height_m1) from the new register frame_busy and the restart instead of desc_load, moves the loads of set_ready and loaded that sat on those branches back to desc_load, set_ready's through a new inverter, stops the input stage's x count (next_x) at 2047, and ends each region checker's forced flag at a frame's first pixel as well as at the compare; it adds one flop, frame_busy, on the clock leaf of set_ready"
 
 # MODES
 [[mode]]

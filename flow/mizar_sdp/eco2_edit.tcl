@@ -1,6 +1,7 @@
 # RELEASE 1.2
 # The fixes of the fetch's set at a sample point during a fill of its own
-# frame (design review R4-1 and R4-2) and of the x count's wrap (R4-3).
+# frame (design review R4-1 and R4-2), of the x count's wrap (R4-3) and of
+# the region checkers' forced flags after a frame without a frame end (R4-5).
 
 # TELLTALE FETCH'S SET LOAD
 # The fetch holds its descriptor set from the first fill of a frame to the
@@ -61,16 +62,16 @@ proc fanin_cells {net depth} {
 set desc_load [eco_q "$cfg.desc_load\$_DFF_PP0_"]
 set restart [eco_q "$cfg.tt_restart\$_DFF_PP0_"]
 
-# A register's output for one more load. Where it drives the cells' fanout
-# of 8 already, a new buffer takes that load and one of the others, the scan
+# A register's output for more loads. Where these would take it past the
+# cells' fanout of 8, a new buffer takes them and one of the others, the scan
 # chain's where there is one.
-proc output_with_room {name} {
+proc output_with_room {name {count 1}} {
   set net [eco_q $name]
   set pins {}
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} { lappend pins $iterm }
   }
-  if {[llength $pins] < 8} { return $net }
+  if {[llength $pins] + $count <= 8} { return $net }
   set moved [lindex $pins 0]
   foreach iterm $pins {
     if {[[$iterm getMTerm] getName] eq "SCD"} { set moved $iterm }
@@ -162,3 +163,36 @@ for {set bit 0} {$bit < 11} {incr bit} {
   eco_drive_d "$in.next_x\[$bit\]\$_DFFE_PP0P_" \
     [eco_gate sg13g2_or2_1 x_next$bit [eco_d "$in.next_x\[$bit\]\$_DFFE_PP0P_"] $x_stop]
 }
+
+# REGION CHECKERS' FORCED FLAGS
+# region_check: forced <= force_all || fallback_next || (forced && !frame_break),
+# with frame_break = compare || pixel_sof in region_bank (design review R4-5).
+# Each checker reads compare for that term on one pin in front of its forced
+# flag, and only there, so that pin moves to frame_break of its polarity.
+# Two copies of frame_break keep each within the cells' fanout of 8.
+set regions u_core.u_regions
+set compare_ends [tree_loads [eco_q "$regions.frame_end_stage\[6\]\$_DFF_PP0_"] 0]
+set compare [output_with_room "$regions.frame_end_stage\[6\]\$_DFF_PP0_" 2]
+set pixel_sof [output_with_room "u_core.u_in.pixel_sof\$_DFF_PP0_" 2]
+set breaks {}
+foreach part {low high} {
+  dict set breaks $part 1 [eco_gate sg13g2_nor2_1 frame_break_n_$part $compare $pixel_sof]
+}
+set unused {}
+for {set region 0} {$region < 12} {incr region} {
+  set flag "$regions.g_region\[$region\].u_check.forced\$_DFF_PP0_"
+  set cone [fanin_cells [eco_pin_net [eco_inst $flag] D] 2]
+  set found {}
+  foreach end $compare_ends {
+    if {[lsearch -exact $cone [lindex $end 0]] >= 0} { lappend found $end }
+  }
+  if {[llength $found] != 1} { eco_fail "$flag reads compare on [llength $found] pins in front of it, not one" }
+  lassign [lindex $found 0] inst pin parity
+  set part [expr {$region < 6 ? "low" : "high"}]
+  if {![dict exists $breaks $part $parity]} {
+    dict set breaks $part $parity [eco_gate sg13g2_inv_1 frame_break_$part [dict get $breaks $part 1]]
+  }
+  lappend unused [eco_pin_net $inst $pin]
+  eco_connect $inst $pin [dict get $breaks $part $parity]
+}
+eco_sweep [lsort -unique $unused]
