@@ -7,7 +7,7 @@ with a failing case, the fix that the plan or the specification now
 carries, and the test or run that covers it. A second reading of the plan
 found the cases R2-1 to R2-6. The bench runs of release 1.1 found R3-1
 and R3-2. The directed commit cases of release 1.2 found R4-1 and R4-2,
-its counter proofs R4-3 and its random run R4-4 and R4-5. The status column says what has been run on the design as it
+its counter proofs R4-3 and its random run R4-4 to R4-8. The status column says what has been run on the design as it
 stands: the bench runs of R2 rows at commit ``9badf12``, those of R3 rows
 on release 1.1's RTL at ``b0ebf2b``, those of R4 rows on release 1.2's
 RTL, the layout runs as named.
@@ -288,6 +288,52 @@ RTL, the layout runs as named.
      - The forced flags start again at a frame's first pixel as well as at
        the compare (``region_bank``, ``region_check``).
      - bench run ``frame_size +dot_windows``, case
-       ``commit_no_frame_end`` (``+case=NAME``); ``make regress``
-     - pass on RTL, alone and in the whole run; the case fails on release
-       1.2's RTL
+       ``commit_no_frame_end`` (``+case=NAME``); ``make regress``; ECO 2
+     - pass on RTL, alone and in the whole run; the case fails on the RTL
+       of run R21, before the fix
+   * - R4-6
+     - The specification said both that a sampled set is applied at the
+       frame end (Configuration and commit) and, for an AXI reset, at the
+       frame start. The core applies it with the next accepted ``in_sof``,
+       so between a frame end and the next ``in_sof`` the monitor status,
+       ``fault_frozen`` and the regions that a pixel-side error sets follow
+       the old set (case ``monitor_off_offset``: ``FREEZE_STATUS`` read
+       0x00000500 after the frame end, against 0; random seeds 62, 69, 102
+       and 104).
+     - minor: no pixel, CRC or compare differs
+     - The specification (Configuration and commit, Frozen-frame monitor,
+       Descriptor sets) and the interface notes give the core's rule, and
+       the model follows it; the RTL is unchanged.
+     - bench run ``frame_size +dot_windows``, case ``monitor_off_offset``
+       (``+case=NAME``); ``make regress``
+     - pass on RTL
+   * - R4-7
+     - An ``in_sof`` pixel that also carries ``in_eol``, where the
+       ``in_sof`` takes a commit at once: the model counted the ``in_eol``
+       as a second frame error under the new set, while the core counts
+       one error with the set in force before that pixel (random seed 7:
+       ``FALLBACK`` 0x1d6 against 0xfdf). The specification did not say
+       which set's regions such an error puts in fallback.
+     - minor: the frame is malformed and not compared
+     - The specification (Frame errors, Configuration and commit) states
+       the core's rule, one error with the old set's regions; the model
+       follows it; the RTL is unchanged.
+     - ``make regress``; bench run ``frame_size +dot_windows``, cases
+       ``commit_sof_eol`` and ``commit_both_eol``
+     - pass on RTL
+   * - R4-8
+     - A ``FALLBACK`` clear pending at a frame end takes back the fallback
+       state that a frame error or a pixel-side error set earlier in that
+       frame, since only a miss or frame error at the frame end itself wins
+       over it (random seed 36: the clear of 0xbe2 applied 300 cycles after
+       an underflow, ``FALLBACK`` 0x639). A region forced in part by an
+       overlapping region in fallback still misses (seed 1: 0x772 against
+       0x322). The specification left both open.
+     - minor: the errored frame itself is forced, the next frame is checked,
+       and a pixel-side error keeps its ``ERROR`` bit and ``fault_crc``
+     - The specification (Compare, Fallback and clear) and the interface
+       notes state the core's rules; the model follows them; the RTL is
+       unchanged. An RTL change that lets such an error win over the clear
+       would be one term in ``region_check``'s clear request.
+     - ``make regress``
+     - pass on RTL
