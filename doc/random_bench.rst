@@ -168,30 +168,42 @@ bins over the seeds, and fails on a failing seed or an empty bin.
 ``REGRESS_RTL`` takes the RTL from another folder and ``REGRESS_ARGS``
 adds plusargs. ``make regress-bad`` runs 8 seeds of good and malformed
 frames on release 1.0's RTL and must fail. A seed takes 2 to 5 s; 200
-seeds take about 2 minutes on 4 cores. A failing seed reports no bins, so
+seeds take about 4 minutes on 4 cores. Seeds listed in
+``tb/regress_misses.txt`` are reported as misses instead of failures, and a
+listed seed that passes fails the run; the list is empty now. A failing seed reports no bins, so
 the union is over the passing ones.
 
 Results
 -------
 
-Release 1.0 against release 1.1, 200 seeds of good and malformed frames
-(``+skip_open +kinds=03``):
+On the repository's RTL all 200 seeds pass with the whole draw, and no bin
+stays empty (``make regress``, ``REGRESS_BINS=check``). The most histories
+open at once over the 200 seeds is 10 (seed 107), and the ``frame_size``
+run peaks at 4. The same draw on the RTL of earlier releases:
 
 .. list-table::
    :header-rows: 1
 
    * - RTL
-     - Seeds passed
-     - First failure
+     - Whole draw
+     - Good and malformed frames (``+skip_open +kinds=03``)
    * - release 1.0
-     - 5 of 200
-     - ``in_ready`` high after an early ``in_eol`` (133 seeds) or a
-       restart ``in_sof`` (33), a ``REGION_RESULT`` mismatch (25), no
-       expected frame on the display (3), an underflow (1)
+     - R10_ALL
+     - R10_K03
    * - release 1.1
-     - 197 of 200
-     - a ``REGION_RESULT`` mismatch (2), an underflow in a checked
-       frame (1)
+     - R11_ALL
+     - R11_K03
+   * - release 1.2 as judged in run R21
+     - 199 of 200: seed 37 reads region 10's result 0xba09a834 against
+       0x263f37bf (design review R4-5)
+     - R21_K03
+
+The first model, on release 1.0's RTL, found R3-1 and R3-2 as below, and
+the present model still fails ``make regress-bad`` on every one of its 8
+seeds.
+
+Release 1.0's faults
+~~~~~~~~~~~~~~~~~~~~
 
 With the ``in_ready`` rule off, release 1.0 shows the telltale plane's
 shift on the display, which then matches no expected frame. Early
@@ -203,123 +215,61 @@ after one at x = width-2. Early ``in_sof`` with line ends on its first
 pixels (R3-1, ``+bad=04``): 9 of 12 seeds fail. Seeds 9 and 12 follow a
 restart with ``in_eol`` on the ``in_sof`` pixel alone, pixel (11,0) of
 frame 28 and (2,0) of frame 15, 2,600 and 6,000 cycles later; seeds 4, 5
-and 8 follow ``in_eol`` on both pixels. Release 1.1 passes all 24.
+and 8 follow ``in_eol`` on both pixels. These figures come from the first
+model.
 
-The whole draw on release 1.1 passed 59 of 200 seeds with ``+skip_open``
-and 26 without it. Of the failures without ``+skip_open``, 75 came from
-the ``in_sof`` after an early ``in_eol`` on the last line, which the run
-took as early. The input stage predicts (0, 0) there, and the
-specification now says so (Position, design review R4-4), so the model
-and the run follow it and ``last_line_sof`` passes.
+Reduction of release 1.2's failures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On release 1.2's RTL the whole draw passed 61 of 200 seeds. Fifteen of
-the failures were faults of the model, in three groups, and the RTL
-follows the specification in each:
-
-* Eight seeds went past the model's 16 histories when an underflow and a
-  realignment were reported in one ``ERROR`` read after a raster change
-  or a restart. Each event gave one history per set of region enables in
-  force over twelve rasters, and the two multiplied. A read that showed
-  the bit clear now bounds the event's cycle, since ``ERROR`` bits hold
-  until cleared. The eight seeds now peak at 3 to 15 histories after
-  merging. Seed 139 reaches 15 where five open histories meet both events
-  in one report, so the margin is small.
-* Seed 33 showed a region unforced where the model expected it forced.
-  The model compared a region of a frame that began with an early
-  ``in_sof`` because a commit taken at once had just enabled it, and
-  predicted a miss. The specification compares none of that frame's regions (Frame
-  errors), and the core forces every checker for it.
-* Seeds 38, 123, 131, 136, 148, 158 and 191 showed forced regions or the
-  underflow colour in frames that the model had taken as plain. A
-  realignment raised when the display reaches a malformed frame comes
-  through the FIFO frames later and forces the enabled regions from some
-  pixel of a frame accepted since. The settle after malformed frames can
-  also run the display dry for a raster. The bench reports both only at
-  its next ``ERROR`` read.
-
-Eleven of these fifteen seeds now pass, and 113, 123, 139 and 158 go on
-to later mismatches of the kinds below. With the model fixed, and with
-the run of four one-pixel lines drawn, the whole draw passes 81 of 200
-seeds. Seeds 105, 125 and 195, which passed before, now reach a commit at
-an early ``in_sof`` (kind 3) or a raster change (kind 6) and fail there.
-The 119 that fail are listed in
-``tb/regress_misses.txt`` with their first mismatch, and ``make regress``
-reports them as misses:
+On release 1.2's RTL as judged in R21 the whole draw first passed 61 of
+200 seeds. The 139 failures were reduced seed by seed. One was a fault of
+the RTL, four were gaps of the specification, which now states the core's
+rule, and the rest were faults of the model.
 
 .. list-table::
    :header-rows: 1
 
-   * - First mismatch
-     - Seeds
-   * - ``REGION_RESULT`` read
-     - 44
-   * - output pixel
-     - 10
-   * - ``FREEZE_STATUS`` read
-     - 9
-   * - more than the model's 16 histories
-     - 9
-   * - ``FALLBACK`` read
-     - 1
-   * - display not aligned again after malformed frames
-     - 1
+   * - Cause
+     - Side
+     - Seeds (examples)
+   * - A restart's forced flags outlived a frame without a frame end, so
+       the next good frame was not compared (R4-5, case
+       ``commit_no_frame_end``)
+     - RTL, fixed in ECO 2
+     - 37
+   * - A sampled set takes effect at the next accepted ``in_sof``, not at
+       the frame end (R4-6, case ``monitor_off_offset``)
+     - specification
+     - 22, 62, 102, 123
+   * - An ``in_sof`` pixel with ``in_eol`` shows one error, with the old
+       set's regions (R4-7)
+     - specification
+     - 7, 34, 115
+   * - A pending clear takes back an error set earlier in its frame, and
+       a region blacked out in part by another still misses (R4-8)
+     - specification
+     - 1, 36, 92, 200
+   * - A pixel-side event of unknown time: the model forced every region
+       while it was possible, applied it only at its report, or judged
+       results and pixels that it may already have forced
+     - model
+     - 3, 16, 73, 137, 191
+   * - The frame that an early ``in_sof`` begins was compared where a
+       commit taken at once enabled a region
+     - model
+     - 33
+   * - Histories that differed only in stale marks never merged, or
+       multiplied per event, past the limit of 16
+     - model
+     - 2, 139
+   * - The display's search for a frame after malformed frames, and frames
+       cut after whole lines
+     - model
+     - 31, 123
 
-Most of the first model's 47 FALLBACK and 15 fault_crc mismatches came
-from its handling of a pixel-side event of unknown time. It forced every
-enabled region while such an event was under way, so it dropped the misses
-of a region that an overlapping region in fallback blacks out (Compare).
-It also applied the event only when the run read ERROR, after the misses
-that the event's forced pixels cause in the next set and after a FALLBACK
-clear that takes the event back at the frame end (Fallback and clear).
-Raster changes (kind 6) and source stalls (kind 5) showed both.
-
-The one FALLBACK mismatch left, seed 92, has the same race with a clear
-that the traffic asks for as a malformed episode starts, where the display
-then realigns. Letting such clears take effect before the episode mends
-that read, but it moves the run's timing and made as many seeds fail as it
-mended, with REGION_RESULT reads, so the run keeps the race, and the model
-now covers it (below).
-
-After the fixes for pixel-side events, early ``in_sof`` frames, sampled
-sets and restart line ends, 195 of 200 seeds passed. The last five were
-faults of the model, and the RTL follows the specification in each:
-
-* Seeds 92 and 200 read a region unforced, with its expected result,
-  where the model held it in fallback. A realignment reported at the next
-  ``ERROR`` read had reached the core before a frame end at which a
-  pending clear applied, so the clear took the event back (Fallback and
-  clear). The model applied the event only at its report, after the clear.
-* Seed 139 went to 20 histories that differed only in the mark of a
-  FALLBACK clear taken early at a frame end, which the model kept after
-  the write itself had come, so they never merged. The ``frame_size`` run
-  reached 16 histories, the limit, for the same reason, and now peaks at
-  4. Seed 139 peaks at 7.
-* Seed 31 never aligned again after ten malformed frames in a row. Frames
-  that do not fit the raster filled the search depth of the unaligned
-  display, and the frame on the display lay past it.
-* Seed 123 never aligned again after a core reset that left no set
-  loaded. The core then runs at the reset frame size, so each source frame
-  of 35x9 begins with an early ``in_sof`` and ends with the next one, after
-  whole lines whose marks the 35x9 raster accepts. The model took each
-  such frame as one that the display realigns in.
-
-With these fixed, all 200 seeds pass and no bin stays empty. The most
-histories open at once over the 200 seeds is 10 (seed 107).
-
-The case ``monitor_off_offset`` fails on releases 1.0, 1.1 and 1.2 alike:
-a set that disables the monitor, taken at a sample point, leaves
-``FREEZE_STATUS`` at the last frame's value 40 cycles after that frame
-end (0x00000500, whatever the commit's offset from -200 to +3 cycles).
-The specification says that a sampled set applies at the frame end; the
-core applies it at the next frame start. A model that applies it at the
-frame start instead failed the run ``frozen +seed=1`` the other way
-(``FREEZE_STATUS`` read 0 against 0x00000e03), so neither reading is
-settled. The case runs only with ``+case=NAME``.
-
-No bin stayed empty over the 200 seeds with ``+skip_open``. Without it
-``full_dots4`` stayed empty over the 61 passing seeds of release 1.2. The
-run of four lines at line 0 fills it twice over the 81 passing seeds
-(``full_dots3`` three times).
+The random run found R4-5 in one seed of 200; the other three RTL faults
+of release 1.2 (R4-1 to R4-3) were found by the directed cases and the
+counter proofs.
 
 Bench time
 ----------
@@ -370,6 +320,13 @@ The model gained these, each allowed by the specification:
   of fallback (Fallback and clear). Each stretch of time with its own
   enables and its own later clears gives one history, so the sets of
   enables and the clears do not multiply;
+* a sampled set takes effect at the next accepted ``in_sof``, predicted or
+  early (Configuration and commit);
+* after the first frame error or reset of an episode that may bring a
+  pixel-side event, a region that covers a pixel drawn out of fallback has
+  an unknown result until that event is reported or the time is over;
+* a mark of a clear or commit taken early at a frame end is dropped once
+  its write has come, so that histories differing only in it merge;
 * a frame that an early ``in_sof`` cuts after whole lines may be shown,
   and only frames that the display can align to count against the depth
   of the unaligned search.
