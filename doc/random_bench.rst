@@ -188,15 +188,19 @@ run peaks at 4. The same draw on the RTL of earlier releases:
      - Whole draw
      - Good and malformed frames (``+skip_open +kinds=03``)
    * - release 1.0
-     - R10_ALL
-     - R10_K03
+     - 0 of 200: ``in_ready`` high after an early ``in_eol``
+       (108 seeds) or a restart ``in_sof`` (32), then ``REGION_RESULT``
+       reads
+     - 5 of 200: ``in_ready`` high after an early ``in_eol``
+       (112) or a restart ``in_sof`` (57), then ``REGION_RESULT`` reads
    * - release 1.1
-     - R11_ALL
-     - R11_K03
+     - 196 of 200: seeds 22, 37, 107 and 189 read a region's
+       result wrong
+     - 200 of 200
    * - release 1.2 as judged in run R21
      - 199 of 200: seed 37 reads region 10's result 0xba09a834 against
        0x263f37bf (design review R4-5)
-     - R21_K03
+     - 200 of 200
 
 The first model, on release 1.0's RTL, found R3-1 and R3-2 as below, and
 the present model still fails ``make regress-bad`` on every one of its 8
