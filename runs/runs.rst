@@ -263,3 +263,15 @@ check compares; it is written by ``signoff run --record``.
      - 0
      - 1,191,221
      - R21 record run of release 1.2
+   * - R22
+     - ``d3aef41``
+     - ECO 2 again from ``6_eco`` with the region checkers' fix (R4-5) and
+       protected nets, views and ``make signoff --record`` in the working
+       build: SIGNOFF PASS, 30 checks
+     - 0.000 (+0.729)
+     - 0.000
+     - +0.078
+     - 0
+     - 0
+     - 1,191,237
+     - R22 ECO 2 with the region checkers' fix
