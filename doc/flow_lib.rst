@@ -402,7 +402,10 @@ Known limits of 1.2
   patch, so each edit must be proven by the equivalence check afterwards.
 * With ``eco_keep_wires`` the cleared nets are routed again although the
   edit did not change them (90 for release 1.1's edit in R19, against
-  1,263 nets moved without the setting).
+  1,263 nets moved without the setting, and 61 for release 1.2's in R22).
+  ``eco_protect_nets`` keeps chosen classes off that list, but a rerouted
+  net may still run beside a held one and change its coupling (release
+  1.2's ``s_axi_rdata[1]``, +74 ps).
 * A held net is a special net while the router runs, so its own spacing
   rule is not seen. A net routed again keeps its rule's spacing to it only
   where the net has that rule itself. Where the router cannot keep a

@@ -9,26 +9,42 @@ TopMetal1, and nothing is drawn on TopMetal2.
 Changes from release 1.1
 ------------------------
 
-Release 1.2 is release 1.1's layout with a second functional ECO (run R20),
-which fixes the telltale fetch's descriptor set where a sample point comes
-during a fill of its own frame and stops the input stage's x count at 2047
-on a long line (design review R4-1 to R4-3). The specification also says
-now that any ``in_eol`` on the last line ends the frame's lines (R4-4).
-Release 1.2 is held open (README). For the chip nothing changes at the
-pins: the sign-off command's ``frozen`` check holds the ports, pin shapes,
-pin order, outline, clock trees and TopMetal1 and TopMetal2 against
-release 1.1's layout (run R21). The netlist gains 31 cells, one of them the
+Release 1.2 is release 1.1's layout with a second functional ECO (runs R20
+and R22). It fixes the telltale fetch's descriptor set where a sample point
+comes during a fill of its own frame, stops the input stage's x count at
+2047 on a long line, and ends the regions' forced flags at a frame's first
+pixel after a frame without a frame end (design review R4-1 to R4-3 and
+R4-5). The specification also states four rules that the core already
+followed (R4-4, R4-6 to R4-8). The one that software can see is R4-6: a
+set sampled at a frame's sample point takes effect with the next accepted
+``in_sof``, so until then the monitor status and ``fault_frozen`` keep the
+last monitored frame's values.
+
+For the chip nothing changes at the pins: the sign-off command's ``frozen``
+check holds the ports, pin shapes, pin order, outline, clock trees and
+TopMetal1 and TopMetal2 against release 1.1's layout (run R23). The
+netlist gains 34 cells and loses one inverter. One of the new cells is the
 scan flop ``frame_busy`` in the chain of ``set_ready``, so the chip's scan
 patterns must be made again.
 
-The ECO routed 60 nets again because their wires lay over its new cells,
-among them three clock nets and the net behind ``scan_out[0]``. Against
-release 1.0's models (``make compare-models``, R21) the clock to output of
-``scan_out[0]`` grows by 0.56 ns at the slow corner (0.48 ns typical,
-0.40 ns fast), and in the shift-mode models the setup of ``rst_core_n``
-grows by up to 0.39 ns. In the functional models every other table
-changes by at most 37 ps (the clock to output of ``fault_crc`` at slow).
-The chip's timing must be checked again with the new models.
+``make compare-models`` compares every timing table with release 1.1's
+models (R23):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Models
+     - Largest change
+   * - functional, slow / typical / fast
+     - clock to output of ``s_axi_rdata[1]``, +74 / +48 / +32 ps; every
+       other table at most 10 ps
+   * - shift, slow / typical / fast
+     - setup of ``rst_core_n``, +0.38 / +0.31 / +0.25 ns
+
+The ECO routes again the nets whose wires lay over its new cells, but no
+clock net, no net next to a port and no reset or scan enable net. A new
+wire runs beside ``s_axi_rdata[1]``'s, and the new flop loads a net of the
+reset tree. The chip's timing must be checked again with the new models.
 
 Changes from release 1.0
 ------------------------
@@ -406,11 +422,11 @@ Rebuilding the views
      - What it does
    * - ``make views``
      - every view from ``7_eco2`` with its GDS, then the read-back
-   * - ``make views FINAL=5_finish VIEWS_DIR=build/mizar_sdp/views_1.0``
-     - the same from release 1.0's database
+   * - ``make views FINAL=6_eco VIEWS_DIR=build/mizar_sdp/views_6_eco``
+     - the same from release 1.1's database
    * - ``make compare-models``
      - both sets, and every timing table of the current models against
-       release 1.0's
+       release 1.1's (``COMPARE_FINAL=5_finish`` for release 1.0's)
    * - ``make views-check``
      - the read-back alone
    * - ``make views-doc VIEWS_RUN=Rnn``

@@ -9,8 +9,9 @@ restart and of the discard after an early ``in_eol`` (design review R3-1 and
 R3-2), run R16d, judged in runs R17 and R18. Release 1.2 is a second ECO,
 made on release 1.1's routed database in a stage of its own: the fixes of
 the fetch's descriptor set at a sample point that comes during a fill of
-its own frame (R4-1, R4-2) and of the x count's wrap on a long line (R4-3),
-run R20.
+its own frame (R4-1, R4-2), of the x count's wrap on a long line (R4-3)
+and of the regions' forced flags after a frame without a frame end (R4-5),
+runs R20 and R22, judged in runs R22 and R23.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +30,8 @@ run R20.
      - ``7_eco2``
      - ``6_eco``
      - ``flow/mizar_sdp/eco2.tcl``, ``eco2_edit.tcl``
-     - on
+     - on, and the new cells keep off clock, port, reset and scan enable
+       nets
 
 Sources
 -------
