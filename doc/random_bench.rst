@@ -278,13 +278,12 @@ counter proofs.
 Bench time
 ----------
 
-The sign-off bench's 12 runs took 12.8 s before (``rtl_simulation_s``)
-and 24.7 s with the two random parts and the added cases, on a machine
-with a load of about 25. Run back to back on that machine, the two builds
-took 15.6 s and 23.6 s of processor time. The random parts take 0.7 s
-(``axi``) and 1.3 s (``frozen``), the added ``frame_size`` cases about
-3 s; the other runs are about 40% slower in the new build, from the
-larger generated code as far as we can tell.
+The sign-off bench's 12 runs took 12.8 s before the random run
+(``rtl_simulation_s``), 27.1 s in R21 with the two random parts and the
+first added cases, and 33.4 s in R23, whose ``frame_size`` run also holds
+``monitor_off_offset`` and ``commit_no_frame_end``. That is within the
+40 s that the sign-off bench may take. The random parts take about 1 s
+(``axi``) and 1.5 s (``frozen``).
 
 Model changes
 -------------

@@ -275,3 +275,14 @@ check compares; it is written by ``signoff run --record``.
      - 0
      - 1,191,237
      - R22 ECO 2 with the region checkers' fix
+   * - R23
+     - ``6c6f95a``
+     - clean checkout, release 1.0, ECO 1 and ECO 2, views and ``make
+       signoff --release``: SIGNOFF PASS, 31 checks
+     - 0.000 (+0.729)
+     - 0.000
+     - +0.078
+     - 0
+     - 0
+     - 1,191,237
+     - R23 release run of release 1.2

@@ -13,7 +13,7 @@ the safety island.
 ![Routed block](doc/images/mizar_sdp.png)
 
 The routed block (`make picture`, from `build/mizar_sdp/7_eco2.def` of run
-R21): icon banks on the north and south edges, palette and line buffers on
+R23): icon banks on the north and south edges, palette and line buffers on
 the east edge, the FIFO beside the east pixel pins, the AXI, fault, clock
 and scan pins in the south-east, and the cells spread over the whole core.
 
@@ -59,7 +59,7 @@ holds them against release 1.1's layout.
 |---|---|---|---|
 | 1.0 | `a07e942` (tags `mizar-sdp-1.0`, `flow-lib-1.0`) | `rtl/` at `a07e942`, the repository's RTL with `eco/rtl.patch` reversed | `5_finish`, rebuilt by every clean checkout and checked against release 1.0's digest (`make check-base`) |
 | 1.1 | `29a6bc4`, judged in R18 (tags `mizar-sdp-1.1`, `flow-lib-1.1`) | `rtl/` at `29a6bc4` | `6_eco`: `5_finish` with `flow/mizar_sdp/eco_edit.tcl`, checked against release 1.1's digest (`make check-eco1`) |
-| 1.2 | RELEASE_COMMIT, judged in R23 (tags `mizar-sdp-1.2`, `flow-lib-1.2`) | the repository's `rtl/` | `7_eco2`: `6_eco` with `flow/mizar_sdp/eco2_edit.tcl` |
+| 1.2 | `6c6f95a`, judged in R23 (tags `mizar-sdp-1.2`, `flow-lib-1.2`) | the repository's `rtl/` | `7_eco2`: `6_eco` with `flow/mizar_sdp/eco2_edit.tcl` |
 
 The ECO adds 34 cells (one of them the new scan flop `frame_busy`),
 removes one inverter, resizes and moves none, and routes 147 nets again:
@@ -70,49 +70,53 @@ block's signal spacing, every other net keeps its wires (0 moved, against
 1,263 in release 1.1's ECO), the route closes on its first call, and no
 endpoint fails before or after it. `make eco-equivalence` proves
 `7_eco2.v` equal to the RTL (exit 0, no difference). Run R23, `make
-signoff SIGNOFF_FLAGS=--release` from a clean checkout of RELEASE_COMMIT
+signoff SIGNOFF_FLAGS=--release` from a clean checkout of `6c6f95a`
 with `build/` empty, rebuilt releases 1.0 and 1.1 with their digests and
 ended without an error:
 
-    RELEASE_VERDICT
+    SIGNOFF PASS mizar_sdp: 31 passed; not applicable: rebuilt, levels, faults
+
+Its `record` check passed 16 of 16 against `runs/signoff.csv` of run R22
+(`make signoff --record`, SIGNOFF PASS with 30 checks), and `signoff/pending`
+is empty, so release 1.2 is signed off. The figures below come from R23.
 
 Releases 1.0 and 1.1 stand as released.
 
 ## Targets and results
 
-Run R21 (commit `30c41d4`, clean checkout) at the slow corner (1.08 V,
+Run R23 (commit `6c6f95a`, clean checkout, `--release`) at the slow corner (1.08 V,
 125 C) with 5% OCV unless a row says otherwise. The sign-off figures are
 release 1.2's layout (`7_eco2`); the stage margins compare release 1.0's
 layout stages, which both ECOs keep, with its sign-off slack.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| clk_core setup, func | 8.333 ns, slow corner | +0.728 ns worst slack (typical +1.507, fast +1.904) | R21 | met |
-| clk_axi, clk_pix setup, func | 16.667 ns, 10.101 ns | included in the slack above | R21 | met |
-| Hold, every mode and corner | 50 ps uncertainty | +0.078 ns worst (fast corner) | R21 | met |
-| Shift mode | 40 ns | setup +14.33 ns, hold +0.312 ns at slow | R21 | met |
-| Port budgets and skew at port registers | 5.4 / 4.0 / 7.5 / 4.2 ns | sign-off `sdc` and `clocks` pass, port skew 0.102 ns | R21 | met |
-| Throughput | 119.9 Mpix/s | 120.00 Mpix/s | bench, R21 | met |
-| Main-pipe latency | at most 7 core cycles | 5 cycles for all 1,536 pixels | own check, R21 | met |
-| Static IR drop | 3% per rail | 0.059% (0.71 mV) on VDD, 0.051% on VSS | R21 | met |
-| Outline | die at most 4,110,070 um2 | 2,460.00 x 1,670.76 um, 4,110,070 um2 | R21 | met |
-| Layers | signals Metal1 to Metal5, nothing on TopMetal2 | sign-off `routing` passes, 0 TopMetal2 shapes | R21 | met |
-| Released layout kept | pins, outline, clock trees, straps of release 1.1 | sign-off `frozen` 9 of 9, with 618 changed registers and 1 added flop excepted | R21 | met |
-| Wire capacitance, mean | within 10% of extraction | -5.2% | own check, R21 | met |
-| Wire capacitance, per net | 90% of nets over 20 um within 20% | 90.4% of 45,638 | own check, R21 | met |
-| Stage margins | 200 worst endpoints within each stage's margin | largest +0.249 / +0.068 / +0.131 ns against 0.30 / 0.15 / 0.25 ns | own check, R21 | met |
-| DRC, LVS | no marker, no waiver | 0 markers (main and extra rules), LVS 13 of 13 | R21 | met |
-| Bench | every run passes | 12 of 12 sign-off runs; `make regress` 61 of 200 seeds, and `monitor_off_offset` fails | R21, `make regress` | open |
-| Coverage | 90% of lines and branches | 99.5% lines, 98.7% branches | R21 | met |
-| Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 18 of 20 | R21 | met |
-| Gate-level bench | every run, four starts, both netlists | 24 of 24 | R21 | met |
-| Instances | about 31,000 (62,000 planned in the limits, at most 93,000 logic cells) | 44,085 logic cells without buffers and ties (47,495 synthesized), 62,279 placed with clock-tree, hold and repair cells | R21 | met, over the estimate |
-| Power | none stated | 48.5 mW on the workload run | R21 | recorded |
+| clk_core setup, func | 8.333 ns, slow corner | +0.729 ns worst slack (typical +1.505, fast +1.902) | R23 | met |
+| clk_axi, clk_pix setup, func | 16.667 ns, 10.101 ns | included in the slack above | R23 | met |
+| Hold, every mode and corner | 50 ps uncertainty | +0.078 ns worst (fast corner) | R23 | met |
+| Shift mode | 40 ns | setup +14.33 ns, hold +0.312 ns at slow | R23 | met |
+| Port budgets and skew at port registers | 5.4 / 4.0 / 7.5 / 4.2 ns | sign-off `sdc` and `clocks` pass, port skew 0.102 ns | R23 | met |
+| Throughput | 119.9 Mpix/s | 120.00 Mpix/s | bench, R23 | met |
+| Main-pipe latency | at most 7 core cycles | 5 cycles for all 1,536 pixels | own check, R23 | met |
+| Static IR drop | 3% per rail | 0.059% (0.71 mV) on VDD, 0.051% on VSS | R23 | met |
+| Outline | die at most 4,110,070 um2 | 2,460.00 x 1,670.76 um, 4,110,070 um2 | R23 | met |
+| Layers | signals Metal1 to Metal5, nothing on TopMetal2 | sign-off `routing` passes, 0 TopMetal2 shapes | R23 | met |
+| Released layout kept | pins, outline, clock trees, straps of release 1.1 | sign-off `frozen` 9 of 9, with 630 changed registers and 1 added flop excepted | R23 | met |
+| Wire capacitance, mean | within 10% of extraction | -5.2% | own check, R23 | met |
+| Wire capacitance, per net | 90% of nets over 20 um within 20% | 90.4% of 45,637 | own check, R23 | met |
+| Stage margins | 200 worst endpoints within each stage's margin | largest +0.248 / +0.067 / +0.134 ns against 0.30 / 0.15 / 0.25 ns | own check, R23 | met |
+| DRC, LVS | no marker, no waiver | 0 markers (extra rules in R22 on the same layout), LVS 13 of 13 | R23 | met |
+| Bench | every run passes | 12 of 12 sign-off runs; `make regress` 200 of 200 seeds, every bin filled | R23, `make regress` | met |
+| Coverage | 90% of lines and branches | 99.4% lines, 98.5% branches | R23 | met |
+| Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 18 of 20 | R23 | met |
+| Gate-level bench | every run, four starts, both netlists | 24 of 24 | R23 | met |
+| Instances | about 31,000 (62,000 planned in the limits, at most 93,000 logic cells) | 44,129 logic cells without buffers and ties (47,492 synthesized), 62,281 placed with clock-tree, hold and repair cells | R23 | met, over the estimate |
+| Power | none stated | 48.5 mW on the workload run | R23 | recorded |
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
 The clock-path slew check does not apply either, since the constraints set
 no clock-path slew limit. The stage margins in `flow/mizar_sdp/setup.tcl`
-state the spread of runs R10e and R10f to R13; R14 to R21 measured the
+state the spread of runs R10e and R10f to R13; R14 to R23 measured the
 same figures within 5 ps.
 
 ## State
