@@ -282,8 +282,7 @@ The sign-off bench's 12 runs took 12.8 s before the random run
 (``rtl_simulation_s``), 27.1 s in R21 with the two random parts and the
 first added cases, and 33.4 s in R23, whose ``frame_size`` run also holds
 ``monitor_off_offset`` and ``commit_no_frame_end``. That is within the
-40 s that the sign-off bench may take. The random parts take about 1 s
-(``axi``) and 1.5 s (``frozen``).
+40 s that the sign-off bench may take.
 
 Model changes
 -------------
