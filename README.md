@@ -64,8 +64,8 @@ holds them against release 1.1's layout.
 The ECO adds 34 cells (one of them the new scan flop `frame_busy`),
 removes one inverter, resizes and moves none, and routes 147 nets again:
 86 that it changed and 61 whose wires lay over its new cells. No clock
-net, no net next to a port and no reset or scan enable net is among them,
-since the new cells are placed off their wires. Its new nets take the
+net, no net next to a port and no reset or scan enable net is among those
+61, since the new cells are placed off their wires. Its new nets take the
 block's signal spacing, every other net keeps its wires (0 moved, against
 1,263 in release 1.1's ECO), the route closes on its first call, and no
 endpoint fails before or after it. `make eco-equivalence` proves
