@@ -5,7 +5,7 @@ module cfg_shadow #(
   input  logic                              clk,
   input  logic                              rst_n,
   input  logic                              srst_n,
-  input  logic                              scan_mode,
+  input  logic                              scan_en,
 
   // BUS SIDE
   input  sdp_pkg::config_t                  bus_cfg,
@@ -128,7 +128,7 @@ module cfg_shadow #(
   clock_gate u_staging_gate (
     .clk       (clk),
     .enable    (take_bus),
-    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .gclk      (staging_clock)
   );
 
@@ -162,7 +162,7 @@ module cfg_shadow #(
   clock_gate u_active_gate (
     .clk       (clk),
     .enable    (apply),
-    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .gclk      (active_clock)
   );
 

@@ -5,7 +5,7 @@ module csr #(
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   srst_n,
-  input  logic                   scan_mode,
+  input  logic                   scan_en,
   input  logic                   core_in_reset,
 
   // REQUEST FROM THE SLAVE
@@ -397,14 +397,14 @@ module csr #(
   clock_gate u_misc_gate (
     .clk       (clk),
     .enable    (misc_enable),
-    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .gclk      (misc_clock)
   );
 
   clock_gate u_pixel_gate (
     .clk       (clk),
     .enable    (pixel_enable),
-    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .gclk      (pixel_clock)
   );
 
@@ -514,7 +514,7 @@ module csr #(
     clock_gate u_gate (
       .clk       (clk),
       .enable    (window_enable),
-      .scan_mode (scan_mode),
+      .scan_en   (scan_en),
       .gclk      (window_clock)
     );
 
@@ -562,7 +562,7 @@ module csr #(
     clock_gate u_gate (
       .clk       (clk),
       .enable    (region_write_enable),
-      .scan_mode (scan_mode),
+      .scan_en   (scan_en),
       .gclk      (region_clock)
     );
 

@@ -1,6 +1,7 @@
 // Frozen-frame monitor over the input pixels of every well-formed frame.
 module freeze_mon (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        srst_n,
 

@@ -1,6 +1,7 @@
 // Blend, fallback mux and output pixel register between the input stage and the FIFO.
 module main_pipe (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
 
   // INPUT REGISTER

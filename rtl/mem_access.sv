@@ -1,6 +1,7 @@
 // Bus access to the icon banks and the palette in cycles that the fill leaves free.
 module mem_access (
   input  logic                  clk,
+  input  logic                  scan_en,
   input  logic                  rst_n,
   input  logic                  srst_n,
   input  logic                  mem_req,

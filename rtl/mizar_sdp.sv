@@ -119,7 +119,7 @@ module mizar_sdp #(
     .clk                   (clk_core),
     .rst_n                 (core_rst_n),
     .srst_n                (core_srst_n),
-    .scan_mode             (scan_mode),
+    .scan_en               (scan_en),
     .in_valid              (in_valid),
     .in_data               (in_data),
     .in_sof                (in_sof),
@@ -169,6 +169,7 @@ module mizar_sdp #(
   logic        fifo_core_in_reset;
 
   pix_fifo u_fifo (
+    .scan_en       (scan_en),
     .write_clk     (clk_core),
     .write_rst_n   (core_rst_n),
     .write_valid   (fifo_wr_valid),
@@ -200,6 +201,7 @@ module mizar_sdp #(
   logic [23:0] underflow_colour;
 
   pix_out u_out (
+    .scan_en              (scan_en),
     .clk                  (clk_pix),
     .rst_n                (pix_rst_n),
     .axi_rst_n            (axi_rst_n),
@@ -284,7 +286,7 @@ module mizar_sdp #(
     .clk                   (clk_axi),
     .rst_n                 (axi_rst_n),
     .srst_n                (axi_srst_n),
-    .scan_mode             (scan_mode),
+    .scan_en               (scan_en),
     .core_in_reset         (core_in_reset),
     .req_valid             (req_valid),
     .req_write             (req_write),

@@ -2,6 +2,7 @@
 module pix_fifo (
   // WRITE SIDE
   input  logic        write_clk,
+  input  logic        scan_en,
   input  logic        write_rst_n,
   input  logic        write_valid,
   input  logic [25:0] write_data,

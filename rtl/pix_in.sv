@@ -1,6 +1,7 @@
 // West port input stage with pixel position, frame checks and flow control.
 module pix_in (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
 
   // WEST PORT

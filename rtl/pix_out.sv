@@ -1,6 +1,7 @@
 // Timing generator, FIFO alignment and pixel-side error detection on the pixel clock.
 module pix_out (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        axi_rst_n,
 

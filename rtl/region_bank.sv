@@ -3,6 +3,7 @@ module region_bank #(
   parameter int NUM_REGIONS = 12
 ) (
   input  logic                               clk,
+  input  logic                               scan_en,
   input  logic                               rst_n,
   input  logic                               srst_n,
 
@@ -111,6 +112,7 @@ module region_bank #(
 
   for (genvar i = 0; i < NUM_REGIONS; i++) begin : g_region
     region_check u_check (
+      .scan_en       (scan_en),
       .clk           (clk),
       .rst_n         (rst_n),
       .srst_n        (srst_n),

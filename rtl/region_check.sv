@@ -1,6 +1,7 @@
 // One region checker: membership, CRC-32 of the covered output pixels and fallback state.
 module region_check (
   input  logic                clk,
+  input  logic                scan_en,
   input  logic                rst_n,
   input  logic                srst_n,
 

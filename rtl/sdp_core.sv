@@ -5,7 +5,7 @@ module sdp_core #(
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic                          srst_n,
-  input  logic                          scan_mode,
+  input  logic                          scan_en,
 
   // WEST PIXEL INPUT
   input  logic                          in_valid,
@@ -109,7 +109,7 @@ module sdp_core #(
     .clk              (clk),
     .rst_n            (rst_n),
     .srst_n           (srst_n),
-    .scan_mode        (scan_mode),
+    .scan_en          (scan_en),
     .bus_cfg          (bus_cfg),
     .commit_req       (commit_req),
     .commit_clean     (commit_clean),
@@ -137,6 +137,7 @@ module sdp_core #(
   );
 
   pix_in u_in (
+    .scan_en           (scan_en),
     .clk               (clk),
     .rst_n             (rst_n),
     .in_valid          (in_valid),
@@ -174,7 +175,7 @@ module sdp_core #(
     .clk          (clk),
     .rst_n        (rst_n),
     .srst_n       (srst_n),
-    .scan_mode    (scan_mode),
+    .scan_en      (scan_en),
     .desc_load    (desc_load),
     .desc         (desc),
     .frame_width  (desc_width),
@@ -197,6 +198,7 @@ module sdp_core #(
   );
 
   main_pipe u_pipe (
+    .scan_en        (scan_en),
     .clk            (clk),
     .rst_n          (rst_n),
     .pixel_valid    (pixel_valid),
@@ -213,6 +215,7 @@ module sdp_core #(
   );
 
   region_bank #(.NUM_REGIONS(NUM_REGIONS)) u_regions (
+    .scan_en               (scan_en),
     .clk                   (clk),
     .rst_n                 (rst_n),
     .srst_n                (srst_n),
@@ -246,6 +249,7 @@ module sdp_core #(
   );
 
   freeze_mon u_freeze (
+    .scan_en           (scan_en),
     .clk               (clk),
     .rst_n             (rst_n),
     .srst_n            (srst_n),

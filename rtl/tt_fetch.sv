@@ -1,6 +1,7 @@
 // Descriptor walk of each telltale line fill, icon row fetch and palette lookup sequence.
 module tt_fetch (
   input  logic                    clk,
+  input  logic                    scan_en,
   input  logic                    rst_n,
   input  logic                    restart,
   input  logic                    desc_load,

@@ -1,6 +1,7 @@
 // Vertical blend of two palette colours per texel into the line buffer being filled.
 module tt_fill (
   input  logic                  clk,
+  input  logic                  scan_en,
   input  logic                  rst_n,
   input  logic                  restart,
   input  logic [31:0]           pal_dout,

@@ -3,7 +3,7 @@ module tt_plane (
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    srst_n,
-  input  logic                    scan_mode,
+  input  logic                    scan_en,
   input  logic                    desc_load,
   input  sdp_pkg::window_t [7:0]  desc,
   input  logic [10:0]             frame_width,
@@ -83,6 +83,7 @@ module tt_plane (
   logic [31:0]          lb_dout1;
 
   tt_fetch u_fetch (
+    .scan_en      (scan_en),
     .clk          (clk),
     .rst_n        (rst_n),
     .restart      (restart),
@@ -119,6 +120,7 @@ module tt_plane (
   );
 
   tt_fill u_fill (
+    .scan_en    (scan_en),
     .clk        (clk),
     .rst_n      (rst_n),
     .restart    (restart),
@@ -139,6 +141,7 @@ module tt_plane (
   );
 
   tt_scale u_scale (
+    .scan_en      (scan_en),
     .clk          (clk),
     .rst_n        (rst_n),
     .restart      (restart),
@@ -168,6 +171,7 @@ module tt_plane (
   );
 
   mem_access u_access (
+    .scan_en    (scan_en),
     .clk        (clk),
     .rst_n      (rst_n),
     .srst_n     (srst_n),

@@ -1,6 +1,7 @@
 // Horizontal scaler that turns line buffer texels into the telltale pixel queue.
 module tt_scale (
   input  logic                  clk,
+  input  logic                  scan_en,
   input  logic                  rst_n,
   input  logic                  restart,
   input  logic                  restart_at_2,
