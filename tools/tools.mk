@@ -20,3 +20,6 @@ PNR_RUN = $(PNR) $(PNR_FLAGS) -exit {script}
 # The tree builder spends skew on timing unless -max_skew bounds it, and may
 # copy clock gates unless told not to.
 PNR_CTS_FLAGS = -max_skew 0.15 -no_gate_clones
+# Release 2.0 asks for the balance of gated against ungated branches by name,
+# which the tree builder otherwise does by default.
+PNR_CTS_GATED_FLAGS = -balance_levels
