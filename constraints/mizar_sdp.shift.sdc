@@ -1,6 +1,6 @@
 # CLOCKS
-# The tester runs every clock at 40 ns on aligned edges, so the three are
-# timed as one system in this mode.
+# The tester runs every clock at 40 ns on aligned edges, in shift and in
+# capture, so the three are timed as one system in this mode.
 create_clock -name clk_core -period 40.0 [get_ports clk_core]
 create_clock -name clk_axi -period 40.0 [get_ports clk_axi]
 create_clock -name clk_pix -period 40.0 [get_ports clk_pix]
@@ -12,10 +12,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# In shift mode scan_en selects the chains, and scan_mode holds every clock
-# gate open and takes each reset straight from its port.
+# With scan_mode high each reset comes straight from its port. scan_en is
+# left free, so that this mode times the shift cycle (scan_en high, every
+# clock gate open) and the capture cycle (scan_en low, each gate on its
+# enable) alike, on every clock at 40 ns from aligned edges. A flow may set
+# shift_only to hold scan_en high, as release 1.2's layout was built.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
+if {[info exists ::shift_only] && $::shift_only} {
+  set_case_analysis 1 [get_ports scan_en]
+}
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk_core clk_axi clk_pix}]

@@ -47,10 +47,21 @@ AXI side has acknowledged it or cleared it. Correct operation does not depend
 on which core edge the AXI edge coincides with.
 
 There are two modes. In ``func`` the clocks run at the periods above. In
-``shift`` every clock runs at 40 ns with ``scan_en`` and ``scan_mode`` high.
-``scan_mode`` forces every clock gate open and takes each reset straight from
-its port, bypassing its synchronizer. With ``scan_mode`` low the scan ports
-have no effect, and ``scan_out`` is low until the chains are stitched.
+``shift`` every clock runs at 40 ns with ``scan_mode`` high, and the tester
+pulses all three clocks on aligned edges. ``scan_mode`` takes each reset
+straight from its port, bypassing its synchronizer. ``scan_en`` is the test
+enable of every clock gate: while it is high (the shift cycles) each gate is
+open and the chains shift, and while it is low (the capture cycle) each gate
+follows its own enable, as in ``func``. The capture cycle is therefore timed
+with the shift cycles, at 40 ns, and every path between the three clocks is
+timed as synchronous in it, the paths from the bus-side settings into the
+pixel-side registers included. With ``scan_mode`` low the scan ports have no
+effect, and ``scan_out`` is low until the chains are stitched.
+
+Release 1.2 took the gates' test enable from ``scan_mode``, which held every
+gate open in capture, so that a fault in an enable's logic (the frozen-frame
+monitor's among them) could not be observed. Release 2.0 takes it from
+``scan_en``.
 
 Resets
 ------
