@@ -7,9 +7,23 @@ export TMPDIR := /tmp
 
 BLOCK = mizar_sdp
 BLOCK_DIR = flow/$(BLOCK)
-BUILD_DIR = build/$(BLOCK)
+
+# RELEASES
+# Release 2.0 is built from the repository's RTL by every layout stage.
+# RELEASE=1.2 rebuilds release 1.2 in a folder of its own: release 1.0's
+# layout from its RTL, then the two ECOs (eco/README.rst).
+RELEASE ?= 2.0
+ifeq ($(RELEASE),1.2)
+BUILD_ROOT = build/release_1.2
+else ifeq ($(RELEASE),2.0)
+BUILD_ROOT = build
+else
+$(error RELEASE must be 2.0 or 1.2, not $(RELEASE))
+endif
+BUILD_DIR = $(BUILD_ROOT)/$(BLOCK)
 PLATFORM_DIR = build/platform
-STAMPS = build/stamps
+STAMPS = $(BUILD_ROOT)/stamps
+PLATFORM_STAMP = build/stamps/platform.md5
 LOGS = $(BUILD_DIR)/logs
 NUM_THREADS ?= 8
 
@@ -37,20 +51,27 @@ PLATFORM_FILES = $(addprefix $(PLATFORM_DIR)/,platform.tcl platform.mk setRC.tcl
 
 platform: $(PLATFORM_DIR)/platform.tcl
 
-$(STAMPS)/platform.md5: FORCE
+$(PLATFORM_STAMP): FORCE
 	scripts/stamp $@ -v "$(PLATFORM_ARGS)" $(PLATFORM_GENERATOR) $(LAYER_RC) \
 	  $(shell python3 $(PLATFORM_GENERATOR) --list-inputs $(PLATFORM_ARGS))
 
-$(PLATFORM_DIR)/platform.tcl: $(STAMPS)/platform.md5
+$(PLATFORM_DIR)/platform.tcl: $(PLATFORM_STAMP)
 	python3 $(PLATFORM_GENERATOR) --out $(PLATFORM_DIR) $(PLATFORM_ARGS)
 
-# RTL OF THE RELEASED LAYOUT
-# The repository's RTL is release 1.1. The layout stages build release 1.0,
-# from which the ECO starts, from a copy of that RTL with the ECO's patch
-# reversed (eco/README.rst).
+# RTL OF RELEASE 1.0
+# Release 1.2's layout starts from release 1.0's, which is built from a copy
+# of the repository's RTL with the patch against release 1.0 reversed
+# (eco/README.rst).
 ECO_PATCH = eco/rtl.patch
 BASE_SOURCES = $(BUILD_DIR)/base_sources
 BASE_RTL_FILES = $(addprefix $(BASE_SOURCES)/,$(RTL_FILES))
+ifeq ($(RELEASE),1.2)
+SYNTH_SOURCES = $(BASE_RTL_FILES)
+SYNTH_SOURCES_DONE = $(BASE_SOURCES)/done
+else
+SYNTH_SOURCES = $(RTL_FILES)
+SYNTH_SOURCES_DONE =
+endif
 
 $(STAMPS)/base_sources.md5: FORCE
 	scripts/stamp $@ eco/eco_sources.py $(ECO_PATCH) $(RTL_FILES)
@@ -65,14 +86,14 @@ SYNTH_NETLIST = $(SYNTH_DIR)/$(BLOCK).v
 
 synth: $(SYNTH_NETLIST)
 
-$(STAMPS)/synth.md5: FORCE $(PLATFORM_DIR)/platform.tcl $(BASE_SOURCES)/done
-	scripts/stamp $@ -v "$(TOP)" -v "$(RTL_FILES)" $(BASE_RTL_FILES) \
-	  $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk $(PLATFORM_FILES) $(STAMPS)/platform.md5
+$(STAMPS)/synth.md5: FORCE $(PLATFORM_DIR)/platform.tcl $(SYNTH_SOURCES_DONE)
+	scripts/stamp $@ -v "$(TOP)" -v "$(RTL_FILES)" $(SYNTH_SOURCES) \
+	  $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk $(PLATFORM_FILES) $(PLATFORM_STAMP)
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.md5
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR) $(LOGS)
-	DESIGN_TOP=$(TOP) RTL_FILES="$(BASE_RTL_FILES)" SYNTH_DIR=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	DESIGN_TOP=$(TOP) RTL_FILES="$(SYNTH_SOURCES)" SYNTH_DIR=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  SDC_FILE=$(SDC_FUNC) NUM_THREADS=$(NUM_THREADS) \
 	  $(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(LOGS)/synth.log
 	cat $(SYNTH_DIR)/summary.rpt
@@ -101,14 +122,15 @@ stage_scripts = $(FLOW_LIB)/$(1).tcl $(wildcard $(BLOCK_DIR)/$(1).tcl) $(SHARED_
                 $(if $(filter cts,$(1)),$(CLOCK_SETTINGS))
 LAYOUT_ENV = BLOCK=$(BLOCK) BLOCK_DIR=$(BLOCK_DIR) BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
              NUM_THREADS=$(NUM_THREADS) SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FUNC=$(SDC_FUNC) \
-             SDC_SHIFT=$(SDC_SHIFT) CTS_TOOL_FLAGS="$(PNR_CTS_FLAGS)"
+             SDC_SHIFT=$(SDC_SHIFT) RELEASE=$(RELEASE) \
+             CTS_TOOL_FLAGS="$(PNR_CTS_FLAGS) $(if $(filter 2.0,$(RELEASE)),$(PNR_CTS_GATED_FLAGS))"
 
 # $(1) number, $(2) stage, $(3) the database it starts from or the netlist
 define layout_stage
 $(2): $(BUILD_DIR)/$(1)_$(2).odb
 
 $(STAMPS)/$(2).md5: FORCE $(3) $(PLATFORM_DIR)/platform.tcl
-	scripts/stamp $$@ $(call stage_scripts,$(2)) $(3) $(SDC_FUNC) $(SDC_SHIFT) \
+	scripts/stamp $$@ -v "$(RELEASE)" $(call stage_scripts,$(2)) $(3) $(SDC_FUNC) $(SDC_SHIFT) \
 	  tools/tools.mk $(PLATFORM_FILES)
 
 $(BUILD_DIR)/$(1)_$(2).odb: $(STAMPS)/$(2).md5
@@ -146,9 +168,13 @@ $(BUILD_DIR)/$(1)_$(2).odb: $(STAMPS)/$(2).md5
 	test -s $(BUILD_DIR)/$(1)_$(2).def
 endef
 
+ifeq ($(RELEASE),1.2)
 ECO_STAGES = 6_eco 7_eco2
 $(eval $(call eco_stage,6,eco,5_finish))
 $(eval $(call eco_stage,7,eco2,6_eco))
+else
+ECO_STAGES =
+endif
 
 # The scan chains of a stage's netlist: an ECO stage traces them anew, and
 # every other stage keeps those of the place stage.
@@ -156,9 +182,14 @@ scan_chains = $(BUILD_DIR)/reports/$(if $(filter $(ECO_STAGES),$(1)),$(word 2,$(
 
 # GDS
 # The routed DEF with the layouts of the kit's cells and SRAMs, merged in
-# KLayout. The released block is the last ECO's; FINAL=6_eco streams release
-# 1.1's layout and FINAL=5_finish release 1.0's instead.
+# KLayout. Release 2.0's block is its finish stage. Under RELEASE=1.2 it is
+# the last ECO's, and FINAL=6_eco streams release 1.1's layout and
+# FINAL=5_finish release 1.0's instead.
+ifeq ($(RELEASE),1.2)
 FINAL ?= 7_eco2
+else
+FINAL ?= 5_finish
+endif
 GDS_MERGE = flow/lib/gds.py
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 GDS_LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map

@@ -18,6 +18,27 @@ set global_seconds [expr {([clock milliseconds] - $start) / 1000.0}]
 # SCAN CHAINS
 source $lib_dir/scan_stitch.tcl
 
+# CLOCK GATES AND SPARE CELLS
+# Both come after the chains, which take no spare flop.
+source $lib_dir/spares.tcl
+if {[info exists centre_gate_cell]} {
+  puts "Placement: [centre_clock_gates $centre_gate_cell] clock gates moved to their slices"
+}
+if {[info exists spare_units]} {
+  set spare_clusters [place_spare_clusters $spare_units $spare_cells $spare_flops_per_cluster $spare_min_flops \
+    $macro_halo $spare_keepouts $tie_low_cell $spare_tie_high $spare_tie_fanout $reports/spare_clusters.txt]
+  puts "Placement: $spare_clusters spare clusters"
+  # Flops stay free, since the tree builder stops on a flop that it may not touch.
+  set spare_logic {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare* [$inst getName]] && [[$inst getMaster] findMTerm SCD] eq "NULL"} {
+      lappend spare_logic [$inst getName]
+    }
+  }
+  set_dont_touch [get_cells $spare_logic]
+  set_dont_touch [get_nets spare*_net]
+}
+
 # REPAIR
 # The repair also builds the buffer tree of scan_en, which fans out to every flop.
 connect_supplies

@@ -160,3 +160,11 @@ set rc_capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 
 # FINISH
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# RELEASES
+# Release 1.2's layout was built with scan_en held high in shift mode.
+if {[info exists ::env(RELEASE)] && $::env(RELEASE) eq "1.2"} {
+  set ::shift_only 1
+} else {
+  source [file join [file dirname [info script]] release_2.tcl]
+}

@@ -1,0 +1,25 @@
+# CLOCK GATES
+# Release 2.0's gates drive slices of their group's flops; each sits at the
+# centre of its slice.
+set centre_gate_cell sg13g2_slgcp_1
+
+# SPARE CELLS
+# One cluster for each started 500 flops of a unit of 80 flops or more, of
+# the cell types that the ECOs of releases 1.1 and 1.2 used most, with a scan
+# flop and a clock gate (power plan, Spare cells). The checkers' instance
+# prefix comes ahead of the bank's, so that a checker's flops count for the
+# checkers.
+set spare_units {
+  u_axi u_csr u_core.u_cfg u_core.u_in u_core.u_pipe u_core.u_regions.g_region u_core.u_regions
+  u_core.u_tt.u_fetch u_core.u_tt.u_fill u_core.u_tt.u_scale u_fifo u_out
+}
+set spare_cells {
+  sg13g2_and2_1 2 sg13g2_or2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2
+  sg13g2_xor2_1 1 sg13g2_mux2_1 1 sg13g2_and4_1 1
+  sg13g2_sdfrbpq_1 1 sg13g2_slgcp_1 1 sg13g2_buf_2 1
+}
+set spare_flops_per_cluster 500
+set spare_min_flops 80
+set spare_tie_high {sg13g2_tiehi L_HI}
+set spare_tie_fanout 6           ;# of the fanout limit of 8, to leave room for an ECO
+set spare_keepouts {}            ;# x0 y0 x1 y1 (um) of congested areas
