@@ -356,6 +356,7 @@ release-tags-bad:
 	  --dry-run,$(CHECKS_DIR)/release_tags_bad.log,$(RELEASE_BAD_FAILURE))
 
 include scripts/checks/checks.mk
+include scripts/checks/gate_latency.mk
 include tb/regress.mk
 include scripts/correlation/correlation.mk
 include eco/eco.mk
