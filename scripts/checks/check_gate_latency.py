@@ -3,8 +3,9 @@ import argparse
 import os
 import shlex
 import subprocess
-import sys
 import time
+
+from simulation import CheckError, main, result_line
 
 parser = argparse.ArgumentParser(description="Clock arrival of gated flops against the ungated flops one register "
                                              "stage away, unit by unit and corner by corner")
@@ -20,15 +21,6 @@ parser.add_argument("--synchronous", default="clk_core+clk_axi",
 parser.add_argument("--work", default="build/checks/gate_latency")
 parser.add_argument("--timeout", type=int, default=600)
 args = parser.parse_args()
-
-
-class CheckError(Exception):
-    pass
-
-
-def result_line(passed, name, text):
-    print(f"{'PASS' if passed else 'FAIL'} {name}: {text}")
-    return passed
 
 
 def bounds():
@@ -219,8 +211,4 @@ def check():
     return passed
 
 
-try:
-    sys.exit(0 if check() else 1)
-except CheckError as error:
-    print(f"FAIL {error}")
-    sys.exit(1)
+main(check)
