@@ -87,7 +87,8 @@ def read_summary(path):
         for line in handle:
             key, _, value = line.strip().partition(" ")
             summary[key] = value
-    for key in ("gates", "flops", "falling_edge_flops", "gated_flops", "no_data_pin", "empty_gates", "total_s"):
+    for key in ("gates", "flops", "falling_edge_flops", "gated_flops", "no_data_pin", "spare_gates",
+                "empty_gates", "total_s"):
         if key not in summary:
             raise CheckError(f"{path} has no {key}")
     return summary
@@ -113,11 +114,12 @@ def check_corner(corner, bound, work, seconds):
     summary = read_summary(os.path.join(work, "summary.txt"))
     gates = int(summary["gates"])
     gated_count = int(summary["gated_flops"])
-    print(f"corner {corner}: {gates} clock gates, {gated_count} gated flops of {summary['flops']}, "
-          f"{seconds:.0f} s in the router ({summary['total_s']} s in its script)")
+    spares = int(summary["spare_gates"].split()[0])
+    print(f"corner {corner}: {gates - spares} clock gates and {spares} spare ones, {gated_count} gated flops of "
+          f"{summary['flops']}, {seconds:.0f} s in the router ({summary['total_s']} s in its script)")
     passed = True
     if summary["empty_gates"].split()[0] != "0":
-        passed &= result_line(False, f"{corner} gates", f"clock gates that reach no flop: {summary['empty_gates']}")
+        passed &= result_line(False, f"{corner} gates", f"clock gates that clock no flop: {summary['empty_gates']}")
     if summary["falling_edge_flops"] != "0":
         passed &= result_line(False, f"{corner} flops", f"{summary['falling_edge_flops']} falling-edge flops, "
                                                         f"whose arrival is taken on the rising edge")
@@ -147,6 +149,7 @@ def check_corner(corner, bound, work, seconds):
 
     units = {}
     for name in gated:
+        arrival(name)
         units.setdefault(unit_of(name, wrappers), {"flops": 0, "pairs": []})["flops"] += 1
     between_gated = 0
     crossings = 0

@@ -44,8 +44,22 @@ set gates [get_cells -quiet -filter "ref_name == $clock_gate_cell" *]
 if {[llength $gates] == 0} { stage_fail "no $clock_gate_cell in $database" }
 set gate_of {}
 set empty_gates {}
+set spare_gates {}
 foreach gate $gates {
   set output [get_pins -of_objects $gate -filter "direction == output"]
+
+  # A spare gate has neither a clock nor a load.
+  set clocked 0
+  foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
+    if {[llength [get_property $pin clocks]] > 0} { set clocked 1 }
+  }
+  set net [get_nets -quiet -of_objects $output]
+  set loads [expr {[llength $net] ? [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] : 0}]
+  if {!$clocked && $loads == 0} {
+    lappend spare_gates [get_full_name $gate]
+    continue
+  }
+
   set count 0
   foreach pin [get_fanout -from $output -endpoints_only] {
     set name [get_full_name [$pin instance]]
@@ -110,6 +124,7 @@ puts $handle "gates [llength $gates]"
 puts $handle "flops [dict size $flop_pins]"
 puts $handle "falling_edge_flops [llength [all_registers -fall_clock [all_clocks] -edge_triggered -cells]]"
 puts $handle "gated_flops [dict size $gate_of]"
+puts $handle "spare_gates [llength $spare_gates] [lrange $spare_gates 0 4]"
 puts $handle "empty_gates [llength $empty_gates] [lrange $empty_gates 0 4]"
 puts $handle "no_data_pin [llength $no_data] [lrange $no_data 0 4]"
 puts $handle "launch_pairs $launch_count"
