@@ -12,6 +12,8 @@ EQUIV_WALL_S ?= 3600
 # Gate-level runs take the kit's cell models without their timing.
 SIM_RUN = $(SIM) sim -DFUNCTIONAL -f {files} --top {top}
 SIM_RUN_GATES = $(SIM) sim -DFUNCTIONAL -nospecify -f {files} --top {top}
+# The same RTL run with a second top, {probe}, beside the bench.
+SIM_RUN_PROBE = $(SIM) sim -DFUNCTIONAL -f {files} --top {top} --top {probe}
 
 # LAYOUT TOOL FOR THE OWN CHECKS
 # {script} is an OpenROAD Tcl script.
