@@ -12,7 +12,30 @@ ENABLE_RUN ?= $(RUN_NAME)
 ENABLE_REPORT = $(PYTHON_EXE) scripts/enables/enable_report.py
 ENABLES_BAD = $(CHECKS_DIR)/enables_bad
 
-.PHONY: enable-report enable-report-bad
+.PHONY: enable-report enable-report-bad enable-duties enable-duties-bad
+
+# DUTIES AT THE ENABLES
+# The workload run with a probe beside the bench counts, over the sign-off's
+# power window, the edges at which each RTL clock gate's enable and each
+# candidate enable is high.
+DUTY_PROBE = $(PYTHON_EXE) scripts/enables/duty_probe.py --sim '$(SIM_RUN_PROBE)'
+DUTY_CANDIDATES = scripts/enables/enable_candidates.tsv
+DUTY_WINDOW_LOG ?= $(SIGNOFF_OUT)/bench/run.test=workload.log
+DUTIES = $(ENABLES_DIR)/duties.tsv
+DUTIES_BAD = $(CHECKS_DIR)/duties_bad
+
+enable-duties:
+	$(DUTY_PROBE) --candidates $(DUTY_CANDIDATES) --window-log '$(DUTY_WINDOW_LOG)' --out $(ENABLES_DIR)
+
+# The bad cases are a candidate that names a signal the scaler lacks, and a
+# window after the end of the run.
+enable-duties-bad:
+	mkdir -p $(DUTIES_BAD)
+	$(call expect_failure,$(DUTY_PROBE) --candidates tests/enables/bad_candidates.tsv \
+	  --window-log '$(DUTY_WINDOW_LOG)' --out $(DUTIES_BAD)/name,$(DUTIES_BAD)/name.log,the workload run with the probe failed)
+	grep -q 'pair_load is not declared' $(DUTIES_BAD)/name.log
+	$(call expect_failure,$(DUTY_PROBE) --candidates $(DUTY_CANDIDATES) --from-ns 2500000 --to-ns 2600000 \
+	  --out $(DUTIES_BAD)/window,$(DUTIES_BAD)/window.log,window: .* holds no rising edge)
 
 enable-report:
 	$(ENABLE_REPORT) --synth $(ENABLE_SYNTH) --final $(ENABLE_FINAL) --final-def $(ENABLE_DEF) \

@@ -10,9 +10,10 @@ BINARY = {"$logic_and": "&&", "$and": "&&", "$logic_or": "||", "$or": "||", "$xo
 MAX_TEXT = 200
 
 
-def read_rtl(design, libraries, work):
+def read_rtl(design, libraries, work, blackboxes=()):
     """Elaborates the RTL and writes it as JSON after proc and opt_dff, which give every register that
-    holds its value its enable. Synchronous resets stay in the data path, as in the synthesized netlist."""
+    holds its value its enable. Synchronous resets stay in the data path, as in the synthesized netlist.
+    Modules named in blackboxes stay cells of their own."""
     os.makedirs(work, exist_ok=True)
     with open(design) as handle:
         config = json.load(handle)
@@ -22,7 +23,8 @@ def read_rtl(design, libraries, work):
     if os.path.exists(output):
         os.remove(output)
     script = "".join(f"read_liberty -lib {path}\n" for path in libraries)
-    script += (f"read_slang --top {config['top']} {files}\n"
+    kept = "".join(f"--blackboxed-module {name} " for name in blackboxes)
+    script += (f"read_slang {kept}--top {config['top']} {files}\n"
                "proc\nflatten\nopt_clean\nopt_dff -nosdff\nopt_merge\nopt_clean\n"
                f"write_json {output}\n")
     with open(os.path.join(work, "rtl.ys"), "w") as handle:
