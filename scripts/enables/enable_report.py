@@ -9,6 +9,7 @@ import statistics
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import gating  # noqa: E402
 import liberty  # noqa: E402
 import netlist  # noqa: E402
 import rtl_map  # noqa: E402
@@ -398,6 +399,16 @@ def gate_power(gate, voltage, rate, duty, load, slew):
     return internal + switching + gate.leakage * PW
 
 
+def flop_power(layout, flop, slew):
+    """A flop's clock port, the gates on its way, its clock pin's share of the port's rate, the sign-off and
+    Liberty prices of its clock pin, and its shares of the leaf net and of the leaf buffer."""
+    port, gates = layout.clock_source(layout.final.instances[flop][1]["CLK"])
+    rate = layout.pin_activity(flop, "CLK")[0] / layout.net_activity(port)[0]
+    share, table, _, _ = layout.clock_share(flop, slew)
+    net_share, buffer_share = layout.leaf_share(flop)
+    return port, gates, rate, share, table, net_share, buffer_share
+
+
 def measure(groups, layout, library, slew, min_flops):
     """Duty, clock power, hold mux power and saving of each group. The duty comes from the flops whose hold
     depends on one select; a group without such a flop takes the mean estimate of its flops, each at least
@@ -417,14 +428,12 @@ def measure(groups, layout, library, slew, min_flops):
                 missing.append(register_name)
                 continue
             group["final"].append(flop)
-            port, gates = layout.clock_source(layout.final.instances[flop][1]["CLK"])
+            port, gates, rate, share, table, net_share, buffer_share = flop_power(layout, flop, slew)
             pin_rate = layout.pin_activity(flop, "CLK")[0]
-            rates.append(pin_rate / layout.net_activity(port)[0])
+            rates.append(rate)
             sources.add((port, tuple(gates)))
-            share, table, _, _ = layout.clock_share(flop, slew)
             clock_pin += share
             clock_pin_table += table
-            net_share, buffer_share = layout.leaf_share(flop)
             leaf += net_share
             leaf_buffer += buffer_share
             found = layout.hold_mux(flop)
@@ -504,6 +513,170 @@ def measure(groups, layout, library, slew, min_flops):
         group["saving"] = (clock_pin + leaf) * passed + fixed
         group["saving_low"] = (clock_pin_table + leaf) * passed + fixed
     return missing, unresolved, raised
+
+
+def measure_plain(made, layout, slew):
+    """Clock power of the groups that a candidate forms from flops without a hold mux."""
+    for group in made:
+        clock_pin = clock_pin_table = leaf = leaf_buffer = 0.0
+        ports, rates, sources = set(), [], set()
+        for flop in group["final"]:
+            port, gates, rate, share, table, net_share, buffer_share = flop_power(layout, flop, slew)
+            ports.add(port)
+            rates.append(rate)
+            sources.add((port, tuple(gates)))
+            clock_pin += share
+            clock_pin_table += table
+            leaf += net_share
+            leaf_buffer += buffer_share
+        for register_name in group["flops"]:
+            group["units"][unit_of(register_name)] += 1
+        group.update({"count": len(group["final"]), "port": sorted(ports)[0], "running": statistics.fmean(rates),
+                      "clock_pin": clock_pin, "clock_pin_table": clock_pin_table, "leaf": leaf,
+                      "leaf_buffer": leaf_buffer, "mux": 0.0, "mux_cells": 0, "mux_area": 0.0,
+                      "select_buffers": 0, "select_buffer_power": 0.0, "select_nets": [], "duty": None,
+                      "duty_spread": None, "method": "none", "measured": 0, "already_gated": any(
+                          gates for _, gates in sources), "enable_survives": False, "words": 0})
+
+
+def read_clocks(path):
+    """Period and setup uncertainty of each clock of an SDC."""
+    periods, uncertainties = {}, {}
+    with open(path) as handle:
+        for line in handle:
+            clock = re.match(r"create_clock -name (\w+) -period ([\d.]+)", line)
+            if clock:
+                periods[clock.group(1)] = float(clock.group(2))
+            margin = re.match(r"set_clock_uncertainty -setup ([\d.]+) \[get_clocks (\w+)\]", line)
+            if margin:
+                uncertainties[margin.group(2)] = float(margin.group(1))
+    if not periods or set(periods) != set(uncertainties):
+        raise ValueError(f"{path}: clocks {sorted(periods)} with setup uncertainty {sorted(uncertainties)}")
+    return {name: (periods[name], uncertainties[name]) for name in periods}
+
+
+def reprice(groups, layout, library, corners, timing, clocks, args):
+    """Duty at each group's own enable, gates by the slicing rule, leaf buffers priced once, and the gate's
+    output net, enable buffers and hold cells as costs. Returns the hold cells and the timing budget rows."""
+    gate = library.cells[CLOCK_GATE]
+    fanout = library.max_fanout
+    slow, fast = corners
+    slow_timing, fast_timing = timing
+    buffer_pin = library.cells[TREE_BUFFER].pins["A"].capacitance
+    hold_delay = fast.cells[gating.HOLD_CELL].pins["X"].delay("A", args.slew, 0.005)
+    late_subtree = (fast.cells[CLOCK_GATE].pins["GCLK"].delay("CLK", args.slew, fanout * buffer_pin + WIRE_PF)
+                    - fast.cells[TREE_BUFFER].pins["X"].delay("A", args.slew, fanout * buffer_pin + WIRE_PF))
+    setup = slow.cells[CLOCK_GATE].pins["GATE"].constraint("CLK", "setup_rising", args.slew, args.slew)
+    hold_cell = library.cells[gating.HOLD_CELL]
+    rows = []
+    for group in groups:
+        own = group.get("own")
+        if own is None or group["already_gated"] or group["count"] == 0:
+            continue
+        count = group["count"]
+        parts = gating.slices(count, own)
+        duty = sum(size * part_duty for size, part_duty in parts) / count
+        flop_pin = library.cells[layout.final.instances[group["final"][0]][0]].pins["CLK"].capacitance
+        rate = layout.net_activity(group["port"])[0] * group["running"]
+        gates_power = buffers = 0.0
+        leaves = 0
+        for size, part_duty in parts:
+            part_leaves = gating.leaf_buffers(size, fanout)
+            leaves += part_leaves
+            load = (part_leaves * buffer_pin if part_leaves else size * flop_pin) + WIRE_PF
+            gates_power += gate_power(gate, library.voltage, rate, part_duty, load, args.slew)
+            gates_power += 0.5 * load * PJ * library.voltage ** 2 * rate * part_duty
+        enable_count = enable_buffers(len(parts), fanout)
+        enable_power = enable_count * gating.cell_power(library.cells[gating.ENABLE_BUFFER], library.voltage,
+                                                        rate * min(duty, 1 - duty),
+                                                        fanout * gate.pins["GATE"].capacitance + WIRE_PF,
+                                                        args.slew)
+
+        cells, cell_power, short, least = 0, 0.0, 0, None
+        for flop in group["final"]:
+            found = None if group.get("plain") else layout.hold_mux(flop)
+            needed, slack, removed = gating.hold_cells(flop, found, fast_timing, layout, hold_delay, late_subtree)
+            left = slack - removed - late_subtree
+            if least is None or left < least[0]:
+                least = (left, flop, slack, removed)
+            if needed:
+                short += 1
+                cells += needed
+                d_rate = layout.pin_activity(flop, "D")[0]
+                cell_power += needed * gating.cell_power(hold_cell, library.voltage, d_rate, 0.005, args.slew)
+
+        group["select_duty"] = group["duty"]
+        group["select_method"] = group["method"]
+        group.update({"duty": duty, "method": own["kind"], "enable": own["enable"], "gates": len(parts),
+                      "tree_buffers": leaves, "words": len(own["words"]), "gate_power": gates_power,
+                      "enable_buffers": enable_count, "enable_power": enable_power, "hold_cells": cells,
+                      "hold_flops": short, "hold_power": cell_power, "hold_least": least})
+        passed = 1.0 - duty
+        fixed = group["mux"] + group["select_buffer_power"] - gates_power - enable_power - cell_power
+        group["saving"] = (group["clock_pin"] + group["leaf"] + group["leaf_buffer"]) * passed + fixed
+        group["saving_low"] = (group["clock_pin_table"] + group["leaf"] + group["leaf_buffer"]) * passed + fixed
+
+        period, uncertainty = clocks[group["port"]]
+        leaf_delay = slow.cells[TREE_BUFFER].pins["X"].delay("A", args.slew, fanout * flop_pin + WIRE_PF) \
+            if leaves else 0.0
+        gate_load = (fanout * buffer_pin if leaves else min(count, fanout) * flop_pin) + WIRE_PF
+        gate_delay = slow.cells[CLOCK_GATE].pins["GCLK"].delay("CLK", args.slew, gate_load)
+        allowed = gating.budget(period, uncertainty, gate_delay, leaf_delay, setup)
+        pin, source = gating.enable_pin(group, layout)
+        clock_pins = [gating.pin_name(flop, "CLK") for flop in group["final"]]
+        clock_arrival = statistics.fmean(slow_timing[pin]["rise_max"] for pin in clock_pins)
+        if pin is None and not group.get("plain"):
+            pin, source = max((gating.pin_name(flop, "D") for flop in group["final"]),
+                              key=lambda name: slow_timing[name]["arrival_max"]), "D"
+        arrival = slow_timing[pin]["arrival_max"] - clock_arrival if pin else None
+        rows.append({"group": group, "period": period, "uncertainty": uncertainty, "gate": gate_delay,
+                     "leaf": leaf_delay, "setup": setup, "budget": allowed, "arrival": arrival, "source": source,
+                     "pin": pin, "slack": slow_timing[pin]["slack_max"] if pin else None,
+                     "margin": allowed - arrival if pin else None,
+                     "without_leaf": allowed + gating.LATE_DERATE * leaf_delay - arrival if pin else None})
+    return rows, hold_delay, late_subtree, setup
+
+
+def timing_pins(groups, layout):
+    """The pins that the two timer runs report: each group's enable, its flops' clock pins and D pins, and the
+    inputs of the mux cell in front of each D."""
+    slow, fast = set(), set()
+    for group in groups:
+        own = group.get("own")
+        if own is None or group["already_gated"] or group["count"] == 0:
+            continue
+        pin, _ = gating.enable_pin(group, layout)
+        if pin:
+            slow.add(pin)
+        for flop in group["final"]:
+            slow.add(gating.pin_name(flop, "CLK"))
+            slow.add(gating.pin_name(flop, "D"))
+            found = None if group.get("plain") else layout.hold_mux(flop)
+            fast.update(gating.mux_entry_pins(flop, found, layout))
+    return {"slow": slow, "fast": fast}
+
+
+def pads(groups, layout, library, slew):
+    """Pads that balance the ungated branches of each clock that gets gates: one a branch of up to 64 flops
+    at the gate's level, each a buffer clocked on every edge."""
+    gated_flops = collections.Counter()
+    ports = collections.Counter()
+    for group in groups:
+        if group.get("gated"):
+            gated_flops[group["port"]] += group["count"]
+    for flop in layout.by_register.values():
+        port, gates = layout.clock_source(layout.final.instances[flop][1]["CLK"])
+        if not gates:
+            ports[port] += 1
+    cell = library.cells[gating.PAD_CELL]
+    load = library.cells[TREE_BUFFER].pins["A"].capacitance + WIRE_PF
+    rows = []
+    for port in sorted(gated_flops):
+        ungated = ports[port] - gated_flops[port]
+        count = math.ceil(max(ungated, 0) / gating.SLICE)
+        rate = layout.net_activity(port)[0]
+        rows.append((port, ungated, count, count * gating.cell_power(cell, library.voltage, rate, load, slew)))
+    return rows
 
 
 def enable_buffers(gates, fanout):
@@ -634,70 +807,88 @@ def registers_of(group):
 
 
 def write_report(args, groups, rtl_only, missing, unresolved, raised, plain_power, ratios, gates_checked, spares,
-                 network, library, corners):
+                 network, library, corners, budget_rows, pad_rows, hold_figures, liberty_total):
     ranked = sorted((group for group in groups if group["saving"] is not None), key=lambda group: -group["saving"])
-    gain = [group for group in ranked if group["saving"] > 0 and group["count"] >= args.min_flops]
-    small = [group for group in ranked if group["saving"] > 0 and group["count"] < args.min_flops]
+    gain = [group for group in ranked if group.get("gated")]
+    dropped = [group for group in ranked if not group.get("gated") and group["count"] >= args.min_flops]
+    small = [group for group in ranked if group["count"] < args.min_flops]
     gated = [group for group in groups if group["already_gated"]]
-    total = sum(group["saving"] for group in gain)
-    low = sum(max(group["saving_low"], 0.0) for group in gain)
+    pad_power = sum(row[3] for row in pad_rows)
+    total = sum(group["saving"] for group in gain) - pad_power
+    low = sum(group["saving_low"] for group in gain) - pad_power
+    block = network[0]
     lines = []
     out = lines.append
     out(f"ENABLE REPORT, run {args.run}")
     out(f"synthesized netlist {args.synth}; final netlist {args.final}")
-    out(f"activity {args.activity}; power {args.power}; Liberty {library.path}")
+    out(f"activity {args.activity}; power {args.power}; duties {args.duties}; Liberty {library.path}")
     out("")
     out("SUMMARY")
-    block, flop_power, tree_power, tree_cells = network
+    _, flop_power, tree_power, tree_cells = network
     out(f"sign-off power {block * 1e3:.2f} mW: flops {flop_power * 1e3:.2f} mW, clock tree and RTL gates "
         f"{tree_power * 1e3:.2f} mW in {tree_cells} cells")
-    out(f"enable groups {len(groups)} with {sum(len(group['flops']) for group in groups)} flops, "
-        f"{sum(group['measured'] for group in groups)} measured")
+    out(f"enable groups {len(groups)} with {sum(len(group['flops']) for group in groups)} flops, of them "
+        f"{sum(bool(group.get('plain')) for group in groups)} formed from flops without a hold mux")
     out(f"groups behind an RTL clock gate {len(gated)} with {sum(group['count'] for group in gated)} flops")
-    out(f"groups ranked {len(ranked)}; gated, with a positive saving and {args.min_flops} flops or more, "
-        f"{len(gain)}: {sum(group['count'] for group in gain)} flops, {sum(group['gates'] for group in gain)} "
-        f"clock gates, "
-        f"{sum(group['tree_buffers'] for group in gain)} buffers in the trees below them, "
-        f"{sum(enable_buffers(group['gates'], library.max_fanout) for group in gain)} enable buffers; "
+    out(f"gated: {len(gain)} groups, {sum(group['count'] for group in gain)} flops, "
+        f"{sum(group['gates'] for group in gain)} clock gates, {sum(group['tree_buffers'] for group in gain)} "
+        f"leaf buffers below them, {sum(group['enable_buffers'] for group in gain)} enable buffers; "
         f"{sum(group['words'] > 1 for group in gain)} groups gated word by word")
-    out(f"estimated saving {total * 1e3:.2f} mW, leaving {(block - total) * 1e3:.2f} mW; with the Liberty clock "
-        f"pin tables in place of the sign-off split {low * 1e3:.2f} mW, to be taken from a total priced the same way")
-    parts = [("clock pins", sum(group["clock_pin"] * (1 - group["duty"]) for group in gain)),
-             ("leaf nets", sum(group["leaf"] * (1 - group["duty"]) for group in gain)),
-             ("hold muxes", sum(group["mux"] for group in gain)),
-             ("select buffers", sum(group["select_buffer_power"] for group in gain)),
-             ("gates", -sum(group["gate_power"] for group in gain))]
-    out("parts, mW: " + ", ".join(f"{name} {value * 1e3:+.3f}" for name, value in parts))
-    out(f"left ungated under {args.min_flops} flops: {len(small)} groups, {sum(group['count'] for group in small)} "
-        f"flops, {sum(group['saving'] for group in small) * 1e3:.3f} mW")
-    out(f"hold mux cells removed with the gated groups: {sum(group['mux_cells'] for group in gain)}, "
-        f"{sum(group['mux_area'] for group in gain):.0f} um2")
-    unclaimed = sum(group["leaf_buffer"] * (1 - group["duty"]) for group in gain if group["tree_buffers"])
-    out(f"not counted: the leaf buffers below the gates, {unclaimed * 1e3:.2f} mW at the gated rate")
+    out(f"dropped: {len(dropped)} groups of {args.min_flops} flops or more, "
+        f"{sum(group['count'] for group in dropped)} flops; under {args.min_flops} flops: {len(small)} groups")
+    hold_delay, late_subtree, setup = hold_figures
+    out(f"hold cells ({gating.HOLD_CELL}, {hold_delay:.3f} ns at the fast corner) for "
+        f"{sum(group['hold_flops'] for group in gain)} gated flops: {sum(group['hold_cells'] for group in gain)} "
+        f"cells, {sum(group['hold_power'] for group in gain) * 1e6:.1f} uW; a gated subtree is taken "
+        f"{late_subtree * 1e3:.0f} ps late at the fast corner")
+    least = min((group["hold_least"] for group in gain), key=lambda item: item[0])
+    out(f"least hold slack left at a gated D: {least[0]:.3f} ns at {least[1]} (fast corner {least[2]:.3f} ns, "
+        f"less {least[3]:.3f} ns of hold mux and the gate's lateness)")
+    out(f"pads ({gating.PAD_CELL}) on ungated branches: {sum(row[2] for row in pad_rows)}, "
+        f"{pad_power * 1e6:.1f} uW")
+    parts = [("clock pins", sum(group["clock_pin"] * (1 - group["duty"]) for group in gain),
+              sum(group["clock_pin_table"] * (1 - group["duty"]) for group in gain)),
+             ("leaf nets", sum(group["leaf"] * (1 - group["duty"]) for group in gain), None),
+             ("leaf buffers", sum(group["leaf_buffer"] * (1 - group["duty"]) for group in gain), None),
+             ("hold muxes and select buffers", sum(group["mux"] + group["select_buffer_power"] for group in gain),
+              None),
+             ("gates and their output nets", -sum(group["gate_power"] for group in gain), None),
+             ("enable buffers", -sum(group["enable_power"] for group in gain), None),
+             ("hold cells", -sum(group["hold_power"] for group in gain), None),
+             ("pads", -pad_power, None)]
+    out("parts, mW (sign-off; Liberty where it differs): " + ", ".join(
+        f"{name} {value * 1e3:+.3f}" + (f" ({other * 1e3:+.3f})" if other is not None else "")
+        for name, value, other in parts))
+    out(f"saving {total * 1e3:.2f} mW as sign-off prices it, leaving {(block - total) * 1e3:.2f} mW of "
+        f"{block * 1e3:.2f} mW")
+    if liberty_total is not None:
+        out(f"saving {low * 1e3:.2f} mW with the Liberty clock pin tables, leaving "
+            f"{(liberty_total - low) * 1e3:.2f} mW of the router's timer's {liberty_total * 1e3:.2f} mW")
     for floor in (0.1, 0.25, 0.5):
         raised_total = sum(max(value, 0.0) for value in
-                           ((group["clock_pin"] + group["leaf"]) * (1 - max(group["duty"], floor)) + group["mux"]
-                            + group["select_buffer_power"] - group["gate_power"] for group in gain))
-        out(f"saving with every duty at least {floor}: {raised_total * 1e3:.2f} mW")
-    from_estimates = sum(group["saving"] for group in gain if group["method"] == "estimate")
-    out(f"share of the saving from groups without an exact select {from_estimates / total * 100:.1f}%"
-        if total else "no saving")
+                           ((group["clock_pin"] + group["leaf"] + group["leaf_buffer"])
+                            * (1 - max(group["duty"], floor)) + group["saving"]
+                            - (group["clock_pin"] + group["leaf"] + group["leaf_buffer"]) * (1 - group["duty"])
+                            for group in gain)) - pad_power
+        out(f"saving with every gated duty at least {floor}: {raised_total * 1e3:.2f} mW")
     out("")
-    out("RANKED GROUPS (uW; duty is the fraction of clock edges that the gate would pass)")
-    rows = [["rank", "saving", "low", "unit", "clock", "flops", "gates", "tree", "duty", "method", "clock_pin",
-             "leaf", "mux", "gate", "registers", "enable"]]
+    out("RANKED GROUPS (uW; duty at the gate's own enable, select duty at the netlist's hold select)")
+    rows = [["rank", "gated", "saving", "low", "unit", "clock", "flops", "gates", "leaf", "duty", "select",
+             "kind", "clock_pin", "leaf_net", "leaf_buf", "mux", "gate", "hold", "registers", "enable"]]
     for rank, group in enumerate(ranked, 1):
-        rows.append([str(rank), microwatts(group["saving"]), microwatts(group["saving_low"]),
-                     "+".join(sorted(group["units"])), group["port"], str(group["count"]), str(group["gates"]),
-                     str(group["tree_buffers"]), f"{group['duty']:.4f}", group["method"],
-                     microwatts(group["clock_pin"]),
-                     microwatts(group["leaf"]), microwatts(group["mux"] + group["select_buffer_power"]),
-                     microwatts(group["gate_power"]), registers_of(group), group["enable"]])
+        select = group.get("select_duty")
+        rows.append([str(rank), "yes" if group.get("gated") else "no", microwatts(group["saving"]),
+                     microwatts(group["saving_low"]), "+".join(sorted(group["units"])), group["port"],
+                     str(group["count"]), str(group["gates"]), str(group["tree_buffers"]), f"{group['duty']:.4f}",
+                     "-" if select is None else f"{select:.4f}", group["method"], microwatts(group["clock_pin"]),
+                     microwatts(group["leaf"]), microwatts(group["leaf_buffer"]),
+                     microwatts(group["mux"] + group["select_buffer_power"]), microwatts(group["gate_power"]),
+                     microwatts(group.get("hold_power", 0.0)), registers_of(group), group["enable"]])
     ranking = table(rows)
     lines.extend(ranking)
     out("")
     out("BY UNIT (gated groups; uW)")
-    units = collections.defaultdict(lambda: [0, 0, 0, 0, 0.0])
+    units = collections.defaultdict(lambda: [0, 0, 0, 0, 0.0, 0.0])
     for group in gain:
         row = units["+".join(sorted(group["units"])) + " " + group["port"]]
         row[0] += 1
@@ -705,17 +896,38 @@ def write_report(args, groups, rtl_only, missing, unresolved, raised, plain_powe
         row[2] += group["gates"]
         row[3] += group["tree_buffers"]
         row[4] += group["saving"]
-    rows = [["unit", "groups", "flops", "gates", "tree", "saving"]]
-    for name, (count, flops, gates, buffers, saving) in sorted(units.items(), key=lambda item: -item[1][4]):
-        rows.append([name, str(count), str(flops), str(gates), str(buffers), f"{saving * 1e6:.1f}"])
-    rows = [row[:-1] + [""] + row[-1:] for row in rows]
-    lines.extend(table(rows))
+        row[5] += group["saving_low"]
+    rows = [["unit", "groups", "flops", "gates", "leaf", "saving", "low"]]
+    for name, (count, flops, gates, buffers, saving, saving_low) in sorted(units.items(), key=lambda item: -item[1][4]):
+        rows.append([name, str(count), str(flops), str(gates), str(buffers), f"{saving * 1e6:.1f}",
+                     f"{saving_low * 1e6:.1f}"])
+    lines.extend(table([row + [""] for row in rows]))
     out("")
-    out("NO GAIN (saving not positive, or loaded on half the cycles or more)")
-    for group in ranked:
-        if group["saving"] <= 0 or group["duty"] >= 0.5:
-            out(f"  {registers_of(group)}: duty {group['duty']:.3f}, saving {microwatts(group['saving'])} uW, "
-                f"{group['method']}")
+    out("DROPPED (4 flops or more)")
+    for group in dropped:
+        out(f"  {registers_of(group)}: {group['drop']}")
+    out("")
+    out(f"ENABLE TIMING (slow corner, ns; budget is the period less {gating.LATE_DERATE} x (gate + leaf "
+        f"buffer), the GATE setup {setup:.3f} and the setup uncertainty; arrival is the enable's against its "
+        f"flops' clock)")
+    rows = [["group", "clock", "gates", "gate", "leaf", "budget", "from", "arrival", "slack", "margin", "short"]]
+    for row in budget_rows:
+        group = row["group"]
+        if not group.get("gated"):
+            continue
+        short = "-"
+        if row["margin"] is not None and row["margin"] < 0:
+            short = "slices of 8" if row["without_leaf"] >= 0 else "enable a cycle early"
+        rows.append([registers_of(group)[:60], group["port"], str(group["gates"]), f"{row['gate']:.3f}",
+                     f"{row['leaf']:.3f}", f"{row['budget']:.3f}", row["source"],
+                     "-" if row["arrival"] is None else f"{row['arrival']:.3f}",
+                     "-" if row["slack"] is None else f"{row['slack']:.3f}",
+                     "-" if row["margin"] is None else f"{row['margin']:.3f}", short])
+    lines.extend(table([row + [""] for row in rows]))
+    out("")
+    out("PADS ON UNGATED BRANCHES")
+    for port, ungated, count, power in pad_rows:
+        out(f"  {port}: {ungated} ungated flops, {count} pads, {power * 1e6:.1f} uW")
     out("")
     out("BEHIND AN RTL CLOCK GATE (clock pin and leaf power at the gated rate bound a finer gate's saving)")
     bound = sum(group["clock_pin"] + group["leaf"] for group in gated)
@@ -752,7 +964,8 @@ def write_report(args, groups, rtl_only, missing, unresolved, raised, plain_powe
     out(f"gate model against the sign-off internal and leakage power of the {len(gates_checked)} RTL gates: "
         f"{min(errors) * 100:+.1f}% to {max(errors) * 100:+.1f}%")
     out(f"estimated flop duties raised to the Q toggle bound: {raised}")
-    spread = [group["duty_spread"][1] - group["duty_spread"][0] for group in ranked if group["method"] == "select"]
+    spread = [group["duty_spread"][1] - group["duty_spread"][0] for group in ranked
+              if group.get("select_method") == "select"]
     out(f"largest spread of the exact duties within a group: {max(spread) if spread else 0:.4f}")
     out("")
     gate = library.cells[CLOCK_GATE]
@@ -781,7 +994,8 @@ def write_report(args, groups, rtl_only, missing, unresolved, raised, plain_powe
     with open(os.path.join(args.out, "enable_report.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
     write_tables(args, ranked, gain, groups, total, low, count, network)
-    summary_end = lines.index("RANKED GROUPS (uW; duty is the fraction of clock edges that the gate would pass)")
+    summary_end = lines.index("RANKED GROUPS (uW; duty at the gate's own enable, select duty at the netlist's hold "
+                              "select)")
     for line in lines[:summary_end] + ranking[:args.top + 1]:
         print(line if len(line) <= 240 else line[:237] + "...")
 
@@ -793,26 +1007,28 @@ def table(rows):
 
 def write_tables(args, ranked, gain, groups, total, low, spare_clusters, network):
     """Every group of the ranking as a table, and the totals as JSON."""
-    columns = ["rank", "gated", "saving_w", "saving_low_w", "units", "clock", "flops", "words", "gates", "duty",
-               "duty_min",
-               "duty_max", "method", "clock_pin_w", "leaf_w", "mux_w", "select_buffer_w", "gate_w", "select_nets",
-               "registers", "rtl", "enable"]
+    columns = ["rank", "gated", "saving_w", "saving_low_w", "units", "clock", "flops", "words", "gates",
+               "leaf_buffers", "duty", "select_duty", "kind", "clock_pin_w", "leaf_w", "leaf_buffer_w", "mux_w",
+               "select_buffer_w", "gate_w", "hold_cells", "hold_w", "select_nets", "registers", "rtl", "enable"]
     with open(os.path.join(args.out, "enable_groups.tsv"), "w") as handle:
         handle.write("\t".join(columns) + "\n")
         for rank, group in enumerate(ranked, 1):
-            values = [rank, int(group in gain), f"{group['saving']:.4e}", f"{group['saving_low']:.4e}",
-                      "+".join(sorted(group["units"])), group["port"], group["count"], group["words"], group["gates"],
-                      f"{group['duty']:.5f}", f"{group['duty_spread'][0]:.5f}", f"{group['duty_spread'][1]:.5f}", group["method"],
-                      f"{group['clock_pin']:.4e}", f"{group['leaf']:.4e}", f"{group['mux']:.4e}",
+            select = group.get("select_duty")
+            values = [rank, int(bool(group.get("gated"))), f"{group['saving']:.4e}", f"{group['saving_low']:.4e}",
+                      "+".join(sorted(group["units"])), group["port"], group["count"], group["words"],
+                      group["gates"], group["tree_buffers"], f"{group['duty']:.5f}",
+                      "" if select is None else f"{select:.5f}", group["method"], f"{group['clock_pin']:.4e}",
+                      f"{group['leaf']:.4e}", f"{group['leaf_buffer']:.4e}", f"{group['mux']:.4e}",
                       f"{group['select_buffer_power']:.4e}", f"{group['gate_power']:.4e}",
+                      group.get("hold_cells", 0), f"{group.get('hold_power', 0.0):.4e}",
                       " ".join(group["select_nets"]), registers_of(group), " ".join(sorted(group["sources"])),
                       group["enable"]]
             handle.write("\t".join(str(value) for value in values) + "\n")
-    summary = {"run": args.run, "activity": args.activity, "groups": len(groups), "groups_ranked": len(ranked),
-               "groups_gained": len(gain), "flops_gated": sum(group["count"] for group in gain),
+    summary = {"run": args.run, "activity": args.activity, "duties": args.duties, "groups": len(groups),
+               "groups_ranked": len(ranked), "groups_gated": len(gain),
+               "flops_gated": sum(group["count"] for group in gain),
                "gates": sum(group["gates"] for group in gain), "saving_w": total, "saving_low_w": low,
-               "signoff_power_w": network[0],
-               "spare_clusters": spare_clusters}
+               "signoff_power_w": network[0], "spare_clusters": spare_clusters}
     with open(os.path.join(args.out, "summary.json"), "w") as handle:
         json.dump(summary, handle, indent=1)
         handle.write("\n")
@@ -836,9 +1052,16 @@ def main():
     parser.add_argument("--min-flops", type=int, default=4, help="the smallest group that gets a gate")
     parser.add_argument("--out", default="build/enables")
     parser.add_argument("--map-only", action="store_true", help="stop after the mapping to the RTL")
+    parser.add_argument("--duties", default="build/enables/duties.tsv", help="make enable-duties")
+    parser.add_argument("--spef-slow", default="build/signoff/mizar_sdp/parasitics/slow_1p08V_125C.spef")
+    parser.add_argument("--spef-fast", default="build/signoff/mizar_sdp/parasitics/fast_1p32V_m40C.spef")
+    parser.add_argument("--sdc", default="constraints/mizar_sdp.func.sdc")
+    parser.add_argument("--sta", default="sta", help="the timer for the enable and hold timing")
+    parser.add_argument("--corners-json", help="make power-corners' figures, for the router's timer's total")
     args = parser.parse_args()
     inputs = [args.design, args.synth] if args.map_only else \
-        [args.design, args.synth, args.final, args.final_def, args.activity, args.power]
+        [args.design, args.synth, args.final, args.final_def, args.activity, args.power, args.duties,
+         args.spef_slow, args.spef_fast, args.sdc] + ([args.corners_json] if args.corners_json else [])
     absent = [path for path in inputs if not os.path.isfile(path)]
     for path in absent:
         print(f"FAIL input: {path} is missing")
@@ -872,14 +1095,83 @@ def main():
     cells = {name: cell for reader in libraries for name, cell in reader.cells.items()}
     layout = Layout(final, cells, read_activity(args.activity), read_power(args.power))
     missing, unresolved, raised = measure(groups, layout, library, args.slew, args.min_flops)
+
+    # DUTIES AT THE OWN ENABLES
+    try:
+        duties = gating.read_duties(args.duties)
+        plain = {name: flop for name, flop in layout.by_register.items() if "_DFFE" not in flop}
+        made = gating.attach(groups, plain, duties, layout)
+    except gating.GatingError as error:
+        print(f"FAIL duties: {error}")
+        return 1
+    measure_plain(made, layout, args.slew)
+    groups += made
+    uncovered = [registers_of(group) for group in groups if "own" not in group and not group["already_gated"]
+                 and group["count"] >= args.min_flops]
+    if uncovered:
+        print(f"FAIL duties: {len(uncovered)} groups of {args.min_flops} flops or more have no measured enable "
+              f"in {args.duties}: {uncovered[:4]}")
+        return 1
+
+    # TIMING OF THE ENABLES AND HOLD
+    timing_libraries = []
+    for corner in (args.setup_corner, args.hold_corner):
+        # The kit's SRAMs have no -40 C files, so the fast corner takes theirs at -55 C.
+        cells = kit_libraries(args.pdk_root, corner, [])[0]
+        macros = [path.replace(f"_{corner}.lib", f"_{corner.replace('m40C', 'm55C')}.lib")
+                  for path in kit_libraries(args.pdk_root, args.corner, design["macros"])[1]]
+        macros = [path.replace(f"_{args.corner}.lib", f"_{corner.replace('m40C', 'm55C')}.lib") for path in macros]
+        timing_libraries.append([cells] + macros)
+    try:
+        timing = gating.both_corners(args.sta, timing_libraries, args.final, [args.spef_slow, args.spef_fast],
+                                     args.sdc, timing_pins(groups, layout), os.path.join(args.out, "timing"))
+    except gating.GatingError as error:
+        print(f"FAIL timing: {error}")
+        return 1
+    budget_rows, *hold_figures = reprice(groups, layout, library, corners, timing, read_clocks(args.sdc), args)
+    decide(groups, args.min_flops)
+    pad_rows = pads(groups, layout, library, args.slew)
+    liberty_total = router_total(args.corners_json, args.corner) if args.corners_json else None
+
     plain_power = plain_registers(layout, args.slew)
     ratios = engine_ratio(layout, args.slew)
     network = clock_network(layout)
     gates_checked = gate_check(layout, library, args.slew)
     spares = spare_clusters(layout, library, args.final_def)
     write_report(args, groups, rtl_only, missing, unresolved, raised, plain_power, ratios, gates_checked, spares,
-                 network, library, corners)
+                 network, library, corners, budget_rows, pad_rows, hold_figures, liberty_total)
     return 0
+
+
+def decide(groups, min_flops):
+    """A group is gated where it has its own measured enable, is not port-facing, holds enough flops and
+    saves more than its gates, hold cells and enable buffers cost."""
+    for group in groups:
+        own = group.get("own")
+        group["gated"] = False
+        if group["saving"] is None:
+            continue
+        if group["count"] < min_flops:
+            group["drop"] = f"under {min_flops} flops"
+        elif own["kind"] == "port":
+            group["drop"] = f"port-facing, stays ungated (duty {group['duty']:.4f}, saving " \
+                            f"{microwatts(group['saving'])} uW)"
+        elif group["saving"] <= 0:
+            group["drop"] = f"duty {group['duty']:.4f} at its own enable ({own['kind']}), saving " \
+                            f"{microwatts(group['saving'])} uW"
+        else:
+            group["gated"] = True
+
+
+def router_total(path, corner):
+    """The router's timer's total at the power corner, from make power-corners."""
+    with open(path) as handle:
+        tables = json.load(handle)["tables"]
+    for title, header, rows in tables:
+        if title.startswith("The router's timer") and corner in header:
+            total = next(row for row in rows if row[0] == "Total")
+            return float(total[header.index(corner)]) * 1e-3
+    raise ValueError(f"{path}: no router's timer total at {corner}")
 
 
 if __name__ == "__main__":

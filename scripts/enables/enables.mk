@@ -9,6 +9,10 @@ ENABLE_DEF ?= $(SIGNOFF_OUT)/layout/final.def
 ENABLE_ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
 ENABLE_POWER ?= $(SIGNOFF_OUT)/power/instances.tsv
 ENABLE_RUN ?= $(RUN_NAME)
+ENABLE_SPEF_SLOW ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+ENABLE_SPEF_FAST ?= $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+# The router's timer's total at the power corner, from make power-corners
+ENABLE_CORNERS ?= $(POWER_DIR)/corners.json
 ENABLE_REPORT = $(PYTHON_EXE) scripts/enables/enable_report.py
 ENABLES_BAD = $(CHECKS_DIR)/enables_bad
 
@@ -39,7 +43,9 @@ enable-duties-bad:
 
 enable-report:
 	$(ENABLE_REPORT) --synth $(ENABLE_SYNTH) --final $(ENABLE_FINAL) --final-def $(ENABLE_DEF) \
-	  --activity $(ENABLE_ACTIVITY) --power $(ENABLE_POWER) --run $(ENABLE_RUN) --out $(ENABLES_DIR)
+	  --activity $(ENABLE_ACTIVITY) --power $(ENABLE_POWER) --duties $(DUTIES) --spef-slow $(ENABLE_SPEF_SLOW) \
+	  --spef-fast $(ENABLE_SPEF_FAST) --sdc $(SDC_FUNC) --corners-json $(ENABLE_CORNERS) --run $(ENABLE_RUN) \
+	  --out $(ENABLES_DIR)
 
 # The bad case is a small netlist taken from the synthesized one, with one
 # flop renamed to a register that the RTL lacks and one pipeline flop marked

@@ -166,6 +166,10 @@ class Pin:
         self.timing = {timing.attrs.get("related_pin"): (Table(timing.find("cell_rise")[0]),
                                                           Table(timing.find("cell_fall")[0]))
                        for timing in group.find("timing") if timing.find("cell_rise") and timing.find("cell_fall")}
+        self.constraints = {(timing.attrs.get("related_pin"), timing.attrs.get("timing_type")):
+                            (Table(timing.find("rise_constraint")[0]), Table(timing.find("fall_constraint")[0]))
+                            for timing in group.find("timing")
+                            if timing.find("rise_constraint") and timing.find("fall_constraint")}
         self.power = [(power.attrs.get("related_pin"), power.attrs.get("when"),
                        Table(power.find("rise_power")[0]) if power.find("rise_power") else None,
                        Table(power.find("fall_power")[0]) if power.find("fall_power") else None)
@@ -178,6 +182,11 @@ class Pin:
                 return (rise.at(slew, load) + fall.at(slew, load)) / 2
         return 0.0
 
+
+    def constraint(self, related, kind, slew, clock_slew):
+        """The larger of the rise and fall constraints of a check against a related clock pin, ns."""
+        rise, fall = self.constraints[(related, kind)]
+        return max(rise.at(slew, clock_slew), fall.at(slew, clock_slew))
 
     def delay(self, related, slew, load):
         """Mean of the rise and fall delays from a related pin, ns."""
