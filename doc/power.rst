@@ -583,6 +583,432 @@ the gated flops' clock pins. On R23 the two pricings give 22.44 and 34.19 -
 15.66 = 18.53 mW. The same mix on R24 would give 54.76 - 15.32 =
 39.43 mW, and the enable report no longer prints that remainder.
 
+Renewed estimate (R26)
+----------------------
+
+This estimate replaces the one above. It prices each group at the duty of
+the enable that its gate will use, counted in the simulator rather than
+read at the netlist's hold select, and it counts the leaf buffers, hold
+cells and pads that the first estimate left out. The baseline is run R26,
+the sign-off of release 1.2's unchanged layout on the kit's Liberty, at
+55.12 mW at the typical corner as the sum of its power check's instances.
+The router's timer gives 38.32 mW for the same layout, activity and
+Liberty (``make power-corners`` of run R25, typical corner of the kit).
+
+Duties at the own enables
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make enable-duties`` runs the bench's ``workload`` test with a probe
+module beside it as a second top. The probe holds hierarchical references
+into ``mizar_sdp_tb.dut`` and counts, at every rising edge of each enable's
+clock between the FIGURE lines of R26's bench log (322224.611 to
+1986216.382 ns), the edges at which the enable is high. Its lines come from
+two places:
+
+* every ``clock_gate`` instance of the RTL, found by elaborating the RTL
+  with the gate kept as a cell, and measured at its ``enable`` port, so the
+  gated RTL is measured as it lands;
+* ``scripts/enables/enable_candidates.tsv``, which gives release 1.2's RTL
+  enables, narrower load conditions where the RTL allows them, and the
+  stage valids of the pipeline registers.
+
+The run fails on a name that the RTL lacks and on a window that holds no
+edge (``make enable-duties-bad``), and it checks that its own FIGURE lines
+give the same window. The gated RTL of work-scale, work-fetch and
+work-misc holds no new gate yet, so the 24 gates measured are the RTL's
+present ones and the groups below are priced on the candidate table.
+
+Measured this way, the review's three cases move as expected:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Enable
+     - Duty at the hold select
+     - Duty at the enable
+   * - ``u_scale`` ``pa``, ``pb``
+     - ``go && !restart`` (RTL)
+     - 0.0152
+     - 0.6923
+   * - ``u_scale`` ``pa``, ``pb``
+     - ``go && (start || adv)`` (narrowed)
+     - 0.0152
+     - 0.0154
+   * - ``u_in`` position registers
+     - ``keep``
+     - 0.1238
+     - 0.6923
+   * - ``u_fifo`` ``queue[0]`` to ``queue[2]``
+     - push or pop
+     - 0.317 to 0.400
+     - 0.839 to 0.840
+
+The narrowed enable of ``pa`` and ``pb`` is what the gate must use, because
+the registers change only at a window start or a texel step.
+
+Gated groups
+~~~~~~~~~~~~
+
+Every group of 4 flops or more is gated where its saving is positive in
+both pricings. That gives 83 groups of 6,360 flops with 166 gates, 816 leaf
+buffers below them and 8 enable buffers. Gates follow the slicing rule:
+one gate per slice of up to 64 flops with one level of up to 8 leaf
+buffers, and one gate per word for arrays written at a computed index
+(``q_mem`` 16, ``tf_mem``, ``w_first0`` and ``w_first1`` 8 each, the
+fetch's per-window fields 8 and ``row2_addr`` 1, ``row_a`` 4, ``pa`` and
+``pb`` 1).
+
+.. list-table:: Largest savings (R26, uW)
+   :header-rows: 1
+
+   * - Rank
+     - Registers
+     - Enable
+     - Flops
+     - Gates
+     - Duty
+     - Sign-off
+     - Liberty
+   * - 1
+     - ``u_scale`` ``ctx`` and its fields
+     - ``swap``
+     - 892
+     - 14
+     - 0.0004
+     - 5,661
+     - 3,388
+   * - 2
+     - ``u_fetch`` ``win``, ``width_m1``, ``height_m1``
+     - ``set_load``
+     - 605
+     - 10
+     - 0.1295
+     - 3,404
+     - 2,034
+   * - 3
+     - ``u_scale`` ``q_mem``
+     - ``pv[3] && q_wp == i``
+     - 528
+     - 16
+     - 0.0433
+     - 3,205
+     - 1,954
+   * - 4
+     - ``u_fetch`` per-window fields, ``row2_addr``
+     - ``state == ROW_R && cw_slot == i``
+     - 377
+     - 9
+     - 0.0001
+     - 2,371
+     - 1,420
+   * - 5
+     - ``u_fetch`` ``icon_q`` (pipeline)
+     - ``icon_rd``, a cycle earlier
+     - 256
+     - 4
+     - 0.0007
+     - 1,640
+     - 982
+   * - 6
+     - ``u_fetch`` ``row_a``
+     - ``state == ROW_WAIT``
+     - 256
+     - 4
+     - 0.0004
+     - 1,640
+     - 985
+   * - 7, 8
+     - ``u_fill`` ``w_first0``, ``w_first1``
+     - write strobe and slot, word by word
+     - 512
+     - 16
+     - 0.0001
+     - 3,249
+     - 1,924
+   * - 9
+     - ``u_scale`` ``tf_mem``
+     - ``tf_push && tf_wp == i``
+     - 256
+     - 8
+     - 0.0018
+     - 1,495
+     - 961
+   * - 10
+     - ``u_fetch`` ``xl``, ``yoff``, ``w_width_m1``, ``w_line0``
+     - ``state == COVER``
+     - 172
+     - 3
+     - 0.0004
+     - 1,054
+     - 666
+   * - 11
+     - ``u_fill`` blend stages (pipeline)
+     - ``valid[2]``
+     - 136
+     - 3
+     - 0.0154
+     - 833
+     - 496
+   * - 12
+     - ``u_out`` raster settings
+     - ``load && update_seen``
+     - 117
+     - 2
+     - 0.0000
+     - 745
+     - 489
+   * - 13
+     - ``u_scale`` ``nx``
+     - ``nx_load``
+     - 107
+     - 2
+     - 0.0007
+     - 673
+     - 404
+   * - 15
+     - ``u_scale`` ``pa``, ``pb``
+     - ``go && (start || adv)``
+     - 64
+     - 1
+     - 0.0154
+     - 411
+     - 255
+
+The region checkers' ``crc`` registers, which hold unless ``member_5 ||
+start``, are 12 groups of 32 flops at duties of 0.0029 to 0.0289 and save
+2.35 mW (1.47 mW as the Liberty intends). Fifteen gated groups load on more
+than half the edges (the scaler's pixel stages, ``u_pipe``, ``u_in``,
+``signature``, ``cur_n``/``tcur``/``u``, ``x``, the FIFO's head queue and
+capture word). Together they save 0.98 mW as sign-off prices it, each under
+0.21 mW, and they are the first to go if the pricing of a loading flop's
+clock pin proves lower than assumed. Every group, with its duty at its own
+enable and at the hold select, is in ``build/enables/enable_groups.tsv``.
+
+Dropped groups
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Flops
+     - Duty
+     - Why
+   * - ``u_axi`` ``req_wdata``, ``req_wstrb``, ``s_axi_rdata``,
+       ``req_addr``
+     - 84
+     - 0.0001 to 0.0011
+     - Port-facing, stay ungated (279 uW not taken).
+   * - ``u_scale`` ``q_wp``, ``q_rp``
+     - 8
+     - 0.6923
+     - The gates cost more than they save.
+   * - ``u_in`` port register (``port_data`` and the flags)
+     - 34
+     - 1.0000
+     - ``in_valid`` is high on every edge of the window.
+   * - Groups under 4 flops
+     - 36 groups
+     -
+     - Too small for a gate.
+
+Enable timing
+~~~~~~~~~~~~~
+
+Each gate's GATE pin is clocked one gate and one leaf buffer ahead of its
+flops. The enable's budget is the period less 1.05 x (gate + leaf buffer),
+the GATE pin's setup and the setup uncertainty. At the slow corner with
+the kit's Liberty and a clock slew of 0.1 ns, the gate takes 0.314 ns into
+8 leaf buffers and the leaf buffer 0.229 ns into 8 flops, and the GATE
+setup is 0.196 ns. A gate of 8 flops or fewer drives its flops directly
+(0.276 to 0.324 ns, no leaf buffer).
+
+.. list-table:: Enable budget (slow corner, ns)
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Uncertainty
+     - Budget with a leaf buffer
+   * - ``clk_core``
+     - 8.333
+     - 0.25
+     - 7.318
+   * - ``clk_pix``
+     - 10.101
+     - 0.303
+     - 9.033
+   * - ``clk_axi``
+     - 16.666
+     - 0.5
+     - 15.401
+
+The enable's arrival is read by OpenSTA at the slow corner on R26's final
+netlist and parasitics with ``constraints/mizar_sdp.func.sdc``, at the
+driver of the group's hold select, at the stage valid's register, or, where
+neither exists, at the worst D pin of the group (an upper bound), less the
+clock's arrival at the group's flops. No group is short. The tightest are
+these:
+
+.. list-table:: Tightest enables (R26, ns)
+   :header-rows: 1
+
+   * - Registers
+     - Read at
+     - Arrival
+     - Slack through it today
+     - Budget
+     - Margin
+   * - ``u_scale`` ``rd_slot``
+     - select
+     - 6.202
+     - 1.030
+     - 7.597
+     - 1.395
+   * - ``u_scale`` ``rd_entry``
+     - D
+     - 6.148
+     - 1.488
+     - 7.572
+     - 1.424
+   * - ``u_freeze`` ``freeze_prev_frame``, ``freeze_signature``
+     - D
+     - 5.834
+     - 1.702
+     - 7.318
+     - 1.484
+   * - ``u_regions`` region 1 ``result``
+     - D
+     - 5.588
+     - 1.948
+     - 7.318
+     - 1.730
+   * - ``u_scale`` ``x``
+     - D
+     - 5.456
+     - 2.160
+     - 7.318
+     - 1.861
+
+The wide decodes that the first estimate named (``swap``, the fetch
+states, ``pv[3]``) arrive within 1.5 ns of the clock and have more than
+5 ns of margin. No group needs slices of 8, a gate straight to its flops or
+an enable registered a cycle early on R26. Twelve ``crc`` groups and six
+pipeline groups have no single net for their enable in the netlist and
+were not timed. Their enables (``member_5 || start``, ``emit``, ``keep``,
+``tex_go``, ``pixel_valid``, ``icon_rd``) are flop outputs or short decodes.
+
+Hold cells and pads
+~~~~~~~~~~~~~~~~~~~
+
+Removing a hold mux takes its earliest delay off every path into the flop,
+and a gated subtree arrives later where the tree builder does not pad it
+(35 ps at the fast corner). The fast-corner hold slack at each gated flop's
+D, less the mux's own delay from its data inputs to D and those 35 ps, stays
+positive on every gated flop. The least is 0.064 ns, at
+``u_fetch.win[395]`` (0.135 ns today, less 0.037 ns of hold mux). No hold
+cell (``sg13g2_dlygate4sd1_1``, 0.121 ns) is needed.
+
+The tree builder pads the ungated branches of each clock to the gates'
+insertion delay. Counting one ``sg13g2_buf_2`` pad per ungated branch of
+up to 64 flops gives 11 pads, 7 on ``clk_core`` (423 ungated flops), 2 on
+``clk_pix`` and 2 on ``clk_axi``, clocked on every edge. They cost 60 uW.
+
+Saving and total
+~~~~~~~~~~~~~~~~
+
+.. list-table:: Saving of the 83 gated groups (R26, mW)
+   :header-rows: 1
+
+   * - Part
+     - As sign-off prices it
+     - As the Liberty intends
+   * - Release 1.2 on the kit's Liberty
+     - 55.12
+     - 38.32
+   * - Flop clock pins, x (1 - d)
+     - +28.58
+     - +14.54
+   * - Leaf nets, x (1 - d)
+     - +4.72
+     - +4.72
+   * - Leaf buffers' internal power, x (1 - d)
+     - +3.04
+     - +3.04
+   * - Hold muxes and their select buffers
+     - +0.10
+     - +0.10
+   * - 166 gates and their output nets
+     - -0.55
+     - -0.55
+   * - 8 enable buffers, hold cells
+     - -0.00
+     - -0.00
+   * - 11 pads
+     - -0.06
+     - -0.06
+   * - Saving
+     - 35.82
+     - 21.79
+   * - Block after gating
+     - 19.30
+     - 16.53
+
+The leaf buffers are counted once: the leaf net's switching stays in the
+leaf nets' row and the buffers' own internal power in theirs. The saving
+splits by where the enable comes from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Groups
+     - Groups
+     - Flops
+     - Gates
+     - Sign-off (mW)
+     - Liberty (mW)
+   * - Release 1.2's RTL enables, ``pa``/``pb`` narrowed
+     - 57
+     - 4,842
+     - 130
+     - 28.74
+     - 17.51
+   * - ``crc`` of the region checkers
+     - 12
+     - 384
+     - 12
+     - 2.35
+     - 1.47
+   * - Pipeline registers on their stage valids
+     - 14
+     - 1,134
+     - 24
+     - 4.79
+     - 2.87
+
+Release 2.0 must draw at most 30.0 mW in the sign-off's pricing on the
+kit's Liberty. The estimate gives 55.12 - 35.82 = 19.30 mW with every
+group, and 55.12 - 28.74 - 2.35 + 0.06 = 24.09 mW without the pipeline
+groups, which need an RTL change of their own. With every gated duty raised
+to at least 0.25 the saving is still 27.57 mW (27.55 mW left), so the
+target holds with about 2.5 mW to spare in that case, and with 10.7 mW at
+the measured duties.
+
+The estimate's own weaknesses are these:
+
+* The duties come from the present RTL. Once the gated RTL lands, ``make
+  enable-duties`` measures its gates directly, and a gate whose enable
+  differs from the candidate table's will move its group.
+* The pad count assumes one pad per ungated branch at the gates' level. The
+  tree builder may pad higher in the tree with fewer cells, or balance the
+  24 RTL gates' branches differently.
+* Hold is read against zero slack after the SDC's hold uncertainty, with
+  the mux delay taken from the cell in front of D alone. Where the hold
+  logic is merged deeper, the removed delay can be larger.
+* R26's sign-off total is taken as the sum of its power check's instances
+  (55.12 mW), since its record was not written when the estimate was made.
+
 Ungated registers
 -----------------
 
