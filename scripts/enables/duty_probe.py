@@ -4,12 +4,12 @@ import collections
 import os
 import re
 import shlex
-import subprocess
 import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 sys.path.insert(0, os.path.join(HERE, "..", "checks"))
+import gating  # noqa: E402
 import rtl_map  # noqa: E402
 import simulation  # noqa: E402
 
@@ -56,36 +56,30 @@ def spans(text):
 def read_candidates(path):
     """One probe line a row, word or expanded group of the candidate table."""
     rows = []
-    with open(path) as handle:
-        header = handle.readline().rstrip("\n").split("\t")
-        if header != CANDIDATE_COLUMNS:
-            raise ProbeError(f"{path}: columns {header}, expected {CANDIDATE_COLUMNS}")
-        for number, line in enumerate(handle, 2):
-            if not line.strip():
-                continue
-            fields = line.rstrip("\n").split("\t")
-            fields += [""] * (len(CANDIDATE_COLUMNS) - len(fields))
-            if len(fields) != len(CANDIDATE_COLUMNS):
-                raise ProbeError(f"{path}:{number}: {len(fields)} fields")
-            row = dict(zip(CANDIDATE_COLUMNS, fields))
-            if row["kind"] not in KINDS:
-                raise ProbeError(f"{path}:{number}: kind {row['kind']!r} is not one of {', '.join(KINDS)}")
-            if not row["enable"] or not row["registers"] or not row["clock"]:
-                raise ProbeError(f"{path}:{number}: a row needs its clock, registers and enable")
-            mode, indices = spans(row["expand"]) if row["expand"] else ("", [None])
-            for index in indices:
-                def fill(text):
-                    return text.replace("{i}", str(index)) if index is not None else text
-                scope = fill(row["scope"])
-                rows.append({
-                    "name": fill(row["group"]) + (f"[{index}]" if mode == "words" else ""),
-                    "kind": row["kind"], "group": fill(row["group"]),
-                    "word": str(index) if mode == "words" else "", "word_flops": row["word_flops"],
-                    "clock": qualify(row["clock"], scope), "enable": fill(row["enable"]),
-                    "expression": qualify(fill(row["enable"]), scope),
-                    "registers": " ".join(f"{scope}.{name}" if scope else name
-                                          for name in fill(row["registers"]).split()),
-                })
+    try:
+        table = list(gating.read_tsv(path, CANDIDATE_COLUMNS, pad=True))
+    except ValueError as error:
+        raise ProbeError(str(error))
+    for number, fields in table:
+        row = dict(zip(CANDIDATE_COLUMNS, fields))
+        if row["kind"] not in KINDS:
+            raise ProbeError(f"{path}:{number}: kind {row['kind']!r} is not one of {', '.join(KINDS)}")
+        if not row["enable"] or not row["registers"] or not row["clock"]:
+            raise ProbeError(f"{path}:{number}: a row needs its clock, registers and enable")
+        mode, indices = spans(row["expand"]) if row["expand"] else ("", [None])
+        for index in indices:
+            def fill(text):
+                return text.replace("{i}", str(index)) if index is not None else text
+            scope = fill(row["scope"])
+            rows.append({
+                "name": fill(row["group"]) + (f"[{index}]" if mode == "words" else ""),
+                "kind": row["kind"], "group": fill(row["group"]),
+                "word": str(index) if mode == "words" else "", "word_flops": row["word_flops"],
+                "clock": qualify(row["clock"], scope), "enable": fill(row["enable"]),
+                "expression": qualify(fill(row["enable"]), scope),
+                "registers": " ".join(f"{scope}.{name}" if scope else name
+                                      for name in fill(row["registers"]).split()),
+            })
     names = collections.Counter((row["name"], row["kind"]) for row in rows)
     doubled = [name for name, count in names.items() if count > 1]
     if doubled:
@@ -171,26 +165,18 @@ def run_probe(args, rows, probe_path):
     files = simulation.kit_models(spec["macros"]) + spec["files"] + spec["bench"]["files"] + [probe_path]
     file_list = os.path.join(args.out, "probe", "files.f")
     simulation.write_file_list(file_list, files)
-    command = shlex.split(args.sim.format(files=file_list, top=spec["bench"]["top"], probe=PROBE_TOP))
-    command += shlex.split(args.plusargs) + [f"+duty_from_ns={args.from_ns}", f"+duty_to_ns={args.to_ns}"]
+    template = args.sim.replace("{probe}", PROBE_TOP)
+    plusargs = shlex.split(args.plusargs) + [f"+duty_from_ns={args.from_ns}", f"+duty_to_ns={args.to_ns}"]
     log = os.path.join(args.out, "probe", "run.log")
-    try:
-        result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                                timeout=args.timeout, env=dict(os.environ, TMPDIR="/tmp"))
-    except FileNotFoundError:
-        raise ProbeError(f"simulator {command[0]} not found")
-    except subprocess.TimeoutExpired:
-        raise ProbeError(f"the workload run with the probe ran over {args.timeout} s")
-    with open(log, "w") as handle:
-        handle.write(" ".join(command) + "\n" + result.stdout)
-    lines = result.stdout.splitlines()
+    status, lines = simulation.run_status(template, file_list, spec["bench"]["top"], log, args.timeout, plusargs)
+
     counts = {}
     for line in lines:
         match = LINE.match(line.strip())
         if match:
             counts[int(match.group(1))] = (int(match.group(2)), int(match.group(3)))
-    if result.returncode != 0 or not counts:
-        reason = next((line for line in lines if "error" in line.lower()), f"exit {result.returncode}")
+    if status != 0 or not counts:
+        reason = next((line for line in lines if "error" in line.lower()), f"exit {status}")
         raise ProbeError(f"the workload run with the probe failed ({reason.strip()[:200]}), see {log}")
     if len(counts) != len(rows):
         raise ProbeError(f"{len(counts)} of {len(rows)} probe lines printed, see {log}")

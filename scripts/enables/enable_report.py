@@ -81,15 +81,8 @@ def read_activity(path):
 
 def read_power(path):
     power = {}
-    with open(path) as handle:
-        header = handle.readline().rstrip("\n").split("\t")
-        if header != POWER_COLUMNS:
-            raise ValueError(f"{path}: columns {header}, expected {POWER_COLUMNS}")
-        for number, line in enumerate(handle, 2):
-            fields = line.rstrip("\n").split("\t")
-            if len(fields) != len(POWER_COLUMNS):
-                raise ValueError(f"{path}:{number}: {len(fields)} fields")
-            power[fields[0]] = tuple(float(value) for value in fields[2:])
+    for _, fields in gating.read_tsv(path, POWER_COLUMNS):
+        power[fields[0]] = tuple(float(value) for value in fields[2:])
     return power
 
 
@@ -399,14 +392,20 @@ def gate_power(gate, voltage, rate, duty, load, slew):
     return internal + switching + gate.leakage * PW
 
 
-def flop_power(layout, flop, slew):
-    """A flop's clock port, the gates on its way, its clock pin's share of the port's rate, the sign-off and
-    Liberty prices of its clock pin, and its shares of the leaf net and of the leaf buffer."""
+CLOCK_PARTS = ("clock_pin", "clock_pin_table", "leaf", "leaf_buffer")
+
+
+def add_flop_power(totals, layout, flop, slew):
+    """Adds a flop's sign-off and Liberty prices of its clock pin and its shares of the leaf net and of the leaf
+    buffer to totals; returns its clock port, the gates on its way and its clock pin's share of the port's
+    rate."""
     port, gates = layout.clock_source(layout.final.instances[flop][1]["CLK"])
     rate = layout.pin_activity(flop, "CLK")[0] / layout.net_activity(port)[0]
     share, table, _, _ = layout.clock_share(flop, slew)
     net_share, buffer_share = layout.leaf_share(flop)
-    return port, gates, rate, share, table, net_share, buffer_share
+    for name, value in zip(CLOCK_PARTS, (share, table, net_share, buffer_share)):
+        totals[name] += value
+    return port, gates, rate
 
 
 def measure(groups, layout, library, slew, min_flops):
@@ -420,7 +419,7 @@ def measure(groups, layout, library, slew, min_flops):
         group["final"], exact, estimated = [], [], []
         mux_cells, chains, sources, selects = set(), set(), set(), collections.Counter()
         select_duty = {}
-        clock_pin = leaf = leaf_buffer = clock_pin_table = 0.0
+        power = dict.fromkeys(CLOCK_PARTS, 0.0)
         rates = []
         for register_name in group["flops"]:
             flop = layout.by_register.get(register_name)
@@ -428,14 +427,10 @@ def measure(groups, layout, library, slew, min_flops):
                 missing.append(register_name)
                 continue
             group["final"].append(flop)
-            port, gates, rate, share, table, net_share, buffer_share = flop_power(layout, flop, slew)
+            port, gates, rate = add_flop_power(power, layout, flop, slew)
             pin_rate = layout.pin_activity(flop, "CLK")[0]
             rates.append(rate)
             sources.add((port, tuple(gates)))
-            clock_pin += share
-            clock_pin_table += table
-            leaf += net_share
-            leaf_buffer += buffer_share
             found = layout.hold_mux(flop)
             if found is None:
                 unresolved.append(flop)
@@ -470,7 +465,7 @@ def measure(groups, layout, library, slew, min_flops):
             "duty_spread": (min(duties), max(duties)) if duties else None,
             "method": "select" if exact else "estimate" if estimated else "none",
             "exact_flops": len(exact), "estimated_flops": len(estimated), "measured": len(exact) + len(estimated),
-            "clock_pin": clock_pin, "clock_pin_table": clock_pin_table, "leaf": leaf, "leaf_buffer": leaf_buffer,
+            **power,
             "mux": sum(layout.instance_power(instance)[3] for instance in mux_cells), "mux_cells": len(mux_cells),
             "mux_area": sum(layout.cell(instance).area for instance in mux_cells),
             "select_buffers": len(select_buffers),
@@ -510,30 +505,26 @@ def measure(groups, layout, library, slew, min_flops):
         group["words"] = len(words)
         passed = 1.0 - duty
         fixed = group["mux"] + group["select_buffer_power"] - group["gate_power"]
-        group["saving"] = (clock_pin + leaf) * passed + fixed
-        group["saving_low"] = (clock_pin_table + leaf) * passed + fixed
+        group["saving"] = (power["clock_pin"] + power["leaf"]) * passed + fixed
+        group["saving_low"] = (power["clock_pin_table"] + power["leaf"]) * passed + fixed
     return missing, unresolved, raised
 
 
 def measure_plain(made, layout, slew):
     """Clock power of the groups that a candidate forms from flops without a hold mux."""
     for group in made:
-        clock_pin = clock_pin_table = leaf = leaf_buffer = 0.0
+        power = dict.fromkeys(CLOCK_PARTS, 0.0)
         ports, rates, sources = set(), [], set()
         for flop in group["final"]:
-            port, gates, rate, share, table, net_share, buffer_share = flop_power(layout, flop, slew)
+            port, gates, rate = add_flop_power(power, layout, flop, slew)
             ports.add(port)
             rates.append(rate)
             sources.add((port, tuple(gates)))
-            clock_pin += share
-            clock_pin_table += table
-            leaf += net_share
-            leaf_buffer += buffer_share
         for register_name in group["flops"]:
             group["units"][unit_of(register_name)] += 1
+        group.update(power)
         group.update({"count": len(group["final"]), "port": sorted(ports)[0], "running": statistics.fmean(rates),
-                      "clock_pin": clock_pin, "clock_pin_table": clock_pin_table, "leaf": leaf,
-                      "leaf_buffer": leaf_buffer, "mux": 0.0, "mux_cells": 0, "mux_area": 0.0,
+                      "mux": 0.0, "mux_cells": 0, "mux_area": 0.0,
                       "select_buffers": 0, "select_buffer_power": 0.0, "select_nets": [], "duty": None,
                       "duty_spread": None, "method": "none", "measured": 0, "already_gated": any(
                           gates for _, gates in sources), "enable_survives": False, "words": 0})

@@ -27,21 +27,35 @@ def base_name(register):
     return re.sub(r"\[\d+\]$", "", register)
 
 
+def read_tsv(path, columns, pad=False):
+    """The rows of a table with the given header, as (line number, fields); pad fills short rows."""
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header != columns:
+            raise ValueError(f"{path}: columns {header}, expected {columns}")
+        for number, line in enumerate(handle, 2):
+            if not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if pad:
+                fields += [""] * (len(columns) - len(fields))
+            if len(fields) != len(columns):
+                raise ValueError(f"{path}:{number}: {len(fields)} fields")
+            yield number, fields
+
+
 # DUTIES
 def read_duties(path):
     rows = []
-    with open(path) as handle:
-        header = handle.readline().rstrip("\n").split("\t")
-        if header != DUTY_COLUMNS:
-            raise GatingError(f"{path}: columns {header}, expected {DUTY_COLUMNS}")
-        for number, line in enumerate(handle, 2):
-            fields = line.rstrip("\n").split("\t")
-            if len(fields) != len(DUTY_COLUMNS):
-                raise GatingError(f"{path}:{number}: {len(fields)} fields")
-            row = dict(zip(DUTY_COLUMNS, fields))
-            row["duty"] = float(row["duty"])
-            row["registers"] = set(row["registers"].split())
-            rows.append(row)
+    try:
+        table = list(read_tsv(path, DUTY_COLUMNS))
+    except ValueError as error:
+        raise GatingError(str(error))
+    for _, fields in table:
+        row = dict(zip(DUTY_COLUMNS, fields))
+        row["duty"] = float(row["duty"])
+        row["registers"] = set(row["registers"].split())
+        rows.append(row)
     if not rows:
         raise GatingError(f"{path}: no duties")
     return rows
