@@ -37,7 +37,7 @@ enable-duties-bad:
 	mkdir -p $(DUTIES_BAD)
 	$(call expect_failure,$(DUTY_PROBE) --candidates tests/enables/bad_candidates.tsv \
 	  --window-log '$(DUTY_WINDOW_LOG)' --out $(DUTIES_BAD)/name,$(DUTIES_BAD)/name.log,the workload run with the probe failed)
-	grep -q 'pair_load is not declared' $(DUTIES_BAD)/name.log
+	grep -q '^FAIL .*pair_load' $(DUTIES_BAD)/name.log
 	$(call expect_failure,$(DUTY_PROBE) --candidates $(DUTY_CANDIDATES) --from-ns 2500000 --to-ns 2600000 \
 	  --out $(DUTIES_BAD)/window,$(DUTIES_BAD)/window.log,window: .* holds no rising edge)
 
