@@ -98,9 +98,14 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.md5
 	  $(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(LOGS)/synth.log
 	cat $(SYNTH_DIR)/summary.rpt
 
-# The repository's RTL, synthesized again for the ECO's equivalence and
-# sign-off (eco/eco.mk).
+# Under RELEASE=1.2 the repository's RTL is synthesized again for the last
+# ECO's equivalence (eco/eco.mk). Release 2.0's layout starts from its own
+# synthesis, which sign-off reads.
+ifeq ($(RELEASE),1.2)
 ECO_SYNTH_DIR = $(BUILD_DIR)/eco_synth
+else
+ECO_SYNTH_DIR = $(SYNTH_DIR)
+endif
 ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/$(BLOCK).v
 
 # LAYOUT
@@ -267,14 +272,22 @@ views-doc: $(VIEWS_DIR)/checked
 # MODELS AGAINST AN EARLIER RELEASE
 # The earlier release's views are built from its rebuilt layout into a folder
 # of their own, and each corner's timing models are compared arc by arc.
-# By default that is release 1.1 (6_eco), which the chip holds; release
-# 1.0's layout is COMPARE_FINAL=5_finish.
+# Release 2.0 is compared with release 1.2, which the chip holds. Under
+# RELEASE=1.2 the default is release 1.1 (6_eco), and COMPARE_FINAL=5_finish
+# takes release 1.0's layout.
+ifeq ($(RELEASE),1.2)
 COMPARE_FINAL ?= 6_eco
 COMPARE_VIEWS = $(BUILD_DIR)/views_$(COMPARE_FINAL)
+COMPARE_BUILD = $(MAKE) --no-print-directory views FINAL=$(COMPARE_FINAL) VIEWS_DIR=$(COMPARE_VIEWS)
+else
+COMPARE_FINAL = release_1.2
+COMPARE_VIEWS = build/release_1.2/$(BLOCK)/views
+COMPARE_BUILD = $(MAKE) --no-print-directory views RELEASE=1.2
+endif
 
 .PHONY: compare-models
 compare-models: views
-	$(MAKE) --no-print-directory views FINAL=$(COMPARE_FINAL) VIEWS_DIR=$(COMPARE_VIEWS)
+	$(COMPARE_BUILD)
 	for corner in $(VIEW_CORNERS); do for mode in "" shift_; do \
 	  python3 scripts/views/compare_models.py $(COMPARE_VIEWS)/$(BLOCK)_$$mode$$corner.lib \
 	    $(VIEWS_DIR)/$(BLOCK)_$$mode$$corner.lib; done; done 2>&1 \
@@ -312,12 +325,24 @@ SIGNOFF_FLAGS ?=
 # RUN_NAME names the run in the power and enable reports.
 RUN_NAME ?= working
 
-signoff: $(BUILD_DIR)/$(FINAL).gds views $(ECO_SYNTH_NETLIST)
+# Release 2.0's sign-off holds its pins and straps against release 1.2's
+# layout, which the sub-make rebuilds and checks against its digests.
+RELEASE_1_2_DEF = build/release_1.2/$(BLOCK)/7_eco2.def
+
+$(RELEASE_1_2_DEF): FORCE
+	$(MAKE) --no-print-directory RELEASE=1.2 eco2
+
+.PHONY: release-1.2
+release-1.2:
+	$(MAKE) -k --no-print-directory RELEASE=1.2 check-base check-base-bad check-eco1 check-eco1-bad check-eco2 \
+	  check-eco2-bad
+
+signoff: $(BUILD_DIR)/$(FINAL).gds views $(ECO_SYNTH_NETLIST) $(RELEASE_1_2_DEF)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) -k --no-print-directory check-base check-base-bad check-eco1 check-eco1-bad check-floorplan own-checks \
-	  own-checks-bad eco-equivalence compare-models regress power-report power-report-bad power-corners \
-	  enable-duties enable-duties-bad enable-report enable-report-bad workload-bad || status=1; \
+	$(MAKE) -k --no-print-directory release-1.2 check-floorplan own-checks own-checks-bad final-equivalence \
+	  compare-models regress power-report power-report-bad power-corners enable-duties enable-duties-bad \
+	  enable-report enable-report-bad workload-bad || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION

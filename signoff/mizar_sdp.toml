@@ -2,13 +2,12 @@ include = "signoff/mizar_sdp.limits.toml"
 design = "design.json"
 related_clocks = [["clk_core", "clk_axi"]]
 
-# RELEASE 1.2
-# The block is release 1.0's routed layout with the ECOs of releases 1.1 and
-# 1.2, and the synthesized netlist is the repository's RTL synthesized again.
+# RELEASE 2.0
+# The block is laid out again from synthesis of the repository's RTL.
 [files]
-synth = "build/mizar_sdp/eco_synth/mizar_sdp.v"
-def = "build/mizar_sdp/7_eco2.def"
-gds = "build/mizar_sdp/7_eco2.gds"
+synth = "build/mizar_sdp/synth/mizar_sdp.v"
+def = "build/mizar_sdp/5_finish.def"
+gds = "build/mizar_sdp/5_finish.gds"
 
 # POWER
 # The workload run's window holds whole frames of the product's use case after the set-up.
@@ -17,17 +16,20 @@ from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 
 # RELEASED LAYOUT
-# Chip integration holds release 1.1's pins, outline, clock trees and supply
-# straps, so the ECO may change cells and signal wires only.
+# The chip keeps release 1.2's pins, pin order, outline and supply straps, so
+# release 2.0 is laid out inside them.
 [frozen]
-start = "build/mizar_sdp/6_eco.def"
-keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
+start = "build/release_1.2/mizar_sdp/7_eco2.def"
+keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopMetal2"]
-except = ["u_core.u_tt.u_fetch.win*", "u_core.u_tt.u_fetch.width_m1*", "u_core.u_tt.u_fetch.height_m1*",
-          "u_core.u_tt.u_fetch.set_ready",
-          "u_core.u_tt.u_fetch.frame_busy", "u_core.u_tt.u_fetch.frame_busy$_DFFE_PP0P_",
-          "u_core.u_in.next_x*", "u_core.u_regions.g_region*.u_check.forced*"]
-reason = "the ECO starts from release 1.1's 6_eco database, whose pins, outline, clock trees and TopMetal1 straps the chip already uses; release 1.2's fix loads the fetch's window set, width and height (win, width_m1, height_m1) from the new register frame_busy and the restart instead of desc_load, moves the loads of set_ready and loaded that sat on those branches back to desc_load, set_ready's through a new inverter, stops the input stage's x count (next_x) at 2047, and ends each region checker's forced flag at a frame's first pixel as well as at the compare; it adds one flop, frame_busy, on the clock leaf of set_ready"
+reason = "the chip already uses release 1.2's pins and its TopMetal1 supply straps; release 2.0 is a new implementation from synthesis, so its logic and clock trees are new"
+
+# POWER TARGET
+# At most 30.0 mW at the typical corner on the workload's window, as the
+# sign-off prices it.
+[[goal]]
+figure = "power_mw"
+max = 30.0
 
 # MODES
 [[mode]]

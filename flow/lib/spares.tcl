@@ -125,7 +125,7 @@ proc place_spare_clusters {units cells flops_per_cluster min_flops halo keepouts
           $inst setLocation [expr {int(($x + ($index % 4) * 6.0) * $dbu)}] [expr {int(($y + ($index / 4) * 3.78) * $dbu)}]
           $inst setPlacementStatus PLACED
           foreach mterm [$master getMTerms] {
-            if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} { continue }
+            if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} { continue }
             set pin [$inst findITerm [$mterm getName]]
             if {[string match RESET_B [$mterm getName]]} { lappend high_pins $pin } else { lappend low_pins $pin }
           }
