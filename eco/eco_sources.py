@@ -37,6 +37,12 @@ def main():
                              "-i", os.path.abspath(args.reverse)])
     if result.returncode != 0:
         fail(f"{args.reverse} does not reverse on the repository's RTL")
+
+    # A file that the patch adds is gone from the copy, so the list of the
+    # files left is written beside them.
+    kept = [path for path in args.files if os.path.isfile(os.path.join(args.out, path))]
+    with open(os.path.join(args.out, "files.txt"), "w") as handle:
+        handle.write("\n".join(os.path.join(args.out, path) for path in kept) + "\n")
     print(f"eco_sources: {len(args.files)} RTL files under {args.out}, {args.reverse} reversed")
 
 
