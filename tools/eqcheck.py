@@ -32,6 +32,46 @@ def remove_outputs(text, names):
     return text
 
 
+def platform_settings(platform):
+    with open(os.path.join(platform, "platform.mk")) as handle:
+        return dict(re.findall(r"^export (\w+) = (.*)$", handle.read(), re.M))
+
+
+def slow_libraries(platform):
+    return [os.path.realpath(lib) for lib in platform_settings(platform)["SLOW_LIB_FILES"].split()]
+
+
+def job_lines(golden, candidate, golden_top, candidate_top, libs, kinds, clocks, wall, threads,
+              report="report.json", log="eqcheck.log"):
+    lines = [
+        "input_paths:",
+        f"  - ['{golden}', '{golden}.boxes']",
+        f"  - ['{candidate}', '{golden}.boxes']",
+        f"verilog_design1_top: '{golden_top}'",
+        f"verilog_design2_top: '{candidate_top}'",
+        "liberty_files: [" + ", ".join(f"'{lib}'" for lib in libs) + "]",
+        "mode: replace",
+        f"golden_x: {'dont_care' if kinds & UNKNOWN_FINDINGS else 'free'}",
+        "coarse_cells: true",
+        "clock: [" + ", ".join(clocks) + "]",
+    ]
+    if len(clocks) > 1:
+        # Several clocks: glitches and crossings are left to timing and the
+        # crossing check.
+        lines.append("control_rule: off")
+    return lines + [
+        f"budget_wall_s: {wall}",
+        f"threads: {threads}",
+        f"report_json: '{report}'",
+        f"log_file: '{log}'",
+    ]
+
+
+def findings(path):
+    with open(path) as handle:
+        return {line.split()[0] for line in handle if line.strip()}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -48,9 +88,7 @@ def main():
     with open(args.netlist) as handle:
         netlist = handle.read()
     scan = args.scan == "yes" or (args.scan == "auto" and SCAN_CELL.search(netlist) is not None)
-    with open(os.path.join(args.platform, "platform.mk")) as handle:
-        settings = dict(re.findall(r"^export (\w+) = (.*)$", handle.read(), re.M))
-    libs = [os.path.realpath(lib) for lib in settings["SLOW_LIB_FILES"].split()]
+    libs = slow_libraries(args.platform)
 
     # FOLDERS
     # eqcheck refuses paths through links and inputs in its own folder, so it
@@ -71,8 +109,7 @@ def main():
             reference += ["--remove-port", name]
     if run(reference + args.sources) != 0:
         sys.exit("eqcheck job: the reference could not be written")
-    with open(f"{inputs}/ref.findings") as handle:
-        kinds = {line.split()[0] for line in handle if line.strip()}
+    kinds = findings(f"{inputs}/ref.findings")
 
     # NETLIST
     if scan:
@@ -85,25 +122,7 @@ def main():
         hints = ["in/stages"]
 
     # JOB
-    job = [
-        "input_paths:",
-        "  - ['in/ref.v', 'in/ref.v.boxes']",
-        "  - ['in/net.v', 'in/ref.v.boxes']",
-        f"verilog_design1_top: '{args.top}'",
-        f"verilog_design2_top: '{args.top}'",
-        "liberty_files: [" + ", ".join(f"'{lib}'" for lib in libs) + "]",
-        "mode: replace",
-        f"golden_x: {'dont_care' if kinds & UNKNOWN_FINDINGS else 'free'}",
-        "coarse_cells: true",
-        "clock: [" + ", ".join(CLOCKS) + "]",
-        # Several clocks: glitches and crossings are left to timing and the
-        # crossing check.
-        "control_rule: off",
-        f"budget_wall_s: {args.wall}",
-        f"threads: {args.threads}",
-        "report_json: 'report.json'",
-        "log_file: 'eqcheck.log'",
-    ]
+    job = job_lines("in/ref.v", "in/net.v", args.top, args.top, libs, kinds, CLOCKS, args.wall, args.threads)
     if scan:
         # Functional mode only; shift is for the chain tests.
         job.append("constants: {scan_en: 0, scan_mode: 0}")

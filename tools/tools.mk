@@ -5,6 +5,7 @@ PNR_FLAGS = -no_init -no_splash
 SIM = poppy
 EQUIV = eqcheck
 EQUIV_JOB = tools/eqcheck.py
+EQUIV_UNIT_JOB = tools/unit_eqcheck.py
 EQUIV_WALL_S ?= 3600
 
 # SIMULATION OF THE OWN CHECKS
