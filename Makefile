@@ -363,3 +363,4 @@ include scripts/density/density.mk
 include formal/formal.mk
 include scripts/power/power.mk
 include scripts/enables/enables.mk
+include scripts/equivalence/equivalence.mk
