@@ -2,6 +2,7 @@
 import argparse
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -97,12 +98,18 @@ def check(args, work):
     golden_ports = ports(args.unit, args.golden, work, "release")
     gated_ports = ports(args.unit, args.gated, work, "gated")
     clocks = args.clock or [port for port, (direction, _) in gated_ports.items()
-                            if direction == "input" and (port == "clk" or port.endswith("_clk"))]
+                            if direction == "input" and re.fullmatch(r"clk|\w+_clk|clk_\w+", port)]
     if not clocks:
         raise Stop("no clock input found; name it with --clock")
-    release_top = f"{args.unit}_release_1_2"
-    with open(f"{inputs}/release_wrapper.sv", "w") as handle:
-        handle.write(wrapper(args.unit, release_top, golden_ports, gated_ports, args.hold))
+    # A wrapper puts its instance's name in front of every register and box,
+    # which leaves macros of one kind without a partner, so release 1.2 is
+    # read bare wherever its ports have not changed.
+    release_top, release_sources = args.unit, list(args.golden)
+    if golden_ports != gated_ports:
+        release_top = f"{args.unit}_release_1_2"
+        release_sources.append(f"{inputs}/release_wrapper.sv")
+        with open(release_sources[-1], "w") as handle:
+            handle.write(wrapper(args.unit, release_top, golden_ports, gated_ports, args.hold))
 
     # SYNTHESIS OF THE GATED UNIT
     # The RTL's clock gates stay as instantiated, and registers keep their
@@ -114,7 +121,7 @@ def check(args, work):
         raise Stop(f"synthesis of the gated unit failed or ran out of time ({work}/synth.log)")
 
     # REFERENCES
-    for name, top, sources in (("release", release_top, args.golden + [f"{inputs}/release_wrapper.sv"]),
+    for name, top, sources in (("release", release_top, release_sources),
                                ("gated", args.unit, args.gated)):
         command = [SYNTH, "ref", "--top", top, *lib_flags, "-o", f"{inputs}/{name}.v",
                    "--findings", f"{inputs}/{name}.findings", *sources]
@@ -126,10 +133,10 @@ def check(args, work):
     # its flops, in functional mode. The gated RTL against the same netlist
     # keeps the gates as cells and leaves every input free, which closes the
     # chain from the gated RTL to release 1.2.
-    held = "{" + ", ".join(f"{port}: 0" for port in args.hold if port in gated_ports) + "}"
+    held = [f"{port}: 0" for port in args.hold if port in gated_ports]
     release = proof(work, "release", "in/release.v", "in/net.v", release_top, args.unit, libs,
                     findings(f"{inputs}/release.findings"), clocks, args,
-                    ["clock_gates: as_enables", f"constants: {held}"])
+                    ["clock_gates: as_enables"] + (["constants: {" + ", ".join(held) + "}"] if held else []))
     synthesis = proof(work, "synthesis", "in/gated.v", "in/net.v", args.unit, args.unit, libs,
                       findings(f"{inputs}/gated.findings"), clocks, args, ["clock_gates: as_cells"])
     return release, synthesis
@@ -142,12 +149,12 @@ def main():
     parser.add_argument("--gated", nargs="+", required=True, help="the gated RTL files")
     parser.add_argument("--work", required=True)
     parser.add_argument("--platform", required=True)
-    parser.add_argument("--clock", action="append", help="clock inputs; clk and *_clk by default")
-    parser.add_argument("--hold", action="append", default=None, help="new inputs held at 0; scan_en by default")
+    parser.add_argument("--clock", action="append", help="clock inputs; clk, *_clk and clk_* by default")
+    parser.add_argument("--hold", action="append", help="inputs held at 0; scan_en and scan_mode by default")
     parser.add_argument("--wall", type=int, default=1800, help="seconds for each proof and for synthesis")
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
-    args.hold = args.hold or ["scan_en"]
+    args.hold = args.hold or ["scan_en", "scan_mode"]
 
     # FOLDERS
     # The checker refuses paths through links and inputs in its own folder,
