@@ -4,10 +4,12 @@
 # for the enable of its flops. The equivalence checker takes a netlist as
 # its candidate, so each job synthesizes the gated unit and proves the
 # netlist against both release 1.2 and the gated RTL. A unit passes only
-# when both proofs end in exit 0. GATED_RTL_FILES can point at another copy
-# of the gated RTL.
+# when both proofs end in exit 0. The whole block is a job too, for the
+# modules above the units that only carry scan_en down (sdp_core, tt_plane,
+# main_pipe). GATED_RTL_FILES can point at another copy of the gated RTL.
 GATED_UNITS = tt_scale tt_fetch tt_fill mem_access region_check region_bank freeze_mon pix_in pix_out pix_fifo \
               csr cfg_shadow
+RTL_EQUIV_JOBS = $(GATED_UNITS) $(TOP)
 GATED_RTL_FILES ?= $(RTL_FILES)
 RTL_EQUIV_DIR = $(BUILD_DIR)/rtl_equivalence
 RTL_EQUIV_WALL_S ?= 1800
@@ -25,12 +27,12 @@ unit_equivalence = SYNTH=$(SYNTH) EQUIV=$(EQUIV) python3 $(EQUIV_UNIT_JOB) --uni
 rtl-equivalence-%: $(RELEASE_1_2_SOURCES)/done $(PLATFORM_DIR)/platform.tcl
 	$(call unit_equivalence,$*,$(GATED_RTL_FILES),$(RTL_EQUIV_DIR)/$*)
 
-# Each unit is a job of its own, and the target fails on every unit that
-# is not proved, listing it.
+# Each unit is a job of its own, and the target fails on every job that is
+# not proved, listing it.
 rtl-equivalence: $(RELEASE_1_2_SOURCES)/done $(PLATFORM_DIR)/platform.tcl
 	rm -f $(RTL_EQUIV_DIR)/*/result.txt
-	$(MAKE) -k --no-print-directory $(addprefix rtl-equivalence-,$(GATED_UNITS)) || true
-	python3 scripts/equivalence/summary.py --work $(RTL_EQUIV_DIR) --out $(RTL_EQUIV_DIR)/summary.txt $(GATED_UNITS)
+	$(MAKE) -k --no-print-directory $(addprefix rtl-equivalence-,$(RTL_EQUIV_JOBS)) || true
+	python3 scripts/equivalence/summary.py --work $(RTL_EQUIV_DIR) --out $(RTL_EQUIV_DIR)/summary.txt $(RTL_EQUIV_JOBS)
 
 # The bad case is a gated freeze_mon whose repeat count gate loses the
 # synchronous reset term of its enable. The same file with the term is

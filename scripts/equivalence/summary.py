@@ -32,7 +32,7 @@ def main():
     lines = [f"{unit:<{width}}  {verdict:<14}  {detail}" for unit, verdict, detail in rows]
     counts = {verdict: sum(1 for row in rows if row[1] == verdict)
               for verdict in ("equivalent", "not equivalent", "undecided")}
-    lines.append(f"{len(rows)} units: " + ", ".join(f"{count} {verdict}" for verdict, count in counts.items()))
+    lines.append(f"{len(rows)} jobs: " + ", ".join(f"{count} {verdict}" for verdict, count in counts.items()))
     if args.out:
         with open(args.out, "w") as handle:
             handle.write("\n".join(lines) + "\n")
