@@ -24,9 +24,12 @@ class Stop(Exception):
     pass
 
 
+# The full command heads its log, and the terminal gets the tool and the log.
 def run(command, log, cwd=None, timeout=None):
-    print("+", " ".join(command), flush=True)
+    print("+", " ".join(command[:2]), "...", log, flush=True)
     with open(log, "w") as handle:
+        handle.write(" ".join(command) + "\n\n")
+        handle.flush()
         try:
             return subprocess.run(command, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout).returncode
         except subprocess.TimeoutExpired:
