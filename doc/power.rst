@@ -403,6 +403,187 @@ the gated registers seldom load, even on the product's use case. The
 equivalence check compares the netlist with the gated RTL, as it does for
 the RTL's gates today.
 
+Equivalence with release 1.2
+----------------------------
+
+Every gated register keeps its release 1.2 name and loads on each edge of
+its gate's clock, with the old enable (or a narrower one) on the gate. In
+functional mode release 2.0 must therefore behave exactly as release 1.2.
+We prove this unit by unit with the equivalence checker, which takes each
+of the kit's clock gates as the enable of the flops behind it.
+
+The checker reads RTL only as the reference. The design under test has to
+be a netlist, so each job synthesizes the gated unit (clock gates kept,
+registers kept by name and polarity) and proves that netlist twice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Reference
+     - Clock gates
+     - Inputs
+   * - release
+     - release 1.2's unit
+     - taken as enables
+     - ``scan_en`` held at 0, and ``scan_mode`` where it is a port
+   * - synthesis
+     - the gated unit's RTL
+     - kept as cells
+     - all free
+
+Both proofs share the netlist, so together they carry the gated RTL back to
+release 1.2. Each proof is sequential. Every state that the netlist can
+power up in must act as some state of the reference, which is what
+replacing one design by the other needs. A unit passes only when both
+proofs end with the checker's exit 0. A difference is ``not equivalent``,
+and no answer within the wall budget (``RTL_EQUIV_WALL_S``, 1800 s by
+default), a refused input or a crash is ``undecided``. ``make
+rtl-equivalence`` runs one job per unit and one for the whole block, which
+covers ``sdp_core``, ``tt_plane`` and ``main_pipe`` where ``scan_en`` only
+passes through, and fails listing every job that is not proved.
+
+Release 1.2 has no ``scan_en`` on its units, so a unit whose ports changed
+is read inside a wrapper with the gated unit's ports that leaves
+``scan_en`` open. The ``scan_mode`` input of release 1.2's ``csr`` and
+``cfg_shadow``, which their 24 gates took on SCE, is tied to 0 there.
+Release 1.2's RTL is rebuilt from the repository (ECO procedure, Sources).
+
+Results
+~~~~~~~
+
+Run E1 is ``make rtl-equivalence`` on the repository at ``d8d88ea``, where
+the gates take ``scan_en`` and no new gate is in yet. Run E2 is the same
+target on the gated RTL of commits ``98ff6e9`` (scaler), ``a5eaa8b``
+(fetch) and ``e297224`` (the other units) merged onto ``d8d88ea``. Both
+ran on 4 threads, E1 in 133 s and E2 in 107 s. Every job of both is
+equivalent. The table gives E2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job
+     - Gates
+     - Flops behind gates
+     - Flops
+     - Release proof (s)
+     - Synthesis proof (s)
+   * - ``tt_scale``
+     - 52
+     - 1,953
+     - 2,292
+     - 18
+     - 6
+   * - ``tt_fetch``
+     - 37
+     - 1,577
+     - 1,845
+     - 13
+     - 4
+   * - ``tt_fill``
+     - 16
+     - 512
+     - 838
+     - 1
+     - 1
+   * - ``mem_access``
+     - 1
+     - 32
+     - 35
+     - 0
+     - 0
+   * - ``region_check``
+     - 2
+     - 64
+     - 71
+     - 1
+     - 0
+   * - ``region_bank``
+     - 25
+     - 784
+     - 914
+     - 6
+     - 2
+   * - ``freeze_mon``
+     - 2
+     - 44
+     - 79
+     - 0
+     - 0
+   * - ``pix_in``
+     - 2
+     - 20
+     - 127
+     - 1
+     - 0
+   * - ``pix_out``
+     - 3
+     - 128
+     - 188
+     - 1
+     - 0
+   * - ``pix_fifo``
+     - 1
+     - 30
+     - 256
+     - 1
+     - 0
+   * - ``csr``
+     - 24
+     - 1,655
+     - 1,666
+     - 3
+     - 1
+   * - ``cfg_shadow``
+     - 2
+     - 2,444
+     - 2,454
+     - 6
+     - 1
+   * - ``mizar_sdp``
+     - 165
+     - 9,171
+     - 10,988
+     - 24
+     - 9
+
+In the block's netlist 9,171 flops sit behind a gate, against 4,072 behind
+release 1.2's 24 gates in E1.
+
+``make rtl-equivalence-bad`` proves a gated ``freeze_mon`` of the test cases
+and then the same file with the synchronous reset term (``!srst_n``) taken
+out of the repeat count gate's enable, which must be found not equivalent.
+In E1 the first was proved and the second differed at ``freeze_count[0]``
+within 1 s. E2's ``freeze_mon`` narrows its gates' enables, clearing a
+disabled monitor only while a register is not yet 0, and is proved as it
+stands. On E2's RTL we also ran four changed copies by hand:
+
+* ``!srst_n`` out of ``repeat_load`` or out of ``record_load`` of
+  ``freeze_mon``,
+* ``freeze_count != 4'd0`` narrowed to ``freeze_count > 4'd1`` in
+  ``repeat_load``,
+* ``restart`` out of ``set_load`` of ``tt_fetch``.
+
+Each was found not equivalent.
+
+Limits of the check
+~~~~~~~~~~~~~~~~~~~
+
+* Functional mode only. Shift and capture are left to the scan checks.
+* A gate is taken as an ideal enable. Glitches on the gated clock and the
+  latch's timing are left to timing. In the units with two clocks
+  (``pix_out``, ``pix_fifo``) and in the block the rule against pulses on
+  clocks and resets is off, as in the netlist equivalence.
+* Where release 1.2's unit holds an x (``tt_scale``, ``tt_fetch``,
+  ``pix_in``, ``pix_out``, ``csr`` and the block), the x may take any value
+  that serves.
+* The netlist in the chain is the unit's own synthesis, not the block's.
+  The block's netlist is proved against the RTL by the netlist equivalence,
+  as before.
+* Behind the wrapper the reference's boxes gain the wrapper's name and pair
+  by kind alone. That holds for one SRAM (``pix_fifo``) but not for several
+  of a kind, so a unit with several SRAMs must keep its ports.
+
 Estimated saving
 ----------------
 

@@ -64,6 +64,15 @@ build release 1.0 from that copy:
      - release 1.2, the repository's
      - the second ECO stage: ``6_eco`` with its netlist edit
 
+Release 2.0 is proved against release 1.2's RTL (power plan, Equivalence
+with release 1.2). That RTL is the repository's with ``release_1.2.patch``
+reversed, in ``build/mizar_sdp/release_1_2_sources``, so neither git
+history nor another checkout is needed. ``make release-1.2-patch``
+regenerates the patch from git after each RTL change, like ``make
+eco-patch``. ``make check-release-1.2`` compares the rebuilt tree with the
+RTL of commit ``70e80ab`` file by file, and fails where that commit is not
+in the clone's history.
+
 ``make check-base`` compares the rebuilt ``5_finish.def`` with the digest
 of release 1.0's in ``release_1.0.md5`` (run R12), and ``make check-eco1``
 the rebuilt ``6_eco.def`` with release 1.1's in ``release_1.1.md5`` (run
@@ -177,5 +186,11 @@ Targets
      - the rebuilt ``5_finish.def`` against release 1.0's, and its bad case
    * - ``make check-eco1``, ``make check-eco1-bad``
      - the rebuilt ``6_eco.def`` against release 1.1's, and its bad case
+   * - ``make release-1.2-patch``
+     - ``release_1.2.patch`` from git, against release 1.2
+   * - ``make release-1.2-rtl``
+     - release 1.2's RTL rebuilt from the patch
+   * - ``make check-release-1.2``, ``make check-release-1.2-bad``
+     - the rebuilt RTL against commit ``70e80ab``, and its bad case
    * - ``make check-flow-lib``, ``make check-flow-lib-bad``
      - the flow library names no part of the block, and its bad case

@@ -339,6 +339,7 @@ synthesis, layout, simulation and equivalence, which the tool notes in
 | `make ci-flow` | technology set-up, release 1.0's RTL, synthesis, floorplan and placement |
 | `make signoff` | release 1.0's layout, ECO 1 and ECO 2, GDS and views, the whole sign-off on release 1.2's layout, then the checks of releases 1.0 and 1.1, the own checks and their bad inputs, the ECO's equivalence, the comparison of the models with release 1.1's, the random regression over all 200 seeds, and the power and enable reports with their bad inputs (`RUN_NAME` names the run in them) |
 | `make eco`, `make eco2`, `make eco-equivalence`, `make eco-patch`, `make check-eco1` | the ECO stages of releases 1.1 and 1.2, the last one's equivalence, the RTL patch against release 1.0, and release 1.1's digest (`eco/README.rst`) |
+| `make rtl-equivalence`, `make rtl-equivalence-bad`, `make release-1.2-rtl`, `make release-1.2-patch`, `make check-release-1.2` | the gated units and the block proved against release 1.2's RTL, one job each, and the gate that must fail without its reset term (`doc/power.rst`); release 1.2's RTL rebuilt from `eco/release_1.2.patch`, the patch written again, and the rebuilt RTL against commit `70e80ab` |
 | `make views`, `make compare-models` | the hand-off views of release 1.2's layout, read back, and their timing tables against release 1.1's (`COMPARE_FINAL=5_finish` for release 1.0's) |
 | `make correlation-data`, `make fit-layer-rc`, `make correlation-diagnosis` | the per-layer fit and the correlation split (`doc/correlation.rst`) |
 | `make power-report`, `make power-report-bad`, `make power-corners`, `make power-timers`, `make power-doc` | the sign-off's power by class, clock and unit with its bad inputs, the same activity at each corner, the two timers on one flop, and the tables of `doc/power_breakdown.rst` |
