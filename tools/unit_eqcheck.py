@@ -15,8 +15,7 @@ SYNTH = os.environ.get("SYNTH", "gatesyn")
 EQUIV = os.environ.get("EQUIV", "eqcheck")
 EXITS = {0: "equivalent", 1: "not equivalent", 2: "undecided (no answer)", 3: "undecided (candidate refused)",
          4: "undecided (job refused)", 5: "undecided (the checker could not run)"}
-# The kit's gating cell sets the period only for sizing, so one period serves
-# every unit.
+# The period only sizes the cells, so the core clock's serves every unit.
 SYNTH_PERIOD_PS = 8333
 
 
