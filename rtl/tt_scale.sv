@@ -45,6 +45,19 @@ module tt_scale (
     DRAIN
   } gen_state_t;
 
+  localparam int SLOT_BITS = $bits(slot_t);
+
+  // CLOCK GATE SLICES
+  // Every gated group has its own slice size, the flops on one gate. A gate drives up to 8 flops
+  // directly, or a one-level tree of up to 8 leaf buffers for 64.
+  function automatic int gates(int flops, int slice);
+    return (flops + slice - 1) / slice;
+  endfunction
+
+  function automatic int slice_top(int s, int slice, int flops);
+    return ((s + 1) * slice < flops ? (s + 1) * slice : flops) - 1;
+  endfunction
+
   // LINE CONTEXT OF THE BUFFER BEING READ
   slot_t [7:0]        ctx;
   logic [7:0][2:0]    ctx_k;
@@ -141,16 +154,49 @@ module tt_scale (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (swap) begin
-      for (int i = 0; i < 8; i++) begin
-        ctx[i] <= '{x0: w_x0[i], last: w_last[i], step: w_step[i], tmax: w_tmax[i], n: w_n[i],
-                    first0: w_first0[i], first1: w_first1[i]};
-      end
-      ctx_k <= w_k;
-      ctx_width_m1 <= w_width_m1;
-      ctx_line0 <= w_line0;
+  // LINE CONTEXT
+  // The slices run over ctx, ctx_k, ctx_width_m1 and ctx_line0 in that order, so that a slice can
+  // take the end of one register and the start of the next.
+  localparam int CTX_SLICE = 64;
+  localparam int CTX_FLOPS = 8 * SLOT_BITS + 24 + 11 + 1;
+
+  logic                                  ctx_load;
+  logic [gates(CTX_FLOPS, CTX_SLICE)-1:0] ctx_clock;
+  slot_t [7:0]                           ctx_next;
+
+  assign ctx_load = swap;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      ctx_next[i] = '{x0: w_x0[i], last: w_last[i], step: w_step[i], tmax: w_tmax[i], n: w_n[i],
+                      first0: w_first0[i], first1: w_first1[i]};
     end
+  end
+
+  for (genvar s = 0; s < gates(CTX_FLOPS, CTX_SLICE); s++) begin : g_ctx_slice
+    clock_gate u_gate (.clk (clk), .enable (ctx_load), .scan_en (scan_en), .gclk (ctx_clock[s]));
+  end
+
+  for (genvar b = 0; b < 8 * SLOT_BITS; b++) begin : g_ctx_bit
+    always_ff @(posedge ctx_clock[b / CTX_SLICE]) begin
+      ctx[b / SLOT_BITS][b % SLOT_BITS] <= ctx_next[b / SLOT_BITS][b % SLOT_BITS];
+    end
+  end
+
+  for (genvar b = 0; b < 24; b++) begin : g_ctx_k_bit
+    always_ff @(posedge ctx_clock[(8 * SLOT_BITS + b) / CTX_SLICE]) begin
+      ctx_k[b / 3][b % 3] <= w_k[b / 3][b % 3];
+    end
+  end
+
+  for (genvar b = 0; b < 11; b++) begin : g_ctx_width_bit
+    always_ff @(posedge ctx_clock[(8 * SLOT_BITS + 24 + b) / CTX_SLICE]) begin
+      ctx_width_m1[b] <= w_width_m1[b];
+    end
+  end
+
+  always_ff @(posedge ctx_clock[(CTX_FLOPS - 1) / CTX_SLICE]) begin
+    ctx_line0 <= w_line0;
   end
 
   // READER
@@ -196,9 +242,28 @@ module tt_scale (
   assign tf_push = rd_valid[2];
   assign tf_head = tf_mem[tf_rp];
 
-  always_ff @(posedge clk) begin
-    if (tf_push) begin
-      tf_mem[tf_wp] <= rd_buf[2] ? lb_q1 : lb_q0;
+  // One gate per word, on its write select.
+  localparam int TF_SLICE = 64;
+
+  logic [7:0]  tf_write;
+  logic [31:0] tf_entry;
+
+  assign tf_entry = rd_buf[2] ? lb_q1 : lb_q0;
+
+  for (genvar w = 0; w < 8; w++) begin : g_tf_word
+    assign tf_write[w] = tf_push && (tf_wp == 3'(w));
+
+    for (genvar s = 0; s < gates(32, TF_SLICE); s++) begin : g_slice
+      localparam int LOW = s * TF_SLICE;
+      localparam int HIGH = slice_top(s, TF_SLICE, 32);
+
+      logic clock;
+
+      clock_gate u_gate (.clk (clk), .enable (tf_write[w]), .scan_en (scan_en), .gclk (clock));
+
+      always_ff @(posedge clock) begin
+        tf_mem[w][HIGH:LOW] <= tf_entry[HIGH:LOW];
+      end
     end
   end
 
@@ -405,9 +470,23 @@ module tt_scale (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (nx_load) begin
-      nx <= nx_from_line ? ctx[0] : slot_next;
+  // NEXT WINDOW
+  localparam int NX_SLICE = 64;
+
+  slot_t nx_next;
+
+  assign nx_next = nx_from_line ? ctx[0] : slot_next;
+
+  for (genvar s = 0; s < gates(SLOT_BITS, NX_SLICE); s++) begin : g_nx_slice
+    localparam int LOW = s * NX_SLICE;
+    localparam int HIGH = slice_top(s, NX_SLICE, SLOT_BITS);
+
+    logic clock;
+
+    clock_gate u_gate (.clk (clk), .enable (nx_load), .scan_en (scan_en), .gclk (clock));
+
+    always_ff @(posedge clock) begin
+      nx[HIGH:LOW] <= nx_next[HIGH:LOW];
     end
   end
 
@@ -464,9 +543,28 @@ module tt_scale (
   assign passes_next = passes + {1'b0, skip} - {1'b0, pass_end};
   assign one_next = skip || (one && !one_end);
 
-  always_ff @(posedge clk) begin
-    if (pv[3]) begin
-      q_mem[q_wp] <= {pe[3], q_pixel};
+  // One gate per word, on its write select.
+  localparam int Q_SLICE = 64;
+
+  logic [15:0] q_write;
+  logic [32:0] q_entry;
+
+  assign q_entry = {pe[3], q_pixel};
+
+  for (genvar w = 0; w < 16; w++) begin : g_q_word
+    assign q_write[w] = pv[3] && (q_wp == 4'(w));
+
+    for (genvar s = 0; s < gates(33, Q_SLICE); s++) begin : g_slice
+      localparam int LOW = s * Q_SLICE;
+      localparam int HIGH = slice_top(s, Q_SLICE, 33);
+
+      logic clock;
+
+      clock_gate u_gate (.clk (clk), .enable (q_write[w]), .scan_en (scan_en), .gclk (clock));
+
+      always_ff @(posedge clock) begin
+        q_mem[w][HIGH:LOW] <= q_entry[HIGH:LOW];
+      end
     end
   end
 
