@@ -369,19 +369,12 @@ module tt_scale (
     if (!rst_n) begin
       gstate <= WAIT;
       gbuf <= 1'b1;
-      x <= 11'd0;
-      width_m1 <= 11'd0;
-      line0 <= 1'b0;
       drop <= 2'd0;
       abort <= 1'b0;
       cut <= 2'd0;
       nx_slot <= 3'd0;
       nx_valid <= 1'b0;
       in_win <= 1'b0;
-      cur_n <= 6'd0;
-      u <= 16'd0;
-      tcur <= 6'd0;
-      drain <= 6'd0;
     end else if (restart) begin
       gstate <= WAIT;
       gbuf <= 1'b1;
@@ -390,14 +383,10 @@ module tt_scale (
       cut <= {1'b0, restart_at_2 && tt_skip_line};
       nx_valid <= 1'b0;
       in_win <= 1'b0;
-      drain <= 6'd0;
     end else begin
       if (line_begin) begin
         gstate <= RUN;
         gbuf <= rbuf;
-        x <= 11'd0;
-        width_m1 <= ctx_width_m1;
-        line0 <= ctx_line0;
         nx_slot <= 3'd0;
         nx_valid <= ctx_count != 4'd0;
         in_win <= 1'b0;
@@ -405,14 +394,6 @@ module tt_scale (
       end else if (nx_step_on) begin
         nx_slot <= slot_next_index;
         nx_valid <= slot_next_valid;
-      end
-
-      if ((gstate == DRAIN) && (drain == 6'd0) && nx_valid) begin
-        drain <= nx.n;
-      end else if (go && here && (win_end || line_end)) begin
-        drain <= left;
-      end else if (tf_pop && !go) begin
-        drain <= drain - 6'd1;
       end
 
       if ((gstate == DRAIN) && (drain == 6'd0) && !nx_valid) begin
@@ -435,16 +416,6 @@ module tt_scale (
       end
 
       if (go) begin
-        if (start) begin
-          u <= {7'd0, nx.step};
-          tcur <= 6'd0;
-        end else begin
-          u <= u + {7'd0, cur_step};
-          tcur <= tnew;
-        end
-        cur_n <= left;
-        pa <= pa_d;
-        pb <= pb_d;
         if (win_end || line_end) begin
           in_win <= 1'b0;
         end else if (start) begin
@@ -455,18 +426,211 @@ module tt_scale (
           if (!line_begin) begin
             gstate <= more ? DRAIN : WAIT;
           end
-        end else begin
-          x <= x + 11'd1;
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (go_base && start) begin
-      cur_last <= nx.last;
-      cur_step <= nx.step;
-      cur_tmax <= nx.tmax;
+  // LINE SETTINGS
+  // line0 first, then width_m1
+  localparam int LINE_SLICE = 64;
+
+  logic                           line_load;
+  logic [gates(12, LINE_SLICE)-1:0] line_clock;
+
+  assign line_load = line_begin && !restart;
+
+  for (genvar s = 0; s < gates(12, LINE_SLICE); s++) begin : g_line_slice
+    clock_gate u_gate (.clk (clk), .enable (line_load), .scan_en (scan_en), .gclk (line_clock[s]));
+  end
+
+  always_ff @(posedge line_clock[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      line0 <= 1'b0;
+    end else begin
+      line0 <= ctx_line0;
+    end
+  end
+
+  for (genvar b = 0; b < 11; b++) begin : g_width_bit
+    always_ff @(posedge line_clock[(1 + b) / LINE_SLICE] or negedge rst_n) begin
+      if (!rst_n) begin
+        width_m1[b] <= 1'b0;
+      end else begin
+        width_m1[b] <= ctx_width_m1[b];
+      end
+    end
+  end
+
+  // PIXEL COUNT
+  // x counts on every pixel but a line's last and restarts at a line's beginning.
+  localparam int X_SLICE = 64;
+
+  logic        x_load;
+  logic [10:0] x_next;
+
+  assign x_load = !restart && (line_begin || (go && !line_end));
+  assign x_next = line_begin ? 11'd0 : x + 11'd1;
+
+  for (genvar s = 0; s < gates(11, X_SLICE); s++) begin : g_x_slice
+    localparam int LOW = s * X_SLICE;
+    localparam int HIGH = slice_top(s, X_SLICE, 11);
+
+    logic clock;
+
+    clock_gate u_gate (.clk (clk), .enable (x_load), .scan_en (scan_en), .gclk (clock));
+
+    always_ff @(posedge clock or negedge rst_n) begin
+      if (!rst_n) begin
+        x[HIGH:LOW] <= '0;
+      end else begin
+        x[HIGH:LOW] <= x_next[HIGH:LOW];
+      end
+    end
+  end
+
+  // DRAIN COUNT
+  localparam int DRAIN_SLICE = 8;
+
+  logic       drain_reload;
+  logic       window_done;
+  logic       drain_step;
+  logic       drain_load;
+  logic [5:0] drain_next;
+
+  assign drain_reload = (gstate == DRAIN) && (drain == 6'd0) && nx_valid;
+  assign window_done = go && here && (win_end || line_end);
+  assign drain_step = tf_pop && !go;
+  assign drain_load = restart || drain_reload || window_done || drain_step;
+
+  always_comb begin
+    if (restart) begin
+      drain_next = 6'd0;
+    end else if (drain_reload) begin
+      drain_next = nx.n;
+    end else if (window_done) begin
+      drain_next = left;
+    end else begin
+      drain_next = drain - 6'd1;
+    end
+  end
+
+  for (genvar s = 0; s < gates(6, DRAIN_SLICE); s++) begin : g_drain_slice
+    localparam int LOW = s * DRAIN_SLICE;
+    localparam int HIGH = slice_top(s, DRAIN_SLICE, 6);
+
+    logic clock;
+
+    clock_gate u_gate (.clk (clk), .enable (drain_load), .scan_en (scan_en), .gclk (clock));
+
+    always_ff @(posedge clock or negedge rst_n) begin
+      if (!rst_n) begin
+        drain[HIGH:LOW] <= '0;
+      end else begin
+        drain[HIGH:LOW] <= drain_next[HIGH:LOW];
+      end
+    end
+  end
+
+  // WINDOW STEP
+  // cur_n, then tcur, then u
+  localparam int STEP_SLICE = 64;
+
+  logic                           step_load;
+  logic [gates(28, STEP_SLICE)-1:0] step_clock;
+  logic [15:0]                    u_next;
+  logic [5:0]                     tcur_next;
+
+  assign step_load = go && !restart;
+  assign u_next = start ? {7'd0, nx.step} : (u + {7'd0, cur_step});
+  assign tcur_next = start ? 6'd0 : tnew;
+
+  for (genvar s = 0; s < gates(28, STEP_SLICE); s++) begin : g_step_slice
+    clock_gate u_gate (.clk (clk), .enable (step_load), .scan_en (scan_en), .gclk (step_clock[s]));
+  end
+
+  for (genvar b = 0; b < 6; b++) begin : g_cur_n_bit
+    always_ff @(posedge step_clock[b / STEP_SLICE] or negedge rst_n) begin
+      if (!rst_n) begin
+        cur_n[b] <= 1'b0;
+      end else begin
+        cur_n[b] <= left[b];
+      end
+    end
+  end
+
+  for (genvar b = 0; b < 6; b++) begin : g_tcur_bit
+    always_ff @(posedge step_clock[(6 + b) / STEP_SLICE] or negedge rst_n) begin
+      if (!rst_n) begin
+        tcur[b] <= 1'b0;
+      end else begin
+        tcur[b] <= tcur_next[b];
+      end
+    end
+  end
+
+  for (genvar b = 0; b < 16; b++) begin : g_u_bit
+    always_ff @(posedge step_clock[(12 + b) / STEP_SLICE] or negedge rst_n) begin
+      if (!rst_n) begin
+        u[b] <= 1'b0;
+      end else begin
+        u[b] <= u_next[b];
+      end
+    end
+  end
+
+  // TEXEL PAIR
+  // pa, then pb. They load at a window start and where the texel position advances, and hold
+  // otherwise, so the gate opens only then.
+  localparam int PAIR_SLICE = 64;
+
+  logic                           pair_load;
+  logic [gates(64, PAIR_SLICE)-1:0] pair_clock;
+
+  assign pair_load = go && (start || adv) && !restart;
+
+  for (genvar s = 0; s < gates(64, PAIR_SLICE); s++) begin : g_pair_slice
+    clock_gate u_gate (.clk (clk), .enable (pair_load), .scan_en (scan_en), .gclk (pair_clock[s]));
+  end
+
+  for (genvar b = 0; b < 32; b++) begin : g_pair_bit
+    always_ff @(posedge pair_clock[b / PAIR_SLICE]) begin
+      pa[b] <= pa_d[b];
+    end
+
+    always_ff @(posedge pair_clock[(32 + b) / PAIR_SLICE]) begin
+      pb[b] <= pb_d[b];
+    end
+  end
+
+  // WINDOW IN PROGRESS
+  // cur_last, then cur_step, then cur_tmax
+  localparam int WINDOW_SLICE = 64;
+
+  logic                             window_load;
+  logic [gates(26, WINDOW_SLICE)-1:0] window_clock;
+
+  assign window_load = go_base && start;
+
+  for (genvar s = 0; s < gates(26, WINDOW_SLICE); s++) begin : g_window_slice
+    clock_gate u_gate (.clk (clk), .enable (window_load), .scan_en (scan_en), .gclk (window_clock[s]));
+  end
+
+  for (genvar b = 0; b < 11; b++) begin : g_cur_last_bit
+    always_ff @(posedge window_clock[b / WINDOW_SLICE]) begin
+      cur_last[b] <= nx.last[b];
+    end
+  end
+
+  for (genvar b = 0; b < 9; b++) begin : g_cur_step_bit
+    always_ff @(posedge window_clock[(11 + b) / WINDOW_SLICE]) begin
+      cur_step[b] <= nx.step[b];
+    end
+  end
+
+  for (genvar b = 0; b < 6; b++) begin : g_cur_tmax_bit
+    always_ff @(posedge window_clock[(20 + b) / WINDOW_SLICE]) begin
+      cur_tmax[b] <= nx.tmax[b];
     end
   end
 
