@@ -141,16 +141,35 @@ module tt_scale (
   assign gen_free = (gbuf == rbuf) && !nx_valid;
   assign swap = rd_done && fill_done && gen_free && !restart;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // ctx_count, then rbuf
+  localparam int BUFFER_SLICE = 8;
+
+  logic                             buffer_load;
+  logic [gates(5, BUFFER_SLICE)-1:0] buffer_clock;
+  logic [3:0]                       ctx_count_next;
+
+  assign buffer_load = restart || swap;
+  assign ctx_count_next = restart ? 4'd0 : w_count;
+
+  for (genvar s = 0; s < gates(5, BUFFER_SLICE); s++) begin : g_buffer_slice
+    clock_gate u_gate (.clk (clk), .enable (buffer_load), .scan_en (scan_en), .gclk (buffer_clock[s]));
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_ctx_count_bit
+    always_ff @(posedge buffer_clock[b / BUFFER_SLICE] or negedge rst_n) begin
+      if (!rst_n) begin
+        ctx_count[b] <= 1'b0;
+      end else begin
+        ctx_count[b] <= ctx_count_next[b];
+      end
+    end
+  end
+
+  always_ff @(posedge buffer_clock[4 / BUFFER_SLICE] or negedge rst_n) begin
     if (!rst_n) begin
       rbuf <= 1'b1;
-      ctx_count <= 4'd0;
-    end else if (restart) begin
-      rbuf <= 1'b1;
-      ctx_count <= 4'd0;
-    end else if (swap) begin
-      rbuf <= !rbuf;
-      ctx_count <= w_count;
+    end else begin
+      rbuf <= restart || !rbuf;
     end
   end
 
@@ -207,28 +226,70 @@ module tt_scale (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rd_slot <= 4'd0;
-      rd_entry <= 6'd2;
       rd_valid <= 2'd0;
       rd_buf <= 2'd0;
     end else begin
       rd_valid <= {rd_valid[1], rd_issue && !restart};
       rd_buf <= {rd_buf[1], rbuf};
-      if (restart || swap) begin
-        rd_slot <= 4'd0;
-        rd_entry <= 6'd2;
-      end else if (!rd_done && (rd_n == 6'd0)) begin
-        rd_slot <= rd_slot + 4'd1;
-      end else if (rd_issue) begin
-        if (rd_entry == (rd_n + 6'd1)) begin
-          rd_slot <= rd_slot + 4'd1;
-          rd_entry <= 6'd2;
-        end else begin
-          rd_entry <= rd_entry + 6'd1;
-        end
-      end
       if (restart) begin
         rd_valid <= 2'd0;
+      end
+    end
+  end
+
+  // READ POSITION
+  // A slot without entries is passed over, and a slot's last entry moves the reader on. rd_issue
+  // never comes with an empty slot, so the two loads of rd_slot do not meet.
+  localparam int RD_SLOT_SLICE = 8;
+  localparam int RD_ENTRY_SLICE = 8;
+
+  logic       rd_clear;
+  logic       rd_skip;
+  logic       rd_last;
+  logic       rd_slot_load;
+  logic       rd_entry_load;
+  logic [3:0] rd_slot_next;
+  logic [5:0] rd_entry_next;
+
+  assign rd_clear = restart || swap;
+  assign rd_skip = !rd_done && (rd_n == 6'd0);
+  assign rd_last = rd_entry == (rd_n + 6'd1);
+  assign rd_slot_load = rd_clear || rd_skip || (rd_issue && rd_last);
+  assign rd_entry_load = rd_clear || rd_issue;
+  assign rd_slot_next = rd_clear ? 4'd0 : (rd_slot + 4'd1);
+  assign rd_entry_next = (rd_clear || rd_last) ? 6'd2 : (rd_entry + 6'd1);
+
+  for (genvar s = 0; s < gates(4, RD_SLOT_SLICE); s++) begin : g_rd_slot_slice
+    localparam int LOW = s * RD_SLOT_SLICE;
+    localparam int HIGH = slice_top(s, RD_SLOT_SLICE, 4);
+
+    logic clock;
+
+    clock_gate u_gate (.clk (clk), .enable (rd_slot_load), .scan_en (scan_en), .gclk (clock));
+
+    always_ff @(posedge clock or negedge rst_n) begin
+      if (!rst_n) begin
+        rd_slot[HIGH:LOW] <= '0;
+      end else begin
+        rd_slot[HIGH:LOW] <= rd_slot_next[HIGH:LOW];
+      end
+    end
+  end
+
+  for (genvar s = 0; s < gates(6, RD_ENTRY_SLICE); s++) begin : g_rd_entry_slice
+    localparam int LOW = s * RD_ENTRY_SLICE;
+    localparam int HIGH = slice_top(s, RD_ENTRY_SLICE, 6);
+    localparam logic [5:0] FIRST = 6'd2;
+
+    logic clock;
+
+    clock_gate u_gate (.clk (clk), .enable (rd_entry_load), .scan_en (scan_en), .gclk (clock));
+
+    always_ff @(posedge clock or negedge rst_n) begin
+      if (!rst_n) begin
+        rd_entry[HIGH:LOW] <= FIRST[HIGH:LOW];
+      end else begin
+        rd_entry[HIGH:LOW] <= rd_entry_next[HIGH:LOW];
       end
     end
   end
@@ -734,8 +795,6 @@ module tt_scale (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      q_wp <= 4'd0;
-      q_rp <= 4'd0;
       q_count <= 5'd0;
       occ <= 5'd0;
       eol_count <= 5'd0;
@@ -743,8 +802,6 @@ module tt_scale (
       passes <= 2'd0;
       one <= 1'b0;
     end else if (restart) begin
-      q_wp <= 4'd0;
-      q_rp <= 4'd0;
       q_count <= 5'd0;
       occ <= 5'd0;
       eol_count <= 5'd0;
@@ -752,18 +809,60 @@ module tt_scale (
       passes <= 2'd0;
       one <= 1'b0;
     end else begin
-      if (pv[3]) begin
-        q_wp <= q_wp + 4'd1;
-      end
-      if (q_pop) begin
-        q_rp <= q_rp + 4'd1;
-      end
       q_count <= q_count + {4'd0, pv[3]} - {4'd0, q_pop};
       occ <= occ + {4'd0, emit} - {4'd0, q_pop};
       eol_count <= eol_count + {4'd0, emit && line_end} - {4'd0, q_pop && head_eol};
       passes <= passes_next;
       one <= one_next;
       discard <= (passes_next != 2'd0) || one_next;
+    end
+  end
+
+  // QUEUE POINTERS
+  localparam int Q_WP_SLICE = 8;
+  localparam int Q_RP_SLICE = 8;
+
+  logic       q_wp_load;
+  logic       q_rp_load;
+  logic [3:0] q_wp_next;
+  logic [3:0] q_rp_next;
+
+  assign q_wp_load = restart || pv[3];
+  assign q_rp_load = restart || q_pop;
+  assign q_wp_next = restart ? 4'd0 : (q_wp + 4'd1);
+  assign q_rp_next = restart ? 4'd0 : (q_rp + 4'd1);
+
+  for (genvar s = 0; s < gates(4, Q_WP_SLICE); s++) begin : g_q_wp_slice
+    localparam int LOW = s * Q_WP_SLICE;
+    localparam int HIGH = slice_top(s, Q_WP_SLICE, 4);
+
+    logic clock;
+
+    clock_gate u_gate (.clk (clk), .enable (q_wp_load), .scan_en (scan_en), .gclk (clock));
+
+    always_ff @(posedge clock or negedge rst_n) begin
+      if (!rst_n) begin
+        q_wp[HIGH:LOW] <= '0;
+      end else begin
+        q_wp[HIGH:LOW] <= q_wp_next[HIGH:LOW];
+      end
+    end
+  end
+
+  for (genvar s = 0; s < gates(4, Q_RP_SLICE); s++) begin : g_q_rp_slice
+    localparam int LOW = s * Q_RP_SLICE;
+    localparam int HIGH = slice_top(s, Q_RP_SLICE, 4);
+
+    logic clock;
+
+    clock_gate u_gate (.clk (clk), .enable (q_rp_load), .scan_en (scan_en), .gclk (clock));
+
+    always_ff @(posedge clock or negedge rst_n) begin
+      if (!rst_n) begin
+        q_rp[HIGH:LOW] <= '0;
+      end else begin
+        q_rp[HIGH:LOW] <= q_rp_next[HIGH:LOW];
+      end
     end
   end
 
