@@ -143,19 +143,21 @@ module tt_scale (
 
   // ctx_count, then rbuf
   localparam int BUFFER_SLICE = 8;
+  localparam int BUFFER_FLOPS = $bits(ctx_count) + 1;
+  localparam int BUFFER_GATES = gates(BUFFER_FLOPS, BUFFER_SLICE);
 
-  logic                             buffer_load;
-  logic [gates(5, BUFFER_SLICE)-1:0] buffer_clock;
-  logic [3:0]                       ctx_count_next;
+  logic                    buffer_load;
+  logic [BUFFER_GATES-1:0] buffer_clock;
+  logic [3:0]              ctx_count_next;
 
   assign buffer_load = restart || swap;
   assign ctx_count_next = restart ? 4'd0 : w_count;
 
-  for (genvar s = 0; s < gates(5, BUFFER_SLICE); s++) begin : g_buffer_slice
+  for (genvar s = 0; s < BUFFER_GATES; s++) begin : g_buffer_slice
     clock_gate u_gate (.clk (clk), .enable (buffer_load), .scan_en (scan_en), .gclk (buffer_clock[s]));
   end
 
-  for (genvar b = 0; b < 4; b++) begin : g_ctx_count_bit
+  for (genvar b = 0; b < $bits(ctx_count); b++) begin : g_ctx_count_bit
     always_ff @(posedge buffer_clock[b / BUFFER_SLICE] or negedge rst_n) begin
       if (!rst_n) begin
         ctx_count[b] <= 1'b0;
@@ -165,7 +167,7 @@ module tt_scale (
     end
   end
 
-  always_ff @(posedge buffer_clock[4 / BUFFER_SLICE] or negedge rst_n) begin
+  always_ff @(posedge buffer_clock[(BUFFER_FLOPS - 1) / BUFFER_SLICE] or negedge rst_n) begin
     if (!rst_n) begin
       rbuf <= 1'b1;
     end else begin
@@ -177,11 +179,12 @@ module tt_scale (
   // The slices run over ctx, ctx_k, ctx_width_m1 and ctx_line0 in that order, so that a slice can
   // take the end of one register and the start of the next.
   localparam int CTX_SLICE = 64;
-  localparam int CTX_FLOPS = 8 * SLOT_BITS + 24 + 11 + 1;
+  localparam int CTX_FLOPS = $bits(ctx) + $bits(ctx_k) + $bits(ctx_width_m1) + 1;
+  localparam int CTX_GATES = gates(CTX_FLOPS, CTX_SLICE);
 
-  logic                                  ctx_load;
-  logic [gates(CTX_FLOPS, CTX_SLICE)-1:0] ctx_clock;
-  slot_t [7:0]                           ctx_next;
+  logic                 ctx_load;
+  logic [CTX_GATES-1:0] ctx_clock;
+  slot_t [7:0]          ctx_next;
 
   assign ctx_load = swap;
 
@@ -192,24 +195,24 @@ module tt_scale (
     end
   end
 
-  for (genvar s = 0; s < gates(CTX_FLOPS, CTX_SLICE); s++) begin : g_ctx_slice
+  for (genvar s = 0; s < CTX_GATES; s++) begin : g_ctx_slice
     clock_gate u_gate (.clk (clk), .enable (ctx_load), .scan_en (scan_en), .gclk (ctx_clock[s]));
   end
 
-  for (genvar b = 0; b < 8 * SLOT_BITS; b++) begin : g_ctx_bit
+  for (genvar b = 0; b < $bits(ctx); b++) begin : g_ctx_bit
     always_ff @(posedge ctx_clock[b / CTX_SLICE]) begin
       ctx[b / SLOT_BITS][b % SLOT_BITS] <= ctx_next[b / SLOT_BITS][b % SLOT_BITS];
     end
   end
 
-  for (genvar b = 0; b < 24; b++) begin : g_ctx_k_bit
-    always_ff @(posedge ctx_clock[(8 * SLOT_BITS + b) / CTX_SLICE]) begin
+  for (genvar b = 0; b < $bits(ctx_k); b++) begin : g_ctx_k_bit
+    always_ff @(posedge ctx_clock[($bits(ctx) + b) / CTX_SLICE]) begin
       ctx_k[b / 3][b % 3] <= w_k[b / 3][b % 3];
     end
   end
 
-  for (genvar b = 0; b < 11; b++) begin : g_ctx_width_bit
-    always_ff @(posedge ctx_clock[(8 * SLOT_BITS + 24 + b) / CTX_SLICE]) begin
+  for (genvar b = 0; b < $bits(ctx_width_m1); b++) begin : g_ctx_width_bit
+    always_ff @(posedge ctx_clock[($bits(ctx) + $bits(ctx_k) + b) / CTX_SLICE]) begin
       ctx_width_m1[b] <= w_width_m1[b];
     end
   end
@@ -259,9 +262,9 @@ module tt_scale (
   assign rd_slot_next = rd_clear ? 4'd0 : (rd_slot + 4'd1);
   assign rd_entry_next = (rd_clear || rd_last) ? 6'd2 : (rd_entry + 6'd1);
 
-  for (genvar s = 0; s < gates(4, RD_SLOT_SLICE); s++) begin : g_rd_slot_slice
+  for (genvar s = 0; s < gates($bits(rd_slot), RD_SLOT_SLICE); s++) begin : g_rd_slot_slice
     localparam int LOW = s * RD_SLOT_SLICE;
-    localparam int HIGH = slice_top(s, RD_SLOT_SLICE, 4);
+    localparam int HIGH = slice_top(s, RD_SLOT_SLICE, $bits(rd_slot));
 
     logic clock;
 
@@ -276,9 +279,9 @@ module tt_scale (
     end
   end
 
-  for (genvar s = 0; s < gates(6, RD_ENTRY_SLICE); s++) begin : g_rd_entry_slice
+  for (genvar s = 0; s < gates($bits(rd_entry), RD_ENTRY_SLICE); s++) begin : g_rd_entry_slice
     localparam int LOW = s * RD_ENTRY_SLICE;
-    localparam int HIGH = slice_top(s, RD_ENTRY_SLICE, 6);
+    localparam int HIGH = slice_top(s, RD_ENTRY_SLICE, $bits(rd_entry));
     localparam logic [5:0] FIRST = 6'd2;
 
     logic clock;
@@ -314,9 +317,9 @@ module tt_scale (
   for (genvar w = 0; w < 8; w++) begin : g_tf_word
     assign tf_write[w] = tf_push && (tf_wp == 3'(w));
 
-    for (genvar s = 0; s < gates(32, TF_SLICE); s++) begin : g_slice
+    for (genvar s = 0; s < gates($bits(tf_entry), TF_SLICE); s++) begin : g_slice
       localparam int LOW = s * TF_SLICE;
-      localparam int HIGH = slice_top(s, TF_SLICE, 32);
+      localparam int HIGH = slice_top(s, TF_SLICE, $bits(tf_entry));
 
       logic clock;
 
@@ -495,13 +498,15 @@ module tt_scale (
   // LINE SETTINGS
   // line0 first, then width_m1
   localparam int LINE_SLICE = 64;
+  localparam int LINE_FLOPS = 1 + $bits(width_m1);
+  localparam int LINE_GATES = gates(LINE_FLOPS, LINE_SLICE);
 
-  logic                           line_load;
-  logic [gates(12, LINE_SLICE)-1:0] line_clock;
+  logic                  line_load;
+  logic [LINE_GATES-1:0] line_clock;
 
   assign line_load = line_begin && !restart;
 
-  for (genvar s = 0; s < gates(12, LINE_SLICE); s++) begin : g_line_slice
+  for (genvar s = 0; s < LINE_GATES; s++) begin : g_line_slice
     clock_gate u_gate (.clk (clk), .enable (line_load), .scan_en (scan_en), .gclk (line_clock[s]));
   end
 
@@ -513,7 +518,7 @@ module tt_scale (
     end
   end
 
-  for (genvar b = 0; b < 11; b++) begin : g_width_bit
+  for (genvar b = 0; b < $bits(width_m1); b++) begin : g_width_bit
     always_ff @(posedge line_clock[(1 + b) / LINE_SLICE] or negedge rst_n) begin
       if (!rst_n) begin
         width_m1[b] <= 1'b0;
@@ -533,9 +538,9 @@ module tt_scale (
   assign x_load = !restart && (line_begin || (go && !line_end));
   assign x_next = line_begin ? 11'd0 : x + 11'd1;
 
-  for (genvar s = 0; s < gates(11, X_SLICE); s++) begin : g_x_slice
+  for (genvar s = 0; s < gates($bits(x), X_SLICE); s++) begin : g_x_slice
     localparam int LOW = s * X_SLICE;
-    localparam int HIGH = slice_top(s, X_SLICE, 11);
+    localparam int HIGH = slice_top(s, X_SLICE, $bits(x));
 
     logic clock;
 
@@ -576,9 +581,9 @@ module tt_scale (
     end
   end
 
-  for (genvar s = 0; s < gates(6, DRAIN_SLICE); s++) begin : g_drain_slice
+  for (genvar s = 0; s < gates($bits(drain), DRAIN_SLICE); s++) begin : g_drain_slice
     localparam int LOW = s * DRAIN_SLICE;
-    localparam int HIGH = slice_top(s, DRAIN_SLICE, 6);
+    localparam int HIGH = slice_top(s, DRAIN_SLICE, $bits(drain));
 
     logic clock;
 
@@ -596,21 +601,23 @@ module tt_scale (
   // WINDOW STEP
   // cur_n, then tcur, then u
   localparam int STEP_SLICE = 64;
+  localparam int STEP_FLOPS = $bits(cur_n) + $bits(tcur) + $bits(u);
+  localparam int STEP_GATES = gates(STEP_FLOPS, STEP_SLICE);
 
-  logic                           step_load;
-  logic [gates(28, STEP_SLICE)-1:0] step_clock;
-  logic [15:0]                    u_next;
-  logic [5:0]                     tcur_next;
+  logic                  step_load;
+  logic [STEP_GATES-1:0] step_clock;
+  logic [15:0]           u_next;
+  logic [5:0]            tcur_next;
 
   assign step_load = go && !restart;
   assign u_next = start ? {7'd0, nx.step} : (u + {7'd0, cur_step});
   assign tcur_next = start ? 6'd0 : tnew;
 
-  for (genvar s = 0; s < gates(28, STEP_SLICE); s++) begin : g_step_slice
+  for (genvar s = 0; s < STEP_GATES; s++) begin : g_step_slice
     clock_gate u_gate (.clk (clk), .enable (step_load), .scan_en (scan_en), .gclk (step_clock[s]));
   end
 
-  for (genvar b = 0; b < 6; b++) begin : g_cur_n_bit
+  for (genvar b = 0; b < $bits(cur_n); b++) begin : g_cur_n_bit
     always_ff @(posedge step_clock[b / STEP_SLICE] or negedge rst_n) begin
       if (!rst_n) begin
         cur_n[b] <= 1'b0;
@@ -620,8 +627,8 @@ module tt_scale (
     end
   end
 
-  for (genvar b = 0; b < 6; b++) begin : g_tcur_bit
-    always_ff @(posedge step_clock[(6 + b) / STEP_SLICE] or negedge rst_n) begin
+  for (genvar b = 0; b < $bits(tcur); b++) begin : g_tcur_bit
+    always_ff @(posedge step_clock[($bits(cur_n) + b) / STEP_SLICE] or negedge rst_n) begin
       if (!rst_n) begin
         tcur[b] <= 1'b0;
       end else begin
@@ -630,8 +637,8 @@ module tt_scale (
     end
   end
 
-  for (genvar b = 0; b < 16; b++) begin : g_u_bit
-    always_ff @(posedge step_clock[(12 + b) / STEP_SLICE] or negedge rst_n) begin
+  for (genvar b = 0; b < $bits(u); b++) begin : g_u_bit
+    always_ff @(posedge step_clock[($bits(cur_n) + $bits(tcur) + b) / STEP_SLICE] or negedge rst_n) begin
       if (!rst_n) begin
         u[b] <= 1'b0;
       end else begin
@@ -644,22 +651,24 @@ module tt_scale (
   // pa, then pb. They load at a window start and where the texel position advances, and hold
   // otherwise, so the gate opens only then.
   localparam int PAIR_SLICE = 64;
+  localparam int PAIR_FLOPS = $bits(pa) + $bits(pb);
+  localparam int PAIR_GATES = gates(PAIR_FLOPS, PAIR_SLICE);
 
-  logic                           pair_load;
-  logic [gates(64, PAIR_SLICE)-1:0] pair_clock;
+  logic                  pair_load;
+  logic [PAIR_GATES-1:0] pair_clock;
 
   assign pair_load = go && (start || adv) && !restart;
 
-  for (genvar s = 0; s < gates(64, PAIR_SLICE); s++) begin : g_pair_slice
+  for (genvar s = 0; s < PAIR_GATES; s++) begin : g_pair_slice
     clock_gate u_gate (.clk (clk), .enable (pair_load), .scan_en (scan_en), .gclk (pair_clock[s]));
   end
 
-  for (genvar b = 0; b < 32; b++) begin : g_pair_bit
+  for (genvar b = 0; b < $bits(pa); b++) begin : g_pair_bit
     always_ff @(posedge pair_clock[b / PAIR_SLICE]) begin
       pa[b] <= pa_d[b];
     end
 
-    always_ff @(posedge pair_clock[(32 + b) / PAIR_SLICE]) begin
+    always_ff @(posedge pair_clock[($bits(pa) + b) / PAIR_SLICE]) begin
       pb[b] <= pb_d[b];
     end
   end
@@ -667,30 +676,32 @@ module tt_scale (
   // WINDOW IN PROGRESS
   // cur_last, then cur_step, then cur_tmax
   localparam int WINDOW_SLICE = 64;
+  localparam int WINDOW_FLOPS = $bits(cur_last) + $bits(cur_step) + $bits(cur_tmax);
+  localparam int WINDOW_GATES = gates(WINDOW_FLOPS, WINDOW_SLICE);
 
-  logic                             window_load;
-  logic [gates(26, WINDOW_SLICE)-1:0] window_clock;
+  logic                    window_load;
+  logic [WINDOW_GATES-1:0] window_clock;
 
   assign window_load = go_base && start;
 
-  for (genvar s = 0; s < gates(26, WINDOW_SLICE); s++) begin : g_window_slice
+  for (genvar s = 0; s < WINDOW_GATES; s++) begin : g_window_slice
     clock_gate u_gate (.clk (clk), .enable (window_load), .scan_en (scan_en), .gclk (window_clock[s]));
   end
 
-  for (genvar b = 0; b < 11; b++) begin : g_cur_last_bit
+  for (genvar b = 0; b < $bits(cur_last); b++) begin : g_cur_last_bit
     always_ff @(posedge window_clock[b / WINDOW_SLICE]) begin
       cur_last[b] <= nx.last[b];
     end
   end
 
-  for (genvar b = 0; b < 9; b++) begin : g_cur_step_bit
-    always_ff @(posedge window_clock[(11 + b) / WINDOW_SLICE]) begin
+  for (genvar b = 0; b < $bits(cur_step); b++) begin : g_cur_step_bit
+    always_ff @(posedge window_clock[($bits(cur_last) + b) / WINDOW_SLICE]) begin
       cur_step[b] <= nx.step[b];
     end
   end
 
-  for (genvar b = 0; b < 6; b++) begin : g_cur_tmax_bit
-    always_ff @(posedge window_clock[(20 + b) / WINDOW_SLICE]) begin
+  for (genvar b = 0; b < $bits(cur_tmax); b++) begin : g_cur_tmax_bit
+    always_ff @(posedge window_clock[($bits(cur_last) + $bits(cur_step) + b) / WINDOW_SLICE]) begin
       cur_tmax[b] <= nx.tmax[b];
     end
   end
@@ -779,9 +790,9 @@ module tt_scale (
   for (genvar w = 0; w < 16; w++) begin : g_q_word
     assign q_write[w] = pv[3] && (q_wp == 4'(w));
 
-    for (genvar s = 0; s < gates(33, Q_SLICE); s++) begin : g_slice
+    for (genvar s = 0; s < gates($bits(q_entry), Q_SLICE); s++) begin : g_slice
       localparam int LOW = s * Q_SLICE;
-      localparam int HIGH = slice_top(s, Q_SLICE, 33);
+      localparam int HIGH = slice_top(s, Q_SLICE, $bits(q_entry));
 
       logic clock;
 
@@ -832,9 +843,9 @@ module tt_scale (
   assign q_wp_next = restart ? 4'd0 : (q_wp + 4'd1);
   assign q_rp_next = restart ? 4'd0 : (q_rp + 4'd1);
 
-  for (genvar s = 0; s < gates(4, Q_WP_SLICE); s++) begin : g_q_wp_slice
+  for (genvar s = 0; s < gates($bits(q_wp), Q_WP_SLICE); s++) begin : g_q_wp_slice
     localparam int LOW = s * Q_WP_SLICE;
-    localparam int HIGH = slice_top(s, Q_WP_SLICE, 4);
+    localparam int HIGH = slice_top(s, Q_WP_SLICE, $bits(q_wp));
 
     logic clock;
 
@@ -849,9 +860,9 @@ module tt_scale (
     end
   end
 
-  for (genvar s = 0; s < gates(4, Q_RP_SLICE); s++) begin : g_q_rp_slice
+  for (genvar s = 0; s < gates($bits(q_rp), Q_RP_SLICE); s++) begin : g_q_rp_slice
     localparam int LOW = s * Q_RP_SLICE;
-    localparam int HIGH = slice_top(s, Q_RP_SLICE, 4);
+    localparam int HIGH = slice_top(s, Q_RP_SLICE, $bits(q_rp));
 
     logic clock;
 
