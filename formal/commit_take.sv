@@ -51,7 +51,7 @@ module commit_scope (
     .clk              (clk),
     .rst_n            (rst_n),
     .srst_n           (srst_n),
-    .scan_mode        (1'b0),
+    .scan_en          (1'b0),
     .bus_cfg          (bus_cfg),
     .commit_req       (commit_req),
     .commit_clean     (commit_clean),
@@ -82,6 +82,7 @@ module commit_scope (
   for (genvar i = 0; i < 12; i++) begin : g_region
     region_check u_check (
       .clk           (clk),
+      .scan_en       (1'b0),
       .rst_n         (rst_n),
       .srst_n        (srst_n),
       .region        (region_set[i]),
@@ -153,6 +154,7 @@ module commit_env (
 
   pix_in u_in (
     .clk               (clk),
+    .scan_en           (1'b0),
     .rst_n             (rst_n),
     .in_valid          (in_valid),
     .in_data           (in_data),

@@ -21,6 +21,7 @@ module input_bounds (
 
   pix_in u_in (
     .clk               (clk),
+    .scan_en           (1'b0),
     .rst_n             (rst_n),
     .in_valid          (in_valid),
     .in_data           (24'd0),
@@ -144,7 +145,7 @@ module scaler_bounds (
     .clk              (clk),
     .rst_n            (rst_n),
     .srst_n           (srst_n),
-    .scan_mode        (1'b0),
+    .scan_en          (1'b0),
     .bus_cfg          (bus_cfg),
     .commit_req       (commit_req),
     .commit_clean     (commit_clean),
@@ -173,6 +174,7 @@ module scaler_bounds (
 
   pix_in u_in (
     .clk               (clk),
+    .scan_en           (1'b0),
     .rst_n             (rst_n),
     .in_valid          (in_valid),
     .in_data           (24'd0),
@@ -207,6 +209,7 @@ module scaler_bounds (
 
   tt_scale u_scale (
     .clk          (clk),
+    .scan_en      (1'b0),
     .rst_n        (rst_n),
     .restart      (tt_restart),
     .restart_at_2 (tt_restart_at_2),

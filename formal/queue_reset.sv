@@ -31,6 +31,7 @@ module queue_scope (
 
   tt_scale u_scale (
     .clk          (clk),
+    .scan_en      (1'b0),
     .rst_n        (rst_n),
     .restart      (restart),
     .restart_at_2 (restart_at_2),
@@ -115,7 +116,7 @@ module queue_env (
     .clk              (clk),
     .rst_n            (rst_n),
     .srst_n           (srst_n),
-    .scan_mode        (1'b0),
+    .scan_en          (1'b0),
     .bus_cfg          (bus_cfg),
     .commit_req       (commit_req),
     .commit_clean     (commit_clean),
@@ -144,6 +145,7 @@ module queue_env (
 
   pix_in u_in (
     .clk               (clk),
+    .scan_en           (1'b0),
     .rst_n             (rst_n),
     .in_valid          (in_valid),
     .in_data           (in_data),
