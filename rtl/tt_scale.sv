@@ -648,28 +648,44 @@ module tt_scale (
   end
 
   // TEXEL PAIR
-  // pa, then pb. They load at a window start and where the texel position advances, and hold
-  // otherwise, so the gate opens only then.
-  localparam int PAIR_SLICE = 64;
-  localparam int PAIR_FLOPS = $bits(pa) + $bits(pb);
-  localparam int PAIR_GATES = gates(PAIR_FLOPS, PAIR_SLICE);
+  // pa takes a new texel at a window start and wherever the texel position advances, pb only at a
+  // window start and where it pops one. Both hold otherwise, so each gate opens only then.
+  localparam int PA_SLICE = 64;
+  localparam int PB_SLICE = 64;
 
-  logic                  pair_load;
-  logic [PAIR_GATES-1:0] pair_clock;
+  logic        pa_load;
+  logic        pb_load;
+  logic [31:0] pa_next;
+  logic [31:0] pb_next;
 
-  assign pair_load = go && (start || adv) && !restart;
+  assign pa_load = go && (start || adv) && !restart;
+  assign pb_load = go && (start || need) && !restart;
+  assign pa_next = start ? nx.first0 : pb;
+  assign pb_next = start ? nx.first1 : tf_head;
 
-  for (genvar s = 0; s < PAIR_GATES; s++) begin : g_pair_slice
-    clock_gate u_gate (.clk (clk), .enable (pair_load), .scan_en (scan_en), .gclk (pair_clock[s]));
+  for (genvar s = 0; s < gates($bits(pa), PA_SLICE); s++) begin : g_pa_slice
+    localparam int LOW = s * PA_SLICE;
+    localparam int HIGH = slice_top(s, PA_SLICE, $bits(pa));
+
+    logic clock;
+
+    clock_gate u_gate (.clk (clk), .enable (pa_load), .scan_en (scan_en), .gclk (clock));
+
+    always_ff @(posedge clock) begin
+      pa[HIGH:LOW] <= pa_next[HIGH:LOW];
+    end
   end
 
-  for (genvar b = 0; b < $bits(pa); b++) begin : g_pair_bit
-    always_ff @(posedge pair_clock[b / PAIR_SLICE]) begin
-      pa[b] <= pa_d[b];
-    end
+  for (genvar s = 0; s < gates($bits(pb), PB_SLICE); s++) begin : g_pb_slice
+    localparam int LOW = s * PB_SLICE;
+    localparam int HIGH = slice_top(s, PB_SLICE, $bits(pb));
 
-    always_ff @(posedge pair_clock[($bits(pa) + b) / PAIR_SLICE]) begin
-      pb[b] <= pb_d[b];
+    logic clock;
+
+    clock_gate u_gate (.clk (clk), .enable (pb_load), .scan_en (scan_en), .gclk (clock));
+
+    always_ff @(posedge clock) begin
+      pb[HIGH:LOW] <= pb_next[HIGH:LOW];
     end
   end
 
