@@ -48,8 +48,8 @@ module tt_scale (
   localparam int SLOT_BITS = $bits(slot_t);
 
   // CLOCK GATE SLICES
-  // Every gated group has its own slice size, the flops on one gate. A gate drives up to 8 flops
-  // directly, or a one-level tree of up to 8 leaf buffers for 64.
+  // Each gated group sets its own slice, the most flops on one gate: 8 where the gate drives its
+  // flops itself, 64 where it drives a one-level tree of up to 8 leaf buffers.
   function automatic int gates(int flops, int slice);
     return (flops + slice - 1) / slice;
   endfunction
