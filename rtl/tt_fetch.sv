@@ -50,6 +50,8 @@ module tt_fetch (
     FINISH
   } state_t;
 
+  localparam state_t STATE_RESET = IDLE;
+
   state_t                  state;
   sdp_pkg::window_t [7:0]  win;
   logic                    loaded;     // a descriptor set was taken since reset
@@ -105,6 +107,30 @@ module tt_fetch (
   logic                    start;
   logic                    loop_end;
   logic                    last_window;
+  logic                    finish_line;  // line done and its fill drained
+  state_t                  state_d;
+  logic [9:0]              line_d;
+  logic [5:0]              col_d;
+  logic [7:0]              visible_d;
+  logic [10:0]             width_m1_d;
+  logic [9:0]              height_m1_d;
+
+  // GATE ENABLES
+  logic                    state_step;
+  logic                    line_step;
+  logic                    col_step;
+  logic                    covered_load;
+  logic                    visible_load;
+  logic                    walk_load;
+  logic                    test_load;
+  logic                    window_setup;
+  logic                    operand_load;
+  logic                    product_load;
+  logic                    row_load;
+  logic                    row_read;
+  logic                    row_a_load;
+  logic [7:0]              field_load;   // one per window slot
+  logic                    count_load;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -162,23 +188,74 @@ module tt_fetch (
   assign set_load = restart || !frame_busy;
   assign loop_end = (state == LOOP) && phase && (col == cw_tmax);
   assign last_window = (k == 3'd7);
+  assign finish_line = (state == FINISH) && !fill_busy;
+
+  // Top bit of slice s of a gated group of n flops
+  function automatic int slice_top(int s, int slice, int n);
+    return ((s + 1) * slice < n) ? (s + 1) * slice - 1 : n - 1;
+  endfunction
 
   // SEQUENCE
+  always_comb begin
+    state_d = state;
+    if (restart) begin
+      state_d = IDLE;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state_d = COVER;
+          end
+        end
+        COVER:    state_d = OVERLAP;
+        OVERLAP: begin
+          if (last_window) begin
+            state_d = SETUP_A;
+          end
+        end
+        SETUP_A: begin
+          if (visible[k]) begin
+            state_d = SETUP_B;
+          end else if (last_window) begin
+            state_d = FINISH;
+          end
+        end
+        SETUP_B:  state_d = SETUP_C;
+        SETUP_C:  state_d = ROW_R;
+        ROW_R:    state_d = ROW_R2;
+        ROW_R2:   state_d = ROW_WAIT;
+        ROW_WAIT: state_d = LOOP;
+        LOOP: begin
+          if (loop_end) begin
+            state_d = last_window ? FINISH : SETUP_A;
+          end
+        end
+        FINISH: begin
+          if (!fill_busy) begin
+            state_d = IDLE;
+          end
+        end
+        default:  state_d = IDLE;
+      endcase
+    end
+  end
+
+  assign line_d = (restart || (line == height_m1)) ? 10'd0 : line + 10'd1;
+  assign col_d = (state == ROW_WAIT) ? 6'd0 : col + 6'd1;
+
+  always_comb begin
+    visible_d = visible;
+    visible_d[k] = covered[k] && !blocked && (test_x0 <= width_m1);
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= IDLE;
       loaded <= 1'b0;
       set_ready <= 1'b0;
       frame_busy <= 1'b0;
-      width_m1 <= 11'd0;
-      height_m1 <= 10'd0;
-      line <= 10'd0;
       k <= 3'd0;
       fill_done <= 1'b0;
       overlap <= 1'b0;
-      covered <= 8'd0;
-      visible <= 8'd0;
-      col <= 6'd0;
       phase <= 1'b0;
     end else begin
       overlap <= 1'b0;
@@ -188,11 +265,6 @@ module tt_fetch (
         set_ready <= 1'b1;
       end else if (start && (line == 10'd0)) begin
         set_ready <= 1'b0;
-      end
-
-      if (set_load) begin
-        width_m1 <= frame_width - 11'd1;
-        height_m1 <= frame_height - 10'd1;
       end
 
       if (restart) begin
@@ -210,142 +282,463 @@ module tt_fetch (
       end
 
       if (restart) begin
-        state <= IDLE;
-        line <= 10'd0;
         k <= 3'd0;
         fill_done <= 1'b0;
       end else begin
         case (state)
-          IDLE: begin
-            if (start) begin
-              state <= COVER;
-            end
-          end
-
           COVER: begin
-            covered <= covered_d;
             k <= 3'd0;
-            state <= OVERLAP;
           end
 
           OVERLAP: begin
-            visible[k] <= covered[k] && !blocked && (test_x0 <= width_m1);
             overlap <= covered[k] && blocked;
             k <= k + 3'd1;
-            if (last_window) begin
-              state <= SETUP_A;
-            end
           end
 
           SETUP_A: begin
-            if (visible[k]) begin
-              state <= SETUP_B;
-            end else if (last_window) begin
-              state <= FINISH;
-            end else begin
+            if (!visible[k] && !last_window) begin
               k <= k + 3'd1;
             end
           end
 
-          SETUP_B: begin
-            state <= SETUP_C;
-          end
-
-          SETUP_C: begin
-            state <= ROW_R;
-          end
-
-          ROW_R: begin
-            state <= ROW_R2;
-          end
-
-          ROW_R2: begin
-            state <= ROW_WAIT;
-          end
-
           ROW_WAIT: begin
-            col <= 6'd0;
             phase <= 1'b0;
-            state <= LOOP;
           end
 
           LOOP: begin
             phase <= !phase;
-            if (phase) begin
-              col <= col + 6'd1;
-            end
-            if (loop_end) begin
-              if (last_window) begin
-                state <= FINISH;
-              end else begin
-                k <= k + 3'd1;
-                state <= SETUP_A;
-              end
+            if (loop_end && !last_window) begin
+              k <= k + 3'd1;
             end
           end
 
           FINISH: begin
             if (!fill_busy) begin
               fill_done <= 1'b1;
-              line <= (line == height_m1) ? 10'd0 : line + 10'd1;
-              state <= IDLE;
             end
           end
 
-          default: begin
-            state <= IDLE;
-          end
+          default: ;
         endcase
       end
     end
   end
 
-  // DESCRIPTOR SET AND WALK DATA
-  always_ff @(posedge clk) begin
-    if (set_load) begin
-      win <= desc;
-    end
-    if (state == COVER) begin
-      yoff <= yoff_d;
-      xl <= xl_d;
-      test_x0 <= win[0].x0;
-      test_xl <= xl_d[0];
-    end
-    if (state == OVERLAP) begin
-      test_x0 <= win[k + 3'd1].x0;
-      test_xl <= xl[k + 3'd1];
+  // GATED SEQUENCE REGISTERS
+  // State holds in IDLE, LOOP and FINISH, where its gate stays shut. The other states open it on every cycle.
+  localparam int STATE_SLICE   = 8;
+  localparam int LINE_SLICE    = 64;
+  localparam int COL_SLICE     = 8;
+  localparam int COVERED_SLICE = 8;
+  localparam int VISIBLE_SLICE = 8;
+
+  assign state_step = restart || start || loop_end || finish_line
+                   || ((state != IDLE) && (state != LOOP) && (state != FINISH));
+  assign line_step = restart || finish_line;
+  assign col_step = !restart && ((state == ROW_WAIT) || tex_go);
+  assign covered_load = !restart && (state == COVER);
+  assign visible_load = !restart && (state == OVERLAP);
+
+  for (genvar s = 0; s < (4 + STATE_SLICE - 1) / STATE_SLICE; s++) begin : g_state_slice
+    localparam int LO = s * STATE_SLICE;
+    localparam int HI = slice_top(s, STATE_SLICE, 4);
+    logic gclk;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (state_step),
+      .scan_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        state[HI:LO] <= STATE_RESET[HI:LO];
+      end else begin
+        state[HI:LO] <= state_d[HI:LO];
+      end
     end
   end
 
-  // WINDOW SETUP
-  always_ff @(posedge clk) begin
-    if ((state == SETUP_A) && visible[k]) begin
-      cw_x0 <= x0_k;
-      cw_step <= win[k].step;
-      cw_base <= win[k].base;
-      cw_pal <= win[k].palette;
-      cw_srch_m1 <= win[k].src_h - 7'd1;
-      cw_tmax <= 6'(win[k].src_w - 7'd1);
-      cw_last <= last_d;
-      operand <= yoff[k];
+  for (genvar s = 0; s < (10 + LINE_SLICE - 1) / LINE_SLICE; s++) begin : g_line_slice
+    localparam int LO = s * LINE_SLICE;
+    localparam int HI = slice_top(s, LINE_SLICE, 10);
+    logic gclk;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (line_step),
+      .scan_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        line[HI:LO] <= '0;
+      end else begin
+        line[HI:LO] <= line_d[HI:LO];
+      end
     end
+  end
+
+  for (genvar s = 0; s < (6 + COL_SLICE - 1) / COL_SLICE; s++) begin : g_col_slice
+    localparam int LO = s * COL_SLICE;
+    localparam int HI = slice_top(s, COL_SLICE, 6);
+    logic gclk;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (col_step),
+      .scan_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        col[HI:LO] <= '0;
+      end else begin
+        col[HI:LO] <= col_d[HI:LO];
+      end
+    end
+  end
+
+  for (genvar s = 0; s < (8 + COVERED_SLICE - 1) / COVERED_SLICE; s++) begin : g_covered_slice
+    localparam int LO = s * COVERED_SLICE;
+    localparam int HI = slice_top(s, COVERED_SLICE, 8);
+    logic gclk;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (covered_load),
+      .scan_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        covered[HI:LO] <= '0;
+      end else begin
+        covered[HI:LO] <= covered_d[HI:LO];
+      end
+    end
+  end
+
+  for (genvar s = 0; s < (8 + VISIBLE_SLICE - 1) / VISIBLE_SLICE; s++) begin : g_visible_slice
+    localparam int LO = s * VISIBLE_SLICE;
+    localparam int HI = slice_top(s, VISIBLE_SLICE, 8);
+    logic gclk;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (visible_load),
+      .scan_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        visible[HI:LO] <= '0;
+      end else begin
+        visible[HI:LO] <= visible_d[HI:LO];
+      end
+    end
+  end
+
+  // DESCRIPTOR SET
+  // set_load carries the restart from the far side of the core, so it drives the gates with no other term.
+  localparam int SET_SLICE   = 64;
+  localparam int WINDOW_BITS = $bits(sdp_pkg::window_t);
+  localparam int WIN_BITS    = 8 * WINDOW_BITS;
+  localparam int SET_GATES   = (WIN_BITS + 21 + SET_SLICE - 1) / SET_SLICE;
+
+  logic [SET_GATES*SET_SLICE-1:0] set_clock;  // gated clock of each bit: win, width_m1, height_m1
+
+  for (genvar s = 0; s < SET_GATES; s++) begin : g_set_slice
+    logic gclk;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (set_load),
+      .scan_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    assign set_clock[s*SET_SLICE +: SET_SLICE] = {SET_SLICE{gclk}};
+  end
+
+  for (genvar b = 0; b < WIN_BITS; b++) begin : g_win
+    always_ff @(posedge set_clock[b]) begin
+      win[b / WINDOW_BITS][b % WINDOW_BITS] <= desc[b / WINDOW_BITS][b % WINDOW_BITS];
+    end
+  end
+
+  assign width_m1_d = frame_width - 11'd1;
+  assign height_m1_d = frame_height - 10'd1;
+
+  for (genvar b = 0; b < 11; b++) begin : g_width_m1
+    always_ff @(posedge set_clock[WIN_BITS + b] or negedge rst_n) begin
+      if (!rst_n) begin
+        width_m1[b] <= 1'b0;
+      end else begin
+        width_m1[b] <= width_m1_d[b];
+      end
+    end
+  end
+
+  for (genvar b = 0; b < 10; b++) begin : g_height_m1
+    always_ff @(posedge set_clock[WIN_BITS + 11 + b] or negedge rst_n) begin
+      if (!rst_n) begin
+        height_m1[b] <= 1'b0;
+      end else begin
+        height_m1[b] <= height_m1_d[b];
+      end
+    end
+  end
+
+  // LINE SETUP
+  localparam int WALK_SLICE  = 64;
+  localparam int WALK_GATES  = (172 + WALK_SLICE - 1) / WALK_SLICE;
+  localparam int TEST_SLICE  = 64;
+  localparam int TEST_GATES  = (23 + TEST_SLICE - 1) / TEST_SLICE;
+
+  logic [WALK_GATES*WALK_SLICE-1:0] walk_clock;  // xl, yoff, w_width_m1, w_line0
+  logic [TEST_GATES*TEST_SLICE-1:0] test_clock;  // test_x0, test_xl
+  logic [10:0]                      test_x0_d;
+  logic [11:0]                      test_xl_d;
+
+  assign walk_load = (state == COVER);
+  assign test_load = (state == COVER) || (state == OVERLAP);
+
+  for (genvar s = 0; s < WALK_GATES; s++) begin : g_walk_slice
+    logic gclk;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (walk_load),
+      .scan_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    assign walk_clock[s*WALK_SLICE +: WALK_SLICE] = {WALK_SLICE{gclk}};
+  end
+
+  for (genvar b = 0; b < 96; b++) begin : g_xl
+    always_ff @(posedge walk_clock[b]) xl[b / 12][b % 12] <= xl_d[b / 12][b % 12];
+  end
+
+  for (genvar b = 0; b < 64; b++) begin : g_yoff
+    always_ff @(posedge walk_clock[96 + b]) yoff[b / 8][b % 8] <= yoff_d[b / 8][b % 8];
+  end
+
+  for (genvar b = 0; b < 11; b++) begin : g_w_width_m1
+    always_ff @(posedge walk_clock[160 + b]) w_width_m1[b] <= width_m1[b];
+  end
+
+  always_ff @(posedge walk_clock[171]) begin
+    w_line0 <= (line == 10'd0);
+  end
+
+  assign test_x0_d = (state == COVER) ? win[0].x0 : win[k + 3'd1].x0;
+  assign test_xl_d = (state == COVER) ? xl_d[0] : xl[k + 3'd1];
+
+  for (genvar s = 0; s < TEST_GATES; s++) begin : g_test_slice
+    logic gclk;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (test_load),
+      .scan_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    assign test_clock[s*TEST_SLICE +: TEST_SLICE] = {TEST_SLICE{gclk}};
+  end
+
+  for (genvar b = 0; b < 11; b++) begin : g_test_x0
+    always_ff @(posedge test_clock[b]) test_x0[b] <= test_x0_d[b];
+  end
+
+  for (genvar b = 0; b < 12; b++) begin : g_test_xl
+    always_ff @(posedge test_clock[11 + b]) test_xl[b] <= test_xl_d[b];
+  end
+
+  // WINDOW SETUP
+  localparam int CW_SLICE      = 64;
+  localparam int CW_GATES      = (57 + CW_SLICE - 1) / CW_SLICE;
+  localparam int OPERAND_SLICE = 8;
+  localparam int PRODUCT_SLICE = 64;
+  localparam int ROW_SLICE     = 64;
+  localparam int ROW_GATES     = (22 + ROW_SLICE - 1) / ROW_SLICE;
+  localparam int ADDR_SLICE    = 64;
+  localparam int ROW_A_SLICE   = 64;
+
+  logic [CW_GATES*CW_SLICE-1:0]   cw_clock;   // cw_x0, cw_step, cw_base, cw_pal, cw_srch_m1, cw_tmax, cw_last
+  logic [ROW_GATES*ROW_SLICE-1:0] row_clock;  // fv, row, row2
+  logic [6:0]                     srch_m1_d;
+  logic [5:0]                     tmax_d;
+  logic [7:0]                     operand_d;
+  logic [16:0]                    product_d;
+  logic [6:0]                     row_d;
+  logic [6:0]                     row2_d;
+  logic [8:0]                     row2_addr_d;
+
+  assign window_setup = (state == SETUP_A) && visible[k];
+  assign operand_load = window_setup || (state == SETUP_B);
+  assign product_load = (state == SETUP_B) || (state == SETUP_C);
+  assign row_load = (state == SETUP_C);
+  assign row_read = (state == ROW_R);
+  assign row_a_load = (state == ROW_WAIT);
+
+  for (genvar s = 0; s < CW_GATES; s++) begin : g_cw_slice
+    logic gclk;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (window_setup),
+      .scan_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    assign cw_clock[s*CW_SLICE +: CW_SLICE] = {CW_SLICE{gclk}};
+  end
+
+  assign srch_m1_d = win[k].src_h - 7'd1;
+  assign tmax_d = 6'(win[k].src_w - 7'd1);
+
+  for (genvar b = 0; b < 11; b++) begin : g_cw_x0
+    always_ff @(posedge cw_clock[b]) cw_x0[b] <= x0_k[b];
+  end
+
+  for (genvar b = 0; b < 9; b++) begin : g_cw_step
+    always_ff @(posedge cw_clock[11 + b]) cw_step[b] <= win[k].step[b];
+  end
+
+  for (genvar b = 0; b < 9; b++) begin : g_cw_base
+    always_ff @(posedge cw_clock[20 + b]) cw_base[b] <= win[k].base[b];
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_cw_pal
+    always_ff @(posedge cw_clock[29 + b]) cw_pal[b] <= win[k].palette[b];
+  end
+
+  for (genvar b = 0; b < 7; b++) begin : g_cw_srch_m1
+    always_ff @(posedge cw_clock[33 + b]) cw_srch_m1[b] <= srch_m1_d[b];
+  end
+
+  for (genvar b = 0; b < 6; b++) begin : g_cw_tmax
+    always_ff @(posedge cw_clock[40 + b]) cw_tmax[b] <= tmax_d[b];
+  end
+
+  for (genvar b = 0; b < 11; b++) begin : g_cw_last
+    always_ff @(posedge cw_clock[46 + b]) cw_last[b] <= last_d[b];
+  end
+
+  assign operand_d = (state == SETUP_B) ? 8'(cw_last - cw_x0) : yoff[k];
+
+  for (genvar s = 0; s < (8 + OPERAND_SLICE - 1) / OPERAND_SLICE; s++) begin : g_operand_slice
+    localparam int LO = s * OPERAND_SLICE;
+    localparam int HI = slice_top(s, OPERAND_SLICE, 8);
+    logic gclk;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (operand_load),
+      .scan_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      operand[HI:LO] <= operand_d[HI:LO];
+    end
+  end
+
+  // The slot of three flops keeps its hold mux.
+  always_ff @(posedge clk) begin
     if (state == SETUP_B) begin
-      operand <= 8'(cw_last - cw_x0);
       cw_slot <= rank;
     end
-    if ((state == SETUP_B) || (state == SETUP_C)) begin
-      product <= operand * cw_step;
+  end
+
+  assign product_d = operand * cw_step;
+
+  for (genvar s = 0; s < (17 + PRODUCT_SLICE - 1) / PRODUCT_SLICE; s++) begin : g_product_slice
+    localparam int LO = s * PRODUCT_SLICE;
+    localparam int HI = slice_top(s, PRODUCT_SLICE, 17);
+    logic gclk;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (product_load),
+      .scan_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      product[HI:LO] <= product_d[HI:LO];
     end
-    if (state == SETUP_C) begin
-      fv <= product[7:0];
-      row <= row_below ? v_row[6:0] : cw_srch_m1;
-      row2 <= row_below ? (v_row[6:0] + 7'd1) : cw_srch_m1;
+  end
+
+  assign row_d = row_below ? v_row[6:0] : cw_srch_m1;
+  assign row2_d = row_below ? (v_row[6:0] + 7'd1) : cw_srch_m1;
+
+  for (genvar s = 0; s < ROW_GATES; s++) begin : g_row_slice
+    logic gclk;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (row_load),
+      .scan_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    assign row_clock[s*ROW_SLICE +: ROW_SLICE] = {ROW_SLICE{gclk}};
+  end
+
+  for (genvar b = 0; b < 8; b++) begin : g_fv
+    always_ff @(posedge row_clock[b]) fv[b] <= product[b];
+  end
+
+  for (genvar b = 0; b < 7; b++) begin : g_row
+    always_ff @(posedge row_clock[8 + b]) row[b] <= row_d[b];
+  end
+
+  for (genvar b = 0; b < 7; b++) begin : g_row2
+    always_ff @(posedge row_clock[15 + b]) row2[b] <= row2_d[b];
+  end
+
+  assign row2_addr_d = cw_base + {2'd0, row2};
+
+  for (genvar s = 0; s < (9 + ADDR_SLICE - 1) / ADDR_SLICE; s++) begin : g_row2_addr_slice
+    localparam int LO = s * ADDR_SLICE;
+    localparam int HI = slice_top(s, ADDR_SLICE, 9);
+    logic gclk;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (row_read),
+      .scan_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      row2_addr[HI:LO] <= row2_addr_d[HI:LO];
     end
-    if (state == ROW_R) begin
-      row2_addr <= cw_base + {2'd0, row2};
-    end
-    if (state == ROW_WAIT) begin
-      row_a <= icon_q;
+  end
+
+  for (genvar s = 0; s < (256 + ROW_A_SLICE - 1) / ROW_A_SLICE; s++) begin : g_row_a_slice
+    localparam int LO = s * ROW_A_SLICE;
+    localparam int HI = slice_top(s, ROW_A_SLICE, 256);
+    logic gclk;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (row_a_load),
+      .scan_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      row_a[HI:LO] <= icon_q[HI:LO];
     end
   end
 
@@ -355,21 +748,70 @@ module tt_fetch (
   end
 
   // LINE CONTEXT
-  always_ff @(posedge clk) begin
-    if (state == COVER) begin
-      w_width_m1 <= width_m1;
-      w_line0 <= (line == 10'd0);
+  // Each window slot is a word of its own, written in ROW_R when it is the current slot.
+  localparam int FIELD_SLICE = 64;
+  localparam int FIELD_GATES = (46 + FIELD_SLICE - 1) / FIELD_SLICE;
+  localparam int COUNT_SLICE = 8;
+
+  assign count_load = (state == FINISH);
+
+  for (genvar w = 0; w < 8; w++) begin : g_field_word
+    logic [FIELD_GATES*FIELD_SLICE-1:0] word_clock;  // w_x0, w_last, w_step, w_tmax, w_n, w_k
+
+    assign field_load[w] = row_read && (cw_slot == 3'(w));
+
+    for (genvar s = 0; s < FIELD_GATES; s++) begin : g_slice
+      logic gclk;
+
+      clock_gate u_gate (
+        .clk     (clk),
+        .enable  (field_load[w]),
+        .scan_en (scan_en),
+        .gclk    (gclk)
+      );
+
+      assign word_clock[s*FIELD_SLICE +: FIELD_SLICE] = {FIELD_SLICE{gclk}};
     end
-    if (state == ROW_R) begin
-      w_x0[cw_slot] <= cw_x0;
-      w_last[cw_slot] <= cw_last;
-      w_step[cw_slot] <= cw_step;
-      w_tmax[cw_slot] <= cw_tmax;
-      w_n[cw_slot] <= n_d;
-      w_k[cw_slot] <= k;
+
+    for (genvar b = 0; b < 11; b++) begin : g_x0
+      always_ff @(posedge word_clock[b]) w_x0[w][b] <= cw_x0[b];
     end
-    if (state == FINISH) begin
-      w_count <= visible_count;
+
+    for (genvar b = 0; b < 11; b++) begin : g_last
+      always_ff @(posedge word_clock[11 + b]) w_last[w][b] <= cw_last[b];
+    end
+
+    for (genvar b = 0; b < 9; b++) begin : g_step
+      always_ff @(posedge word_clock[22 + b]) w_step[w][b] <= cw_step[b];
+    end
+
+    for (genvar b = 0; b < 6; b++) begin : g_tmax
+      always_ff @(posedge word_clock[31 + b]) w_tmax[w][b] <= cw_tmax[b];
+    end
+
+    for (genvar b = 0; b < 6; b++) begin : g_n
+      always_ff @(posedge word_clock[37 + b]) w_n[w][b] <= n_d[b];
+    end
+
+    for (genvar b = 0; b < 3; b++) begin : g_k
+      always_ff @(posedge word_clock[43 + b]) w_k[w][b] <= k[b];
+    end
+  end
+
+  for (genvar s = 0; s < (4 + COUNT_SLICE - 1) / COUNT_SLICE; s++) begin : g_count_slice
+    localparam int LO = s * COUNT_SLICE;
+    localparam int HI = slice_top(s, COUNT_SLICE, 4);
+    logic gclk;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (count_load),
+      .scan_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      w_count[HI:LO] <= visible_count[HI:LO];
     end
   end
 
