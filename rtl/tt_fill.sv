@@ -93,12 +93,53 @@ module tt_fill (
 
   assign lb_we = write;
 
-  always_ff @(posedge clk) begin
-    if (write && (write_c == 6'd0)) begin
-      w_first0[write_slot] <= lb_wdata;
+  // FIRST TEXELS
+  // Each slot is a word of its own, so every word gets its own gate on its select.
+  localparam int FIRST0_SLICE = 64;
+  localparam int FIRST1_SLICE = 64;
+
+  logic [7:0] first0_load;
+  logic [7:0] first1_load;
+
+  for (genvar w = 0; w < 8; w++) begin : g_first0_word
+    assign first0_load[w] = write && (write_c == 6'd0) && (write_slot == 3'(w));
+
+    for (genvar s = 0; s < (32 + FIRST0_SLICE - 1) / FIRST0_SLICE; s++) begin : g_slice
+      localparam int LO = s * FIRST0_SLICE;
+      localparam int HI = ((LO + FIRST0_SLICE < 32) ? LO + FIRST0_SLICE : 32) - 1;
+      logic gclk;
+
+      clock_gate u_gate (
+        .clk     (clk),
+        .enable  (first0_load[w]),
+        .scan_en (scan_en),
+        .gclk    (gclk)
+      );
+
+      always_ff @(posedge gclk) begin
+        w_first0[w][HI:LO] <= lb_wdata[HI:LO];
+      end
     end
-    if (write && ((write_c == 6'd1) || write_single)) begin
-      w_first1[write_slot] <= lb_wdata;
+  end
+
+  for (genvar w = 0; w < 8; w++) begin : g_first1_word
+    assign first1_load[w] = write && ((write_c == 6'd1) || write_single) && (write_slot == 3'(w));
+
+    for (genvar s = 0; s < (32 + FIRST1_SLICE - 1) / FIRST1_SLICE; s++) begin : g_slice
+      localparam int LO = s * FIRST1_SLICE;
+      localparam int HI = ((LO + FIRST1_SLICE < 32) ? LO + FIRST1_SLICE : 32) - 1;
+      logic gclk;
+
+      clock_gate u_gate (
+        .clk     (clk),
+        .enable  (first1_load[w]),
+        .scan_en (scan_en),
+        .gclk    (gclk)
+      );
+
+      always_ff @(posedge gclk) begin
+        w_first1[w][HI:LO] <= lb_wdata[HI:LO];
+      end
     end
   end
 
