@@ -87,14 +87,35 @@ module mem_access (
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       mem_done <= 1'b0;
-      mem_rdata <= 32'd0;
     end else if (!mem_req) begin
       mem_done <= 1'b0;
     end else if ((grant && mem_write) || reading[2]) begin
       mem_done <= 1'b1;
-      if (reading[2]) begin
-        mem_rdata <= read_data;
-      end
+    end
+  end
+
+  localparam int READ_SLICE = 64;
+
+  logic        read_load;
+  logic [31:0] read_data_d;
+
+  assign read_load = !srst_n || (mem_req && reading[2]);
+  assign read_data_d = srst_n ? read_data : 32'd0;
+
+  for (genvar s = 0; s < (32 + READ_SLICE - 1) / READ_SLICE; s++) begin : g_read_slice
+    localparam int LO = s * READ_SLICE;
+    localparam int HI = ((LO + READ_SLICE < 32) ? LO + READ_SLICE : 32) - 1;
+    logic gclk;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (read_load),
+      .scan_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      mem_rdata[HI:LO] <= read_data_d[HI:LO];
     end
   end
 
