@@ -196,28 +196,23 @@ module tt_fetch (
   endfunction
 
   // SEQUENCE
+  // The state's gate stays shut in IDLE, LOOP and FINISH until the state moves on, so those arms name only the
+  // state that follows.
   always_comb begin
-    state_d = state;
     if (restart) begin
       state_d = IDLE;
     end else begin
       case (state)
-        IDLE: begin
-          if (start) begin
-            state_d = COVER;
-          end
-        end
+        IDLE:     state_d = COVER;
         COVER:    state_d = OVERLAP;
-        OVERLAP: begin
-          if (last_window) begin
-            state_d = SETUP_A;
-          end
-        end
+        OVERLAP:  state_d = last_window ? SETUP_A : OVERLAP;
         SETUP_A: begin
           if (visible[k]) begin
             state_d = SETUP_B;
           end else if (last_window) begin
             state_d = FINISH;
+          end else begin
+            state_d = SETUP_A;
           end
         end
         SETUP_B:  state_d = SETUP_C;
@@ -225,16 +220,8 @@ module tt_fetch (
         ROW_R:    state_d = ROW_R2;
         ROW_R2:   state_d = ROW_WAIT;
         ROW_WAIT: state_d = LOOP;
-        LOOP: begin
-          if (loop_end) begin
-            state_d = last_window ? FINISH : SETUP_A;
-          end
-        end
-        FINISH: begin
-          if (!fill_busy) begin
-            state_d = IDLE;
-          end
-        end
+        LOOP:     state_d = last_window ? FINISH : SETUP_A;
+        FINISH:   state_d = IDLE;
         default:  state_d = IDLE;
       endcase
     end
@@ -325,7 +312,6 @@ module tt_fetch (
   end
 
   // GATED SEQUENCE REGISTERS
-  // State holds in IDLE, LOOP and FINISH, where its gate stays shut. The other states open it on every cycle.
   localparam int STATE_SLICE   = 8;
   localparam int LINE_SLICE    = 64;
   localparam int COL_SLICE     = 8;
