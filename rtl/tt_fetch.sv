@@ -437,23 +437,19 @@ module tt_fetch (
   localparam int WIN_BITS    = 8 * WINDOW_BITS;
   localparam int SET_GATES   = (WIN_BITS + 21 + SET_SLICE - 1) / SET_SLICE;
 
-  logic [SET_GATES*SET_SLICE-1:0] set_clock;  // gated clock of each bit: win, width_m1, height_m1
+  logic [SET_GATES-1:0] set_clock;  // slices of win, width_m1, height_m1
 
   for (genvar s = 0; s < SET_GATES; s++) begin : g_set_slice
-    logic gclk;
-
     clock_gate u_gate (
       .clk     (clk),
       .enable  (set_load),
       .scan_en (scan_en),
-      .gclk    (gclk)
+      .gclk    (set_clock[s])
     );
-
-    assign set_clock[s*SET_SLICE +: SET_SLICE] = {SET_SLICE{gclk}};
   end
 
   for (genvar b = 0; b < WIN_BITS; b++) begin : g_win
-    always_ff @(posedge set_clock[b]) begin
+    always_ff @(posedge set_clock[b / SET_SLICE]) begin
       win[b / WINDOW_BITS][b % WINDOW_BITS] <= desc[b / WINDOW_BITS][b % WINDOW_BITS];
     end
   end
@@ -462,7 +458,7 @@ module tt_fetch (
   assign height_m1_d = frame_height - 10'd1;
 
   for (genvar b = 0; b < 11; b++) begin : g_width_m1
-    always_ff @(posedge set_clock[WIN_BITS + b] or negedge rst_n) begin
+    always_ff @(posedge set_clock[(WIN_BITS + b) / SET_SLICE] or negedge rst_n) begin
       if (!rst_n) begin
         width_m1[b] <= 1'b0;
       end else begin
@@ -472,7 +468,7 @@ module tt_fetch (
   end
 
   for (genvar b = 0; b < 10; b++) begin : g_height_m1
-    always_ff @(posedge set_clock[WIN_BITS + 11 + b] or negedge rst_n) begin
+    always_ff @(posedge set_clock[(WIN_BITS + 11 + b) / SET_SLICE] or negedge rst_n) begin
       if (!rst_n) begin
         height_m1[b] <= 1'b0;
       end else begin
@@ -487,40 +483,36 @@ module tt_fetch (
   localparam int TEST_SLICE  = 64;
   localparam int TEST_GATES  = (23 + TEST_SLICE - 1) / TEST_SLICE;
 
-  logic [WALK_GATES*WALK_SLICE-1:0] walk_clock;  // xl, yoff, w_width_m1, w_line0
-  logic [TEST_GATES*TEST_SLICE-1:0] test_clock;  // test_x0, test_xl
-  logic [10:0]                      test_x0_d;
-  logic [11:0]                      test_xl_d;
+  logic [WALK_GATES-1:0] walk_clock;  // slices of xl, yoff, w_width_m1, w_line0
+  logic [TEST_GATES-1:0] test_clock;  // slices of test_x0, test_xl
+  logic [10:0]           test_x0_d;
+  logic [11:0]           test_xl_d;
 
   assign walk_load = (state == COVER);
   assign test_load = (state == COVER) || (state == OVERLAP);
 
   for (genvar s = 0; s < WALK_GATES; s++) begin : g_walk_slice
-    logic gclk;
-
     clock_gate u_gate (
       .clk     (clk),
       .enable  (walk_load),
       .scan_en (scan_en),
-      .gclk    (gclk)
+      .gclk    (walk_clock[s])
     );
-
-    assign walk_clock[s*WALK_SLICE +: WALK_SLICE] = {WALK_SLICE{gclk}};
   end
 
   for (genvar b = 0; b < 96; b++) begin : g_xl
-    always_ff @(posedge walk_clock[b]) xl[b / 12][b % 12] <= xl_d[b / 12][b % 12];
+    always_ff @(posedge walk_clock[b / WALK_SLICE]) xl[b / 12][b % 12] <= xl_d[b / 12][b % 12];
   end
 
   for (genvar b = 0; b < 64; b++) begin : g_yoff
-    always_ff @(posedge walk_clock[96 + b]) yoff[b / 8][b % 8] <= yoff_d[b / 8][b % 8];
+    always_ff @(posedge walk_clock[(96 + b) / WALK_SLICE]) yoff[b / 8][b % 8] <= yoff_d[b / 8][b % 8];
   end
 
   for (genvar b = 0; b < 11; b++) begin : g_w_width_m1
-    always_ff @(posedge walk_clock[160 + b]) w_width_m1[b] <= width_m1[b];
+    always_ff @(posedge walk_clock[(160 + b) / WALK_SLICE]) w_width_m1[b] <= width_m1[b];
   end
 
-  always_ff @(posedge walk_clock[171]) begin
+  always_ff @(posedge walk_clock[171 / WALK_SLICE]) begin
     w_line0 <= (line == 10'd0);
   end
 
@@ -528,24 +520,20 @@ module tt_fetch (
   assign test_xl_d = (state == COVER) ? xl_d[0] : xl[k + 3'd1];
 
   for (genvar s = 0; s < TEST_GATES; s++) begin : g_test_slice
-    logic gclk;
-
     clock_gate u_gate (
       .clk     (clk),
       .enable  (test_load),
       .scan_en (scan_en),
-      .gclk    (gclk)
+      .gclk    (test_clock[s])
     );
-
-    assign test_clock[s*TEST_SLICE +: TEST_SLICE] = {TEST_SLICE{gclk}};
   end
 
   for (genvar b = 0; b < 11; b++) begin : g_test_x0
-    always_ff @(posedge test_clock[b]) test_x0[b] <= test_x0_d[b];
+    always_ff @(posedge test_clock[b / TEST_SLICE]) test_x0[b] <= test_x0_d[b];
   end
 
   for (genvar b = 0; b < 12; b++) begin : g_test_xl
-    always_ff @(posedge test_clock[11 + b]) test_xl[b] <= test_xl_d[b];
+    always_ff @(posedge test_clock[(11 + b) / TEST_SLICE]) test_xl[b] <= test_xl_d[b];
   end
 
   // WINDOW SETUP
@@ -558,15 +546,15 @@ module tt_fetch (
   localparam int ADDR_SLICE    = 64;
   localparam int ROW_A_SLICE   = 64;
 
-  logic [CW_GATES*CW_SLICE-1:0]   cw_clock;   // cw_x0, cw_step, cw_base, cw_pal, cw_srch_m1, cw_tmax, cw_last
-  logic [ROW_GATES*ROW_SLICE-1:0] row_clock;  // fv, row, row2
-  logic [6:0]                     srch_m1_d;
-  logic [5:0]                     tmax_d;
-  logic [7:0]                     operand_d;
-  logic [16:0]                    product_d;
-  logic [6:0]                     row_d;
-  logic [6:0]                     row2_d;
-  logic [8:0]                     row2_addr_d;
+  logic [CW_GATES-1:0]  cw_clock;   // slices of cw_x0, cw_step, cw_base, cw_pal, cw_srch_m1, cw_tmax, cw_last
+  logic [ROW_GATES-1:0] row_clock;  // slices of fv, row, row2
+  logic [6:0]           srch_m1_d;
+  logic [5:0]           tmax_d;
+  logic [7:0]           operand_d;
+  logic [16:0]          product_d;
+  logic [6:0]           row_d;
+  logic [6:0]           row2_d;
+  logic [8:0]           row2_addr_d;
 
   assign window_setup = (state == SETUP_A) && visible[k];
   assign operand_load = window_setup || (state == SETUP_B);
@@ -576,47 +564,43 @@ module tt_fetch (
   assign row_a_load = (state == ROW_WAIT);
 
   for (genvar s = 0; s < CW_GATES; s++) begin : g_cw_slice
-    logic gclk;
-
     clock_gate u_gate (
       .clk     (clk),
       .enable  (window_setup),
       .scan_en (scan_en),
-      .gclk    (gclk)
+      .gclk    (cw_clock[s])
     );
-
-    assign cw_clock[s*CW_SLICE +: CW_SLICE] = {CW_SLICE{gclk}};
   end
 
   assign srch_m1_d = win[k].src_h - 7'd1;
   assign tmax_d = 6'(win[k].src_w - 7'd1);
 
   for (genvar b = 0; b < 11; b++) begin : g_cw_x0
-    always_ff @(posedge cw_clock[b]) cw_x0[b] <= x0_k[b];
+    always_ff @(posedge cw_clock[b / CW_SLICE]) cw_x0[b] <= x0_k[b];
   end
 
   for (genvar b = 0; b < 9; b++) begin : g_cw_step
-    always_ff @(posedge cw_clock[11 + b]) cw_step[b] <= win[k].step[b];
+    always_ff @(posedge cw_clock[(11 + b) / CW_SLICE]) cw_step[b] <= win[k].step[b];
   end
 
   for (genvar b = 0; b < 9; b++) begin : g_cw_base
-    always_ff @(posedge cw_clock[20 + b]) cw_base[b] <= win[k].base[b];
+    always_ff @(posedge cw_clock[(20 + b) / CW_SLICE]) cw_base[b] <= win[k].base[b];
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_cw_pal
-    always_ff @(posedge cw_clock[29 + b]) cw_pal[b] <= win[k].palette[b];
+    always_ff @(posedge cw_clock[(29 + b) / CW_SLICE]) cw_pal[b] <= win[k].palette[b];
   end
 
   for (genvar b = 0; b < 7; b++) begin : g_cw_srch_m1
-    always_ff @(posedge cw_clock[33 + b]) cw_srch_m1[b] <= srch_m1_d[b];
+    always_ff @(posedge cw_clock[(33 + b) / CW_SLICE]) cw_srch_m1[b] <= srch_m1_d[b];
   end
 
   for (genvar b = 0; b < 6; b++) begin : g_cw_tmax
-    always_ff @(posedge cw_clock[40 + b]) cw_tmax[b] <= tmax_d[b];
+    always_ff @(posedge cw_clock[(40 + b) / CW_SLICE]) cw_tmax[b] <= tmax_d[b];
   end
 
   for (genvar b = 0; b < 11; b++) begin : g_cw_last
-    always_ff @(posedge cw_clock[46 + b]) cw_last[b] <= last_d[b];
+    always_ff @(posedge cw_clock[(46 + b) / CW_SLICE]) cw_last[b] <= last_d[b];
   end
 
   assign operand_d = (state == SETUP_B) ? 8'(cw_last - cw_x0) : yoff[k];
@@ -668,28 +652,24 @@ module tt_fetch (
   assign row2_d = row_below ? (v_row[6:0] + 7'd1) : cw_srch_m1;
 
   for (genvar s = 0; s < ROW_GATES; s++) begin : g_row_slice
-    logic gclk;
-
     clock_gate u_gate (
       .clk     (clk),
       .enable  (row_load),
       .scan_en (scan_en),
-      .gclk    (gclk)
+      .gclk    (row_clock[s])
     );
-
-    assign row_clock[s*ROW_SLICE +: ROW_SLICE] = {ROW_SLICE{gclk}};
   end
 
   for (genvar b = 0; b < 8; b++) begin : g_fv
-    always_ff @(posedge row_clock[b]) fv[b] <= product[b];
+    always_ff @(posedge row_clock[b / ROW_SLICE]) fv[b] <= product[b];
   end
 
   for (genvar b = 0; b < 7; b++) begin : g_row
-    always_ff @(posedge row_clock[8 + b]) row[b] <= row_d[b];
+    always_ff @(posedge row_clock[(8 + b) / ROW_SLICE]) row[b] <= row_d[b];
   end
 
   for (genvar b = 0; b < 7; b++) begin : g_row2
-    always_ff @(posedge row_clock[15 + b]) row2[b] <= row2_d[b];
+    always_ff @(posedge row_clock[(15 + b) / ROW_SLICE]) row2[b] <= row2_d[b];
   end
 
   assign row2_addr_d = cw_base + {2'd0, row2};
@@ -742,45 +722,41 @@ module tt_fetch (
   assign count_load = (state == FINISH);
 
   for (genvar w = 0; w < 8; w++) begin : g_field_word
-    logic [FIELD_GATES*FIELD_SLICE-1:0] word_clock;  // w_x0, w_last, w_step, w_tmax, w_n, w_k
+    logic [FIELD_GATES-1:0] word_clock;  // slices of w_x0, w_last, w_step, w_tmax, w_n, w_k
 
     assign field_load[w] = row_read && (cw_slot == 3'(w));
 
     for (genvar s = 0; s < FIELD_GATES; s++) begin : g_slice
-      logic gclk;
-
       clock_gate u_gate (
         .clk     (clk),
         .enable  (field_load[w]),
         .scan_en (scan_en),
-        .gclk    (gclk)
+        .gclk    (word_clock[s])
       );
-
-      assign word_clock[s*FIELD_SLICE +: FIELD_SLICE] = {FIELD_SLICE{gclk}};
     end
 
     for (genvar b = 0; b < 11; b++) begin : g_x0
-      always_ff @(posedge word_clock[b]) w_x0[w][b] <= cw_x0[b];
+      always_ff @(posedge word_clock[b / FIELD_SLICE]) w_x0[w][b] <= cw_x0[b];
     end
 
     for (genvar b = 0; b < 11; b++) begin : g_last
-      always_ff @(posedge word_clock[11 + b]) w_last[w][b] <= cw_last[b];
+      always_ff @(posedge word_clock[(11 + b) / FIELD_SLICE]) w_last[w][b] <= cw_last[b];
     end
 
     for (genvar b = 0; b < 9; b++) begin : g_step
-      always_ff @(posedge word_clock[22 + b]) w_step[w][b] <= cw_step[b];
+      always_ff @(posedge word_clock[(22 + b) / FIELD_SLICE]) w_step[w][b] <= cw_step[b];
     end
 
     for (genvar b = 0; b < 6; b++) begin : g_tmax
-      always_ff @(posedge word_clock[31 + b]) w_tmax[w][b] <= cw_tmax[b];
+      always_ff @(posedge word_clock[(31 + b) / FIELD_SLICE]) w_tmax[w][b] <= cw_tmax[b];
     end
 
     for (genvar b = 0; b < 6; b++) begin : g_n
-      always_ff @(posedge word_clock[37 + b]) w_n[w][b] <= n_d[b];
+      always_ff @(posedge word_clock[(37 + b) / FIELD_SLICE]) w_n[w][b] <= n_d[b];
     end
 
     for (genvar b = 0; b < 3; b++) begin : g_k
-      always_ff @(posedge word_clock[43 + b]) w_k[w][b] <= k[b];
+      always_ff @(posedge word_clock[(43 + b) / FIELD_SLICE]) w_k[w][b] <= k[b];
     end
   end
 
