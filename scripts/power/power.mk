@@ -104,6 +104,44 @@ power-timers:
 	  done; \
 	done
 
+# ONE FLOP IN NGSPICE
+# The flop of the one-flop test at the transistor level, held and toggling,
+# against both timers' pricing of the same activity (doc/power_breakdown.rst).
+FLOP_SPICE = $(POWER_DIR)/flop_spice
+FLOP_SPICE_RUN_NAME ?= R27
+FLOP_SPICE_KIT = $(PDK_ROOT)/ihp-sg13g2
+FLOP_SPICE_DRIVER = python3 scripts/power/flop_spice.py \
+  --models $(FLOP_SPICE_KIT)/libs.tech/ngspice/models/cornerMOSlv.lib \
+  --cells $(FLOP_SPICE_KIT)/libs.ref/sg13g2_stdcell/spice/sg13g2_stdcell.spice \
+  --spiceinit $(FLOP_SPICE_KIT)/libs.tech/ngspice/.spiceinit \
+  --timer sta=$(FLOP_SPICE)/timers/sta.log --timer router=$(FLOP_SPICE)/timers/router.log
+
+.PHONY: flop-spice flop-spice-bad
+
+$(FLOP_SPICE)/timers/%.log: tests/power/one_flop.tcl tests/power/one_flop.v
+	@mkdir -p $(dir $@)
+	if [ $* = sta ]; then command="$(POWER_STA)"; else command="$(POWER_ROUTER)"; fi; \
+	  POWER_LIB=$(POWER_TYP_LIB) $$command tests/power/one_flop.tcl > $@.run 2>&1 || { cat $@.run; exit 1; }
+	@[ $$(grep -c '^CASE ' $@.run) -eq 3 ] || { cat $@.run; echo "the timer priced no three cases"; exit 1; }
+	mv $@.run $@
+
+flop-spice: power-timers $(FLOP_SPICE)/timers/sta.log $(FLOP_SPICE)/timers/router.log
+	PDK_ROOT=$(PDK_ROOT) $(FLOP_SPICE_DRIVER) --template scripts/power/flop_spice.sp \
+	  --timers-table $(POWER_TIMERS)/timers.txt --run-name $(FLOP_SPICE_RUN_NAME) --out $(FLOP_SPICE)
+
+# Two bad decks made from the template: a clock source held low, and a
+# supply source under another name, so that no current is found for VDD.
+FLOP_SPICE_BAD = $(POWER_DIR)/flop_spice_bad
+
+flop-spice-bad: $(FLOP_SPICE)/timers/sta.log $(FLOP_SPICE)/timers/router.log
+	@mkdir -p $(FLOP_SPICE_BAD)
+	sed 's/^vclk clk 0 .*/vclk clk 0 0/' scripts/power/flop_spice.sp > $(FLOP_SPICE_BAD)/still_clock.sp
+	sed 's/^vdd vdd 0/vcore vdd 0/' scripts/power/flop_spice.sp > $(FLOP_SPICE_BAD)/no_supply.sp
+	$(call expect_failure,PDK_ROOT=$(PDK_ROOT) $(FLOP_SPICE_DRIVER) --template $(FLOP_SPICE_BAD)/still_clock.sp \
+	  --cases hold_low --cycles 4 --out $(FLOP_SPICE_BAD)/still_clock,$(FLOP_SPICE_BAD)/still_clock.log,clock:)
+	$(call expect_failure,PDK_ROOT=$(PDK_ROOT) $(FLOP_SPICE_DRIVER) --template $(FLOP_SPICE_BAD)/no_supply.sp \
+	  --cases hold_low --cycles 4 --out $(FLOP_SPICE_BAD)/no_supply,$(FLOP_SPICE_BAD)/no_supply.log,supply:)
+
 # The tables of doc/power_tables.inc name the run whose build made them.
 power-doc:
 	python3 scripts/power/power_excerpt.py --reports $(POWER_DIR) --out doc/power_tables.inc

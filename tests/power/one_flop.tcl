@@ -14,3 +14,11 @@ foreach duty {0 0.5 1} {
   set_power_activity -input_ports d -density 0 -duty $duty
   puts [format "D duty %.1f internal %.4f uW" $duty [expr {[lindex [sta::instance_power [get_cells flop] [sta::cmd_scene]] 0] * 1e6}]]
 }
+
+# CASES OF THE CIRCUIT SIMULATION
+# Q follows D: held low, held high, and both toggling once a cycle.
+foreach {case density duty} {hold_low 0 0 hold_high 0 1 toggle 0.12 0.5} {
+  set_power_activity -input_ports d -density $density -duty $duty
+  set_power_activity -pins [get_pins flop/Q] -density $density -duty $duty
+  puts "CASE $case [lmap value [sta::instance_power [get_cells flop] [sta::cmd_scene]] { format %.6e $value }]"
+}
