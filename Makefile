@@ -285,8 +285,8 @@ signoff: $(BUILD_DIR)/$(FINAL).gds views $(ECO_SYNTH_NETLIST)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k --no-print-directory check-base check-base-bad check-eco1 check-eco1-bad check-floorplan own-checks \
-	  own-checks-bad eco-equivalence compare-models regress power-report power-report-bad power-corners \
-	  enable-report enable-report-bad workload-bad || status=1; \
+	  own-checks-bad eco-equivalence compare-models regress power-report power-report-bad power-corners flop-spice \
+	  flop-spice-bad enable-report enable-report-bad workload-bad || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION

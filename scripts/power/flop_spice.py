@@ -13,8 +13,10 @@ parser = argparse.ArgumentParser(description="Energy per clock cycle of one sg13
                                              "against the two timers' pricing of the same activity")
 parser.add_argument("--template", required=True, help="the deck with @NAME@ fields")
 parser.add_argument("--models", required=True, help="the kit's cornerMOSlv.lib")
-parser.add_argument("--cells", required=True, help="the kit's standard cell SPICE netlist")
+parser.add_argument("--view", action="append", required=True, metavar="NAME=NETLIST",
+                    help="a netlist that holds the flop's subcircuit, such as the kit's or one extracted from its layout")
 parser.add_argument("--spiceinit", required=True, help="the kit's .spiceinit, copied beside each deck")
+parser.add_argument("--liberty", required=True, help="the typical Liberty, for the clock pin's capacitance")
 parser.add_argument("--timer", action="append", required=True, metavar="NAME=LOG",
                     help="a timer's pricing of the cases (tests/power/flop_cases.tcl)")
 parser.add_argument("--timers-table", help="timers.txt of the one-flop test, which the hold_low pricing must repeat")
@@ -39,6 +41,10 @@ STILL_MEASURED_NS = 5.0
 STEP_NS = 0.002
 TRAPEZOID_TOLERANCE = 0.005
 TIMERS_TABLE_TOLERANCE_UW = 0.001
+
+VIEWS = dict(text.split("=", 1) for text in args.view)
+CELL = "sg13g2_sdfrbpq_1"
+PIN_NETS = {"Q": "q", "CLK": "clk", "D": "d", "RESET_B": "reset_b", "SCD": "scd", "SCE": "sce", "VDD": "vdd", "VSS": "0"}
 
 # case: D level while held, or delay of D's change after each rising clock edge,
 # and the timers' case that prices the same activity
@@ -84,15 +90,31 @@ def windows():
     return start, end, stop
 
 
-def write_deck(name, case, folder):
+def flop_pins(netlist):
+    """The deck's nets in the order of the subcircuit's ports, which differs between netlists."""
+    if not os.path.isfile(netlist):
+        raise pc.InputError(f"netlist: missing {netlist}")
+    with open(netlist) as handle:
+        found = re.search(rf"^\.subckt\s+{CELL}\s+([^\n]*)", handle.read(), re.MULTILINE | re.IGNORECASE)
+    if not found:
+        raise pc.InputError(f"netlist: no subcircuit {CELL} in {netlist}")
+    ports = [port.upper() for port in found.group(1).split()]
+    if sorted(ports) != sorted(PIN_NETS):
+        raise pc.InputError(f"netlist: {CELL} in {netlist} has the ports {' '.join(ports)}")
+    return " ".join(PIN_NETS[port] for port in ports)
+
+
+def write_deck(name, case, view, netlist, folder):
     with open(args.template) as handle:
         deck = handle.read()
     start, end, stop = windows()
     fields = {
-        "CASE": name, "MODELS": args.models, "CELLS": args.cells,
+        "CASE": f"{name}, {view} netlist", "MODELS": os.path.abspath(args.models), "CELLS": os.path.abspath(netlist),
+        "FLOP": flop_pins(netlist),
         "CLOCK": pwl(clock_points()), "DATA": pwl(data_points(case)), "LOAD": f"{LOAD_F * 1e15:g}f",
         "STOP": f"{stop:.5f}n", "STEP": f"{STEP_NS * 1e3:g}p", "FROM": f"{start:.5f}n", "TO": f"{end:.5f}n",
-        "STILL_FROM": f"{stop - STILL_MEASURED_NS:.5f}n", "WAVES": "waves.txt",
+        "STILL_FROM": f"{stop - STILL_MEASURED_NS:.5f}n", "RISE_TO": f"{start + PERIOD_NS / 2:.5f}n",
+        "WAVES": "waves.txt",
     }
     for key, value in fields.items():
         deck = deck.replace(f"@{key}@", value)
@@ -125,7 +147,7 @@ def read_measures(folder):
     errors = [line.strip() for line in text.splitlines()
               if re.search(r"\berror\b|failed|no such vector|not found", line, re.IGNORECASE)]
     measures = {}
-    for name in ("cycles_charge", "still_charge"):
+    for name in ("cycles_charge", "still_charge", "clock_rise_charge"):
         found = re.search(rf"^{name}\s*=\s*(\S+)", text, re.MULTILINE)
         try:
             measures[name] = float(found.group(1)) if found else None
@@ -174,32 +196,34 @@ def trapezoid_charge(rows, start, end):
     return charge
 
 
-def simulate(name):
-    case = CASES[name]
-    folder = os.path.join(args.out, name)
-    write_deck(name, case, folder)
-    status = run_ngspice(folder)
-    return name, status
+def simulate(job):
+    view, name = job
+    folder = os.path.join(args.out, view, name)
+    write_deck(name, CASES[name], view, VIEWS[view], folder)
+    return job, run_ngspice(folder)
 
 
-def check_case(name, status):
-    folder = os.path.join(args.out, name)
+def check_case(view, name, status):
+    folder = os.path.join(args.out, view, name)
     case = CASES[name]
+    label = f"{view} {name}"
     start_ns, end_ns, stop_ns = windows()
     start, end = start_ns * 1e-9, end_ns * 1e-9
     measures, errors = read_measures(folder)
-    passed = pc.result_line(status == 0, f"{name} ngspice", f"exit {status}, log {folder}/ngspice.log")
-    passed &= pc.result_line(not errors, f"{name} log", f"{len(errors)} error lines"
+    passed = pc.result_line(status == 0, f"{label} ngspice", f"exit {status}, log {folder}/ngspice.log")
+    passed &= pc.result_line(not errors, f"{label} log", f"{len(errors)} error lines"
                              + (f", first '{errors[0][:100]}'" if errors else ""))
     missing = [key for key, value in measures.items() if value is None]
     if missing:
-        pc.result_line(False, "supply", f"{name}: no figure for {', '.join(missing)} in {folder}/ngspice.log")
+        supply = any(re.search(r"no such vector.*i\(vdd\)", line, re.IGNORECASE) for line in errors)
+        pc.result_line(False, "supply" if supply else "measures",
+                       f"{label}: no figure for {', '.join(missing)} in {folder}/ngspice.log")
         return False, None
     rows = read_waves(folder)
 
     clock_rises, clock_falls = crossings(rows, 1, start, end)
     if not pc.result_line(clock_rises == MEASURED_CYCLES and clock_falls == MEASURED_CYCLES, "clock",
-                          f"{name}: {clock_rises} rising and {clock_falls} falling edges in the window, "
+                          f"{label}: {clock_rises} rising and {clock_falls} falling edges in the window, "
                           f"{MEASURED_CYCLES} of each expected"):
         return False, None
     q_rises, q_falls = crossings(rows, 3, start, end)
@@ -207,23 +231,24 @@ def check_case(name, status):
     if "level" in case:
         expected = case["level"] * SUPPLY_V
         holds = q_rises + q_falls == 0 and max(abs(level - expected) for level in q_levels) < 0.1 * SUPPLY_V
-        passed &= pc.result_line(holds, f"{name} output", f"Q holds at {case['level']}" if holds else
+        passed &= pc.result_line(holds, f"{label} output", f"Q holds at {case['level']}" if holds else
                                  f"Q has {q_rises} rises and {q_falls} falls, expected none at level {case['level']}")
     else:
         toggles = q_rises == q_falls == MEASURED_CYCLES // 2
-        passed &= pc.result_line(toggles, f"{name} output", f"Q rises {q_rises} and falls {q_falls} times, "
+        passed &= pc.result_line(toggles, f"{label} output", f"Q rises {q_rises} and falls {q_falls} times, "
                                  f"{MEASURED_CYCLES // 2} of each expected")
 
     own = trapezoid_charge(rows, start, end)
     spread = abs(own - measures["cycles_charge"]) / abs(measures["cycles_charge"])
-    passed &= pc.result_line(spread <= TRAPEZOID_TOLERANCE, f"{name} integral",
+    passed &= pc.result_line(spread <= TRAPEZOID_TOLERANCE, f"{label} integral",
                              f"the waves' charge is {spread:.3%} off ngspice's, at most "
                              f"{TRAPEZOID_TOLERANCE:.1%}")
 
     gross_fj = -measures["cycles_charge"] * SUPPLY_V / MEASURED_CYCLES * 1e15
     leakage_w = -measures["still_charge"] / (STILL_MEASURED_NS * 1e-9) * SUPPLY_V
     leakage_fj = leakage_w * PERIOD_NS * 1e-9 * 1e15
-    return passed, {"gross_fj": gross_fj, "leakage_nw": leakage_w * 1e9, "leakage_fj": leakage_fj,
+    clock_ff = -measures["clock_rise_charge"] / SUPPLY_V * 1e15
+    return passed, {"clock_ff": clock_ff, "gross_fj": gross_fj, "leakage_nw": leakage_w * 1e9, "leakage_fj": leakage_fj,
                     "net_fj": gross_fj - leakage_fj, "q_transitions": q_rises + q_falls}
 
 
@@ -272,35 +297,59 @@ def energy_fj(power_w):
     return power_w * PERIOD_NS * 1e-9 * 1e15
 
 
-def report(results, pricing):
+def report(results, pricing, liberty_ff):
     timers = list(pricing)
-    title = f"One sg13g2_sdfrbpq_1 in ngspice against the timers{', run ' + args.run_name if args.run_name else ''}"
+    title = f"One {CELL} in ngspice against the timers{', run ' + args.run_name if args.run_name else ''}"
     lines = [title, "=" * len(title), "",
              f"typical models, 1.20 V, 25 C, clock {PERIOD_NS} ns, slew {SLEW_NS} ns (20-80%), "
              f"Q load {LOAD_F * 1e15:g} fF, SCE and SCD low, RESET_B high",
-             f"{MEASURED_CYCLES} cycles measured after {SETTLE_CYCLES}, energy drawn from VDD, fJ per cycle", ""]
-    header = ["case", "Q edges", "ngspice", "leakage"] + timers + [f"ngspice/{timer}" for timer in timers]
+             f"{MEASURED_CYCLES} cycles measured after {SETTLE_CYCLES}, energy drawn from VDD, fJ per cycle",
+             "leakage is the still clock's, in fJ per cycle and included in the ngspice column",
+             "CLK rise fF is the charge of the clock's rising edges over the supply, "
+             f"against the Liberty's rise_capacitance of {liberty_ff:.3f} fF", ""]
+    header = ["netlist", "case", "Q edges", "CLK rise fF", "ngspice", "leakage"] + timers + [f"ngspice/{timer}" for timer in timers]
     lines.append("  ".join(f"{column:>16}" for column in header))
-    for name, figures in results.items():
-        priced = CASES[name]["priced_as"]
-        row = [name, str(figures["q_transitions"]), f"{figures['gross_fj']:.2f}", f"{figures['leakage_fj']:.4f}"]
-        row += [f"{energy_fj(pricing[timer][priced]['total']):.2f}" for timer in timers]
-        row += [f"{figures['gross_fj'] / energy_fj(pricing[timer][priced]['total']):.3f}" for timer in timers]
+    for (view, name), figures in results.items():
+        priced = pricing_energy(pricing, name)
+        row = [view, name, str(figures["q_transitions"]), f"{figures['clock_ff']:.3f}", f"{figures['gross_fj']:.2f}", f"{figures['leakage_fj']:.4f}"]
+        row += [f"{priced[timer]:.2f}" for timer in timers]
+        row += [f"{figures['gross_fj'] / priced[timer]:.3f}" for timer in timers]
         lines.append("  ".join(f"{column:>16}" for column in row))
     lines.append("")
-    for name, figures in results.items():
-        priced = CASES[name]["priced_as"]
-        distance = {timer: abs(figures["gross_fj"] / energy_fj(pricing[timer][priced]["total"]) - 1)
-                    for timer in timers}
+    for (view, name), figures in results.items():
+        priced = pricing_energy(pricing, name)
+        distance = {timer: abs(figures["gross_fj"] / priced[timer] - 1) for timer in timers}
         closest = min(distance, key=distance.get)
-        lines.append(f"FIGURE {name}_fj_per_cycle {figures['gross_fj']:.3f}")
-        lines.append(f"FIGURE {name}_leakage_nw {figures['leakage_nw']:.3f}")
-        lines.append(f"CLOSEST {name} {closest} ({distance[closest]:.1%} off, "
+        lines.append(f"FIGURE {view}_{name}_fj_per_cycle {figures['gross_fj']:.3f}")
+        lines.append(f"FIGURE {view}_{name}_leakage_nw {figures['leakage_nw']:.3f}")
+        lines.append(f"CLOSEST {view} {name} {closest} ({distance[closest]:.1%} off, "
                      + ", ".join(f"{timer} {distance[timer]:.1%}" for timer in timers if timer != closest) + ")")
+    for view in dict.fromkeys(view for view, _ in results):
+        if (view, "toggle") in results and (view, "hold_low") in results:
+            held = pricing_energy(pricing, "hold_low")
+            toggled = pricing_energy(pricing, "toggle")
+            lines.append(f"RATIO {view} toggle over hold_low: ngspice "
+                         f"{results[view, 'toggle']['gross_fj'] / results[view, 'hold_low']['gross_fj']:.3f}, "
+                         + ", ".join(f"{timer} {toggled[timer] / held[timer]:.3f}" for timer in timers))
     text = "\n".join(lines) + "\n"
     with open(os.path.join(args.out, "report.txt"), "w") as handle:
         handle.write(text)
     print(text, end="")
+
+
+def liberty_clock_ff():
+    with open(args.liberty) as handle:
+        text = handle.read()
+    cell = re.search(rf"\bcell\s*\(\s*\"?{CELL}\"?\s*\)", text)
+    pin = cell and re.compile(r"\bpin\s*\(\s*\"?CLK\"?\s*\)").search(text, cell.end())
+    found = pin and re.compile(r"\brise_capacitance\s*:\s*([0-9.eE+-]+)").search(text, pin.end())
+    if not found:
+        raise pc.InputError(f"liberty: no rise_capacitance of {CELL}/CLK in {args.liberty}")
+    return float(found.group(1)) * 1e3
+
+
+def pricing_energy(pricing, name):
+    return {timer: energy_fj(cases[CASES[name]["priced_as"]]["total"]) for timer, cases in pricing.items()}
 
 
 def main():
@@ -308,24 +357,26 @@ def main():
     unknown = [name for name in names if name not in CASES]
     if unknown:
         raise SystemExit(f"unknown cases: {' '.join(unknown)}")
+    jobs = [(view, name) for view in VIEWS for name in names]
     os.makedirs(args.out, exist_ok=True)
     try:
         pricing = dict(read_pricing(text) for text in args.timer)
+        liberty_ff = liberty_clock_ff()
         passed = check_timers_table(pricing)
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-            statuses = dict(pool.map(simulate, names))
+            statuses = dict(pool.map(simulate, jobs))
         results = {}
-        for name in names:
-            case_passed, figures = check_case(name, statuses[name])
+        for job in jobs:
+            case_passed, figures = check_case(*job, statuses[job])
             passed &= case_passed
             if figures:
-                results[name] = figures
+                results[job] = figures
     except pc.InputError as error:
         print(f"FAIL {error}")
         return 1
-    if not passed or len(results) != len(names):
+    if not passed or len(results) != len(jobs):
         return 1
-    report(results, pricing)
+    report(results, pricing, liberty_ff)
     return 0
 
 

@@ -12,13 +12,14 @@ vd d 0 pwl(@DATA@)
 vreset reset_b 0 {supply}
 vscd scd 0 0
 vsce sce 0 0
-xflop q clk d reset_b scd sce vdd 0 sg13g2_sdfrbpq_1
+xflop @FLOP@ sg13g2_sdfrbpq_1
 cload q 0 @LOAD@
 
 * WHOLE CYCLES, THEN A STILL CLOCK FOR LEAKAGE
 .tran 1p @STOP@ 0 @STEP@
 .meas tran cycles_charge integ i(vdd) from=@FROM@ to=@TO@
 .meas tran still_charge integ i(vdd) from=@STILL_FROM@ to=@STOP@
+.meas tran clock_rise_charge integ i(vclk) from=@FROM@ to=@RISE_TO@
 
 .control
 set wr_singlescale

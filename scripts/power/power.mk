@@ -112,8 +112,8 @@ FLOP_SPICE_RUN_NAME ?= R27
 FLOP_SPICE_KIT = $(PDK_ROOT)/ihp-sg13g2
 FLOP_SPICE_DRIVER = python3 scripts/power/flop_spice.py \
   --models $(FLOP_SPICE_KIT)/libs.tech/ngspice/models/cornerMOSlv.lib \
-  --cells $(FLOP_SPICE_KIT)/libs.ref/sg13g2_stdcell/spice/sg13g2_stdcell.spice \
-  --spiceinit $(FLOP_SPICE_KIT)/libs.tech/ngspice/.spiceinit \
+  --view schematic=$(FLOP_SPICE_KIT)/libs.ref/sg13g2_stdcell/spice/sg13g2_stdcell.spice \
+  --spiceinit $(FLOP_SPICE_KIT)/libs.tech/ngspice/.spiceinit --liberty $(POWER_TYP_LIB) \
   --timer sta=$(FLOP_SPICE)/timers/sta.log --timer router=$(FLOP_SPICE)/timers/router.log
 
 .PHONY: flop-spice flop-spice-bad
@@ -125,8 +125,21 @@ $(FLOP_SPICE)/timers/%.log: tests/power/one_flop.tcl tests/power/one_flop.v
 	@[ $$(grep -c '^CASE ' $@.run) -eq 3 ] || { cat $@.run; echo "the timer priced no three cases"; exit 1; }
 	mv $@.run $@
 
-flop-spice: power-timers $(FLOP_SPICE)/timers/sta.log $(FLOP_SPICE)/timers/router.log
+# The kit's netlist has no wires, so the cell is also extracted from its
+# layout, with capacitances only.
+FLOP_SPICE_EXTRACTED = $(FLOP_SPICE)/extracted/sg13g2_sdfrbpq_1.spice
+
+$(FLOP_SPICE_EXTRACTED): scripts/power/flop_extract.tcl
+	@mkdir -p $(dir $@)
+	cd $(dir $@) && PDK_ROOT=$(PDK_ROOT) PDK=ihp-sg13g2 FLOP_CELL=sg13g2_sdfrbpq_1 \
+	  FLOP_GDS=$(FLOP_SPICE_KIT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	  magic -dnull -noconsole -rcfile $(FLOP_SPICE_KIT)/libs.tech/magic/ihp-sg13g2.magicrc \
+	  $(CURDIR)/scripts/power/flop_extract.tcl > extract.log 2>&1 < /dev/null || { tail -20 extract.log; exit 1; }
+	@grep -qi '^\.subckt sg13g2_sdfrbpq_1 ' $@ || { tail -20 $(dir $@)extract.log; echo "no extracted flop"; exit 1; }
+
+flop-spice: power-timers $(FLOP_SPICE)/timers/sta.log $(FLOP_SPICE)/timers/router.log $(FLOP_SPICE_EXTRACTED)
 	PDK_ROOT=$(PDK_ROOT) $(FLOP_SPICE_DRIVER) --template scripts/power/flop_spice.sp \
+	  --view extracted=$(FLOP_SPICE_EXTRACTED) \
 	  --timers-table $(POWER_TIMERS)/timers.txt --run-name $(FLOP_SPICE_RUN_NAME) --out $(FLOP_SPICE)
 
 # Two bad decks made from the template: a clock source held low, and a
