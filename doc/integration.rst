@@ -384,12 +384,23 @@ the project's own timer run (``make power-corners``), gives:
 The typical row is 0.5% over the sign-off figure because the sign-off
 reads the flow platform's older cell Liberty (Timing libraries, above).
 The clock network takes 89% of the power, so the figures hardly depend on
-the picture. The sign-off's timer counts the scan flops' clock-pin power
-about twice, and the router's timer gives 38.3 mW at the typical corner on
-the same inputs (power breakdown notes). Until that is settled we give the
-chip the sign-off's figures, which are the higher ones. Release 1.2's
-earlier figure, 48.46 mW (run R23), came from a 64x16 test frame in a
-160x40 raster and is superseded.
+the picture. Release 1.2's earlier figure, 48.46 mW (run R23), came from a
+64x16 test frame in a 160x40 raster and is superseded.
+
+The sign-off's timer counts a scan flop's clock-pin power twice while the
+flop holds its value. A circuit simulation of one ``sg13g2_sdfrbpq_1``
+(run R27, power breakdown notes, Circuit simulation of one flop) finds a
+held flop's cycle at 0.34 to 0.35 times a toggling one, as the router's
+timer prices it (0.35), where the sign-off's timer gives 0.50. The chip's
+power budget should therefore take the router's figures for the same
+inputs: 38.3 mW per instance at the typical corner, 30.9 mW at the slow
+corner and 47.0 mW at the fast one (power breakdown notes, Results of run
+R24). The sign-off's 54.76 mW stays the block's recorded figure and an
+upper bound, so the IR drop below, computed at that figure, is
+conservative. The flop's simulated energy lies 6% to 10% under the
+Liberty's pricing on the kit's netlist and 25% to 29% over it on one
+extracted from the layout, so the Liberty itself is uncertain by about that
+much for a single cell.
 
 The specification's static IR drop limit is 3% per rail, 36 mV of the
 1.20 V typical supply, and the drop inside the block adds to that of the

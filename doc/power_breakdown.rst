@@ -142,6 +142,109 @@ clock-pin figure also moves with the data while the clock does not. From
 R23 to R24 it rose by 2.14 mW, while the router's timer moved by 0.01 mW
 (17.60 to 17.61 mW).
 
+Circuit simulation of one flop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run R27 (``make flop-spice``) settles which pricing is right. It simulates
+one ``sg13g2_sdfrbpq_1`` in ngspice with the kit's typical MOS models
+(``mos_tt``) at 1.20 V and 25 C, under the one-flop test's conditions: a
+120 MHz clock (8.333 ns), ideal ramps of 0.1 ns from 20% to 80% on every
+input, 10 fF on Q, SCE and SCD low and RESET_B high. The flop runs four
+cycles to settle, and the energy drawn from VDD is integrated over the next
+32 whole cycles. Leakage is taken from the last 5 ns of a 30 ns stretch
+with the clock stopped, and it is included in the figures below. Every case
+runs on two netlists of the cell: the kit's SPICE netlist, which has no
+wires, and one that Magic extracts from the cell's layout with
+capacitances only.
+
+The timers price the same activity, with the kit's typical Liberty: the
+clock at 240 million transitions per second, and D and Q either still at
+the held level or both at 120 million transitions per second with a duty
+of one half. Their figures are totals, with the switching power of the
+10 fF load and leakage.
+
+.. list-table:: Energy drawn from VDD per clock cycle (fJ), run R27
+   :header-rows: 1
+
+   * - Case
+     - Kit's netlist
+     - Extracted netlist
+     - OpenSTA
+     - Router's timer
+   * - D and Q held low
+     - 19.07
+     - 26.62
+     - 41.98
+     - 20.81
+   * - D and Q held high
+     - 19.19
+     - 26.74
+     - 42.60
+     - 21.43
+   * - D changes 1 ns after every rising edge, Q toggles
+     - 55.41
+     - 76.06
+     - 83.19
+     - 59.07
+   * - D changes 1 ns after every falling edge, Q toggles
+     - 55.28
+     - 74.35
+     - 83.19
+     - 59.07
+   * - Toggling over held low
+     - 2.91
+     - 2.86
+     - 1.98
+     - 2.84
+
+The simulation supports the router's timer. A held flop draws 19.1 to
+26.6 fJ a cycle, against the 42.0 fJ that OpenSTA charges, so even the
+extracted netlist, the higher of the two, is 37% under OpenSTA. The
+router's 20.8 fJ lies between the two netlists. The absolute level depends
+on the netlist: the extracted one draws 35% to 40% more than the kit's in
+every case. Its clock pin takes a charge of 4.68 fF times the supply on a
+rising edge, against 3.75 fF in the kit's netlist and a
+``rise_capacitance`` of 2.98 fF in the Liberty, so neither netlist is
+exactly the one that the kit characterized. The ratio of a toggling cycle
+to a held one does not depend on that scale, and it separates the two
+pricings. It is 2.91 and 2.86 in simulation, 2.84 in the router's timer
+and 1.98 in OpenSTA.
+
+The clock pin's group without a condition is therefore the default for the
+states that no condition names, and OpenSTA's sum counts a held flop's
+clock pin twice. In R24 that puts the sign-off's clock-pin figure 16.3 mW
+high, and the router's 38.33 mW is the better pricing of the workload
+(Integration notes, Power).
+
+Moving D's change into the clock's low phase changes the toggling energy by
+0.2% on the kit's netlist and 2.3% on the extracted one, which no timer can
+see. Leakage is under 0.1% of every case. With the clock stopped the flop
+leaks 0.58 to 0.72 nW where D equals Q, close to the Liberty's 0.65 and
+0.71 nW, and 2.7 to 3.5 nW where D differs from Q, against the Liberty's
+0.71 and 0.79 nW.
+
+The target fails when ngspice exits with an error or prints one, when a
+measure is missing, when the window does not hold exactly 32 rising and 32
+falling clock edges, when Q does not hold or toggle once a cycle as its
+case requires, or when ngspice's integral and the driver's own trapezoid
+integral of the written waveforms differ by more than 0.5% (at most 0.012%
+in R27). It also fails when the timers' pricing of the held case differs
+from ``make power-timers`` by more than 0.001 uW. ``make flop-spice-bad``
+makes two decks from the template, one with its clock source held low and
+one whose supply source has another name, and passes only if the driver
+fails on the clock and on the supply. The eight decks take about five
+minutes on four threads. A 5 ps time step and Gear integration, tried by
+hand on two cases, moved the figures by less than 0.1%.
+
+The simulation has these limits:
+
+- It covers one cell at one corner, one slew and one load. The other flop
+  cells were not simulated.
+- Magic's extraction has no resistance, and its capacitance rules are not
+  those of the kit's extraction for sign-off.
+- The timers take D and Q as independent, so they price both toggling
+  cases alike.
+
 From R23 to R24
 ---------------
 
@@ -293,4 +396,5 @@ Limits
   of 1/60. Other display contents, and register traffic at a higher rate,
   were not priced.
 - The sign-off's figures, and so every table here, carry OpenSTA's double
-  count of the flops' clock pins (Two timers).
+  count of the flops' clock pins, which run R27 confirms in a circuit
+  simulation (Two timers).

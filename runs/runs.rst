@@ -309,3 +309,14 @@ check compares; it is written by ``signoff run --record``.
      - 0
      - 1,191,237
      - R25 release run of release 1.2 on the product-level workload
+   * - R27
+     - ``049cdcc``
+     - circuit simulation of one ``sg13g2_sdfrbpq_1`` (``make flop-spice``),
+       no layout stage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - R27 circuit simulation of one scan flop

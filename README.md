@@ -303,13 +303,15 @@ Open:
   reads the flow platform's older copy (31 ps setup, 14 ps hold apart on
   R23's layout). The power plan's Timing models section says how the next
   implementation reads one set.
-- The sign-off's timer appears to count a scan flop's clock-pin internal
-  power twice while the flop holds its value: the group without a
-  condition is added on top of the conditional one that applies (power
-  breakdown notes, Two timers, and `make power-timers` on one flop). The
-  router's timer gives 38.33 mW where sign-off gives 54.76 mW. Which one
-  is right was not settled by a circuit simulation; the baseline and the
-  target keep the sign-off's pricing, and the plan states both.
+- The sign-off's timer counts a scan flop's clock-pin internal power
+  twice while the flop holds its value: the group without a condition is
+  added on top of the conditional one that applies (power breakdown notes,
+  Two timers, and `make power-timers` on one flop). The router's timer
+  gives 38.33 mW where sign-off gives 54.76 mW. A circuit simulation of
+  one flop in ngspice (run R27, `make flop-spice`) supports the router's
+  pricing, and the integration notes give the chip 38.3 mW. The power
+  plan's baseline and target still keep the sign-off's pricing, and the
+  plan states both. The simulation covers one cell at the typical corner.
 - The power plan's estimate rests on duties read at the hold muxes'
   selects; 12.4% of the saving rests on duties estimated from merged
   logic, the leaf buffers below the new gates (2.52 mW) are not counted,
@@ -337,11 +339,12 @@ synthesis, layout, simulation and equivalence, which the tool notes in
 |---|---|
 | `bash .ci/run` | the test command: sign-off lock, design, bench, mutants and coverage; synthesis, floorplan and placement of release 1.0; equivalence of the placed netlist; early sign-off in both modes; the floorplan and flow library checks and their bad cases; the mutant and counter proofs and their bad cases; the random regression over the 40 seeds of `tb/regress_slice.txt` with every bin judged over them, a one-seed slice that must leave bins empty, and the workload run that must fail on its shares. The sign-off function checks run beside the other steps |
 | `make ci-flow` | technology set-up, release 1.0's RTL, synthesis, floorplan and placement |
-| `make signoff` | release 1.0's layout, ECO 1 and ECO 2, GDS and views, the whole sign-off on release 1.2's layout, then the checks of releases 1.0 and 1.1, the own checks and their bad inputs, the ECO's equivalence, the comparison of the models with release 1.1's, the random regression over all 200 seeds, and the power and enable reports with their bad inputs (`RUN_NAME` names the run in them) |
+| `make signoff` | release 1.0's layout, ECO 1 and ECO 2, GDS and views, the whole sign-off on release 1.2's layout, then the checks of releases 1.0 and 1.1, the own checks and their bad inputs, the ECO's equivalence, the comparison of the models with release 1.1's, the random regression over all 200 seeds, the power and enable reports and the flop simulation with their bad inputs (`RUN_NAME` names the run in the reports) |
 | `make eco`, `make eco2`, `make eco-equivalence`, `make eco-patch`, `make check-eco1` | the ECO stages of releases 1.1 and 1.2, the last one's equivalence, the RTL patch against release 1.0, and release 1.1's digest (`eco/README.rst`) |
 | `make views`, `make compare-models` | the hand-off views of release 1.2's layout, read back, and their timing tables against release 1.1's (`COMPARE_FINAL=5_finish` for release 1.0's) |
 | `make correlation-data`, `make fit-layer-rc`, `make correlation-diagnosis` | the per-layer fit and the correlation split (`doc/correlation.rst`) |
 | `make power-report`, `make power-report-bad`, `make power-corners`, `make power-timers`, `make power-doc` | the sign-off's power by class, clock and unit with its bad inputs, the same activity at each corner, the two timers on one flop, and the tables of `doc/power_breakdown.rst` |
+| `make flop-spice`, `make flop-spice-bad` | one scan flop in ngspice, held and toggling, against both timers' pricing (`build/power/flop_spice/report.txt`), and the two decks that must fail on a still clock and a missing supply |
 | `make enable-report`, `make enable-report-bad` | the register groups that hold under an enable, their duty, power and estimated clock-gate saving, ranked (`doc/power.rst`), and the netlist that must fail the mapping to the RTL |
 | `make density`, `make formal` | metal density, mutant and counter proofs (`make formal-bounds` for the counters alone) |
 | `make regress`, `make regress-misses`, `make regress-bad` | the random regression over 200 seeds with its listed misses, the list written again, and the run that must fail on release 1.0's RTL (`doc/random_bench.rst`) |
