@@ -18,15 +18,17 @@ parser.add_argument("--view", action="append", required=True, metavar="NAME=NETL
 parser.add_argument("--spiceinit", required=True, help="the kit's .spiceinit, copied beside each deck")
 parser.add_argument("--liberty", required=True, help="the typical Liberty, for the clock pin's capacitance")
 parser.add_argument("--timer", action="append", required=True, metavar="NAME=LOG",
-                    help="a timer's pricing of the cases (tests/power/flop_cases.tcl)")
+                    help="a timer's pricing of the cases (tests/power/one_flop.tcl)")
 parser.add_argument("--timers-table", help="timers.txt of the one-flop test, which the hold_low pricing must repeat")
 parser.add_argument("--cases", nargs="+", default=None)
 parser.add_argument("--out", required=True)
 parser.add_argument("--run-name", default="")
-parser.add_argument("--cycles", type=int, default=32, help="cycles measured after the first four")
+parser.add_argument("--cycles", type=int, default=32, help="cycles measured after the first four, an even count")
 parser.add_argument("--jobs", type=int, default=4)
 parser.add_argument("--timeout", type=int, default=900)
 args = parser.parse_args()
+if args.cycles < 2 or args.cycles % 2:
+    parser.error("--cycles takes an even count of at least 2, so that Q rises and falls alike")
 
 SUPPLY_V = 1.2
 PERIOD_NS = 8.333
