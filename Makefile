@@ -341,8 +341,8 @@ signoff: $(BUILD_DIR)/$(FINAL).gds views $(ECO_SYNTH_NETLIST) $(RELEASE_1_2_DEF)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k --no-print-directory release-1.2 check-floorplan own-checks own-checks-bad final-equivalence \
-	  compare-models regress power-report power-report-bad power-corners enable-duties enable-duties-bad \
-	  enable-report enable-report-bad workload-bad || status=1; \
+	  compare-models regress power-report power-report-bad power-corners flop-spice flop-spice-bad \
+	  enable-duties enable-duties-bad enable-report enable-report-bad workload-bad || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
