@@ -152,11 +152,38 @@ module region_bank #(
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       error_state <= '0;
-      frame_count <= '0;
     end else begin
       error_state <= error_event | (error_state & ~(error_clear ? error_clear_bits : 5'd0));
-      if (compare) begin
-        frame_count <= frame_count + 16'd1;
+    end
+  end
+
+  localparam int COUNT_SLICE = 64;
+  localparam int COUNT_GATES = (16 + COUNT_SLICE - 1) / COUNT_SLICE;
+
+  logic        count_load;
+  logic [15:0] count_next;
+
+  assign count_load = compare || !srst_n;
+  assign count_next = frame_count + 16'd1;
+
+  for (genvar s = 0; s < COUNT_GATES; s++) begin : g_count_slice
+    localparam int LOW  = s * COUNT_SLICE;
+    localparam int HIGH = (LOW + COUNT_SLICE < 16 ? LOW + COUNT_SLICE : 16) - 1;
+
+    logic count_clock;
+
+    clock_gate u_count_gate (
+      .clk     (clk),
+      .enable  (count_load),
+      .scan_en (scan_en),
+      .gclk    (count_clock)
+    );
+
+    always_ff @(posedge count_clock) begin
+      if (!srst_n) begin
+        frame_count[HIGH:LOW] <= '0;
+      end else begin
+        frame_count[HIGH:LOW] <= count_next[HIGH:LOW];
       end
     end
   end

@@ -58,16 +58,34 @@ module region_check (
   end
 
   // CRC
+  // The CRC holds unless a covered pixel or a frame start reaches stage 5.
+  localparam int CRC_SLICE = 64;
+  localparam int CRC_GATES = (32 + CRC_SLICE - 1) / CRC_SLICE;
+
   logic [31:0] crc;
   logic [31:0] crc_base;
+  logic [31:0] crc_next;
+  logic        crc_load;
 
   assign crc_base = start ? 32'hFFFF_FFFF : crc;
+  assign crc_next = member_5 ? sdp_pkg::crc32_step24(crc_base, 24'd0) ^ term : crc_base;
+  assign crc_load = member_5 || start;
 
-  always_ff @(posedge clk) begin
-    if (member_5) begin
-      crc <= sdp_pkg::crc32_step24(crc_base, 24'd0) ^ term;
-    end else begin
-      crc <= crc_base;
+  for (genvar s = 0; s < CRC_GATES; s++) begin : g_crc_slice
+    localparam int LOW  = s * CRC_SLICE;
+    localparam int HIGH = (LOW + CRC_SLICE < 32 ? LOW + CRC_SLICE : 32) - 1;
+
+    logic crc_clock;
+
+    clock_gate u_crc_gate (
+      .clk     (clk),
+      .enable  (crc_load),
+      .scan_en (scan_en),
+      .gclk    (crc_clock)
+    );
+
+    always_ff @(posedge crc_clock) begin
+      crc[HIGH:LOW] <= crc_next[HIGH:LOW];
     end
   end
 
@@ -94,11 +112,37 @@ module region_check (
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       fallback <= 1'b0;
-      result   <= '0;
     end else begin
       fallback <= fallback_next;
-      if (compare && enable) begin
-        result <= ~crc;
+    end
+  end
+
+  // RESULT
+  localparam int RESULT_SLICE = 64;
+  localparam int RESULT_GATES = (32 + RESULT_SLICE - 1) / RESULT_SLICE;
+
+  logic result_load;
+
+  assign result_load = !srst_n || (compare && enable);
+
+  for (genvar s = 0; s < RESULT_GATES; s++) begin : g_result_slice
+    localparam int LOW  = s * RESULT_SLICE;
+    localparam int HIGH = (LOW + RESULT_SLICE < 32 ? LOW + RESULT_SLICE : 32) - 1;
+
+    logic result_clock;
+
+    clock_gate u_result_gate (
+      .clk     (clk),
+      .enable  (result_load),
+      .scan_en (scan_en),
+      .gclk    (result_clock)
+    );
+
+    always_ff @(posedge result_clock) begin
+      if (!srst_n) begin
+        result[HIGH:LOW] <= '0;
+      end else begin
+        result[HIGH:LOW] <= ~crc[HIGH:LOW];
       end
     end
   end
