@@ -57,25 +57,65 @@ module freeze_mon (
   logic [31:0] final_signature;
   logic        same_picture;
   logic        new_frame;
+  logic        clear;
 
   assign final_signature = ~signature;
   assign same_picture    = final_signature == freeze_signature;
   assign new_frame       = frame_number != freeze_prev_frame;
+  assign clear           = !srst_n || !enable;
 
-  always_ff @(posedge clk) begin
-    if (!srst_n || !enable) begin
-      freeze_count      <= '0;
-      freeze_prev_frame <= '0;
-      freeze_signature  <= '0;
-    end else if (check) begin
-      if (!same_picture) begin
-        freeze_count <= '0;
-      end else if (new_frame && freeze_count != 4'd15) begin
-        freeze_count <= freeze_count + 4'd1;
-      end
-      freeze_prev_frame <= frame_number;
-      freeze_signature  <= final_signature;
+  localparam int COUNT_SLICE = 8;
+  localparam int COUNT_GATES = (4 + COUNT_SLICE - 1) / COUNT_SLICE;
+
+  logic       count_load;
+  logic [3:0] count_next;
+
+  assign count_load = clear || (check && (!same_picture || (new_frame && freeze_count != 4'd15)));
+  assign count_next = (clear || !same_picture) ? 4'd0 : freeze_count + 4'd1;
+
+  for (genvar s = 0; s < COUNT_GATES; s++) begin : g_count_slice
+    localparam int LOW  = s * COUNT_SLICE;
+    localparam int HIGH = (LOW + COUNT_SLICE < 4 ? LOW + COUNT_SLICE : 4) - 1;
+
+    logic count_clock;
+
+    clock_gate u_count_gate (
+      .clk     (clk),
+      .enable  (count_load),
+      .scan_en (scan_en),
+      .gclk    (count_clock)
+    );
+
+    always_ff @(posedge count_clock) begin
+      freeze_count[HIGH:LOW] <= count_next[HIGH:LOW];
     end
+  end
+
+  // LAST CHECKED FRAME
+  // Slices take whole registers, the signature first, so RECORD_SLICE must be 32 or more.
+  localparam int RECORD_SLICE = 64;
+  localparam int RECORD_GATES = (32 + 8 > RECORD_SLICE) ? 2 : 1;
+
+  logic                    record_load;
+  logic [RECORD_GATES-1:0] record_clock;
+
+  assign record_load = check || clear;
+
+  for (genvar s = 0; s < RECORD_GATES; s++) begin : g_record_slice
+    clock_gate u_record_gate (
+      .clk     (clk),
+      .enable  (record_load),
+      .scan_en (scan_en),
+      .gclk    (record_clock[s])
+    );
+  end
+
+  always_ff @(posedge record_clock[0]) begin
+    freeze_signature <= clear ? 32'd0 : final_signature;
+  end
+
+  always_ff @(posedge record_clock[RECORD_GATES-1]) begin
+    freeze_prev_frame <= clear ? 8'd0 : frame_number;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
