@@ -79,34 +79,96 @@ module pix_out (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      update_ack       <= 1'b0;
-      out_enable       <= 1'b1;
-      h_active         <= 12'd1920;
-      h_total          <= 12'd2200;
-      hsync_start      <= 12'd2008;
-      hsync_end        <= 12'd2052;
-      v_active         <= 11'd720;
-      v_total          <= 11'd750;
-      vsync_start      <= 11'd725;
-      vsync_end        <= 11'd730;
-      underflow_colour <= 24'hFF00FF;
-    end else begin
-      if (!update_seen) begin
-        update_ack <= 1'b0;
-      end else if (load) begin
-        update_ack       <= 1'b1;
-        out_enable       <= bus_out_enable;
-        h_active         <= bus_h_active;
-        h_total          <= bus_h_total;
-        hsync_start      <= bus_hsync_start;
-        hsync_end        <= bus_hsync_end;
-        v_active         <= bus_v_active;
-        v_total          <= bus_v_total;
-        vsync_start      <= bus_vsync_start;
-        vsync_end        <= bus_vsync_end;
-        underflow_colour <= bus_underflow_colour;
-      end
+      update_ack <= 1'b0;
+    end else if (!update_seen) begin
+      update_ack <= 1'b0;
+    end else if (load) begin
+      update_ack <= 1'b1;
     end
+  end
+
+  // SETTINGS
+  // Slices take whole settings in the order of SETTING_WIDTHS, so
+  // SETTINGS_SLICE must be 24 or more.
+  localparam int SETTINGS_SLICE = 64;
+  localparam int SETTING_WIDTHS [10] = '{1, 12, 12, 12, 12, 11, 11, 11, 11, 24};
+
+  function automatic int settings_slice(input int setting);
+    int slice;
+    int used;
+    slice = 0;
+    used  = 0;
+    for (int index = 0; index <= setting; index++) begin
+      if (used + SETTING_WIDTHS[index] > SETTINGS_SLICE) begin
+        slice++;
+        used = 0;
+      end
+      used += SETTING_WIDTHS[index];
+    end
+    return slice;
+  endfunction
+
+  localparam int SETTINGS_GATES = settings_slice(9) + 1;
+
+  logic [SETTINGS_GATES-1:0] settings_clock;
+
+  for (genvar s = 0; s < SETTINGS_GATES; s++) begin : g_settings_slice
+    clock_gate u_settings_gate (
+      .clk     (clk),
+      .enable  (load),
+      .scan_en (scan_en),
+      .gclk    (settings_clock[s])
+    );
+  end
+
+  always_ff @(posedge settings_clock[settings_slice(0)] or negedge rst_n) begin
+    if (!rst_n) out_enable <= 1'b1;
+    else        out_enable <= bus_out_enable;
+  end
+
+  always_ff @(posedge settings_clock[settings_slice(1)] or negedge rst_n) begin
+    if (!rst_n) h_active <= 12'd1920;
+    else        h_active <= bus_h_active;
+  end
+
+  always_ff @(posedge settings_clock[settings_slice(2)] or negedge rst_n) begin
+    if (!rst_n) h_total <= 12'd2200;
+    else        h_total <= bus_h_total;
+  end
+
+  always_ff @(posedge settings_clock[settings_slice(3)] or negedge rst_n) begin
+    if (!rst_n) hsync_start <= 12'd2008;
+    else        hsync_start <= bus_hsync_start;
+  end
+
+  always_ff @(posedge settings_clock[settings_slice(4)] or negedge rst_n) begin
+    if (!rst_n) hsync_end <= 12'd2052;
+    else        hsync_end <= bus_hsync_end;
+  end
+
+  always_ff @(posedge settings_clock[settings_slice(5)] or negedge rst_n) begin
+    if (!rst_n) v_active <= 11'd720;
+    else        v_active <= bus_v_active;
+  end
+
+  always_ff @(posedge settings_clock[settings_slice(6)] or negedge rst_n) begin
+    if (!rst_n) v_total <= 11'd750;
+    else        v_total <= bus_v_total;
+  end
+
+  always_ff @(posedge settings_clock[settings_slice(7)] or negedge rst_n) begin
+    if (!rst_n) vsync_start <= 11'd725;
+    else        vsync_start <= bus_vsync_start;
+  end
+
+  always_ff @(posedge settings_clock[settings_slice(8)] or negedge rst_n) begin
+    if (!rst_n) vsync_end <= 11'd730;
+    else        vsync_end <= bus_vsync_end;
+  end
+
+  always_ff @(posedge settings_clock[settings_slice(9)] or negedge rst_n) begin
+    if (!rst_n) underflow_colour <= 24'hFF00FF;
+    else        underflow_colour <= bus_underflow_colour;
   end
 
   // TIMING GENERATOR
@@ -130,15 +192,43 @@ module pix_out (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       h <= '0;
-      v <= '0;
-    end else if (!out_enable || raster_end || load) begin
+    end else if (!out_enable || line_end || load) begin
       h <= '0;
-      v <= '0;
-    end else if (line_end) begin
-      h <= '0;
-      v <= v_next;
     end else begin
       h <= h_next;
+    end
+  end
+
+  // The raster end is a line end, so v loads only at a line end, a load or
+  // while disabled.
+  localparam int LINE_SLICE = 64;
+  localparam int LINE_GATES = (11 + LINE_SLICE - 1) / LINE_SLICE;
+
+  logic line_load;
+
+  assign line_load = line_end || load || !out_enable;
+
+  for (genvar s = 0; s < LINE_GATES; s++) begin : g_line_slice
+    localparam int LOW  = s * LINE_SLICE;
+    localparam int HIGH = (LOW + LINE_SLICE < 11 ? LOW + LINE_SLICE : 11) - 1;
+
+    logic line_clock;
+
+    clock_gate u_line_gate (
+      .clk     (clk),
+      .enable  (line_load),
+      .scan_en (scan_en),
+      .gclk    (line_clock)
+    );
+
+    always_ff @(posedge line_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        v[HIGH:LOW] <= '0;
+      end else if (!out_enable || raster_end || load) begin
+        v[HIGH:LOW] <= '0;
+      end else begin
+        v[HIGH:LOW] <= v_next[HIGH:LOW];
+      end
     end
   end
 
