@@ -181,18 +181,46 @@ module pix_fifo (
   end
 
   // HEAD QUEUE
-  always_ff @(posedge read_clk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
-      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+  // The shifting entries keep their hold, since a pop moves them on most
+  // pixel clocks. The last entry takes only the pushes of a full queue.
+  localparam int LAST       = QUEUE_DEPTH - 1;
+  localparam int LAST_SLICE = 64;
+  localparam int LAST_GATES = (30 + LAST_SLICE - 1) / LAST_SLICE;
+
+  logic last_load;
+
+  assign last_load = capture_valid && (push_index == 3'(LAST));
+
+  for (genvar entry = 0; entry < LAST; entry++) begin : g_entry
+    always_ff @(posedge read_clk or negedge read_rst_n) begin
+      if (!read_rst_n) begin
         queue[entry] <= '0;
+      end else if (capture_valid && (push_index == 3'(entry))) begin
+        queue[entry] <= capture_word;
+      end else if (pop) begin
+        queue[entry] <= queue[entry+1];
       end
-    end else begin
-      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-        if (capture_valid && (push_index == 3'(entry))) begin
-          queue[entry] <= capture_word;
-        end else if (pop && (entry < QUEUE_DEPTH - 1)) begin
-          queue[entry] <= queue[entry+1];
-        end
+    end
+  end
+
+  for (genvar s = 0; s < LAST_GATES; s++) begin : g_last_slice
+    localparam int LOW  = s * LAST_SLICE;
+    localparam int HIGH = (LOW + LAST_SLICE < 30 ? LOW + LAST_SLICE : 30) - 1;
+
+    logic last_clock;
+
+    clock_gate u_last_gate (
+      .clk     (read_clk),
+      .enable  (last_load),
+      .scan_en (scan_en),
+      .gclk    (last_clock)
+    );
+
+    always_ff @(posedge last_clock or negedge read_rst_n) begin
+      if (!read_rst_n) begin
+        queue[LAST][HIGH:LOW] <= '0;
+      end else begin
+        queue[LAST][HIGH:LOW] <= capture_word[HIGH:LOW];
       end
     end
   end
