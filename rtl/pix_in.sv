@@ -136,35 +136,94 @@ module pix_in (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_x     <= '0;
-      next_y     <= '0;
-      at_origin  <= 1'b1;
       beyond     <= 1'b0;
       discarding <= 1'b1;
-      first_sof  <= 1'b1;
       skip_next  <= 1'b0;
     end else begin
       if (keep) begin
         if (port_eol) begin
-          next_x    <= '0;
-          next_y    <= in_last_line ? 10'd0 : y_now + 10'd1;
-          at_origin <= in_last_line;
-          beyond    <= 1'b0;
+          next_x <= '0;
+          beyond <= 1'b0;
         end else begin
           // A long line can run past any width, so x stops at 2047 rather than wrap to a second x = 0.
-          next_x    <= (x_now == 11'h7FF) ? x_now : x_now + 11'd1;
-          next_y    <= y_now;
-          at_origin <= 1'b0;
-          beyond    <= past_width || at_last_x;
+          next_x <= (x_now == 11'h7FF) ? x_now : x_now + 11'd1;
+          beyond <= past_width || at_last_x;
         end
         skip_next <= restart || early_eol;
       end
 
       if (frame_start) begin
         discarding <= 1'b0;
-        first_sof  <= 1'b0;
       end else if (long_frame) begin
         discarding <= 1'b1;
       end
+    end
+  end
+
+  // LINE POSITION
+  // Between line ends next_y loads the value it holds, and at_origin is
+  // already low, since a kept pixel at the origin is always an in_sof.
+  // Slices take whole registers, so LINE_SLICE must be 10 or more.
+  localparam int LINE_SLICE = 64;
+  localparam int LINE_GATES = (10 + 1 > LINE_SLICE) ? 2 : 1;
+
+  logic                  line_load;
+  logic [LINE_GATES-1:0] line_clock;
+
+  assign line_load = keep && (port_eol || port_sof);
+
+  for (genvar s = 0; s < LINE_GATES; s++) begin : g_line_slice
+    clock_gate u_line_gate (
+      .clk     (clk),
+      .enable  (line_load),
+      .scan_en (scan_en),
+      .gclk    (line_clock[s])
+    );
+  end
+
+  always_ff @(posedge line_clock[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      next_y <= '0;
+    end else if (port_eol) begin
+      next_y <= in_last_line ? 10'd0 : y_now + 10'd1;
+    end else begin
+      next_y <= y_now;
+    end
+  end
+
+  always_ff @(posedge line_clock[LINE_GATES-1] or negedge rst_n) begin
+    if (!rst_n) begin
+      at_origin <= 1'b1;
+    end else begin
+      at_origin <= port_eol && in_last_line;
+    end
+  end
+
+  // FRAME START
+  // Slices take whole registers, so FRAME_SLICE must be 8 or more.
+  localparam int FRAME_SLICE = 64;
+  localparam int FRAME_GATES = (8 + 1 > FRAME_SLICE) ? 2 : 1;
+
+  logic [FRAME_GATES-1:0] frame_clock;
+
+  for (genvar s = 0; s < FRAME_GATES; s++) begin : g_frame_slice
+    clock_gate u_frame_gate (
+      .clk     (clk),
+      .enable  (frame_start),
+      .scan_en (scan_en),
+      .gclk    (frame_clock[s])
+    );
+  end
+
+  always_ff @(posedge frame_clock[0]) begin
+    frame_number <= port_frame;
+  end
+
+  always_ff @(posedge frame_clock[FRAME_GATES-1] or negedge rst_n) begin
+    if (!rst_n) begin
+      first_sof <= 1'b1;
+    end else begin
+      first_sof <= 1'b0;
     end
   end
 
@@ -174,9 +233,6 @@ module pix_in (
     pixel_x    <= x_now;
     pixel_y    <= y_now;
     pixel_eol  <= port_eol;
-    if (frame_start) begin
-      frame_number <= port_frame;
-    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
