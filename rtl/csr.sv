@@ -366,22 +366,57 @@ module csr #(
   // core's reset as seen here also rises at the start of an AXI reset, and a
   // toggle edge with the last written bits would then clear them in a core
   // that is still running.
-  always_ff @(posedge clk) begin
-    if (!srst_n || core_in_reset) begin
-      fallback_clear_toggle <= 1'b0;
-      fallback_clear_bits   <= '0;
-      error_clear_toggle    <= 1'b0;
-      error_clear_bits      <= '0;
-    end else begin
-      if (fallback_write) begin
-        fallback_clear_toggle <= !fallback_clear_toggle;
-        fallback_clear_bits   <= 20'(strobed_data[NUM_REGIONS-1:0]);
-      end
-      if (error_write) begin
-        error_clear_toggle <= !error_clear_toggle;
-        error_clear_bits   <= strobed_data[4:0];
-      end
-    end
+  logic clear_reset;
+
+  assign clear_reset = !srst_n || core_in_reset;
+
+  // Slices take whole registers, so FALLBACK_SLICE must be 20 or more and
+  // ERROR_SLICE 5 or more.
+  localparam int FALLBACK_SLICE = 64;
+  localparam int FALLBACK_GATES = (20 + 1 > FALLBACK_SLICE) ? 2 : 1;
+  localparam int ERROR_SLICE    = 8;
+  localparam int ERROR_GATES    = (5 + 1 > ERROR_SLICE) ? 2 : 1;
+
+  logic                      fallback_load;
+  logic                      error_load;
+  logic [FALLBACK_GATES-1:0] fallback_clock;
+  logic [ERROR_GATES-1:0]    error_clock;
+
+  assign fallback_load = fallback_write || clear_reset;
+  assign error_load    = error_write || clear_reset;
+
+  for (genvar s = 0; s < FALLBACK_GATES; s++) begin : g_fallback_slice
+    clock_gate u_fallback_gate (
+      .clk     (clk),
+      .enable  (fallback_load),
+      .scan_en (scan_en),
+      .gclk    (fallback_clock[s])
+    );
+  end
+
+  for (genvar s = 0; s < ERROR_GATES; s++) begin : g_error_slice
+    clock_gate u_error_gate (
+      .clk     (clk),
+      .enable  (error_load),
+      .scan_en (scan_en),
+      .gclk    (error_clock[s])
+    );
+  end
+
+  always_ff @(posedge fallback_clock[0]) begin
+    fallback_clear_bits <= clear_reset ? 20'd0 : 20'(strobed_data[NUM_REGIONS-1:0]);
+  end
+
+  always_ff @(posedge fallback_clock[FALLBACK_GATES-1]) begin
+    fallback_clear_toggle <= !clear_reset && !fallback_clear_toggle;
+  end
+
+  always_ff @(posedge error_clock[0]) begin
+    error_clear_bits <= clear_reset ? 5'd0 : strobed_data[4:0];
+  end
+
+  always_ff @(posedge error_clock[ERROR_GATES-1]) begin
+    error_clear_toggle <= !clear_reset && !error_clear_toggle;
   end
 
   // GATED REGISTER GROUPS
