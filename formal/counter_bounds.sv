@@ -144,7 +144,7 @@ module scaler_bounds (
     .clk              (clk),
     .rst_n            (rst_n),
     .srst_n           (srst_n),
-    .scan_mode        (1'b0),
+    .scan_en          (1'b0),
     .bus_cfg          (bus_cfg),
     .commit_req       (commit_req),
     .commit_clean     (commit_clean),
