@@ -64,13 +64,16 @@ module freeze_mon (
   assign new_frame       = frame_number != freeze_prev_frame;
   assign clear           = !srst_n || !enable;
 
+  // A disabled monitor clears its registers once rather than on every edge,
+  // so its gates stay closed while it is off.
   localparam int COUNT_SLICE = 8;
   localparam int COUNT_GATES = (4 + COUNT_SLICE - 1) / COUNT_SLICE;
 
   logic       count_load;
   logic [3:0] count_next;
 
-  assign count_load = clear || (check && (!same_picture || (new_frame && freeze_count != 4'd15)));
+  assign count_load = !srst_n || (!enable && freeze_count != 4'd0)
+                   || (check && (!same_picture || (new_frame && freeze_count != 4'd15)));
   assign count_next = (clear || !same_picture) ? 4'd0 : freeze_count + 4'd1;
 
   for (genvar s = 0; s < COUNT_GATES; s++) begin : g_count_slice
@@ -99,7 +102,7 @@ module freeze_mon (
   logic                    record_load;
   logic [RECORD_GATES-1:0] record_clock;
 
-  assign record_load = check || clear;
+  assign record_load = check || !srst_n || (!enable && (freeze_signature != '0 || freeze_prev_frame != '0));
 
   for (genvar s = 0; s < RECORD_GATES; s++) begin : g_record_slice
     clock_gate u_record_gate (
