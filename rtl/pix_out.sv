@@ -93,22 +93,25 @@ module pix_out (
   localparam int SETTINGS_SLICE = 64;
   localparam int SETTING_WIDTHS [10] = '{1, 12, 12, 12, 12, 11, 11, 11, 11, 24};
 
-  function automatic int settings_slice(input int setting);
-    int slice;
-    int used;
+  function automatic logic [9:0][3:0] setting_gates();
+    logic [9:0][3:0] gates;
+    int              slice;
+    int              used;
     slice = 0;
     used  = 0;
-    for (int index = 0; index <= setting; index++) begin
+    for (int index = 0; index < 10; index++) begin
       if (used + SETTING_WIDTHS[index] > SETTINGS_SLICE) begin
         slice++;
         used = 0;
       end
       used += SETTING_WIDTHS[index];
+      gates[index] = 4'(slice);
     end
-    return slice;
+    return gates;
   endfunction
 
-  localparam int SETTINGS_GATES = settings_slice(9) + 1;
+  localparam logic [9:0][3:0] SETTING_GATE   = setting_gates();
+  localparam int              SETTINGS_GATES = int'(SETTING_GATE[9]) + 1;
 
   logic [SETTINGS_GATES-1:0] settings_clock;
 
@@ -121,52 +124,52 @@ module pix_out (
     );
   end
 
-  always_ff @(posedge settings_clock[settings_slice(0)] or negedge rst_n) begin
+  always_ff @(posedge settings_clock[SETTING_GATE[0]] or negedge rst_n) begin
     if (!rst_n) out_enable <= 1'b1;
     else        out_enable <= bus_out_enable;
   end
 
-  always_ff @(posedge settings_clock[settings_slice(1)] or negedge rst_n) begin
+  always_ff @(posedge settings_clock[SETTING_GATE[1]] or negedge rst_n) begin
     if (!rst_n) h_active <= 12'd1920;
     else        h_active <= bus_h_active;
   end
 
-  always_ff @(posedge settings_clock[settings_slice(2)] or negedge rst_n) begin
+  always_ff @(posedge settings_clock[SETTING_GATE[2]] or negedge rst_n) begin
     if (!rst_n) h_total <= 12'd2200;
     else        h_total <= bus_h_total;
   end
 
-  always_ff @(posedge settings_clock[settings_slice(3)] or negedge rst_n) begin
+  always_ff @(posedge settings_clock[SETTING_GATE[3]] or negedge rst_n) begin
     if (!rst_n) hsync_start <= 12'd2008;
     else        hsync_start <= bus_hsync_start;
   end
 
-  always_ff @(posedge settings_clock[settings_slice(4)] or negedge rst_n) begin
+  always_ff @(posedge settings_clock[SETTING_GATE[4]] or negedge rst_n) begin
     if (!rst_n) hsync_end <= 12'd2052;
     else        hsync_end <= bus_hsync_end;
   end
 
-  always_ff @(posedge settings_clock[settings_slice(5)] or negedge rst_n) begin
+  always_ff @(posedge settings_clock[SETTING_GATE[5]] or negedge rst_n) begin
     if (!rst_n) v_active <= 11'd720;
     else        v_active <= bus_v_active;
   end
 
-  always_ff @(posedge settings_clock[settings_slice(6)] or negedge rst_n) begin
+  always_ff @(posedge settings_clock[SETTING_GATE[6]] or negedge rst_n) begin
     if (!rst_n) v_total <= 11'd750;
     else        v_total <= bus_v_total;
   end
 
-  always_ff @(posedge settings_clock[settings_slice(7)] or negedge rst_n) begin
+  always_ff @(posedge settings_clock[SETTING_GATE[7]] or negedge rst_n) begin
     if (!rst_n) vsync_start <= 11'd725;
     else        vsync_start <= bus_vsync_start;
   end
 
-  always_ff @(posedge settings_clock[settings_slice(8)] or negedge rst_n) begin
+  always_ff @(posedge settings_clock[SETTING_GATE[8]] or negedge rst_n) begin
     if (!rst_n) vsync_end <= 11'd730;
     else        vsync_end <= bus_vsync_end;
   end
 
-  always_ff @(posedge settings_clock[settings_slice(9)] or negedge rst_n) begin
+  always_ff @(posedge settings_clock[SETTING_GATE[9]] or negedge rst_n) begin
     if (!rst_n) underflow_colour <= 24'hFF00FF;
     else        underflow_colour <= bus_underflow_colour;
   end
