@@ -66,31 +66,31 @@ module freeze_mon (
 
   // A disabled monitor clears its registers once rather than on every edge,
   // so its gates stay closed while it is off.
-  localparam int COUNT_SLICE = 8;
-  localparam int COUNT_GATES = (4 + COUNT_SLICE - 1) / COUNT_SLICE;
+  localparam int REPEAT_SLICE = 8;
+  localparam int REPEAT_GATES = (4 + REPEAT_SLICE - 1) / REPEAT_SLICE;
 
-  logic       count_load;
-  logic [3:0] count_next;
+  logic       repeat_load;
+  logic [3:0] repeat_next;
 
-  assign count_load = !srst_n || (!enable && freeze_count != 4'd0)
+  assign repeat_load = !srst_n || (!enable && freeze_count != 4'd0)
                    || (check && (!same_picture || (new_frame && freeze_count != 4'd15)));
-  assign count_next = (clear || !same_picture) ? 4'd0 : freeze_count + 4'd1;
+  assign repeat_next = (clear || !same_picture) ? 4'd0 : freeze_count + 4'd1;
 
-  for (genvar s = 0; s < COUNT_GATES; s++) begin : g_count_slice
-    localparam int LOW  = s * COUNT_SLICE;
-    localparam int HIGH = (LOW + COUNT_SLICE < 4 ? LOW + COUNT_SLICE : 4) - 1;
+  for (genvar s = 0; s < REPEAT_GATES; s++) begin : g_repeat_slice
+    localparam int LOW  = s * REPEAT_SLICE;
+    localparam int HIGH = (LOW + REPEAT_SLICE < 4 ? LOW + REPEAT_SLICE : 4) - 1;
 
-    logic count_clock;
+    logic repeat_clock;
 
-    clock_gate u_count_gate (
+    clock_gate u_repeat_gate (
       .clk     (clk),
-      .enable  (count_load),
+      .enable  (repeat_load),
       .scan_en (scan_en),
-      .gclk    (count_clock)
+      .gclk    (repeat_clock)
     );
 
-    always_ff @(posedge count_clock) begin
-      freeze_count[HIGH:LOW] <= count_next[HIGH:LOW];
+    always_ff @(posedge repeat_clock) begin
+      freeze_count[HIGH:LOW] <= repeat_next[HIGH:LOW];
     end
   end
 
