@@ -182,14 +182,16 @@ module pix_fifo (
 
   // HEAD QUEUE
   // The shifting entries keep their hold, since a pop moves them on most
-  // pixel clocks. The last entry takes only the pushes of a full queue.
+  // pixel clocks. The last entry takes only the pushes of a full queue, and
+  // its gate also opens in reset, so that a reset without a falling edge at
+  // the start of a simulation still clears it.
   localparam int LAST       = QUEUE_DEPTH - 1;
   localparam int LAST_SLICE = 64;
   localparam int LAST_GATES = (30 + LAST_SLICE - 1) / LAST_SLICE;
 
   logic last_load;
 
-  assign last_load = capture_valid && (push_index == 3'(LAST));
+  assign last_load = !read_rst_n || (capture_valid && (push_index == 3'(LAST)));
 
   for (genvar entry = 0; entry < LAST; entry++) begin : g_entry
     always_ff @(posedge read_clk or negedge read_rst_n) begin

@@ -164,13 +164,16 @@ module pix_in (
   // Between line ends next_y loads the value it holds, and at_origin is
   // already low, since a kept pixel at the origin is always an in_sof.
   // Slices take whole registers, so LINE_SLICE must be 10 or more.
+  // The gates in this unit also open while rst_n is low. A simulation that
+  // starts in reset gives the flops no falling reset edge, and they then
+  // take their reset values only from a clock edge.
   localparam int LINE_SLICE = 64;
   localparam int LINE_GATES = (10 + 1 > LINE_SLICE) ? 2 : 1;
 
   logic                  line_load;
   logic [LINE_GATES-1:0] line_clock;
 
-  assign line_load = keep && (port_eol || port_sof);
+  assign line_load = !rst_n || (keep && (port_eol || port_sof));
 
   for (genvar s = 0; s < LINE_GATES; s++) begin : g_line_slice
     clock_gate u_line_gate (
@@ -204,12 +207,15 @@ module pix_in (
   localparam int FRAME_SLICE = 64;
   localparam int FRAME_GATES = (8 + 1 > FRAME_SLICE) ? 2 : 1;
 
+  logic                   frame_load;
   logic [FRAME_GATES-1:0] frame_clock;
+
+  assign frame_load = !rst_n || frame_start;
 
   for (genvar s = 0; s < FRAME_GATES; s++) begin : g_frame_slice
     clock_gate u_frame_gate (
       .clk     (clk),
-      .enable  (frame_start),
+      .enable  (frame_load),
       .scan_en (scan_en),
       .gclk    (frame_clock[s])
     );

@@ -89,7 +89,10 @@ module pix_out (
 
   // SETTINGS
   // Slices take whole settings in the order of SETTING_WIDTHS, so
-  // SETTINGS_SLICE must be 24 or more.
+  // SETTINGS_SLICE must be 24 or more. The gates in this unit also open
+  // while rst_n is low. A simulation that starts in reset gives the flops no
+  // falling reset edge, and they then take their reset values only from a
+  // clock edge.
   localparam int SETTINGS_SLICE = 64;
   localparam int SETTING_WIDTHS [10] = '{1, 12, 12, 12, 12, 11, 11, 11, 11, 24};
 
@@ -113,12 +116,15 @@ module pix_out (
   localparam logic [9:0][3:0] SETTING_GATE   = setting_gates();
   localparam int              SETTINGS_GATES = int'(SETTING_GATE[9]) + 1;
 
+  logic                      settings_load;
   logic [SETTINGS_GATES-1:0] settings_clock;
+
+  assign settings_load = !rst_n || load;
 
   for (genvar s = 0; s < SETTINGS_GATES; s++) begin : g_settings_slice
     clock_gate u_settings_gate (
       .clk     (clk),
-      .enable  (load),
+      .enable  (settings_load),
       .scan_en (scan_en),
       .gclk    (settings_clock[s])
     );
@@ -209,7 +215,7 @@ module pix_out (
 
   logic line_load;
 
-  assign line_load = line_end || load || !out_enable;
+  assign line_load = !rst_n || line_end || load || !out_enable;
 
   for (genvar s = 0; s < LINE_GATES; s++) begin : g_line_slice
     localparam int LOW  = s * LINE_SLICE;
