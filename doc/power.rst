@@ -748,8 +748,11 @@ The next implementation reads one set throughout:
   1.2's layout +0.698 ns setup at slow and +0.064 ns hold at fast, both
   still met).
 
-Power is not moved by the change. The two revisions' power tables give the
-same totals within 0.54% on R24's activity (power breakdown notes, Corners).
+Power moves with the change. R26 signs release 1.2's unchanged layout off
+on the kit's set at 55.12 mW against R24's 54.76 mW on the same activity.
+The kit's input capacitance ranges raise the switching power of every net,
+the clock tree's most, and internal and leakage power stay within 0.05%
+(R26's run record). Release 2.0's baseline is therefore R26.
 
 Limits
 ------

@@ -309,3 +309,14 @@ check compares; it is written by ``signoff run --record``.
      - 0
      - 1,191,237
      - R25 release run of release 1.2 on the product-level workload
+   * - R26
+     - ``70e80ab`` with the kit's Liberty
+     - release 1.2's layout, ``make signoff --record`` on the kit's cell
+       and SRAM Liberty: SIGNOFF PASS, 30 checks; stage margins missed
+     - 0.000 (+0.698)
+     - 0.000
+     - +0.064
+     - 0
+     - 0
+     - 1,191,237
+     - R26 release 1.2 signed off on the kit's Liberty

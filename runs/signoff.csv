@@ -9,11 +9,11 @@ mizar_sdp,core_area_um2,3.77747e+06
 mizar_sdp,die_area_um2,4.11007e+06
 mizar_sdp,excepted_endpoints,314
 mizar_sdp,exceptions,18
-mizar_sdp,hold_slack_ns,0.077919
+mizar_sdp,hold_slack_ns,0.064102
 mizar_sdp,max_delays_ns,35.1
 mizar_sdp,period_ns,8.333
-mizar_sdp,power_mw,54.7552
-mizar_sdp,setup_slack_ns,0.729085
+mizar_sdp,power_mw,55.1233
+mizar_sdp,setup_slack_ns,0.69792
 mizar_sdp,synth_cells,47492
 mizar_sdp,timed_endpoints,47637
 mizar_sdp,wire_length_um,5.27244e+06

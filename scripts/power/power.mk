@@ -27,7 +27,7 @@ POWER_ROUTER = $(PNR) $(PNR_FLAGS) -threads 4 -exit
 power_sram_corner = $(subst fast_1p32V_m40C,fast_1p32V_m55C,$(1))
 power_corner_libs = $(POWER_CELL_LIBS)/sg13g2_stdcell_$(1).lib \
                     $(foreach macro,$(MACROS),$(POWER_SRAM_LIBS)/$(macro)_$(call power_sram_corner,$(1)).lib)
-POWER_SIGNOFF_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+POWER_SIGNOFF_LIBS = $(POWER_CELL_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib \
                      $(sort $(wildcard $(POWER_SIGNOFF)/macro*.lib))
 
 # $(1) the timer, $(2) the Liberty files, $(3) the SPEF, $(4) the log

@@ -55,7 +55,7 @@ def main():
         pc.result_line(False, "inputs", str(error))
         return 1
 
-    runs = [("typ, platform Liberty", os.path.join(args.signoff_run, "{timer}"))]
+    runs = [("typ, sign-off inputs", os.path.join(args.signoff_run, "{timer}"))]
     runs += [(corner, os.path.join(args.corner_runs, corner, "{timer}")) for corner in args.corners]
     results = {}
     for label, folder in runs:
@@ -73,7 +73,7 @@ def main():
         ok &= pc.result_line(abs(figures["Total"] - figures["instances total"]) <= SUM_TOLERANCE * figures["Total"],
                           f"sum: {label}, {timer}", f"classes {figures['Total']:.4f} mW, instances "
                           f"{figures['instances total']:.4f} mW")
-    rerun = results["typ, platform Liberty", "opensta"]["Total"]
+    rerun = results["typ, sign-off inputs", "opensta"]["Total"]
     ok &= pc.result_line(abs(rerun - signoff["power_mw"]) <= RERUN_TOLERANCE * signoff["power_mw"], "rerun",
                       f"typical corner with the sign-off's Liberty {rerun:.4f} mW, sign-off {signoff['power_mw']:.4f} mW")
 

@@ -159,6 +159,17 @@ intends, the block draws 38.33 mW today and 23.01 mW after gating. The
 plan adds 29 spare-cell clusters for metal-only ECOs, 7,209 um2 and
 0.09 uW of leakage.
 
+Run R26 signs the same layout off on the kit's cell and SRAM Liberty, which
+the flow and the views already read and which release 2.0 is judged on
+(`make signoff SIGNOFF_FLAGS=--record RUN_NAME=R26`, `runs/R26_kit_liberty_baseline.rst`):
+`SIGNOFF PASS mizar_sdp: 30 passed; not applicable: rebuilt, levels,
+faults, record`. Setup falls to +0.698 ns at slow and hold to +0.064 ns
+at fast, and power rises to 55.12 mW, mostly switching power on the
+clock tree's nets, since the kit's cells charge the upper end of each
+input's capacitance range. R26, not R25, is the next release's baseline,
+and its `runs/signoff.csv` is committed. Its stage margin check failed
+(below, Open).
+
 ## Targets and results
 
 Run R25 (commit `77d2c23`, clean checkout, `--release`) at the slow corner (1.08 V,
@@ -267,8 +278,9 @@ Closed:
   CI's time, keeps five large tasks out of line and fell from about 27 to
   under 2 minutes. CI on a clean clone of `3530419` with an empty HOME
   passed 13 of 13 steps in 10.2 minutes (39 minutes before).
-- The two Liberty sets: sign-off reads the flow platform's cell Liberty
-  (revision 0.1.3), the flow and the views the kit's (0.1.4). The newer
+- One Liberty set: since R26 sign-off reads the kit's cell and SRAM
+  Liberty, as the flow and the views do. Before it, sign-off read the flow
+  platform's cell Liberty (revision 0.1.3), the flow and the views the kit's (0.1.4). The newer
   one gives input capacitance ranges and re-characterizes ten cells, which
   on R23's layout costs 31 ps of setup and 14 ps of hold (integration
   notes, Timing libraries). The views are built from the kit's set.
@@ -299,10 +311,12 @@ Open:
 - Metal fill and the kit's density rules are the chip's. The block's own
   metal breaks no maximum (`make density`); Activ and GatPoly densities
   were not judged. The kit's stricter antenna deck was not run.
-- The flow and views still use the kit's cell Liberty while sign-off
-  reads the flow platform's older copy (31 ps setup, 14 ps hold apart on
-  R23's layout). The power plan's Timing models section says how the next
-  implementation reads one set.
+- On the kit's Liberty (R26) the stage margin check fails on release
+  1.2's layout: the clock tree stage of release 1.0 reads up to
+  +0.233 ns above sign-off slack, over its 0.150 ns margin (+0.067 ns in
+  R25). The own typical-corner power run reads the kit's SRAM files where
+  sign-off reads its copies of them, and comes out 0.13% under sign-off,
+  which was not traced.
 - The sign-off's timer appears to count a scan flop's clock-pin internal
   power twice while the flop holds its value: the group without a
   condition is added on top of the conditional one that applies (power
