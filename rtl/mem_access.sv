@@ -94,7 +94,7 @@ module mem_access (
     end
   end
 
-  localparam int READ_SLICE = 64;
+  localparam int READ_SLICE = 8;
 
   logic        read_load;
   logic [31:0] read_data_d;

@@ -313,7 +313,7 @@ module tt_fetch (
 
   // GATED SEQUENCE REGISTERS
   localparam int STATE_SLICE   = 8;
-  localparam int LINE_SLICE    = 64;
+  localparam int LINE_SLICE    = 8;
   localparam int COL_SLICE     = 8;
   localparam int COVERED_SLICE = 8;
   localparam int VISIBLE_SLICE = 8;
@@ -432,7 +432,7 @@ module tt_fetch (
 
   // DESCRIPTOR SET
   // set_load carries the restart from the far side of the core, so it drives the gates with no other term.
-  localparam int SET_SLICE   = 64;
+  localparam int SET_SLICE   = 8;
   localparam int WINDOW_BITS = $bits(sdp_pkg::window_t);
   localparam int WIN_BITS    = 8 * WINDOW_BITS;
   localparam int SET_GATES   = (WIN_BITS + 21 + SET_SLICE - 1) / SET_SLICE;
@@ -478,9 +478,9 @@ module tt_fetch (
   end
 
   // LINE SETUP
-  localparam int WALK_SLICE  = 64;
+  localparam int WALK_SLICE  = 8;
   localparam int WALK_GATES  = (172 + WALK_SLICE - 1) / WALK_SLICE;
-  localparam int TEST_SLICE  = 64;
+  localparam int TEST_SLICE  = 8;
   localparam int TEST_GATES  = (23 + TEST_SLICE - 1) / TEST_SLICE;
 
   logic [WALK_GATES-1:0] walk_clock;  // slices of xl, yoff, w_width_m1, w_line0
@@ -537,14 +537,14 @@ module tt_fetch (
   end
 
   // WINDOW SETUP
-  localparam int CW_SLICE      = 64;
+  localparam int CW_SLICE      = 8;
   localparam int CW_GATES      = (57 + CW_SLICE - 1) / CW_SLICE;
   localparam int OPERAND_SLICE = 8;
-  localparam int PRODUCT_SLICE = 64;
-  localparam int ROW_SLICE     = 64;
+  localparam int PRODUCT_SLICE = 8;
+  localparam int ROW_SLICE     = 8;
   localparam int ROW_GATES     = (22 + ROW_SLICE - 1) / ROW_SLICE;
-  localparam int ADDR_SLICE    = 64;
-  localparam int ROW_A_SLICE   = 64;
+  localparam int ADDR_SLICE    = 8;
+  localparam int ROW_A_SLICE   = 8;
 
   logic [CW_GATES-1:0]  cw_clock;   // slices of cw_x0, cw_step, cw_base, cw_pal, cw_srch_m1, cw_tmax, cw_last
   logic [ROW_GATES-1:0] row_clock;  // slices of fv, row, row2
@@ -715,7 +715,7 @@ module tt_fetch (
 
   // LINE CONTEXT
   // Each window slot is a word of its own, written in ROW_R when it is the current slot.
-  localparam int FIELD_SLICE = 64;
+  localparam int FIELD_SLICE = 8;
   localparam int FIELD_GATES = (46 + FIELD_SLICE - 1) / FIELD_SLICE;
   localparam int COUNT_SLICE = 8;
 

@@ -95,8 +95,8 @@ module tt_fill (
 
   // FIRST TEXELS
   // Each slot is a word of its own, so every word gets its own gate on its select.
-  localparam int FIRST0_SLICE = 64;
-  localparam int FIRST1_SLICE = 64;
+  localparam int FIRST0_SLICE = 8;
+  localparam int FIRST1_SLICE = 8;
 
   logic [7:0] first0_load;
   logic [7:0] first1_load;

@@ -178,7 +178,7 @@ module tt_scale (
   // LINE CONTEXT
   // The slices run over ctx, ctx_k, ctx_width_m1 and ctx_line0 in that order, so that a slice can
   // take the end of one register and the start of the next.
-  localparam int CTX_SLICE = 64;
+  localparam int CTX_SLICE = 8;
   localparam int CTX_FLOPS = $bits(ctx) + $bits(ctx_k) + $bits(ctx_width_m1) + 1;
   localparam int CTX_GATES = gates(CTX_FLOPS, CTX_SLICE);
 
@@ -307,7 +307,7 @@ module tt_scale (
   assign tf_head = tf_mem[tf_rp];
 
   // One gate per word, on its write select.
-  localparam int TF_SLICE = 64;
+  localparam int TF_SLICE = 8;
 
   logic [7:0]  tf_write;
   logic [31:0] tf_entry;
@@ -497,7 +497,7 @@ module tt_scale (
 
   // LINE SETTINGS
   // line0 first, then width_m1
-  localparam int LINE_SLICE = 64;
+  localparam int LINE_SLICE = 8;
   localparam int LINE_FLOPS = 1 + $bits(width_m1);
   localparam int LINE_GATES = gates(LINE_FLOPS, LINE_SLICE);
 
@@ -530,7 +530,7 @@ module tt_scale (
 
   // PIXEL COUNT
   // x counts on every pixel but a line's last and restarts at a line's beginning.
-  localparam int X_SLICE = 64;
+  localparam int X_SLICE = 8;
 
   logic        x_load;
   logic [10:0] x_next;
@@ -600,7 +600,7 @@ module tt_scale (
 
   // WINDOW STEP
   // cur_n, then tcur, then u
-  localparam int STEP_SLICE = 64;
+  localparam int STEP_SLICE = 8;
   localparam int STEP_FLOPS = $bits(cur_n) + $bits(tcur) + $bits(u);
   localparam int STEP_GATES = gates(STEP_FLOPS, STEP_SLICE);
 
@@ -650,8 +650,8 @@ module tt_scale (
   // TEXEL PAIR
   // pa takes a new texel at a window start and wherever the texel position advances, pb only at a
   // window start and where it pops one. Both hold otherwise, so each gate opens only then.
-  localparam int PA_SLICE = 64;
-  localparam int PB_SLICE = 64;
+  localparam int PA_SLICE = 8;
+  localparam int PB_SLICE = 8;
 
   logic        pa_load;
   logic        pb_load;
@@ -691,7 +691,7 @@ module tt_scale (
 
   // WINDOW IN PROGRESS
   // cur_last, then cur_step, then cur_tmax
-  localparam int WINDOW_SLICE = 64;
+  localparam int WINDOW_SLICE = 8;
   localparam int WINDOW_FLOPS = $bits(cur_last) + $bits(cur_step) + $bits(cur_tmax);
   localparam int WINDOW_GATES = gates(WINDOW_FLOPS, WINDOW_SLICE);
 
@@ -723,7 +723,7 @@ module tt_scale (
   end
 
   // NEXT WINDOW
-  localparam int NX_SLICE = 64;
+  localparam int NX_SLICE = 8;
 
   slot_t nx_next;
 
@@ -796,7 +796,7 @@ module tt_scale (
   assign one_next = skip || (one && !one_end);
 
   // One gate per word, on its write select.
-  localparam int Q_SLICE = 64;
+  localparam int Q_SLICE = 8;
 
   logic [15:0] q_write;
   logic [32:0] q_entry;
