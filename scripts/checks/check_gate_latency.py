@@ -7,7 +7,7 @@ import time
 
 from simulation import CheckError, main, result_line
 
-parser = argparse.ArgumentParser(description="Clock arrival of gated flops against the ungated flops one register "
+parser = argparse.ArgumentParser(description="Clock arrival of gated flops against the flops of other clock branches one register "
                                              "stage away, unit by unit and corner by corner")
 parser.add_argument("--pnr", default=os.environ.get("PNR_RUN", ""), help="layout tool command template")
 parser.add_argument("--database", default="build/mizar_sdp/3_cts.odb", help="the clock-tree stage's or a later one")
@@ -158,7 +158,10 @@ def check_corner(corner, bound, work, seconds):
             raise CheckError(f"pair {name} {other} has no direction but '{direction}'")
         clock, gate, gated_arrival = arrival(name)
         other_clock, other_gate, other_arrival = arrival(other)
-        if other_gate != "-":
+        # A partner behind the same gate shares its clock; one behind another
+        # gate is compared like an ungated one, since hold between two gated
+        # subtrees is as exposed.
+        if other_gate == gate:
             between_gated += 1
             continue
         if clock_group(clock, groups) != clock_group(other_clock, groups):
@@ -170,7 +173,7 @@ def check_corner(corner, bound, work, seconds):
         pairs = units[unit]["pairs"]
         label = f"{corner} {unit}"
         if not pairs:
-            print(f"NOTE {label}: {units[unit]['flops']} gated flops, no ungated flop one register stage away")
+            print(f"NOTE {label}: {units[unit]['flops']} gated flops, no partner one register stage away")
             continue
         late = max(pairs)
         early = min(pairs)
@@ -181,11 +184,11 @@ def check_corner(corner, bound, work, seconds):
                               f"{units[unit]['flops']} gated flops, {len(pairs)} pairs, late {late[0]:+.3f}, "
                               f"early {early[0]:+.3f}, mean {mean:+.3f} ns, worst {worst[0]:+.3f} ns from "
                               f"{worst[1]} (gate {worst[2]}) where {worst[3]} {other_role}, bound {bound:.3f} ns")
-    print(f"NOTE {corner}: {between_gated} pairs between gated flops and {crossings} crossings between "
+    print(f"NOTE {corner}: {between_gated} pairs behind one gate and {crossings} crossings between "
           f"asynchronous clocks are not compared")
     all_pairs = [pair[0] for unit in units.values() for pair in unit["pairs"]]
     if not all_pairs:
-        passed &= result_line(False, f"{corner} pairs", "no gated flop has an ungated flop one register stage away")
+        passed &= result_line(False, f"{corner} pairs", "no gated flop has a partner one register stage away")
     else:
         print(f"FIGURE gate_latency_late_{corner}_ns {max(all_pairs):.3f}")
         print(f"FIGURE gate_latency_early_{corner}_ns {min(all_pairs):.3f}")
@@ -205,7 +208,7 @@ def check():
     if not os.path.isfile(os.path.join(args.platform, "platform.tcl")):
         raise CheckError(f"missing {args.platform}/platform.tcl (make platform)")
     print(f"database: {args.database}, {args.parasitics.replace('_', ' ')} parasitics")
-    print("bound on gated minus ungated clock arrival (ns): "
+    print("bound on a gated flop's clock arrival minus its partner's (ns): "
           + ", ".join(f"{corner} {corner_bounds[corner]:.3f}" for corner in corners))
     passed = True
     for corner in corners:

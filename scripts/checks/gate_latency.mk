@@ -1,5 +1,6 @@
 # GATED CLOCK LATENCY
-# Clock arrival of each gated flop against the ungated flops that launch into
+# Clock arrival of each gated flop against the flops of other clock branches
+# (ungated, or behind another gate) that launch into
 # its D or capture from its outputs, one router session a corner, on the
 # clock-tree stage's database or a later one (GATE_LATENCY_STAGE=4_route).
 # The bound at slow is the tree builder's skew bound, which a balanced gated
