@@ -1,15 +1,35 @@
-Flow library 1.2
+Flow library 2.0
 ================
 
 The flow library in ``flow/lib`` takes a synthesized netlist of a hardened
 block on IHP SG13G2 through floorplan, placement with scan, clock trees,
 routing, fill, ECO stages and the hand-off views. A block brings its own
 settings in ``flow/BLOCK/`` and its constraints in ``constraints/``. The
-release is 1.2.0 (``flow/lib/VERSION``). These notes describe the library as
+release is 2.0.0 (``flow/lib/VERSION``). These notes describe the library as
 committed with that file. Mizar-SDP is the first block built with it.
 
-Changes from 1.1
+Changes from 1.2
 ----------------
+
+* The placement stage can move each clock gate to the centre of the flops
+  on its output (``centre_gate_cell``), after the chains are stitched and
+  before legalization, so that the tree below a gate stays short.
+* The placement stage can place spare clusters (``spare_units``,
+  ``spare_cells`` and the other ``spare_*`` settings). A unit gets one
+  cluster for each started block of its flops, at the centres of its flops
+  split into that many parts from west to east. A centre inside a macro's
+  halo or a keep-out box moves to the nearest edge outside it. Each
+  cluster's inputs are tied by its own tie cells, at most
+  ``spare_tie_fanout`` pins a cell, active-low resets high. The clusters
+  come after the scan chains, so no spare flop joins a chain, and the
+  stage writes them with their places to ``reports/place/spare_clusters.txt``.
+  Spare logic is kept from the repairs, spare flops are left free for the
+  tree builder.
+* Neither setting is given for release 1.2, whose layout the library still
+  rebuilds bit for bit (``make release-1.2``).
+
+Changes from 1.1 in release 1.2
+-------------------------------
 
 * The ECO stage can run more than once. ``ECO_STAGE`` names the stage it
   writes and ``ECO_START`` the stage it starts from, and each ECO stage has
