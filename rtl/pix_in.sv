@@ -164,9 +164,11 @@ module pix_in (
   // Between line ends next_y loads the value it holds, and at_origin is
   // already low, since a kept pixel at the origin is always an in_sof.
   // Slices take whole registers, so LINE_SLICE must be 10 or more.
-  // The gates in this unit also open while rst_n is low. A simulation that
-  // starts in reset gives the flops no falling reset edge, and they then
-  // take their reset values only from a clock edge.
+  // The gate also opens while rst_n is low, because a simulation that starts
+  // in reset gives the flops no falling reset edge and they then reset only
+  // on a clock edge. The edge on which the reset ends is then a load too, so
+  // the data path gives the reset values whenever keep is low, which is only
+  // in reset while the gate is open.
   localparam int LINE_SLICE = 64;
   localparam int LINE_GATES = (10 + 1 > LINE_SLICE) ? 2 : 1;
 
@@ -187,7 +189,7 @@ module pix_in (
   always_ff @(posedge line_clock[0] or negedge rst_n) begin
     if (!rst_n) begin
       next_y <= '0;
-    end else if (port_eol) begin
+    end else if (keep && port_eol) begin
       next_y <= in_last_line ? 10'd0 : y_now + 10'd1;
     end else begin
       next_y <= y_now;
@@ -198,37 +200,37 @@ module pix_in (
     if (!rst_n) begin
       at_origin <= 1'b1;
     end else begin
-      at_origin <= port_eol && in_last_line;
+      at_origin <= !keep || (port_eol && in_last_line);
     end
   end
 
   // FRAME START
-  // Slices take whole registers, so FRAME_SLICE must be 8 or more.
+  // frame_number has no reset, so its gate opens on frame_start alone.
   localparam int FRAME_SLICE = 64;
-  localparam int FRAME_GATES = (8 + 1 > FRAME_SLICE) ? 2 : 1;
-
-  logic                   frame_load;
-  logic [FRAME_GATES-1:0] frame_clock;
-
-  assign frame_load = !rst_n || frame_start;
+  localparam int FRAME_GATES = (8 + FRAME_SLICE - 1) / FRAME_SLICE;
 
   for (genvar s = 0; s < FRAME_GATES; s++) begin : g_frame_slice
+    localparam int LOW  = s * FRAME_SLICE;
+    localparam int HIGH = (LOW + FRAME_SLICE < 8 ? LOW + FRAME_SLICE : 8) - 1;
+
+    logic frame_clock;
+
     clock_gate u_frame_gate (
       .clk     (clk),
-      .enable  (frame_load),
+      .enable  (frame_start),
       .scan_en (scan_en),
-      .gclk    (frame_clock[s])
+      .gclk    (frame_clock)
     );
+
+    always_ff @(posedge frame_clock) begin
+      frame_number[HIGH:LOW] <= port_frame[HIGH:LOW];
+    end
   end
 
-  always_ff @(posedge frame_clock[0]) begin
-    frame_number <= port_frame;
-  end
-
-  always_ff @(posedge frame_clock[FRAME_GATES-1] or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_sof <= 1'b1;
-    end else begin
+    end else if (frame_start) begin
       first_sof <= 1'b0;
     end
   end

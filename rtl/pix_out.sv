@@ -92,7 +92,9 @@ module pix_out (
   // SETTINGS_SLICE must be 24 or more. The gates in this unit also open
   // while rst_n is low. A simulation that starts in reset gives the flops no
   // falling reset edge, and they then take their reset values only from a
-  // clock edge.
+  // clock edge. The edge on which the reset ends is then a load too, so each
+  // register takes its reset value unless load is high, and load is low
+  // throughout a reset.
   localparam int SETTINGS_SLICE = 64;
   localparam int SETTING_WIDTHS [10] = '{1, 12, 12, 12, 12, 11, 11, 11, 11, 24};
 
@@ -132,52 +134,52 @@ module pix_out (
 
   always_ff @(posedge settings_clock[SETTING_GATE[0]] or negedge rst_n) begin
     if (!rst_n) out_enable <= 1'b1;
-    else        out_enable <= bus_out_enable;
+    else        out_enable <= load ? bus_out_enable : 1'b1;
   end
 
   always_ff @(posedge settings_clock[SETTING_GATE[1]] or negedge rst_n) begin
     if (!rst_n) h_active <= 12'd1920;
-    else        h_active <= bus_h_active;
+    else        h_active <= load ? bus_h_active : 12'd1920;
   end
 
   always_ff @(posedge settings_clock[SETTING_GATE[2]] or negedge rst_n) begin
     if (!rst_n) h_total <= 12'd2200;
-    else        h_total <= bus_h_total;
+    else        h_total <= load ? bus_h_total : 12'd2200;
   end
 
   always_ff @(posedge settings_clock[SETTING_GATE[3]] or negedge rst_n) begin
     if (!rst_n) hsync_start <= 12'd2008;
-    else        hsync_start <= bus_hsync_start;
+    else        hsync_start <= load ? bus_hsync_start : 12'd2008;
   end
 
   always_ff @(posedge settings_clock[SETTING_GATE[4]] or negedge rst_n) begin
     if (!rst_n) hsync_end <= 12'd2052;
-    else        hsync_end <= bus_hsync_end;
+    else        hsync_end <= load ? bus_hsync_end : 12'd2052;
   end
 
   always_ff @(posedge settings_clock[SETTING_GATE[5]] or negedge rst_n) begin
     if (!rst_n) v_active <= 11'd720;
-    else        v_active <= bus_v_active;
+    else        v_active <= load ? bus_v_active : 11'd720;
   end
 
   always_ff @(posedge settings_clock[SETTING_GATE[6]] or negedge rst_n) begin
     if (!rst_n) v_total <= 11'd750;
-    else        v_total <= bus_v_total;
+    else        v_total <= load ? bus_v_total : 11'd750;
   end
 
   always_ff @(posedge settings_clock[SETTING_GATE[7]] or negedge rst_n) begin
     if (!rst_n) vsync_start <= 11'd725;
-    else        vsync_start <= bus_vsync_start;
+    else        vsync_start <= load ? bus_vsync_start : 11'd725;
   end
 
   always_ff @(posedge settings_clock[SETTING_GATE[8]] or negedge rst_n) begin
     if (!rst_n) vsync_end <= 11'd730;
-    else        vsync_end <= bus_vsync_end;
+    else        vsync_end <= load ? bus_vsync_end : 11'd730;
   end
 
   always_ff @(posedge settings_clock[SETTING_GATE[9]] or negedge rst_n) begin
     if (!rst_n) underflow_colour <= 24'hFF00FF;
-    else        underflow_colour <= bus_underflow_colour;
+    else        underflow_colour <= load ? bus_underflow_colour : 24'hFF00FF;
   end
 
   // TIMING GENERATOR
@@ -209,7 +211,10 @@ module pix_out (
   end
 
   // The raster end is a line end, so v loads only at a line end, a load or
-  // while disabled.
+  // while disabled. Like the settings' gate, this gate opens in reset and
+  // then loads on the edge where the reset ends. v steps only at a line end
+  // for that reason, since line_end is low in reset (h at 0, h_total at
+  // 2200).
   localparam int LINE_SLICE = 64;
   localparam int LINE_GATES = (11 + LINE_SLICE - 1) / LINE_SLICE;
 
@@ -233,10 +238,10 @@ module pix_out (
     always_ff @(posedge line_clock or negedge rst_n) begin
       if (!rst_n) begin
         v[HIGH:LOW] <= '0;
-      end else if (!out_enable || raster_end || load) begin
-        v[HIGH:LOW] <= '0;
-      end else begin
+      end else if (out_enable && line_end && !raster_end && !load) begin
         v[HIGH:LOW] <= v_next[HIGH:LOW];
+      end else begin
+        v[HIGH:LOW] <= '0;
       end
     end
   end
