@@ -302,6 +302,19 @@ with its flops, RTL enable, source line and figures, is in
 term that the RTL gives it (``!srst_n || ...``), as the RTL's gates do, so
 that the reset value still loads.
 
+On the pixel side (input stage, pixel output and the FIFO's last queue
+entry) the gates of registers with an asynchronous reset also open while
+``rst_n`` is low. The bench's simulator starts in reset and gives no
+falling reset edge, so a flop behind a closed gate would never take its
+reset value. The gate's latch then keeps the gate open on the edge at which
+the reset ends, and that edge loads the data input. Each of these registers
+therefore has a data path that gives its reset value whenever its own load
+condition is low, which holds throughout a reset (``keep`` in the input
+stage, ``load`` and ``line_end`` in the pixel output, and ``capture_word``
+is 0 in reset). A register without a reset (``frame_number``) never goes
+behind such a gate, because it would load in reset where release 1.2 holds
+it.
+
 Gates and fanout
 ~~~~~~~~~~~~~~~~
 
@@ -549,6 +562,16 @@ equivalent. The table gives E2.
 
 In the block's netlist 9,171 flops sit behind a gate, against 4,072 behind
 release 1.2's 24 gates in E1.
+
+Run E3 is the same target on the gated RTL of ``e7e14c0``, after the
+pixel side's gates were made to load reset values on the edge where the
+reset ends (Registers that get a gate). All 13 jobs are equivalent, the
+block's release proof in 38 s. Before that change ``pix_in``, ``pix_out``
+and the block differed at ``pixel_y[0]``, ``head_pop`` and
+``out_data[16]``. The trace of ``pix_in`` has ``rst_n`` rising with a
+clock edge, and ``frame_number`` differed as well. The input stage now has
+19 flops behind its 2 gates, not 20, since ``first_sof`` went back to its
+hold mux.
 
 ``make rtl-equivalence-bad`` proves a gated ``freeze_mon`` of the test cases
 and then the same file with the synchronous reset term (``!srst_n``) taken
