@@ -54,7 +54,40 @@ foreach first $macros {
 }
 
 # PINS
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance $pin_min_distance -min_distance_in_tracks
+# A block that keeps an earlier layout's pins names them in a pin table
+# (flow/lib/pin_table.py), and each is drawn exactly where the table puts it.
+proc place_pin_table {file} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  if {![file exists $file]} { stage_fail "missing pin table $file" }
+  set handle [open $file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set placed 0
+  foreach line $lines {
+    if {[string trim $line] eq "" || [string match "#*" $line]} { continue }
+    if {[llength $line] != 6} { stage_fail "pin table line '$line' does not hold a pin, a layer and a box" }
+    lassign $line name layer x0 y0 x1 y1
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { stage_fail "the pin table names $name, which the block lacks" }
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus PLACED
+    incr placed
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} { continue }
+    if {[llength [$bterm getBPins]] == 0} { stage_fail "pin [$bterm getName] is not in the pin table" }
+  }
+  puts "Floorplan: $placed pins from $file"
+}
+
+if {[info exists pin_table]} {
+  place_pin_table $pin_table
+} else {
+  place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance $pin_min_distance -min_distance_in_tracks
+}
 
 # SCAN FLOPS
 # Swapped before the grid is built, as the kit's scan swap fails after it.
