@@ -120,9 +120,9 @@ STAGE_SCRIPTS = $(foreach dir,$(FLOW_LIB) $(BLOCK_DIR),$(addprefix $(dir)/,$(add
 # alone.
 CLOCK_SETTINGS = $(BLOCK_DIR)/clock.tcl
 ECO_SCRIPTS = $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/eco_image.tcl
-ECO_SETTINGS = $(wildcard $(BLOCK_DIR)/eco*.tcl)
+ECO_SETTINGS = $(wildcard $(BLOCK_DIR)/eco*.tcl $(BLOCK_DIR)/timing*.tcl)
 SHARED_SCRIPTS = $(filter-out $(STAGE_SCRIPTS) $(CLOCK_SETTINGS) $(ECO_SCRIPTS) $(ECO_SETTINGS), \
-                   $(wildcard $(FLOW_LIB)/*.tcl $(BLOCK_DIR)/*.tcl))
+                   $(wildcard $(FLOW_LIB)/*.tcl $(BLOCK_DIR)/*.tcl)) $(wildcard $(BLOCK_DIR)/*.txt)
 stage_scripts = $(FLOW_LIB)/$(1).tcl $(wildcard $(BLOCK_DIR)/$(1).tcl) $(SHARED_SCRIPTS) \
                 $(if $(filter cts,$(1)),$(CLOCK_SETTINGS))
 LAYOUT_ENV = BLOCK=$(BLOCK) BLOCK_DIR=$(BLOCK_DIR) BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -162,7 +162,7 @@ define eco_stage
 $(2): $(BUILD_DIR)/$(1)_$(2).odb
 
 $(STAMPS)/$(2).md5: FORCE $(BUILD_DIR)/$(3).odb $(PLATFORM_DIR)/platform.tcl
-	scripts/stamp $$@ -v "$(1)_$(2) $(3)" $(ECO_SCRIPTS) $(BLOCK_DIR)/$(2).tcl $(BLOCK_DIR)/$(2)_edit.tcl \
+	scripts/stamp $$@ -v "$(1)_$(2) $(3)" $(ECO_SCRIPTS) $(BLOCK_DIR)/$(2).tcl $(wildcard $(BLOCK_DIR)/$(2)_edit.tcl) \
 	  $(SHARED_SCRIPTS) $(BUILD_DIR)/$(3).odb $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk $(PLATFORM_FILES)
 
 $(BUILD_DIR)/$(1)_$(2).odb: $(STAMPS)/$(2).md5
@@ -173,12 +173,15 @@ $(BUILD_DIR)/$(1)_$(2).odb: $(STAMPS)/$(2).md5
 	test -s $(BUILD_DIR)/$(1)_$(2).def
 endef
 
+# Release 2.0's last timing misses are repaired on its routed block by a
+# timing ECO with no netlist edit (6_timing).
 ifeq ($(RELEASE),1.2)
 ECO_STAGES = 6_eco 7_eco2
 $(eval $(call eco_stage,6,eco,5_finish))
 $(eval $(call eco_stage,7,eco2,6_eco))
 else
-ECO_STAGES =
+ECO_STAGES = 6_timing
+$(eval $(call eco_stage,6,timing,5_finish))
 endif
 
 # The scan chains of a stage's netlist: an ECO stage traces them anew, and
@@ -187,13 +190,13 @@ scan_chains = $(BUILD_DIR)/reports/$(if $(filter $(ECO_STAGES),$(1)),$(word 2,$(
 
 # GDS
 # The routed DEF with the layouts of the kit's cells and SRAMs, merged in
-# KLayout. Release 2.0's block is its finish stage. Under RELEASE=1.2 it is
-# the last ECO's, and FINAL=6_eco streams release 1.1's layout and
-# FINAL=5_finish release 1.0's instead.
+# KLayout. The released block is the last ECO's. Under RELEASE=1.2,
+# FINAL=6_eco streams release 1.1's layout and FINAL=5_finish release 1.0's
+# instead.
 ifeq ($(RELEASE),1.2)
 FINAL ?= 7_eco2
 else
-FINAL ?= 5_finish
+FINAL ?= 6_timing
 endif
 GDS_MERGE = flow/lib/gds.py
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -335,7 +338,7 @@ $(RELEASE_1_2_DEF): FORCE
 .PHONY: release-1.2
 release-1.2:
 	$(MAKE) -k --no-print-directory RELEASE=1.2 check-base check-base-bad check-eco1 check-eco1-bad check-eco2 \
-	  check-eco2-bad
+	  check-eco2-bad check-pin-table check-pin-table-bad
 
 signoff: $(BUILD_DIR)/$(FINAL).gds views $(ECO_SYNTH_NETLIST) $(RELEASE_1_2_DEF)
 	status=0; \

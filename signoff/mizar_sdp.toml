@@ -3,11 +3,12 @@ design = "design.json"
 related_clocks = [["clk_core", "clk_axi"]]
 
 # RELEASE 2.0
-# The block is laid out again from synthesis of the repository's RTL.
+# The block is laid out again from synthesis of the repository's RTL, and
+# its last timing misses are repaired by a timing ECO on the routed block.
 [files]
 synth = "build/mizar_sdp/synth/mizar_sdp.v"
-def = "build/mizar_sdp/5_finish.def"
-gds = "build/mizar_sdp/5_finish.gds"
+def = "build/mizar_sdp/6_timing.def"
+gds = "build/mizar_sdp/6_timing.gds"
 
 # POWER
 # The workload run's window holds whole frames of the product's use case after the set-up.

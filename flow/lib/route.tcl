@@ -103,6 +103,23 @@ if {[catch {check_placement -verbose -report_file_name $reports/check_placement.
 connect_supplies
 check_supplies
 set overflow [routed_globally $reports/congestion.rpt]
+
+# HOLD AFTER THE ANTENNA REPAIR
+# Diodes and legalization move cells and reroute their nets, which can take
+# back some of the hold repair. A block may repair hold once more on the new
+# global routes (route_hold_after_antennas).
+if {[info exists route_hold_after_antennas] && $route_hold_after_antennas} {
+  estimate_parasitics -global_routing
+  read_modes
+  repair_timing -hold -hold_margin $route_hold_margin
+  detailed_placement
+  if {[catch {check_placement -verbose -report_file_name $reports/check_placement.rpt} message]} {
+    stage_fail "placement is not legal: $message"
+  }
+  connect_supplies
+  check_supplies
+  set overflow [routed_globally $reports/congestion.rpt]
+}
 set groute_seconds [expr {([clock milliseconds] - $groute_start) / 1000.0}]
 
 # GLOBAL ROUTE RESULTS

@@ -23,3 +23,13 @@ set spare_min_flops 80
 set spare_tie_high {sg13g2_tiehi L_HI}
 set spare_tie_fanout 6           ;# of the fanout limit of 8, to leave room for an ECO
 set spare_keepouts {}            ;# x0 y0 x1 y1 (um) of congested areas
+
+# PINS
+# The chip keeps release 1.2's pins, so they come from its routed block.
+set pin_table [file join [file dirname [info script]] pins.txt]
+
+# ROUTING
+# Legalization after the diodes left up to 20 endpoints 20 to 60 ps short of
+# hold at the fast corner (the first release 2.0 runs), so hold is repaired
+# once more after it.
+set route_hold_after_antennas 1
