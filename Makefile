@@ -272,6 +272,13 @@ views-doc: $(VIEWS_DIR)/checked
 	  --chains $(call scan_chains,$(FINAL)) --run $(VIEWS_RUN) \
 	  --out doc/integration_ports.inc
 
+# The spare clusters' table of doc/integration_spares.inc names its run too.
+.PHONY: spares-doc
+spares-doc: $(BUILD_DIR)/$(FINAL).odb
+	test -n "$(VIEWS_RUN)" || { echo "spares-doc: name the run, as in VIEWS_RUN=R28"; exit 1; }
+	python3 scripts/views/spare_table.py --def $(BUILD_DIR)/$(FINAL).def \
+	  --clusters $(BUILD_DIR)/reports/place/spare_clusters.txt --run $(VIEWS_RUN) --out doc/integration_spares.inc
+
 # MODELS AGAINST AN EARLIER RELEASE
 # The earlier release's views are built from its rebuilt layout into a folder
 # of their own, and each corner's timing models are compared arc by arc.
