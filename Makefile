@@ -416,6 +416,7 @@ release-tags-bad:
 
 include scripts/checks/checks.mk
 include scripts/checks/gate_latency.mk
+include scripts/checks/capture.mk
 include tb/regress.mk
 include scripts/correlation/correlation.mk
 include eco/eco.mk
