@@ -325,8 +325,23 @@ Scan
 The block has 12 scan chains, ``scan_in[i]`` to ``scan_out[i]``, each
 within one clock (the chain table under Pins and budgets). In shift mode
 every clock runs at 40 ns with ``scan_en`` and ``scan_mode`` high, and
-every port has 16 ns outside the block. ``scan_mode`` forces every clock gate open and takes
-each reset straight from its port, bypassing its synchronizer.
+every port has 16 ns outside the block. ``scan_mode`` takes each reset
+straight from its port, bypassing its synchronizer.
+
+In release 2.0 every clock gate (``sg13g2_slgcp_1``) takes ``scan_en`` as
+its test enable. While ``scan_en`` is high the gates are open and the
+chains shift. In the capture cycle, with ``scan_mode`` high and ``scan_en``
+low, each gate follows its own enable, so a gated flop loads only where its
+enable is high and the enable logic is observed. Release 1.2 took the test
+enable from ``scan_mode`` and held every gate open in capture. Patterns for
+release 2.0 must therefore be generated from the netlist with the gates'
+latches and enables as they are, and the gated clocks must not be modelled
+as copies of the port clocks. ``make check-capture`` simulates this on the
+released netlist. It shifts one gated flop each of the frozen-frame
+monitor, the region checkers and the scaler to a known value. Each must hold
+that value over a capture edge with its gate's enable forced low and its D
+forced to the complement, and must load the complement on the next edge with
+the enable high.
 
 With ``scan_mode`` low the scan ports have no effect on the function, and
 each ``scan_out`` carries the last flop of its chain. The chip times shift

@@ -223,7 +223,7 @@ def check():
         target["unit"] = unit
         targets.append(target)
         print(f"flop {target['flop']}: chain {target['chain']} position {target['position']}, CLK from "
-              f"{target['gate']} through {target['buffers']} buffers, GATE net {target['gate_net']}, "
+              f"{target['gate']} through {target['buffers']} tree cells, GATE net {target['gate_net']}, "
               f"SCE from {target['test_enable']}, gate clock {target['clock']}")
     if not targets:
         raise CheckError("no gated flop found in any unit")

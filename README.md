@@ -361,6 +361,7 @@ synthesis, layout, simulation and equivalence, which the tool notes in
 | `make power-report`, `make power-report-bad`, `make power-corners`, `make power-timers`, `make power-doc` | the sign-off's power by class, clock and unit with its bad inputs, the same activity at each corner, the two timers on one flop, and the tables of `doc/power_breakdown.rst` |
 | `make flop-spice`, `make flop-spice-bad` | one scan flop in ngspice, held and toggling, against both timers' pricing (`build/power/flop_spice/report.txt`), and the two decks that must fail on a still clock and a missing supply |
 | `make enable-report`, `make enable-report-bad` | the register groups that hold under an enable, their duty, power and estimated clock-gate saving, ranked (`doc/power.rst`), and the netlist that must fail the mapping to the RTL |
+| `make check-capture`, `make check-capture-bad` | capture through the clock gates in the released netlist: one gated flop each of the frozen-frame monitor, the region checkers and the scaler must hold with its gate's enable low and load with it high, and a copy with `scan_mode` on the monitor gate's SCE must fail on the hold (`CAPTURE_NETLIST` and `CAPTURE_CHAINS` take another netlist) |
 | `make density`, `make formal` | metal density, mutant and counter proofs (`make formal-bounds` for the counters alone) |
 | `make regress`, `make regress-misses`, `make regress-bad` | the random regression over 200 seeds with its listed misses, the list written again, and the run that must fail on release 1.0's RTL (`doc/random_bench.rst`) |
 | `make regress-slice`, `make regress-slice-bad`, `make regress-slice-write` | CI's 40 seeds with the bins judged over them, the slice's first seed alone, which must leave bins empty, and the slice picked again from a run of all 200 |
