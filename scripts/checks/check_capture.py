@@ -38,22 +38,6 @@ def require(path):
         raise CheckError(f"missing input: {path}")
 
 
-def chain_places(path):
-    require(path)
-    places = {}
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            fields = line.split()
-            if not fields or fields[0].startswith("#"):
-                continue
-            if len(fields) != 4:
-                raise CheckError(f"{path}:{number}: expected chain, position, instance and clock")
-            places[re.sub(r"\\(.)", r"\1", fields[2])] = (int(fields[0]), int(fields[1]))
-    if not places:
-        raise CheckError(f"{path} lists no flop")
-    return places
-
-
 def verilog_name(name, ports):
     if re.fullmatch(r"[A-Za-z_][\w$]*", name) or (name in ports and re.fullmatch(r"[A-Za-z_]\w*\[\d+\]", name)):
         return name
@@ -207,7 +191,7 @@ def judge(target, start, shifted, hold, load):
 def check():
     for path in (args.netlist, args.liberty, args.bench):
         require(path)
-    places = chain_places(args.chains)
+    places = {flop: (chain, position) for chain, position, flop, _ in simulation.read_chains(args.chains)}
     design = Design(args.netlist, liberty.Library(args.liberty))
     ports = design.netlist.ports
 

@@ -23,19 +23,9 @@ args = parser.parse_args()
 
 
 def chain_lengths(path):
-    if not os.path.isfile(path):
-        raise CheckError(f"missing input: {path}")
     positions = {}
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            fields = line.split()
-            if not fields or fields[0].startswith("#"):
-                continue
-            if len(fields) != 4:
-                raise CheckError(f"{path}:{number}: expected chain, position, instance and clock")
-            positions.setdefault(int(fields[0]), []).append(int(fields[1]))
-    if not positions:
-        raise CheckError(f"{path} lists no chain")
+    for chain, position, _, _ in simulation.read_chains(path):
+        positions.setdefault(chain, []).append(position)
     if sorted(positions) != list(range(len(positions))):
         raise CheckError(f"{path}: chains are not numbered from 0 without gaps")
     for chain, listed in positions.items():

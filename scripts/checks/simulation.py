@@ -1,5 +1,6 @@
 import json
 import os
+import re
 import shlex
 import subprocess
 import sys
@@ -38,6 +39,24 @@ def rtl_files(swaps=()):
             raise CheckError(f"{original} is not an RTL file of design.json")
         files[files.index(original)] = replacement
     return files
+
+
+def read_chains(path):
+    """The rows of a scan chain report: chain, position, instance (without its escapes) and clock."""
+    if not os.path.isfile(path):
+        raise CheckError(f"missing input: {path}")
+    rows = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            if len(fields) != 4 or not fields[0].isdigit() or not fields[1].isdigit():
+                raise CheckError(f"{path}:{number}: expected chain, position, instance and clock")
+            rows.append((int(fields[0]), int(fields[1]), re.sub(r"\\(.)", r"\1", fields[2]), fields[3]))
+    if not rows:
+        raise CheckError(f"{path} lists no chain")
+    return rows
 
 
 def write_file_list(path, files):
