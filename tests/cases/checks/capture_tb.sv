@@ -6,7 +6,6 @@ module capture_tb;
   import capture_targets_pkg::*;
 
   localparam real PERIOD = 40.0;
-  localparam int  ROUNDS = 2;
 
   // CLOCKS AND TEST PORTS
   logic test_clock = 1'b0;
@@ -33,8 +32,8 @@ module capture_tb;
 
   capture_forces forces (.forcing, .gate_value, .data_value, .flop_value);
 
-  // Inputs change a quarter period into the low phase, so each gate's latch
-  // is open when its GATE net moves.
+  // Inputs change in the middle of the low phase, while each gate's latch is
+  // open, so the latch passes a new GATE value before the next rising edge.
   task automatic pulse();
     #(PERIOD / 4.0);
     test_clock = 1'b1;
