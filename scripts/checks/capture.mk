@@ -19,4 +19,5 @@ check-capture:
 	$(CAPTURE_CHECK) --work $(CHECKS_DIR)/capture
 
 check-capture-bad:
-	$(call expect_failure,$(CAPTURE_CHECK) --tie-open $(CAPTURE_OPEN_UNIT) --work $(CHECKS_DIR)/capture_bad,$(CHECKS_DIR)/capture_bad.log,capture $(CAPTURE_OPEN_UNIT)\..* hold from .: loaded with its enable low)
+	$(call expect_failure,$(CAPTURE_CHECK) --tie-open $(CAPTURE_OPEN_UNIT) \
+	  --work $(CHECKS_DIR)/capture_bad,$(CHECKS_DIR)/capture_bad.log,capture $(CAPTURE_OPEN_UNIT)\..* hold from .: loaded with its enable low)
