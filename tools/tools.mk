@@ -24,5 +24,7 @@ PNR_RUN = $(PNR) $(PNR_FLAGS) -exit {script}
 # copy clock gates unless told not to.
 PNR_CTS_FLAGS = -max_skew 0.15 -no_gate_clones
 # Release 2.0 asks for the balance of gated against ungated branches by name,
-# which the tree builder otherwise does by default.
-PNR_CTS_GATED_FLAGS = -balance_levels
+# which the tree builder otherwise does by default, and bounds skew at
+# 0.10 ns: at 0.15 ns two gated branches of the scaler and the fill arrived
+# 0.114 ns apart at the fast corner, over the gated latency check's bound.
+PNR_CTS_GATED_FLAGS = -max_skew 0.10 -no_gate_clones -balance_levels
