@@ -128,7 +128,7 @@ stage_scripts = $(FLOW_LIB)/$(1).tcl $(wildcard $(BLOCK_DIR)/$(1).tcl) $(SHARED_
 LAYOUT_ENV = BLOCK=$(BLOCK) BLOCK_DIR=$(BLOCK_DIR) BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
              NUM_THREADS=$(NUM_THREADS) SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FUNC=$(SDC_FUNC) \
              SDC_SHIFT=$(SDC_SHIFT) RELEASE=$(RELEASE) \
-             CTS_TOOL_FLAGS="$(PNR_CTS_FLAGS) $(if $(filter 2.0,$(RELEASE)),$(PNR_CTS_GATED_FLAGS))"
+             CTS_TOOL_FLAGS="$(if $(filter 2.0,$(RELEASE)),$(PNR_CTS_GATED_FLAGS),$(PNR_CTS_FLAGS))"
 
 # $(1) number, $(2) stage, $(3) the database it starts from or the netlist
 define layout_stage

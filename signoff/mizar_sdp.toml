@@ -118,6 +118,19 @@ to = ["u_out.*"]
 reason = "pixel-side settings are held while PIX_UPDATE is pending and loaded on clk_pix only when the synchronized request arrives"
 
 [[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_axi_n", "rst_pix_n"]
+modes = ["shift"]
+reason = "in shift mode, which times the capture cycle too, each reset port still reaches the other domains only through their two-flop synchronizers, as in functional mode"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out*"]
+modes = ["shift"]
+reason = "in shift mode the tester runs every clock at 40 ns on aligned edges and reads the scan outputs against them as one system; with scan_en free the mode also times each chain's last flop to its output in the capture cycle"
+
+[[crossing]]
 scheme = "other"
 from = ["*"]
 to = ["scan_out*"]

@@ -70,7 +70,13 @@ routed_globally $reports/congestion_first.rpt
 # from the clock arrivals that it gives.
 estimate_parasitics -global_routing
 read_modes
-repair_design
+# A block may keep a margin on slew here (route_slew_margin), since a routed
+# wire can come out longer than its global route.
+if {[info exists route_slew_margin]} {
+  repair_design -slew_margin $route_slew_margin
+} else {
+  repair_design
+}
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 

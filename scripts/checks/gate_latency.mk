@@ -35,3 +35,6 @@ check-gate-latency-bad:
 	  || { tail -5 $(GATE_LATENCY_BAD)/delay.log; exit 1; }
 	$(call expect_failure,$(GATE_LATENCY_CHECK) --database $(GATE_LATENCY_BAD)/$(GATE_LATENCY_STAGE).odb --corners fast \
 	  --work $(GATE_LATENCY_BAD),$(GATE_LATENCY_BAD)/check.log,fast u_csr: .* (gate $(GATE_LATENCY_BAD_GATE)))
+
+OWN_CHECKS += check-gate-latency
+own-checks-bad: check-gate-latency-bad
