@@ -118,6 +118,11 @@ if {[info exists route_hold_after_antennas] && $route_hold_after_antennas} {
   estimate_parasitics -global_routing
   read_modes
   repair_timing -hold -hold_margin $route_hold_margin
+  # The hold and setup repairs can leave a long wire behind a weak driver,
+  # so slew is repaired after them too.
+  if {[info exists route_slew_margin]} {
+    repair_design -slew_margin $route_slew_margin
+  }
   detailed_placement
   if {[catch {check_placement -verbose -report_file_name $reports/check_placement.rpt} message]} {
     stage_fail "placement is not legal: $message"

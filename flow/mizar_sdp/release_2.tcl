@@ -33,6 +33,8 @@ set pin_table [file join [file dirname [info script]] pins.txt]
 # hold at the fast corner (the first release 2.0 runs), so hold is repaired
 # once more after it.
 set route_hold_after_antennas 1
-# The first gated layout left three pins up to 3.4% over the slew limit at
-# slow after detailed routing, on nets that met it on their global routes.
+# The first gated layouts left three to seven pins up to 14% over the slew
+# limit at slow after detailed routing, on the AXI write data's long nets,
+# where the hold and setup repairs had put weak cells after the slew repair.
+# Slew is repaired with a 15% margin before and after them.
 set route_slew_margin 15
