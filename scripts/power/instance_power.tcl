@@ -8,7 +8,7 @@ foreach lib $::env(POWER_LIBS) {
 read_verilog $::env(POWER_NETLIST)
 link_design $::env(POWER_TOP)
 read_spef $::env(POWER_SPEF)
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set_cmd_units -time ns -capacitance pF -resistance kOhm
 source $::env(POWER_SDC)
 

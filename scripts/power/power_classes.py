@@ -117,6 +117,10 @@ def read_run_log(path):
     if "POWER RUN DONE" not in text:
         raise InputError(f"{path}: the timer run did not finish")
     counts = {}
+    listing = re.search(r"^Found (\d+) unannotated drivers\.\n((?: \S+\n)*)", text, re.M)
+    if not listing or len(listing.group(2).split()) != int(listing.group(1)):
+        raise InputError(f"{path}: no list of the drivers without parasitics")
+    counts["unannotated"] = [name.replace("\\", "") for name in listing.group(2).split()]
     for key, pattern in (("unannotated_drivers", r"Found (\d+) unannotated drivers"),
                          ("pins_annotated", r"PINS annotated (\d+) unannotated \d+"),
                          ("pins_unannotated", r"PINS annotated \d+ unannotated (\d+)"),
@@ -128,15 +132,20 @@ def read_run_log(path):
     return counts
 
 
-def read_run(folder):
+def read_run(folder, netlist):
     """The log, instance power and flops' clock-pin power of one timer run."""
     log = read_run_log(os.path.join(folder, "power.log"))
     power = read_power(os.path.join(folder, "instances.tsv"))
     clock_pins = read_clock_pins(os.path.join(folder, "clock_pins.tsv"))
     if log["pins_unannotated"]:
         raise InputError(f"{folder}: {log['pins_unannotated']} pins have no activity")
-    if log["unannotated_drivers"] > len(power) // 1000:
-        raise InputError(f"{folder}: {log['unannotated_drivers']} drivers have no parasitics")
+
+    # Spare cells' outputs and unused port and macro bits drive no load, so
+    # they have no parasitics and cost nothing. Only drivers with loads count.
+    log["loaded_unannotated"] = [name for name in log["unannotated"] if netlist.drives_load(name)]
+    if len(log["loaded_unannotated"]) > len(power) // 1000:
+        raise InputError(f"{folder}: {len(log['loaded_unannotated'])} drivers with loads have no parasitics "
+                         f"(first {log['loaded_unannotated'][0]})")
     return log, power, clock_pins
 
 
@@ -185,6 +194,15 @@ class Netlist:
         if not self.outputs[name]:
             return "physical"
         return "logic"
+
+    def drives_load(self, driver):
+        """Whether a driver pin (instance/pin) or input port has a net with a sink."""
+        if "/" in driver:
+            name, pin = driver.rsplit("/", 1)
+            nets = [net for output, net in self.outputs.get(name, []) if output == pin]
+        else:
+            nets = [driver] if driver in self.ports else []
+        return any(self.sinks[net] for net in nets)
 
     def is_repeater(self, name):
         return len(self.inputs[name]) == 1 and len(self.outputs[name]) == 1

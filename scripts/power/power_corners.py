@@ -62,7 +62,7 @@ def main():
         for timer in ("opensta", "router"):
             path = folder.format(timer=timer)
             try:
-                _, power, clock_pins = pc.read_run(path)
+                _, power, clock_pins = pc.read_run(path, netlist)
                 results[label, timer] = figures_of(breakdown, power, clock_pins)
             except pc.InputError as error:
                 ok &= pc.result_line(False, f"run {label} {timer}", str(error))

@@ -50,8 +50,8 @@ def main():
 
     # INPUTS
     try:
-        log, rerun, clock_pins = pc.read_run(args.run)
         netlist = pc.Netlist(os.path.join(args.run, "pins.tsv"), args.flops)
+        log, rerun, clock_pins = pc.read_run(args.run, netlist)
     except pc.InputError as error:
         pc.result_line(False, "timer run", str(error))
         return 1
@@ -63,7 +63,8 @@ def main():
         return 1
 
     pc.result_line(True, "timer run", f"{log['pins_annotated']} pins with the workload's activity, "
-                f"{log['unannotated_drivers']} drivers without parasitics (at most {len(rerun) // 1000})")
+                f"{log['unannotated_drivers']} drivers without parasitics, {len(log['loaded_unannotated'])} of "
+                f"them with loads (at most {len(rerun) // 1000})")
 
     # SIGN-OFF TOTALS
     sums = [sum(row[index] for row in power.values()) for index in range(1, 5)]
