@@ -1,8 +1,10 @@
 # REGISTER ENABLES AND CLOCK GATES
 # The report reads the synthesized netlist that sign-off reads, and the final
 # netlist, activity and power of the sign-off's power check. A run on another
-# workload passes its own files in these variables.
+# workload passes its own files in these variables, and a run on an older
+# layout the design file of its own RTL.
 ENABLES_DIR = build/enables
+ENABLE_DESIGN ?= design.json
 ENABLE_SYNTH ?= $(ECO_SYNTH_NETLIST)
 ENABLE_FINAL ?= $(SIGNOFF_OUT)/layout/final.v
 ENABLE_DEF ?= $(SIGNOFF_OUT)/layout/final.def
@@ -42,7 +44,7 @@ enable-duties-bad:
 	  --out $(DUTIES_BAD)/window,$(DUTIES_BAD)/window.log,window: .* holds no rising edge)
 
 enable-report:
-	$(ENABLE_REPORT) --synth $(ENABLE_SYNTH) --final $(ENABLE_FINAL) --final-def $(ENABLE_DEF) \
+	$(ENABLE_REPORT) --design $(ENABLE_DESIGN) --synth $(ENABLE_SYNTH) --final $(ENABLE_FINAL) --final-def $(ENABLE_DEF) \
 	  --activity $(ENABLE_ACTIVITY) --power $(ENABLE_POWER) --duties $(DUTIES) --spef-slow $(ENABLE_SPEF_SLOW) \
 	  --spef-fast $(ENABLE_SPEF_FAST) --sdc $(SDC_FUNC) --corners-json $(ENABLE_CORNERS) --run $(ENABLE_RUN) \
 	  --out $(ENABLES_DIR)
