@@ -52,11 +52,21 @@ $(POWER_DIR)/signoff/router/power.log: $(POWER_INPUTS) $(POWER_PARASITICS)/typ_1
 POWER_REPORT = python3 scripts/power/power_report.py --clocks $(POWER_CLOCKS) --flops '$(POWER_FLOPS)' \
                --run $(POWER_DIR)/signoff/opensta --run-name $(POWER_RUN_NAME)
 
+# The report then sets the units and classes against release 1.2's baseline
+# and the renewed estimate, and fails on a unit more than 20% and 0.1 mW off
+# its estimate that has no reason in the reasons table.
+POWER_BASELINE = scripts/power/baseline_r26.tsv
+POWER_REASONS = scripts/power/estimate_reasons.tsv
+POWER_COMPARE = python3 scripts/power/power_compare.py --breakdown $(POWER_DIR)/breakdown.json \
+                --baseline $(POWER_BASELINE)
+
 power-report: $(POWER_DIR)/signoff/opensta/power.log
 	$(POWER_REPORT) --instances $(POWER_SIGNOFF)/instances.tsv --figures $(SIGNOFF_OUT)/report.json --out $(POWER_DIR)
+	$(POWER_COMPARE) --reasons $(POWER_REASONS) --out $(POWER_DIR)
 
 # Each bad case is a small copy: no instance file, its first 2,000 lines
-# and part of the next, and report.json with a total 2% over the instances'.
+# and part of the next, report.json with a total 2% over the instances', and
+# the reasons table without its first reason.
 POWER_BAD = $(POWER_DIR)/bad
 
 power-report-bad: $(POWER_DIR)/signoff/opensta/power.log
@@ -68,6 +78,11 @@ power-report-bad: $(POWER_DIR)/signoff/opensta/power.log
 	  --figures $(SIGNOFF_OUT)/report.json --out $(POWER_BAD)/truncated,$(POWER_BAD)/truncated.log,instances: truncated)
 	$(call expect_failure,$(POWER_REPORT) --instances $(POWER_SIGNOFF)/instances.tsv \
 	  --figures $(POWER_BAD)/total/report.json --out $(POWER_BAD)/total,$(POWER_BAD)/total.log,instances: total)
+	mkdir -p $(POWER_BAD)/reasons
+	sed 2d $(POWER_REASONS) > $(POWER_BAD)/reasons/estimate_reasons.tsv
+	$(call expect_failure,$(POWER_COMPARE) --reasons $(POWER_BAD)/reasons/estimate_reasons.tsv \
+	  --out $(POWER_BAD)/reasons,$(POWER_BAD)/reasons.log,reasons: .* has no reason)
+	grep -q "^FAIL reasons: $$(sed -n '2s/\t.*//p' $(POWER_REASONS)) is " $(POWER_BAD)/reasons.log
 
 # CORNERS
 $(POWER_DIR)/corners/%/opensta/power.log: $(POWER_INPUTS) $(POWER_PARASITICS)/%.spef
@@ -155,6 +170,26 @@ flop-spice-bad: $(FLOP_SPICE)/timers/sta.log $(FLOP_SPICE)/timers/router.log
 	$(call expect_failure,PDK_ROOT=$(PDK_ROOT) $(FLOP_SPICE_DRIVER) --template $(FLOP_SPICE_BAD)/no_supply.sp \
 	  --cases hold_low --cycles 4 --out $(FLOP_SPICE_BAD)/no_supply,$(FLOP_SPICE_BAD)/no_supply.log,supply:)
 
-# The tables of doc/power_tables.inc name the run whose build made them.
-power-doc:
+# BASELINE
+# Release 1.2's figures are those of run R26, from its power report, and the
+# estimate is make enable-report run on R26's files with release 1.2's RTL
+# (ENABLE_DESIGN). Both are committed in POWER_BASELINE; the flop names of
+# R26's instance table give the widths of the registers that the estimate
+# names without bits.
+BASELINE_RUN = R26
+BASELINE_BREAKDOWN ?= build/baseline/power/breakdown.json
+BASELINE_INSTANCES ?= build/baseline/signoff/power/instances.tsv
+BASELINE_ENABLES ?= $(ENABLES_DIR)
+
+.PHONY: power-baseline power-compare-doc
+power-baseline:
+	python3 scripts/power/power_baseline.py --breakdown $(BASELINE_BREAKDOWN) --enables $(BASELINE_ENABLES) \
+	  --instances $(BASELINE_INSTANCES) --run $(BASELINE_RUN) --out $(POWER_BASELINE)
+
+# The tables of doc/power_tables.inc and doc/power_compare.inc name the run
+# whose build made them.
+power-doc: power-compare-doc
 	python3 scripts/power/power_excerpt.py --reports $(POWER_DIR) --out doc/power_tables.inc
+
+power-compare-doc:
+	python3 scripts/power/power_excerpt.py --reports $(POWER_DIR) --summaries compare --out doc/power_compare.inc

@@ -8,11 +8,12 @@ import power_classes as pc
 
 parser = argparse.ArgumentParser(description="Tables of the power notes from make power-report and power-corners")
 parser.add_argument("--reports", default="build/power")
+parser.add_argument("--summaries", nargs="+", default=["breakdown", "corners"], help="the reports' JSON files, by name")
 parser.add_argument("--out", default="doc/power_tables.inc")
 args = parser.parse_args()
 
 summaries = []
-for name in ("breakdown", "corners"):
+for name in args.summaries:
     path = os.path.join(args.reports, name + ".json")
     if not os.path.isfile(path):
         sys.exit(f"missing {path}: run make power-report and make power-corners first")
