@@ -377,6 +377,58 @@ Results of run R24
 
 .. include:: power_tables.inc
 
+Release 2.0 against release 1.2 and the estimate
+-------------------------------------------------
+
+``make power-report`` also sets release 2.0's power by unit and class
+against release 1.2 in run R26 (55.123 mW) and against the renewed
+estimate (power plan, Renewed estimate (R26)), which expects 19.300 mW.
+Both come from ``scripts/power/baseline_r26.tsv``, which ``make
+power-baseline`` generates from R26's power breakdown and from ``make
+enable-report`` run on R26's files with release 1.2's RTL
+(``ENABLE_DESIGN``). The estimate's saving is split where the breakdown
+counts it:
+
+- the flops' clock pins, the hold muxes and their select buffers, the gates
+  and the enable buffers go to the unit of the group's flops, and a group
+  that spans two units is split by its flops;
+- the leaf nets, the leaf buffers and the 11 pads go to the clock trees,
+  since the tree's repeaters and their nets form their own row.
+
+A unit that is more than 20% and more than 0.1 mW off its estimate must
+have a reason in ``scripts/power/estimate_reasons.tsv``, or the report
+fails. A reason for a unit that the breakdown lacks also fails, and a
+reason for a unit within its estimate is noted. ``make power-report-bad``
+runs the comparison on a copy of the reasons table without its first
+reason and passes only if it fails on that unit.
+
+We compared run so_int4, a sign-off power run of release 2.0 on a layout
+close to the final one. It draws 24.688 mW, 30.435 mW under R26 and
+5.388 mW over the estimate, and five units need a reason:
+
+- None of the 14 pipeline groups that the estimate gated on their stage
+  valids has a gate in the RTL: the fetch's ``icon_q``, four groups of the
+  fill, four of the scaler, three of the main pipe and blenders, one of the
+  input stage and the FIFO's capture word. Their flops' clock pins draw
+  5.590 mW where the estimate left 1.613 mW, which is 3.977 mW of the
+  3.986 mW by which that class exceeds the estimate.
+- The slices of 8 give the scaler 264 gates, the fetch 206 and the fill 64,
+  where the estimate priced 56, 41 and 23. The clock gates' class draws
+  1.158 mW against the estimate's 0.570 mW.
+- The frozen-frame monitor's ``signature`` has no gate, and the D pins of
+  ``freeze_signature`` follow the running signature now that its hold mux
+  is gone.
+
+The clock trees are 0.765 mW (10%) over the estimate. They have 5,505 cells
+against R26's 3,799, and the tree builder places buffers below the gates of
+the slices of 8 too (the scaler's ``ctx`` group reaches its 892 flops
+through 112 gates and 466 buffers). The fetch's hold cells grew from 44 to
+252 and add under 0.01 mW. The main pipe is 0.086 mW (24%) over, under the
+0.1 mW floor, because its stages have no gate either. The 252 spare cells
+form the "Ports only" row and draw nothing.
+
+.. include:: power_compare.inc
+
 Limits
 ------
 
@@ -395,6 +447,10 @@ Limits
 - The workload is the sign-off's, the product's use case at a line scale
   of 1/60. Other display contents, and register traffic at a higher rate,
   were not priced.
+- The comparison's figures for release 2.0 are those of run so_int4, not
+  of the final layout, and its reasons quote so_int4. The estimate's parts
+  are split by unit from its group table, whose figures have five
+  significant digits, so a unit's estimate can be off by a few uW.
 - The sign-off's figures, and so every table here, carry OpenSTA's double
   count of the flops' clock pins, which run R27 confirms in a circuit
   simulation (Two timers).
