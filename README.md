@@ -358,7 +358,8 @@ synthesis, layout, simulation and equivalence, which the tool notes in
 | `make rtl-equivalence`, `make rtl-equivalence-bad`, `make release-1.2-rtl`, `make release-1.2-patch`, `make check-release-1.2` | the gated units and the block proved against release 1.2's RTL, one job each, and the gate that must fail without its reset term (`doc/power.rst`); release 1.2's RTL rebuilt from `eco/release_1.2.patch`, the patch written again, and the rebuilt RTL against commit `70e80ab` |
 | `make views`, `make compare-models` | the hand-off views of release 1.2's layout, read back, and their timing tables against release 1.1's (`COMPARE_FINAL=5_finish` for release 1.0's) |
 | `make correlation-data`, `make fit-layer-rc`, `make correlation-diagnosis` | the per-layer fit and the correlation split (`doc/correlation.rst`) |
-| `make power-report`, `make power-report-bad`, `make power-corners`, `make power-timers`, `make power-doc` | the sign-off's power by class, clock and unit with its bad inputs, the same activity at each corner, the two timers on one flop, and the tables of `doc/power_breakdown.rst` |
+| `make power-report`, `make power-report-bad`, `make power-corners`, `make power-timers`, `make power-doc` | the sign-off's power by class, clock and unit against release 1.2 (R26) and the renewed estimate, with its bad inputs, the same activity at each corner, the two timers on one flop, and the tables of `doc/power_breakdown.rst` |
+| `make power-baseline` | release 1.2's power by unit and class in R26 and the estimate's expected power, from R26's power and enable reports |
 | `make flop-spice`, `make flop-spice-bad` | one scan flop in ngspice, held and toggling, against both timers' pricing (`build/power/flop_spice/report.txt`), and the two decks that must fail on a still clock and a missing supply |
 | `make enable-report`, `make enable-report-bad` | the register groups that hold under an enable, their duty, power and estimated clock-gate saving, ranked (`doc/power.rst`), and the netlist that must fail the mapping to the RTL |
 | `make check-capture`, `make check-capture-bad` | capture through the clock gates in the released netlist: one gated flop each of the frozen-frame monitor, the region checkers and the scaler must hold with its gate's enable low and load with it high, and a copy with `scan_mode` on the monitor gate's SCE must fail on the hold (`CAPTURE_NETLIST` and `CAPTURE_CHAINS` take another netlist) |
