@@ -97,7 +97,7 @@ def read_table(path, columns):
     if not os.path.isfile(path):
         raise InputError(f"missing {path}")
     with open(path, newline="") as handle:
-        reader = csv.DictReader(handle, delimiter="\t")
+        reader = csv.DictReader((line for line in handle if not line.startswith("#")), delimiter="\t")
         if reader.fieldnames is None or list(reader.fieldnames) != list(columns):
             raise InputError(f"{path} does not have the columns {', '.join(columns)}")
         return list(reader)

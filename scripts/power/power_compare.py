@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import csv
 import json
 import os
 import sys
@@ -21,14 +20,7 @@ REASON_COLUMNS = ("unit", "reason")
 
 
 def read_rows(path, columns):
-    if not os.path.isfile(path):
-        raise pc.InputError(f"missing {path}")
-    with open(path, newline="") as handle:
-        lines = [line for line in handle if not line.startswith("#")]
-    reader = csv.DictReader(lines, delimiter="\t")
-    if reader.fieldnames is None or tuple(reader.fieldnames) != columns:
-        raise pc.InputError(f"{path} does not have the columns {', '.join(columns)}")
-    rows = list(reader)
+    rows = pc.read_table(path, columns)
     for number, row in enumerate(rows, 2):
         if None in row or any(value is None or not value.strip() for value in row.values()):
             raise pc.InputError(f"{path}: row {number} has an empty or extra field")
