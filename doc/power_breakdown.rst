@@ -424,8 +424,10 @@ against R26's 3,799, and the tree builder places buffers below the gates of
 the slices of 8 too (the scaler's ``ctx`` group reaches its 892 flops
 through 112 gates and 466 buffers). The fetch's hold cells grew from 44 to
 252 and add under 0.01 mW. The main pipe is 0.086 mW (24%) over, under the
-0.1 mW floor, because its stages have no gate either. The 252 spare cells
-form the "Ports only" row and draw nothing.
+0.1 mW floor, because its stages have no gate either. The 588 cells of the 28 spare
+clusters draw nothing. Their flops, gates and ties form the "Ports only"
+row, and their logic cells, which have no output net, count as antenna
+diodes.
 
 .. include:: power_compare.inc
 
