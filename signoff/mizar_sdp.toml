@@ -118,10 +118,11 @@ to = ["u_out.*"]
 reason = "pixel-side settings are held while PIX_UPDATE is pending and loaded on clk_pix only when the synchronized request arrives"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["rst_core_n", "rst_axi_n", "rst_pix_n"]
+to = ["*"]
 modes = ["shift"]
-reason = "in shift mode, which times the capture cycle too, each reset port still reaches the other domains only through their two-flop synchronizers, as in functional mode"
+reason = "in shift mode scan_mode takes each reset straight from its port to every register and clock gate enable of its domain, and the tester holds the resets steady through shift and capture, so no reset edge crosses a clock; with scan_en free the mode times these paths in the capture cycle"
 
 [[crossing]]
 scheme = "other"
