@@ -319,12 +319,23 @@ Gates and fanout
 ~~~~~~~~~~~~~~~~
 
 The kit's Liberty allows a fanout of 8, on the gate's output as on any
-clock net. A group of up to 8 flops gets one gate that drives them. A
-larger group gets one gate per slice of up to 64 flops, and each gate
-drives a tree of one level of up to 8 leaf buffers. The gates of a group
-share its enable, and an enable with more than 8 gates is buffered (9
-buffers in all). The flow keeps gates as the RTL instantiates them and
-clones none, so the RTL instantiates one gate per slice.
+clock net. A group of up to 8 flops gets one gate that drives them. The
+plan gave a larger group one gate per slice of up to 64 flops, each gate
+driving a tree of one level of up to 8 leaf buffers. The gates of a group
+share its enable, and the flow keeps gates as the RTL instantiates them and
+clones none, so the RTL instantiates one gate per slice, each group with its
+slice size as a local parameter.
+
+Release 2.0 gives the scaler's, the fetch's, the fill's and the access
+unit's groups slices of 8, so that each gate drives its flops itself and
+takes the place of a leaf buffer. With slices of 64 the first gated layout
+clocked the gated subtrees up to 0.24 ns after their neighbours at the fast
+corner (``u_fill.w_first1`` into ``u_scale.ctx``), took 6,900 hold cells in
+the clock tree and global route stages and left three endpoints short of
+hold after legalization. Slices of 8 brought that to about 5,600 hold cells
+and the global route within its hold bound. The region checkers, the
+monitor, the pixel output, the FIFO, the input stage and ``csr`` keep
+slices of 64, since a slice there takes whole registers of up to 32 flops.
 
 Arrays written at a computed index (``q_mem``, ``tf_mem``, ``w_first0``,
 ``w_first1``, the fetch's per-window fields) have one RTL enable, the write
@@ -383,24 +394,23 @@ the balance, so the balance takes them in.
 Test enable
 -----------
 
-Every new gate takes ``scan_mode`` on SCE, as the RTL's gates do, because
-the specification (Clocks and modes) has ``scan_mode`` force every clock
-gate open.
+Every gate takes ``scan_en`` on SCE, the 24 gates of release 1.2
+included, and ``scan_mode`` still takes each reset straight from its port
+(specification, Clocks and modes). Release 1.2 took SCE from ``scan_mode``,
+which held every gate open in capture, so that a fault in an enable's
+logic, the frozen-frame monitor's among them, was never observed (design
+review R5-2).
 
-* In shift, ``scan_en`` and ``scan_mode`` are high and every gate is open,
-  so the chains shift as today. They are stitched as today too, since the
-  gated flops stay scan flops.
-* In capture, ``scan_mode`` is still high, so every gated flop captures on
-  every capture clock. With the hold mux gone it captures its data input,
-  not its own value.
-* The enable logic and each gate's latch are not observed in capture,
-  since SCE masks the GATE pin. That drops the stuck-at faults of the
-  enable cones from the test, about one cone per gated group.
-
-Taking SCE from ``scan_en`` instead would let capture run the enables
-through the gates and recover those faults. It needs a change to the
-specification's rule on ``scan_mode``, and the shift mode's constraints
-would then time ``scan_en`` to every gate.
+* In shift, ``scan_en`` is high and every gate is open, so the chains shift
+  as before. The gated flops stay scan flops and are stitched as before.
+* In capture, ``scan_en`` is low and each gate follows its enable, so a
+  gated flop holds with its enable low and loads with it high, as in
+  functional mode. ``make check-capture`` shows that on the released
+  netlist, and fails with a gate's test enable tied open.
+* The shift mode's constraints leave ``scan_en`` free, so that the mode
+  times the capture cycle with the shift cycles at 40 ns, every clock on
+  aligned edges. The paths from the bus-side settings into the pixel-side
+  registers are timed there, with hold.
 
 Hold muxes removed
 ------------------
