@@ -140,6 +140,11 @@ if {$eco_edit_script eq "" && [llength $setup_failing] + [llength $hold_failing]
   close $handle
   write_stage $eco_stage
   write_verilog -remove_cells $fill_cells $build_dir/$eco_stage.v
+  # The chains are those of the stage it starts from, or of the placement.
+  set chains $build_dir/reports/$start_name/scan_chains.txt
+  if {![file exists $chains]} { set chains $build_dir/reports/place/scan_chains.txt }
+  if {![file exists $chains]} { stage_fail "missing $chains" }
+  file copy -force $chains $reports/scan_chains.txt
   exit 0
 }
 write_timing $reports/timing_before.txt $timing_scenes
