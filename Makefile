@@ -316,7 +316,7 @@ $(PLACED_NETLIST): $(BUILD_DIR)/2_place.odb
 equivalence: $(NETLIST) $(SYNTH_NETLIST) $(PLATFORM_DIR)/platform.tcl
 	SYNTH=$(SYNTH) EQUIV=$(EQUIV) python3 $(EQUIV_JOB) --netlist $(NETLIST) --top $(TOP) \
 	  --work $(BUILD_DIR)/equivalence/$(EQUIV_NAME) --platform $(PLATFORM_DIR) --stages $(SYNTH_DIR)/stages \
-	  --wall $(EQUIV_WALL_S) --threads $(NUM_THREADS) $(BASE_RTL_FILES)
+	  --wall $(EQUIV_WALL_S) --threads $(NUM_THREADS) $(SYNTH_SOURCES)
 
 # SIGN-OFF
 EARLY_OUT = build/signoff/$(BLOCK).early

@@ -367,6 +367,13 @@ def main():
             stitched[inst] = stitched.get(inst, 0) + 1
     scan_flops = {inst for inst, (master, *_) in components.items()
                   if master and re.match(r"sg13g2_sdf", master)}
+    # Spare flops, which the placement stage lists by cluster, join no chain.
+    spare_file = os.path.join(os.path.dirname(chains_file), "spare_clusters.txt")
+    clusters = set()
+    if os.path.exists(spare_file):
+        clusters = {line.split()[0] for line in open(spare_file) if line.strip() and not line.startswith("#")}
+    spares = {inst for inst in scan_flops if inst.split("_")[0] in clusters}
+    scan_flops -= spares
     missing = scan_flops - set(stitched)
     unknown = set(stitched) - scan_flops
     repeated = [inst for inst, count in stitched.items() if count > 1]
@@ -377,7 +384,8 @@ def main():
     if repeated:
         faults.append(f"{len(repeated)} flops in more than one place")
     lengths = ", ".join(f"{chain}:{len(members)}:{members[0][2]}" for chain, members in sorted(chains.items()))
-    report.line("scan_chains", not faults, "; ".join(faults) if faults else f"chain:flops:clock {lengths}")
+    report.line("scan_chains", not faults, "; ".join(faults) if faults else
+                f"chain:flops:clock {lengths}, {len(spares)} spare flops on no chain")
 
     # LAYERS
     faults = []
