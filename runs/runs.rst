@@ -331,3 +331,15 @@ check compares; it is written by ``signoff run --record``.
      - n/a
      - n/a
      - R27 circuit simulation of one scan flop
+   * - R28
+     - ``d63e4f8``
+     - release 2.0 from synthesis to the timing ECO, release 1.2 rebuilt,
+       ``make signoff --record``: SIGNOFF PASS, 30 checks; three own checks
+       missed
+     - 0.000 (+0.628)
+     - 0.000
+     - +0.075
+     - 0
+     - 0
+     - 1,188,965
+     - R28 record run of release 2.0

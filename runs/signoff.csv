@@ -4,16 +4,16 @@ mizar_sdp,bench_core_busy_pct,69.23
 mizar_sdp,bench_mpix_per_s,120
 mizar_sdp,bench_power_from_ns,322225
 mizar_sdp,bench_power_to_ns,1.98622e+06
-mizar_sdp,cell_area_um2,1.19124e+06
+mizar_sdp,cell_area_um2,1.18897e+06
 mizar_sdp,core_area_um2,3.77747e+06
 mizar_sdp,die_area_um2,4.11007e+06
 mizar_sdp,excepted_endpoints,314
-mizar_sdp,exceptions,18
-mizar_sdp,hold_slack_ns,0.064102
+mizar_sdp,exceptions,17
+mizar_sdp,hold_slack_ns,0.074543
 mizar_sdp,max_delays_ns,35.1
 mizar_sdp,period_ns,8.333
-mizar_sdp,power_mw,55.1233
-mizar_sdp,setup_slack_ns,0.69792
-mizar_sdp,synth_cells,47492
-mizar_sdp,timed_endpoints,47637
-mizar_sdp,wire_length_um,5.27244e+06
+mizar_sdp,power_mw,26.8737
+mizar_sdp,setup_slack_ns,0.627872
+mizar_sdp,synth_cells,38395
+mizar_sdp,timed_endpoints,60446
+mizar_sdp,wire_length_um,5.09194e+06
