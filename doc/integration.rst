@@ -6,6 +6,29 @@ Mizar-SDP is delivered as a hardened block, ``mizar_sdp``, with a die of
 display output. Signals route on Metal1 to Metal5, the supply pins are on
 TopMetal1, and nothing is drawn on TopMetal2.
 
+Changes from release 1.2
+------------------------
+
+Release 2.0 is a new implementation of the block with clock gates in the
+RTL (power plan). For the chip the pins stay: the sign-off's ``frozen``
+check holds the ports, pin shapes, pin order and outline with TopMetal1 and
+TopMetal2 against release 1.2's routed block (run R28), so the block drops
+into the same place and its supply straps meet the chip's grid as before.
+Everything inside is new: cells, clock trees, scan chains and wires.
+
+* Power at the typical corner on the product's use case falls from 55.12 mW
+  (release 1.2 on the same Liberty, run R26) to POWER mW as the sign-off
+  prices it (Power, below).
+* Every clock gate takes its test enable from ``scan_en``. In capture, with
+  ``scan_mode`` high and ``scan_en`` low, each gate follows its enable
+  (Scan, below). The chip's scan patterns must be made again from the new
+  netlist, since the chains are stitched anew.
+* The block holds 28 spare clusters for metal-only ECOs (Spare cells,
+  below).
+* Every port arc moved, since the trees and wires are new. The largest
+  changes against release 1.2's models are listed under Views
+  (``make compare-models``, run R28).
+
 Changes from release 1.1
 ------------------------
 
@@ -99,10 +122,23 @@ for the ECO's nets. Every other table changes by less.
 Views
 -----
 
-Every view is made from the same routed database, ``7_eco2``: release
-1.0's layout with the ECOs of releases 1.1 and 1.2 (``FINAL=5_finish``
-builds release 1.0's views instead). The files are in ``build/mizar_sdp`` and are never
-committed.
+Every view of release 2.0 is made from the same routed database,
+``6_timing``: release 2.0's layout after its timing ECO (``make views``).
+Release 1.2's views are made from its rebuilt ``7_eco2`` under
+``build/release_1.2`` (``make views RELEASE=1.2``). The files are in
+``build/`` and are never committed.
+
+Against release 1.2's models (``make compare-models``, run R28) every
+table moves, since the trees and wires are new: 746 of 823 functional
+tables at slow change by more than 1 ps. The largest changes are the
+minimum period of ``clk_axi`` (1.19 ns at slow), the setup and hold of
+``scan_in[11]`` into its ``clk_pix`` chain (up to 1.10 ns at slow; the
+chain's first flop is another one), the AXI write data's setup (up to
+0.54 ns at typical), and in shift mode the reset ports' setup against the
+clocks that they clear (up to 1.50 ns at slow). The shift-mode models gain
+14 tables, ``scan_en``'s setup and hold against the clocks, since the
+shift mode now times the capture cycle with ``scan_en`` free. The chip's
+timing must be checked again with release 2.0's models.
 
 .. list-table::
    :header-rows: 1
@@ -112,7 +148,7 @@ committed.
      - File
      - Contents
    * - Layout
-     - ``7_eco2.gds`` (``5_finish.gds`` for release 1.0)
+     - ``6_timing.gds`` (``release_1.2/mizar_sdp/7_eco2.gds`` for release 1.2)
      - the routed DEF merged with the kit's cell and SRAM layouts
    * - Abstract
      - ``views/mizar_sdp.lef``
@@ -352,11 +388,14 @@ its port budgets. The copy sources nothing, and its port delays keep the
 reference pins that the helper chose, so they count from the mean clock
 arrival as the budgets do.
 
-In the shift-mode models ``scan_en`` and ``scan_mode`` carry no arcs, since
-both are held high. Because ``scan_mode`` takes the resets straight to the
-registers, each reset port has setup and hold figures against every clock
-whose registers it clears, where the functional models give it only a setup
-figure against its own clock.
+In the shift-mode models ``scan_mode`` carries no arcs, since it is held
+high. ``scan_en`` is free in that mode, which times the shift and the
+capture cycles alike, so it has setup and hold figures against every
+clock, into the scan muxes and every clock gate's test enable. Because
+``scan_mode`` takes the resets straight to the registers, each reset port
+has setup and hold figures against every clock whose registers it clears,
+where the functional models give it only a setup figure against its own
+clock.
 
 Power
 -----
@@ -366,41 +405,36 @@ wide, over the full core height. Each rail's straps repeat every 75.6 um.
 The chip's grid joins them from horizontal TopMetal2 straps, with a macro
 grid that only connects (``add_pdn_connect``) the two layers.
 
-The block's power on the product's use case (specification, Power
-workload) is 54.76 mW at the typical corner, the sign-off figure of run
-R24. The same activity, priced with the kit's Liberty of each corner by
-the project's own timer run (``make power-corners``), gives:
+Release 2.0's power on the product's use case (specification, Power
+workload) is 26.87 mW at the typical corner, the sign-off figure of run
+R28 on the kit's Liberty, against 55.12 mW for release 1.2 on the same
+Liberty (run R26). The same activity at each corner (``make
+power-corners``, run R28) gives:
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 34 22 22 22
 
    * - Corner
-     - Total (mW)
-     - Internal (mW)
-     - Switching (mW)
-     - Leakage (mW)
+     - Sign-off's timer (mW)
+     - Router's timer (mW)
+     - Release 1.2, sign-off's timer (mW)
    * - slow, 1.08 V, 125 C
+     - 21.72
+     - 17.99
      - 44.19
-     - 35.99
-     - 8.11
-     - 0.081
    * - typical, 1.20 V, 25 C
-     - 55.05
-     - 45.17
-     - 9.87
-     - 0.017
+     - 26.87 (sign-off), 26.80 (own run)
+     - 22.10
+     - 55.12 (sign-off), 55.05 (own run)
    * - fast, 1.32 V, -40 C
-     - 67.39
-     - 55.48
-     - 11.87
-     - 0.038
+     - 32.89
+     - 27.18
+     - 67.38
 
-The typical row is 0.5% over the sign-off figure because the sign-off
-reads the flow platform's older cell Liberty (Timing libraries, above).
-The clock network takes 89% of the power, so the figures hardly depend on
-the picture. Release 1.2's earlier figure, 48.46 mW (run R23), came from a
-64x16 test frame in a 160x40 raster and is superseded.
+The own typical run reads the kit's SRAM files where sign-off reads its
+copies of them, and comes out 0.3% under the sign-off figure (0.13% in
+R26); that gap was not traced.
 
 The sign-off's timer counts a scan flop's clock-pin power twice while the
 flop holds its value. A circuit simulation of one ``sg13g2_sdfrbpq_1``
@@ -408,18 +442,19 @@ flop holds its value. A circuit simulation of one ``sg13g2_sdfrbpq_1``
 held flop's cycle at 0.34 to 0.35 times a toggling one, as the router's
 timer prices it (0.35), where the sign-off's timer gives 0.50. The chip's
 power budget should therefore take the router's figures for the same
-inputs: 38.3 mW per instance at the typical corner, 30.9 mW at the slow
-corner and 47.0 mW at the fast one (power breakdown notes, Results of run
-R24). The sign-off's 54.76 mW stays the block's recorded figure and an
-upper bound, so the IR drop below, computed at that figure, is
-conservative. The flop's simulated energy lies 6% to 10% under the
-Liberty's pricing on the kit's netlist and 25% to 29% over it on one
-extracted from the layout, so the Liberty itself is uncertain by about that
-much for a single cell.
+inputs: 22.1 mW per instance at the typical corner, 18.0 mW at the slow
+corner and 27.2 mW at the fast one. The sign-off's 26.87 mW stays the
+block's recorded figure, the one that the target of 30.0 mW judges, and an
+upper bound, so the IR drop below is conservative. The gap between the
+timers is smaller than in release 1.2 (4.8 mW against 16.8 mW), since the
+gated flops no longer see an edge while they hold. The flop's simulated
+energy lies 6% to 10% under the Liberty's pricing on the kit's netlist and
+25% to 29% over it on one extracted from the layout, so the Liberty itself
+is uncertain by about that much for a single cell.
 
 The specification's static IR drop limit is 3% per rail, 36 mV of the
 1.20 V typical supply, and the drop inside the block adds to that of the
-chip's grid. The block's own drop at 54.76 mW (run R24), fed at its
+chip's grid. The block's own drop at 26.87 mW (run R28), fed at its
 TopMetal1 pins:
 
 .. list-table::
@@ -431,18 +466,20 @@ TopMetal1 pins:
      - Share of the 3% (36 mV)
      - Left for the chip's grid
    * - ``VDD``
-     - 0.75 mV (0.063%)
+     - 0.75 mV (0.062%)
      - 2.1%
      - 35.2 mV (2.94%)
    * - ``VSS``
-     - 0.63 mV (0.052%)
-     - 1.7%
-     - 35.4 mV (2.95%)
+     - 0.52 mV (0.043%)
+     - 1.4%
+     - 35.5 mV (2.96%)
 
 The chip's grid must therefore hold its own drop down to the block's
-TopMetal1 pins within 35.2 mV on ``VDD`` and 35.4 mV on ``VSS``. Scaling the
-current with the fast corner's power, at the same resistance, gives about
-0.93 mV on ``VDD`` (an estimate, not a run).
+TopMetal1 pins within 35.2 mV on ``VDD`` and 35.5 mV on ``VSS``. The worst
+``VDD`` point is a clock-tree buffer (``clkbuf_3_2_0_clk_core``), where
+the ungated trunk still switches on every edge, so the peak drop fell less
+than the power. Scaling the current with the fast corner's power, at the
+same resistance, gives about 0.91 mV on ``VDD`` (an estimate, not a run).
 
 TopMetal2 and metal fill
 ------------------------
@@ -555,6 +592,24 @@ across their tracks, and lay the supply straps parallel to the chip's
 TopMetal2 straps. The die is a whole number of track pitches (5,125 x
 0.48 um by 3,978 x 0.42 um), so with its origin on the chip's Metal1 to
 Metal5 tracks every allowed orientation keeps the pins on them.
+
+Spare cells
+-----------
+
+The block holds 28 spare clusters for metal-only ECOs, one for each started
+500 flops of a unit of 80 flops or more, placed at the centres of the
+unit's flops from west to east and moved out of the macro halos. Each
+cluster has two each of ``sg13g2_and2_1``, ``sg13g2_or2_1``,
+``sg13g2_nor2_1`` and ``sg13g2_inv_1``, one each of ``sg13g2_xor2_1``,
+``sg13g2_mux2_1``, ``sg13g2_and4_1``, ``sg13g2_sdfrbpq_1``,
+``sg13g2_slgcp_1`` and ``sg13g2_buf_2``, six ``sg13g2_tielo`` cells that
+tie at most 6 inputs each and one ``sg13g2_tiehi`` for the flop's
+``RESET_B``. The spare flops are on no scan chain and their clock pins are
+tied low. The clusters are in the netlist views and in LVS like any other
+cell, and are named ``spareN_K`` (cells) and ``spareN_loK``, ``spareN_hi``
+(ties).
+
+.. include:: integration_spares.inc
 
 Rebuilding the views
 --------------------
