@@ -7,10 +7,13 @@ with a failing case, the fix that the plan or the specification now
 carries, and the test or run that covers it. A second reading of the plan
 found the cases R2-1 to R2-6. The bench runs of release 1.1 found R3-1
 and R3-2. The directed commit cases of release 1.2 found R4-1 and R4-2,
-its counter proofs R4-3 and its random run R4-4 to R4-8. The status column says what has been run on the design as it
-stands: the bench runs of R2 rows at commit ``9badf12``, those of R3 rows
-on release 1.1's RTL at ``b0ebf2b``, those of R4 rows on release 1.2's
-RTL, the layout runs as named.
+its counter proofs R4-3 and its random run R4-4 to R4-8. A reading of the
+power release's plan against the RTL, the constraints and the flow found
+R5-1 to R5-6 and seven lesser faults (R5-7 to R5-13). The status column
+says what has been run on the design as it stands: the bench runs of R2
+rows at commit ``9badf12``, those of R3 rows on release 1.1's RTL at
+``b0ebf2b``, those of R4 rows on release 1.2's RTL, those of R5 rows on
+release 2.0's RTL, the layout runs as named.
 
 .. list-table::
    :header-rows: 1
@@ -337,3 +340,130 @@ RTL, the layout runs as named.
        would be one term in ``region_check``'s clear request.
      - ``make regress``
      - pass on RTL
+   * - R5-1
+     - The plan read each group's duty at the netlist's hold select, how
+       often the value changes, not at the enable that its gate uses: the
+       scaler's ``pa``/``pb`` at 0.0152 where ``go && !restart`` is on at
+       69% of edges, and likewise the input stage's position registers and
+       the FIFO's head queue.
+     - serious: the saving was an upper bound
+     - The duty probe measures each gate's own enable on the ``workload``
+       run; ``pa`` and ``pb`` take their own load conditions (duty 0.015),
+       the input stage's line position its line ends (0.0004), the FIFO's
+       head queue stays ungated (0.82), the ``u_axi`` groups and the
+       groups that do not pay are dropped.
+     - ``make enable-duties``, ``make enable-report`` (renewed estimate on
+       R26); measured against the estimate by unit in ``make power-report``
+       (R28)
+     - done; release 2.0 at 26.87 mW against 19.30 mW estimated, the
+       reasons by unit in the power notes
+   * - R5-2
+     - With every gate's test enable on ``scan_mode``, capture held every
+       gate open, so a stuck-at on an enable, the frozen-frame monitor's
+       ``check || !enable`` among them, was never observed.
+     - serious: untestable safety logic
+     - Every gate takes SCE from ``scan_en``, the 24 of release 1.2 too;
+       ``scan_mode`` still bypasses the reset synchronizers; the shift
+       mode leaves ``scan_en`` free, so that it times capture at 40 ns
+       with every clock on aligned edges (specification, Clocks and modes).
+     - ``make check-capture`` and its bad case (SCE tied open); sign-off
+       shift mode (R28)
+     - pass: a gated flop of the monitor, a checker and the scaler holds
+       with its enable low and loads with it high; the bad netlist fails
+   * - R5-3
+     - Each gate drives a level of leaf buffers, so its GATE pin is
+       clocked about 0.54 ns ahead of its flops at slow, plus its setup,
+       against the 0.22 ns that the plan budgeted.
+     - serious: enable paths could miss setup
+     - The budget is taken as the period less 1.05 x (gate + leaf), the
+       GATE setup and the uncertainty, and read through each group's hold
+       select on R26: no group is short (least margin 1.40 ns). The large
+       groups have slices of 8, so their gates drive the flops directly.
+     - enable timing table of ``make enable-report``; sign-off setup at
+       slow (R28)
+     - pass: setup +0.628 ns at slow
+   * - R5-4
+     - Removing the hold mux takes its minimum delay out of every path into
+       a gated flop, and a gate subtree that the tree builder does not
+       balance arrives up to 0.255 ns late at the fast corner.
+     - serious: hold
+     - The tree builder balances gated branches by an explicit setting with
+       a skew bound of 0.10 ns; slices of 8 for the large groups; each gate
+       at the centre of its slice; hold repaired at the clock tree and
+       global route, and once more after the diodes.
+     - ``make check-gate-latency`` per unit and corner, against other
+       branches, with its bad case; sign-off hold at fast (R28)
+     - pass: gated against other branches within 0.115 ns at slow, 0.090 ns at typical and 0.073 ns at fast after the tree (bounds 0.15, 0.15, 0.10 ns); hold
+       +0.075 ns at fast; +0.075CELLS hold cells
+   * - R5-5
+     - The ``u_axi`` port registers (``req_addr``, ``req_wdata``,
+       ``s_axi_rdata``) were on the gating list, which would move their
+       clock arrival and with it the port budgets and the hand-off models.
+     - serious: interface timing
+     - Port-facing registers stay ungated.
+     - sign-off port skew and budgets; ``make compare-models`` against
+       release 1.2 (R28)
+     - pass: port skew 0.145 ns
+   * - R5-6
+     - The baseline was priced on the flow platform's cell Liberty (0.1.3)
+       while release 2.0 is judged on the kit's (0.1.4), which prices the
+       same activity higher and hides 31 ps of setup and 14 ps of hold.
+     - serious: target and margins
+     - Sign-off reads the kit's cell and SRAM Liberty; release 1.2's layout
+       is signed off on it first and is the baseline.
+     - R26 (``make signoff --record`` on release 1.2's layout)
+     - done: SIGNOFF PASS, +0.698 ns, +0.064 ns, 55.12 mW
+   * - R5-7
+     - The region checkers' ``crc`` holds unless ``member_5 || start``,
+       written as an if/else that the enable report did not see (384
+       flops).
+     - minor
+     - Gated, one gate a checker.
+     - duty probe and enable report; power report by unit (R28)
+     - done: the checkers draw CHECKERS_MW mW against 4.66 mW in R26
+   * - R5-8
+     - The gate counts did not follow the slicing rule (``q_mem`` 20
+       against 16, ``row_a`` 5 against 4, ``pa``/``pb`` 2 against 1).
+     - minor
+     - Counted again by the slicing rule in the renewed estimate; the RTL
+       takes its counts from the registers' widths.
+     - enable report; synthesis
+     - done: 597 gates with the 24 of release 1.2, 28 spare gates besides
+   * - R5-9
+     - The leaf buffers' 2.52 mW may have counted the leaf net twice, and
+       the pads on ungated branches were counted nowhere.
+     - minor
+     - Both priced once in the renewed estimate.
+     - enable report
+     - done
+   * - R5-10
+     - Spare positions came from release 1.2's placement: two inside the
+       FIFO's halo, two in the checkers' congested area, 28 clusters by the
+       rule, tie-low cells at 31 of 32 pins.
+     - minor
+     - Spares are placed by unit from release 2.0's own placement, outside
+       macro halos, with six tie-low cells a cluster (at most 6 pins each).
+     - placement stage's cluster report; LVS and netlist views (R28)
+     - done: 28 clusters, listed in the integration notes
+   * - R5-11
+     - The stage margins were measured on release 1.0's tree.
+     - minor
+     - Measured again on release 2.0's tree.
+     - ``make check-stage-margins`` (R28)
+     - missed: the clock tree stage reads up to +0.227 ns above sign-off slack against its 0.150 ns margin (placement +0.217 of 0.30, global route +0.093 of 0.25); the margin is also the stage's repair target, so raising it waits for the next layout run
+   * - R5-12
+     - Nothing proved the gated RTL equal to release 1.2's.
+     - minor
+     - A sequential check per gated unit and of the whole block, with each
+       gate taken as an enable.
+     - ``make rtl-equivalence`` and its bad case
+     - pass: 13 of 13 equivalent
+   * - R5-13
+     - In capture, ``pix_out``'s settings flops on ``clk_pix`` take
+       ``csr``'s ``clk_axi`` flops with no hold check.
+     - minor
+     - The specification states the capture clocking: all three clocks
+       from the tester at 40 ns on aligned edges, timed as one system; the
+       shift mode times capture with hold.
+     - sign-off shift mode (R28)
+     - pass: shift hold +0.075 ns at fast
