@@ -12,10 +12,84 @@ the safety island.
 
 ![Routed block](doc/images/mizar_sdp.png)
 
-The routed block (`make picture`, from `build/mizar_sdp/7_eco2.def` of run
-R23): icon banks on the north and south edges, palette and line buffers on
-the east edge, the FIFO beside the east pixel pins, the AXI, fault, clock
-and scan pins in the south-east, and the cells spread over the whole core.
+Release 2.0's routed block (`make picture`, from `build/mizar_sdp/6_timing.def`
+of run R28): icon banks on the north and south edges, palette and line
+buffers on the east edge, the FIFO beside the east pixel pins, the AXI,
+fault, clock and scan pins in the south-east, as in release 1.2, and the
+cells spread over the whole core.
+
+## Release 2.0
+
+Release 2.0 takes release 1.2's power back with clock gates. It is a new
+implementation from synthesis of the gated RTL with flow library 2.0.0
+(`flow/lib/VERSION`, notes in `doc/flow_lib.rst`), laid out inside release
+1.2's pins, pin order, outline, macro places and TopMetal1 supply straps,
+at 120 MHz with every sign-off check. The sign-off's `frozen` check holds
+the ports, pins, pin order and outline with TopMetal1 and TopMetal2 against
+release 1.2's routed block, which every `make signoff` rebuilds.
+
+- The RTL gates 573 slices of registers that hold under an enable through
+  the `clock_gate` wrapper (`sg13g2_slgcp_1`), beside their flops, in the
+  scaler, the fetch, the fill, the access unit, the region checkers (their
+  `crc` too), the monitor, the pixel output, the FIFO's last queue entry,
+  the input stage and `csr` (597 gates with release 1.2's 24). The hold mux
+  goes where a gate takes over, and each enable keeps its reset and commit
+  terms. The large groups have slices of 8 flops, so that each gate drives
+  its flops itself. The port-facing `u_axi` registers stay ungated.
+- Every gate takes its test enable from `scan_en`, so that capture runs each
+  enable through its gate (design review R5-2), and the shift mode times the
+  capture cycle at 40 ns with every clock on aligned edges (specification,
+  Clocks and modes).
+- The gated RTL is proved equal to release 1.2's, unit by unit and as a
+  whole, with each gate taken as an enable (`make rtl-equivalence`, 13 of
+  13), and the routed netlist equal to the gated RTL (`make
+  final-equivalence`).
+- The pins come from release 1.2's routed block (`flow/mizar_sdp/pins.txt`,
+  written by `flow/lib/pin_table.py`), each gate sits at the centre of its
+  slice, the tree builder balances gated branches by an explicit setting
+  with a skew bound of 0.10 ns, and 28 spare clusters are placed by unit
+  from release 2.0's own placement (integration notes, Spare cells).
+- The last slew misses on the extraction are repaired by a timing ECO on
+  the routed block (`6_timing`, the released stage), which adds no logic.
+
+Run R28, `make signoff SIGNOFF_FLAGS=--record RUN_NAME=R28` on the
+integration build at commit `d63e4f8` (`runs/R28_record_run.rst`), built
+release 2.0 from synthesis to its timing ECO, rebuilt release 1.2 with its
+digests, and gave:
+
+    SIGNOFF PASS mizar_sdp: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its `runs/signoff.csv` is committed. The `--release` run from a clean
+checkout with `signoff/pending` empty was not made yet, so release 2.0 is
+not released: it has no row in the release table below and no tags.
+
+| | Release 1.2 (R26) | Release 2.0 (R28) |
+|---|---|---|
+| Setup, slow corner (ns) | +0.698 | +0.628 |
+| Setup, typical and fast (ns) | +1.478, +1.880 | +1.728, +2.047 |
+| Hold, fast corner (ns) | +0.064 | +0.075 |
+| Shift mode, setup at slow and hold at fast (ns) | +14.123, +0.064 | +12.855, +0.075 |
+| Power, typical corner (mW) | 55.12 | 26.87 |
+| Cells synthesized | 47,492 | 38,395 |
+| Cells placed, with tree, hold and repair cells | 62,281 | 57,406 |
+| Logic cells without buffers and ties | 44,129 | 36,188 |
+| Standard-cell area (um2) | 1,191,237 | 1,188,965 |
+| Utilization | 55.5% | 55.4% |
+| Wire length (m) | 5.272 | 5.092 |
+| Clock tree buffers (in the DEF) | 3,796 | 5,933 |
+| Clock skew, sign-off figure (ns) | 0.184 | 0.241 |
+| Clock gates | 24 | 597, and 28 spare |
+| Hold cells | 3,915 | 5,283 |
+| Port skew at the port registers (ns) | 0.102 | 0.145 |
+| IR drop on VDD | 0.064% | 0.062% |
+
+Power falls from 55.12 to 26.87 mW at the typical corner on the same
+workload, as the sign-off prices it on the kit's Liberty, against the
+target of 30.0 mW (the `[[goal]]` on `power_mw`) and the renewed estimate
+of 19.30 mW (`doc/power.rst`). It is 7.57 mW over the estimate, mostly
+because the pipeline groups of the estimate need an RTL change and were not
+gated, and because slices of 8 take more gates than the estimate priced
+(power breakdown notes, Release 2.0 against release 1.2 and the estimate).
 
 ## Release 1.2
 
@@ -172,51 +246,72 @@ and its `runs/signoff.csv` is committed. Its stage margin check failed
 
 ## Targets and results
 
-Run R25 (commit `77d2c23`, clean checkout, `--release`) at the slow corner (1.08 V,
-125 C) with 5% OCV unless a row says otherwise. Its layout figures equal
-R23's, since the layout is the same. The sign-off figures are
-release 1.2's layout (`7_eco2`); the stage margins compare release 1.0's
-layout stages, which both ECOs keep, with its sign-off slack.
+Run R28 (`make signoff --record` at commit `d63e4f8`, release 2.0's layout
+`6_timing`) at the slow corner (1.08 V, 125 C) with 5% OCV unless a row
+says otherwise. These are release 2.0's figures; release 1.2's stand in
+`runs/R25_release_run.rst` and `runs/R26_kit_liberty_baseline.rst`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| clk_core setup, func | 8.333 ns, slow corner | +0.729 ns worst slack (typical +1.505, fast +1.902) | R25 | met |
-| clk_axi, clk_pix setup, func | 16.667 ns, 10.101 ns | included in the slack above | R25 | met |
-| Hold, every mode and corner | 50 ps uncertainty | +0.078 ns worst (fast corner) | R25 | met |
-| Shift mode | 40 ns | setup +14.33 ns, hold +0.312 ns at slow | R25 | met |
-| Port budgets and skew at port registers | 5.4 / 4.0 / 7.5 / 4.2 ns | sign-off `sdc` and `clocks` pass, port skew 0.102 ns | R25 | met |
-| Throughput | 119.9 Mpix/s | 120.00 Mpix/s | bench, R25 | met |
-| Main-pipe latency | at most 7 core cycles | 5 cycles for all 1,536 pixels | own check, R25 | met |
-| Static IR drop | 3% per rail | 0.063% (0.75 mV) on VDD, 0.052% on VSS, at 54.76 mW | R25 | met |
-| Outline | die at most 4,110,070 um2 | 2,460.00 x 1,670.76 um, 4,110,070 um2 | R25 | met |
-| Layers | signals Metal1 to Metal5, nothing on TopMetal2 | sign-off `routing` passes, 0 TopMetal2 shapes | R25 | met |
-| Released layout kept | pins, outline, clock trees, straps of release 1.1 | sign-off `frozen` 9 of 9, with 630 changed registers and 1 added flop excepted | R25 | met |
-| Wire capacitance, mean | within 10% of extraction | -5.2% | own check, R25 | met |
-| Wire capacitance, per net | 90% of nets over 20 um within 20% | 90.4% of 45,637 | own check, R25 | met |
-| Stage margins | 200 worst endpoints within each stage's margin | largest +0.248 / +0.067 / +0.134 ns against 0.30 / 0.15 / 0.25 ns | own check, R25 | met |
-| DRC, LVS | no marker, no waiver | 0 markers (extra rules in R22 on the same layout), LVS 13 of 13 | R25 | met |
-| Bench | every run passes | 12 of 12 sign-off runs; `make regress` 200 of 200 seeds, every bin filled | R25, `make regress` | met |
-| Coverage | 90% of lines and branches | 99.55% lines, 98.72% branches | R25 | met |
-| Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 18 of 20 | R25 | met |
-| Gate-level bench | every run, four starts, both netlists | 24 of 24 | R25 | met |
-| Instances | about 31,000 (62,000 planned in the limits, at most 93,000 logic cells) | 44,129 logic cells without buffers and ties (47,492 synthesized), 62,281 placed with clock-tree, hold and repair cells | R25 | met, over the estimate |
-| Power | none stated | 54.76 mW at the typical corner (1.20 V, 25 C) on the `workload` run of the product's use case (specification, Power workload); 44.19 mW slow, 67.39 mW fast by the own timer run; 48.46 mW in R23 on the earlier 64x16 test frame | R25, own run | recorded |
+| clk_core setup, func | 8.333 ns, slow corner | +0.628 ns worst slack (typical +1.728, fast +2.047) | R28 | met |
+| clk_axi, clk_pix setup, func | 16.667 ns, 10.101 ns | included in the slack above | R28 | met |
+| Hold, every mode and corner | 50 ps uncertainty | +0.075 ns worst (fast corner) | R28 | met |
+| Shift mode, with the capture cycle | 40 ns | setup +12.86 ns at slow, hold +0.075 ns at fast | R28 | met |
+| Port budgets and skew at port registers | 5.4 / 4.0 / 7.5 / 4.2 ns | sign-off `sdc` and `clocks` pass, port skew 0.145 ns | R28 | met |
+| Throughput | 119.9 Mpix/s | 120.00 Mpix/s | bench, R28 | met |
+| Main-pipe latency | at most 7 core cycles | 5 cycles for all 1,536 pixels | own check, R28 | met |
+| Static IR drop | 3% per rail | 0.062% (0.75 mV) on VDD, 0.043% on VSS, at 26.87 mW | R28 | met |
+| Outline | die at most 4,110,070 um2 | 2,460.00 x 1,670.76 um, 4,110,070 um2 | R28 | met |
+| Layers | signals Metal1 to Metal5, nothing on TopMetal2 | sign-off `routing` passes, 0 TopMetal2 shapes | R28 | met |
+| Release 1.2's pins and straps kept | ports, pins, pin order, outline, TopMetal1 and TopMetal2 | sign-off `frozen` 6 of 6 against release 1.2's rebuilt `7_eco2` | R28 | met |
+| Power | at most 30.0 mW at the typical corner on the `workload` run, as sign-off prices it | 26.87 mW (R26 on release 1.2: 55.12 mW); 21.72 mW slow and 32.89 mW fast by the own timer run; the router's timer 22.10 mW | R28 | met |
+| Gated latency against other branches | 0.15 / 0.15 / 0.10 ns at slow / typical / fast (own bound) | +0.115 / +0.090 / +0.073 ns after the tree | own check, R28 | met |
+| Wire capacitance, mean | within 10% of extraction | -4.6% | own check, R28 | met |
+| Wire capacitance, per net | 90% of nets over 20 um within 20% | 90.4% of 44,674 | own check, R28 | met |
+| Stage margins | 200 worst endpoints within each stage's margin | +0.217 / +0.227 / +0.093 ns against 0.30 / 0.15 / 0.25 ns | own check, R28 | missed at the clock tree stage |
+| DRC, LVS | no marker, no waiver | 0 markers with the kit's extra rules, LVS 13 of 13 | R28 | met |
+| Bench | every run passes | 12 of 12 sign-off runs; `make regress` 200 of 200 seeds, every bin filled | R28 | met |
+| Coverage | 90% of lines and branches | 99.67% lines, 97.00% branches | R28 | met |
+| Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 18 of 20 | R28 | met |
+| Gate-level bench | every run, four starts, both netlists | 24 of 24 | R28 | met |
+| Instances | about 31,000 (62,000 planned in the limits, at most 93,000 logic cells) | 36,188 logic cells without buffers and ties (38,395 synthesized), 57,406 placed with clock-tree, hold and repair cells | R28 | met, over the estimate |
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
 The clock-path slew check does not apply either, since the constraints set
 no clock-path slew limit. The stage margins in `flow/mizar_sdp/setup.tcl`
-state the spread of runs R10e and R10f to R13; R14 to R25 measured the
-same figures within 5 ps.
+state the spread of runs R10e and R10f to R13 on release 1.0's tree; on
+release 2.0's tree (R28) the clock tree stage reads up to 0.227 ns above
+sign-off, so its 0.150 ns margin, which is also the stage's repair target,
+must be raised at the next layout run.
 
 ## State
 
 The RTL was frozen at commit `94f36e5` for release 1.0. Release 1.1
 changes `pix_in` and `tt_scale` (design review R3-1, R3-2), release 1.2
 `tt_fetch`, `pix_in`, `region_bank` and `region_check` (R4-1 to R4-3,
-R4-5). The outline is fixed at a die of 2,460.0 x 1,670.8 um with a core
+R4-5), and release 2.0 gates the clocks of twelve units and takes every
+gate's test enable from `scan_en` (R5-1 to R5-13), with no change of
+function (`make rtl-equivalence`). The outline is fixed at a die of 2,460.0 x 1,670.8 um with a core
 of 2,379.4 x 1,587.6 um.
 
 Closed:
+
+- Release 2.0's clock gating (design review R5-1 to R5-13): the gated RTL
+  with every gate's test enable on `scan_en`, its equivalence with release
+  1.2 (`make rtl-equivalence`, 13 of 13) and of the routed netlist with it,
+  the renewed estimate with duties at each gate's own enable (`make
+  enable-duties`, `make enable-report`), the implementation inside release
+  1.2's pins and straps with the gates at the centres of their slices and
+  28 spare clusters, the gated latency check (`make check-gate-latency`),
+  the capture check (`make check-capture`), the power report against the
+  baseline and the estimate, and the record run R28 with SIGNOFF PASS at
+  26.87 mW against the 30.0 mW goal.
+- Release 1.2 on the kit's Liberty (R26) as the baseline, with sign-off,
+  flow and views on one Liberty set; release 1.2's layout rebuilt bit for
+  bit at release 2.0 with flow library 2.0.0 (`make release-1.2`: releases
+  1.0, 1.1, 1.2 and the pin table, each with a bad case).
+- The two timers: a circuit simulation of one `sg13g2_sdfrbpq_1` (R27)
+  shows that the sign-off's timer prices a holding flop's clock pin twice.
 
 - The fetch's descriptor set at a sample point during a fill of its own
   frame, after an early `in_eol` (R4-1) and after a restart (R4-2), the x
@@ -287,6 +382,34 @@ Closed:
 
 Open:
 
+- Release 2.0 is not released. Run R28 is its `--record` run with SIGNOFF
+  PASS; the `--release` run from a clean checkout with `signoff/pending`
+  empty, its tags from `make release-tags` and its row in the release
+  table wait for the next run. Three own checks missed in R28: the stage
+  margins (the clock tree stage reads +0.227 ns above sign-off slack
+  against a 0.150 ns margin that is also its repair target, so it is
+  raised at the next layout run), and the floorplan check and the power
+  report's comparison, which both passed when run again on R28's build
+  after their fixes (spare flops off the chains, the clock trees' reason).
+- Power is 26.87 mW against the 30.0 mW target but 7.57 mW over the
+  renewed estimate (19.30 mW): the estimate's pipeline groups (gated on
+  their stage valids, 4.79 mW of the saving) need an RTL change that would
+  also change the design against release 1.2, and were not made; the
+  slices of 8 take 573 gates where the estimate priced 166; the tree
+  carries 5,933 buffers against 3,796, with its skew bound at 0.10 ns.
+  The power breakdown notes give the reason for each unit off its estimate.
+- The gated design takes 5,283 hold cells where release 1.2 had 3,915.
+  The capture check forces the gate's enable on three gated flops; the
+  testability of the enable logic by patterns was not judged (no pattern
+  generator was run). The per-unit latency check reads global-route
+  estimates after the tree, not the extraction.
+- The mutant proof `commit_take` takes about 12 minutes on the gated RTL,
+  and CI took 19.4 minutes on a loaded machine.
+- The equivalence of the gated RTL with release 1.2 takes the gates as
+  ideal enables (latch timing and glitches are left to timing, the pulse
+  rule is off on the units with two clocks), and an x of release 1.2 may
+  take any value in some units. The sign-off's own equivalence check rests
+  122 of its 35,179 compare points on random cycles.
 - The ECO still routes 61 nets again only because their wires lay over
   its new cells, and the clock to output of `s_axi_rdata[1]` grows by
   74 ps at slow against release 1.1's models, where a new wire runs
@@ -311,30 +434,23 @@ Open:
 - Metal fill and the kit's density rules are the chip's. The block's own
   metal breaks no maximum (`make density`); Activ and GatPoly densities
   were not judged. The kit's stricter antenna deck was not run.
-- On the kit's Liberty (R26) the stage margin check fails on release
+- On the kit's Liberty (R26) the stage margin check also fails on release
   1.2's layout: the clock tree stage of release 1.0 reads up to
   +0.233 ns above sign-off slack, over its 0.150 ns margin (+0.067 ns in
   R25). The own typical-corner power run reads the kit's SRAM files where
   sign-off reads its copies of them, and comes out 0.13% under sign-off,
-  which was not traced.
+  which was not traced (0.3% in R28).
 - The sign-off's timer counts a scan flop's clock-pin internal power
-  twice while the flop holds its value: the group without a condition is
-  added on top of the conditional one that applies (power breakdown notes,
-  Two timers, and `make power-timers` on one flop). The router's timer
-  gives 38.33 mW where sign-off gives 54.76 mW. A circuit simulation of
-  one flop in ngspice (run R27, `make flop-spice`) supports the router's
-  pricing, and the integration notes give the chip 38.3 mW. The power
-  plan's baseline and target still keep the sign-off's pricing, and the
-  plan states both. The simulation covers one cell at the typical corner.
-- The power plan's estimate rests on duties read at the hold muxes'
-  selects; 12.4% of the saving rests on duties estimated from merged
-  logic, the leaf buffers below the new gates (2.52 mW) are not counted,
-  and a few of the plan's Liberty-priced figures were worked out from
-  `build/enables/enable_groups.tsv` by hand. Eleven `s_axi_rdata` flops
-  have their hold merged into the read mux and are measured through the
-  other 21 of their group.
-- The bench stays within its 40 s (31.7 s in R24), but the same runs
-  have taken up to 39.7 s on a loaded machine.
+  twice while the flop holds its value (power breakdown notes, Two timers;
+  `make power-timers`). A circuit simulation of one flop in ngspice (run
+  R27, `make flop-spice`) supports the router's pricing, which gives
+  22.10 mW for release 2.0 where sign-off gives 26.87 mW. The target is set
+  and judged in the sign-off's pricing; the integration notes give the chip
+  the router's figure. The simulation covers one cell at the typical
+  corner.
+- The bench's 12 runs take longer in the simulator with the gates (the
+  fetch's gates alone took them from 32 s to 38 s of the 40 s budget in one
+  trial); the time was not measured again on the whole gated RTL.
 - The bench lets Verilator keep five tasks out of line with its IMPURE
   warning off, which is safe only while the bench has no continuous logic
   that reads what they write. The enable report's Liberty reader repeats
@@ -351,12 +467,17 @@ synthesis, layout, simulation and equivalence, which the tool notes in
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off lock, design, bench, mutants and coverage; synthesis, floorplan and placement of release 1.0; equivalence of the placed netlist; early sign-off in both modes; the floorplan and flow library checks and their bad cases; the mutant and counter proofs and their bad cases; the random regression over the 40 seeds of `tb/regress_slice.txt` with every bin judged over them, a one-seed slice that must leave bins empty, and the workload run that must fail on its shares. The sign-off function checks run beside the other steps |
-| `make ci-flow` | technology set-up, release 1.0's RTL, synthesis, floorplan and placement |
-| `make signoff` | release 1.0's layout, ECO 1 and ECO 2, GDS and views, the whole sign-off on release 1.2's layout, then the checks of releases 1.0 and 1.1, the own checks and their bad inputs, the ECO's equivalence, the comparison of the models with release 1.1's, the random regression over all 200 seeds, the power and enable reports and the flop simulation with their bad inputs (`RUN_NAME` names the run in the reports) |
+| `bash .ci/run` | the test command: sign-off lock, design, bench, mutants and coverage; synthesis, floorplan and placement of release 2.0; equivalence of the placed netlist; release 1.2's RTL from its patch and the gated RTL's equivalence with it, with their bad cases; early sign-off in both modes; the floorplan and flow library checks and their bad cases; the mutant and counter proofs and their bad cases; the random regression over the 40 seeds of `tb/regress_slice.txt` with every bin judged over them, a one-seed slice that must leave bins empty, and the workload run that must fail on its shares. The sign-off function checks run beside the other steps |
+| `make ci-flow` | technology set-up, synthesis of the repository's RTL, floorplan with release 1.2's pins, placement with scan and spare clusters (release 2.0) |
+| `make signoff` | release 2.0 from synthesis to its timing ECO (`6_timing`), GDS and views, release 1.2 rebuilt under `build/release_1.2`, the whole sign-off on release 2.0, then `make release-1.2`, the floorplan check, the own checks and their bad inputs, the routed netlist's equivalence with the RTL, the models against release 1.2's, the random regression over all 200 seeds, the power report against the baseline and the estimate, the corners and the flop simulation, and the duty probe and enable report with their bad inputs (`RUN_NAME` names the run) |
+| `make release-1.2`, `make RELEASE=1.2 ...` | release 1.2 rebuilt: releases 1.0, 1.1 and 1.2 against their digests and release 1.2's pin table against `flow/mizar_sdp/pins.txt`, each with a bad case; any target under `RELEASE=1.2` works on release 1.2's build |
+| `make final-equivalence`, `make timing` | the routed netlist proved against the RTL, and the timing ECO stage on the finished block |
+| `make check-gate-latency`, `make check-gate-latency-bad` | gated flops' clock arrival against their partners on other branches, unit by unit and corner by corner, after the tree, and a database with a delayed gate that must fail |
+| `make enable-duties`, `make enable-duties-bad` | the duty of every gate's enable and of the candidate enables on the `workload` run, and the probes that must fail |
+| `make spares-doc`, `make views-doc` | the spare clusters' table and the pin tables of the integration notes (`VIEWS_RUN` names the run) |
 | `make eco`, `make eco2`, `make eco-equivalence`, `make eco-patch`, `make check-eco1` | the ECO stages of releases 1.1 and 1.2, the last one's equivalence, the RTL patch against release 1.0, and release 1.1's digest (`eco/README.rst`) |
 | `make rtl-equivalence`, `make rtl-equivalence-bad`, `make release-1.2-rtl`, `make release-1.2-patch`, `make check-release-1.2` | the gated units and the block proved against release 1.2's RTL, one job each, and the gate that must fail without its reset term (`doc/power.rst`); release 1.2's RTL rebuilt from `eco/release_1.2.patch`, the patch written again, and the rebuilt RTL against commit `70e80ab` |
-| `make views`, `make compare-models` | the hand-off views of release 1.2's layout, read back, and their timing tables against release 1.1's (`COMPARE_FINAL=5_finish` for release 1.0's) |
+| `make views`, `make compare-models` | the hand-off views of release 2.0's layout, read back, and their timing tables against release 1.2's (`RELEASE=1.2` for release 1.2's views) |
 | `make correlation-data`, `make fit-layer-rc`, `make correlation-diagnosis` | the per-layer fit and the correlation split (`doc/correlation.rst`) |
 | `make power-report`, `make power-report-bad`, `make power-corners`, `make power-timers`, `make power-doc` | the sign-off's power by class, clock and unit against release 1.2 (R26) and the renewed estimate, with its bad inputs, the same activity at each corner, the two timers on one flop, and the tables of `doc/power_breakdown.rst` |
 | `make power-baseline` | release 1.2's power by unit and class in R26 and the estimate's expected power, from R26's power and enable reports |
