@@ -420,7 +420,7 @@ release 2.0's RTL, the layout runs as named.
      - minor
      - Gated, one gate a checker.
      - duty probe and enable report; power report by unit (R28)
-     - done: the checkers draw CHECKERS_MW mW against 4.66 mW in R26
+     - done: the checkers draw 0.97 mW against 4.66 mW in R26
    * - R5-8
      - The gate counts did not follow the slicing rule (``q_mem`` 20
        against 16, ``row_a`` 5 against 4, ``pa``/``pb`` 2 against 1).
