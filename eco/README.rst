@@ -13,6 +13,20 @@ its own frame (R4-1, R4-2), of the x count's wrap on a long line (R4-3)
 and of the regions' forced flags after a frame without a frame end (R4-5),
 runs R20 and R22, judged in runs R22 and R23.
 
+Release 2.0 is a new layout from synthesis, inside release 1.2's pins and
+straps, and not an ECO of it. Its last slew and timing misses on the
+extraction are repaired by a timing ECO with no netlist edit
+(``6_timing`` from ``5_finish``, settings ``flow/mizar_sdp/timing.tcl``),
+which is release 2.0's released stage. Release 1.2's layout is rebuilt
+under ``build/release_1.2`` with ``RELEASE=1.2``: release 1.0 from the
+repository's RTL with ``eco/rtl.patch`` reversed, then ECO 1 and ECO 2,
+each checked against its digest (``make release-1.2``). Release 1.2's own
+RTL comes from ``eco/release_1.2.patch`` reversed (``make
+release-1.2-rtl``). To sign release 1.2 off again, check out its tag
+``mizar-sdp-1.2`` (or commit ``6c6f95a``) and run ``make signoff``; that
+commit's configuration reads the flow platform's cell Liberty, and run R26
+gives the same layout's figures on the kit's.
+
 .. list-table::
    :header-rows: 1
 
