@@ -167,7 +167,12 @@ is empty, so release 1.2 is signed off. Run R25 signs the same layout off
 again on the product-level workload (Power baseline, below), and the
 figures below come from R25.
 
-Releases 1.0 and 1.1 stand as released.
+Releases 1.0 and 1.1 stand as released. At release 2.0, `make release-1.2`
+rebuilds release 1.2's layout under `build/release_1.2` from committed
+files and checks it against its digest (and releases 1.0's and 1.1's
+against theirs). To sign release 1.2 off again, check out its commit
+(`make release-tags` writes `mizar-sdp-1.2` on it) and run `make signoff`
+there; run R26 gives the same layout's figures on the kit's Liberty.
 
 ## Power baseline
 
