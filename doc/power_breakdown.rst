@@ -402,32 +402,36 @@ reason for a unit within its estimate is noted. ``make power-report-bad``
 runs the comparison on a copy of the reasons table without its first
 reason and passes only if it fails on that unit.
 
-We compared run so_int4, a sign-off power run of release 2.0 on a layout
-close to the final one. It draws 24.688 mW, 30.435 mW under R26 and
-5.388 mW over the estimate, and five units need a reason:
+We compared run R28, the record run of release 2.0. It draws 26.874 mW,
+28.249 mW under R26 and 7.574 mW over the estimate, and six units need a
+reason:
 
 - None of the 14 pipeline groups that the estimate gated on their stage
   valids has a gate in the RTL: the fetch's ``icon_q``, four groups of the
   fill, four of the scaler, three of the main pipe and blenders, one of the
   input stage and the FIFO's capture word. Their flops' clock pins draw
-  5.590 mW where the estimate left 1.613 mW, which is 3.977 mW of the
-  3.986 mW by which that class exceeds the estimate.
+  5.599 mW where the estimate left 1.613 mW, which is 3.986 mW of the
+  4.001 mW by which that class exceeds the estimate.
 - The slices of 8 give the scaler 264 gates, the fetch 206 and the fill 64,
   where the estimate priced 56, 41 and 23. The clock gates' class draws
-  1.158 mW against the estimate's 0.570 mW.
+  1.164 mW against the estimate's 0.570 mW.
+- The clock trees are 2.934 mW (38%) over the estimate. R28's trees were
+  built with a skew bound of 0.10 ns, and the DEF has 5,933 tree buffers
+  against R26's 3,796. Of these, 2,320 sit below the gates of the slices
+  of 8 (the scaler's ``ctx`` group reaches its 892 flops through 112 gates
+  and 443 leaf buffers). The tighter bound takes larger buffers, so the
+  1,288 ``sg13g2_buf_8`` alone draw 6.397 mW of the tree's 10.632 mW. A
+  trial layout built with a bound of 0.15 ns had 706 of them at 4.187 mW
+  and a tree of 8.463 mW.
 - The frozen-frame monitor's ``signature`` has no gate, and the D pins of
   ``freeze_signature`` follow the running signature now that its hold mux
   is gone.
 
-The clock trees are 0.765 mW (10%) over the estimate. They have 5,505 cells
-against R26's 3,799, and the tree builder places buffers below the gates of
-the slices of 8 too (the scaler's ``ctx`` group reaches its 892 flops
-through 112 gates and 466 buffers). The fetch's hold cells grew from 44 to
-252 and add under 0.01 mW. The main pipe is 0.086 mW (24%) over, under the
-0.1 mW floor, because its stages have no gate either. The 588 cells of the 28 spare
-clusters draw nothing. Their flops, gates and ties form the "Ports only"
-row, and their logic cells, which have no output net, count as antenna
-diodes.
+The fetch has 28 hold cells in R28 (44 in R26). The main pipe is 0.088 mW
+(25%) over, under the 0.1 mW floor, because its stages have no gate either.
+The 588 cells of the 28 spare clusters draw nothing. Their flops, gates and
+ties form the "Ports only" row, and their logic cells, which have no output
+net, count as antenna diodes.
 
 .. include:: power_compare.inc
 
@@ -449,10 +453,12 @@ Limits
 - The workload is the sign-off's, the product's use case at a line scale
   of 1/60. Other display contents, and register traffic at a higher rate,
   were not priced.
-- The comparison's figures for release 2.0 are those of run so_int4, not
-  of the final layout, and its reasons quote so_int4. The estimate's parts
-  are split by unit from its group table, whose figures have five
-  significant digits, so a unit's estimate can be off by a few uW.
+- The estimate's parts are split by unit from its group table, whose
+  figures have five significant digits, so a unit's estimate can be off by
+  a few uW.
+- The 0.15 ns tree that the clock trees' reason sets against R28's is that
+  of a trial layout, which is no record run. Its figures only show what the
+  skew bound costs and are not release figures.
 - The sign-off's figures, and so every table here, carry OpenSTA's double
   count of the flops' clock pins, which run R27 confirms in a circuit
   simulation (Two timers).
