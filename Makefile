@@ -7,9 +7,23 @@ export TMPDIR := /tmp
 
 BLOCK = mizar_sdp
 BLOCK_DIR = flow/$(BLOCK)
-BUILD_DIR = build/$(BLOCK)
+
+# RELEASES
+# Release 2.0 is built from the repository's RTL by every layout stage.
+# RELEASE=1.2 rebuilds release 1.2 in a folder of its own: release 1.0's
+# layout from its RTL, then the two ECOs (eco/README.rst).
+RELEASE ?= 2.0
+ifeq ($(RELEASE),1.2)
+BUILD_ROOT = build/release_1.2
+else ifeq ($(RELEASE),2.0)
+BUILD_ROOT = build
+else
+$(error RELEASE must be 2.0 or 1.2, not $(RELEASE))
+endif
+BUILD_DIR = $(BUILD_ROOT)/$(BLOCK)
 PLATFORM_DIR = build/platform
-STAMPS = build/stamps
+STAMPS = $(BUILD_ROOT)/stamps
+PLATFORM_STAMP = build/stamps/platform.md5
 LOGS = $(BUILD_DIR)/logs
 NUM_THREADS ?= 8
 
@@ -37,20 +51,27 @@ PLATFORM_FILES = $(addprefix $(PLATFORM_DIR)/,platform.tcl platform.mk setRC.tcl
 
 platform: $(PLATFORM_DIR)/platform.tcl
 
-$(STAMPS)/platform.md5: FORCE
+$(PLATFORM_STAMP): FORCE
 	scripts/stamp $@ -v "$(PLATFORM_ARGS)" $(PLATFORM_GENERATOR) $(LAYER_RC) \
 	  $(shell python3 $(PLATFORM_GENERATOR) --list-inputs $(PLATFORM_ARGS))
 
-$(PLATFORM_DIR)/platform.tcl: $(STAMPS)/platform.md5
+$(PLATFORM_DIR)/platform.tcl: $(PLATFORM_STAMP)
 	python3 $(PLATFORM_GENERATOR) --out $(PLATFORM_DIR) $(PLATFORM_ARGS)
 
-# RTL OF THE RELEASED LAYOUT
-# The repository's RTL is release 1.1. The layout stages build release 1.0,
-# from which the ECO starts, from a copy of that RTL with the ECO's patch
-# reversed (eco/README.rst).
+# RTL OF RELEASE 1.0
+# Release 1.2's layout starts from release 1.0's, which is built from a copy
+# of the repository's RTL with the patch against release 1.0 reversed
+# (eco/README.rst).
 ECO_PATCH = eco/rtl.patch
 BASE_SOURCES = $(BUILD_DIR)/base_sources
 BASE_RTL_FILES = $(addprefix $(BASE_SOURCES)/,$(RTL_FILES))
+ifeq ($(RELEASE),1.2)
+SYNTH_SOURCES = $(BASE_RTL_FILES)
+SYNTH_SOURCES_DONE = $(BASE_SOURCES)/done
+else
+SYNTH_SOURCES = $(RTL_FILES)
+SYNTH_SOURCES_DONE =
+endif
 
 $(STAMPS)/base_sources.md5: FORCE
 	scripts/stamp $@ eco/eco_sources.py $(ECO_PATCH) $(RTL_FILES)
@@ -65,21 +86,26 @@ SYNTH_NETLIST = $(SYNTH_DIR)/$(BLOCK).v
 
 synth: $(SYNTH_NETLIST)
 
-$(STAMPS)/synth.md5: FORCE $(PLATFORM_DIR)/platform.tcl $(BASE_SOURCES)/done
-	scripts/stamp $@ -v "$(TOP)" -v "$(RTL_FILES)" $(BASE_RTL_FILES) \
-	  $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk $(PLATFORM_FILES) $(STAMPS)/platform.md5
+$(STAMPS)/synth.md5: FORCE $(PLATFORM_DIR)/platform.tcl $(SYNTH_SOURCES_DONE)
+	scripts/stamp $@ -v "$(TOP)" -v "$(RTL_FILES)" $(SYNTH_SOURCES) \
+	  $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk $(PLATFORM_FILES) $(PLATFORM_STAMP)
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.md5
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR) $(LOGS)
-	DESIGN_TOP=$(TOP) RTL_FILES="$(BASE_RTL_FILES)" SYNTH_DIR=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	DESIGN_TOP=$(TOP) RTL_FILES="$(SYNTH_SOURCES)" SYNTH_DIR=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  SDC_FILE=$(SDC_FUNC) NUM_THREADS=$(NUM_THREADS) \
 	  $(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(LOGS)/synth.log
 	cat $(SYNTH_DIR)/summary.rpt
 
-# The repository's RTL, synthesized again for the ECO's equivalence and
-# sign-off (eco/eco.mk).
+# Under RELEASE=1.2 the repository's RTL is synthesized again for the last
+# ECO's equivalence (eco/eco.mk). Release 2.0's layout starts from its own
+# synthesis, which sign-off reads.
+ifeq ($(RELEASE),1.2)
 ECO_SYNTH_DIR = $(BUILD_DIR)/eco_synth
+else
+ECO_SYNTH_DIR = $(SYNTH_DIR)
+endif
 ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/$(BLOCK).v
 
 # LAYOUT
@@ -94,21 +120,22 @@ STAGE_SCRIPTS = $(foreach dir,$(FLOW_LIB) $(BLOCK_DIR),$(addprefix $(dir)/,$(add
 # alone.
 CLOCK_SETTINGS = $(BLOCK_DIR)/clock.tcl
 ECO_SCRIPTS = $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/eco_image.tcl
-ECO_SETTINGS = $(wildcard $(BLOCK_DIR)/eco*.tcl)
+ECO_SETTINGS = $(wildcard $(BLOCK_DIR)/eco*.tcl $(BLOCK_DIR)/timing*.tcl)
 SHARED_SCRIPTS = $(filter-out $(STAGE_SCRIPTS) $(CLOCK_SETTINGS) $(ECO_SCRIPTS) $(ECO_SETTINGS), \
-                   $(wildcard $(FLOW_LIB)/*.tcl $(BLOCK_DIR)/*.tcl))
+                   $(wildcard $(FLOW_LIB)/*.tcl $(BLOCK_DIR)/*.tcl)) $(wildcard $(BLOCK_DIR)/*.txt)
 stage_scripts = $(FLOW_LIB)/$(1).tcl $(wildcard $(BLOCK_DIR)/$(1).tcl) $(SHARED_SCRIPTS) \
                 $(if $(filter cts,$(1)),$(CLOCK_SETTINGS))
 LAYOUT_ENV = BLOCK=$(BLOCK) BLOCK_DIR=$(BLOCK_DIR) BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
              NUM_THREADS=$(NUM_THREADS) SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FUNC=$(SDC_FUNC) \
-             SDC_SHIFT=$(SDC_SHIFT) CTS_TOOL_FLAGS="$(PNR_CTS_FLAGS)"
+             SDC_SHIFT=$(SDC_SHIFT) RELEASE=$(RELEASE) \
+             CTS_TOOL_FLAGS="$(if $(filter 2.0,$(RELEASE)),$(PNR_CTS_GATED_FLAGS),$(PNR_CTS_FLAGS))"
 
 # $(1) number, $(2) stage, $(3) the database it starts from or the netlist
 define layout_stage
 $(2): $(BUILD_DIR)/$(1)_$(2).odb
 
 $(STAMPS)/$(2).md5: FORCE $(3) $(PLATFORM_DIR)/platform.tcl
-	scripts/stamp $$@ $(call stage_scripts,$(2)) $(3) $(SDC_FUNC) $(SDC_SHIFT) \
+	scripts/stamp $$@ -v "$(RELEASE)" $(call stage_scripts,$(2)) $(3) $(SDC_FUNC) $(SDC_SHIFT) \
 	  tools/tools.mk $(PLATFORM_FILES)
 
 $(BUILD_DIR)/$(1)_$(2).odb: $(STAMPS)/$(2).md5
@@ -135,7 +162,7 @@ define eco_stage
 $(2): $(BUILD_DIR)/$(1)_$(2).odb
 
 $(STAMPS)/$(2).md5: FORCE $(BUILD_DIR)/$(3).odb $(PLATFORM_DIR)/platform.tcl
-	scripts/stamp $$@ -v "$(1)_$(2) $(3)" $(ECO_SCRIPTS) $(BLOCK_DIR)/$(2).tcl $(BLOCK_DIR)/$(2)_edit.tcl \
+	scripts/stamp $$@ -v "$(1)_$(2) $(3)" $(ECO_SCRIPTS) $(BLOCK_DIR)/$(2).tcl $(wildcard $(BLOCK_DIR)/$(2)_edit.tcl) \
 	  $(SHARED_SCRIPTS) $(BUILD_DIR)/$(3).odb $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk $(PLATFORM_FILES)
 
 $(BUILD_DIR)/$(1)_$(2).odb: $(STAMPS)/$(2).md5
@@ -146,9 +173,16 @@ $(BUILD_DIR)/$(1)_$(2).odb: $(STAMPS)/$(2).md5
 	test -s $(BUILD_DIR)/$(1)_$(2).def
 endef
 
+# Release 2.0's last timing misses are repaired on its routed block by a
+# timing ECO with no netlist edit (6_timing).
+ifeq ($(RELEASE),1.2)
 ECO_STAGES = 6_eco 7_eco2
 $(eval $(call eco_stage,6,eco,5_finish))
 $(eval $(call eco_stage,7,eco2,6_eco))
+else
+ECO_STAGES = 6_timing
+$(eval $(call eco_stage,6,timing,5_finish))
+endif
 
 # The scan chains of a stage's netlist: an ECO stage traces them anew, and
 # every other stage keeps those of the place stage.
@@ -156,9 +190,14 @@ scan_chains = $(BUILD_DIR)/reports/$(if $(filter $(ECO_STAGES),$(1)),$(word 2,$(
 
 # GDS
 # The routed DEF with the layouts of the kit's cells and SRAMs, merged in
-# KLayout. The released block is the last ECO's; FINAL=6_eco streams release
-# 1.1's layout and FINAL=5_finish release 1.0's instead.
+# KLayout. The released block is the last ECO's. Under RELEASE=1.2,
+# FINAL=6_eco streams release 1.1's layout and FINAL=5_finish release 1.0's
+# instead.
+ifeq ($(RELEASE),1.2)
 FINAL ?= 7_eco2
+else
+FINAL ?= 6_timing
+endif
 GDS_MERGE = flow/lib/gds.py
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 GDS_LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
@@ -233,17 +272,32 @@ views-doc: $(VIEWS_DIR)/checked
 	  --chains $(call scan_chains,$(FINAL)) --run $(VIEWS_RUN) \
 	  --out doc/integration_ports.inc
 
+# The spare clusters' table of doc/integration_spares.inc names its run too.
+.PHONY: spares-doc
+spares-doc: $(BUILD_DIR)/$(FINAL).odb
+	test -n "$(VIEWS_RUN)" || { echo "spares-doc: name the run, as in VIEWS_RUN=R28"; exit 1; }
+	python3 scripts/views/spare_table.py --def $(BUILD_DIR)/$(FINAL).def \
+	  --clusters $(BUILD_DIR)/reports/place/spare_clusters.txt --run $(VIEWS_RUN) --out doc/integration_spares.inc
+
 # MODELS AGAINST AN EARLIER RELEASE
 # The earlier release's views are built from its rebuilt layout into a folder
 # of their own, and each corner's timing models are compared arc by arc.
-# By default that is release 1.1 (6_eco), which the chip holds; release
-# 1.0's layout is COMPARE_FINAL=5_finish.
+# Release 2.0 is compared with release 1.2, which the chip holds. Under
+# RELEASE=1.2 the default is release 1.1 (6_eco), and COMPARE_FINAL=5_finish
+# takes release 1.0's layout.
+ifeq ($(RELEASE),1.2)
 COMPARE_FINAL ?= 6_eco
 COMPARE_VIEWS = $(BUILD_DIR)/views_$(COMPARE_FINAL)
+COMPARE_BUILD = $(MAKE) --no-print-directory views FINAL=$(COMPARE_FINAL) VIEWS_DIR=$(COMPARE_VIEWS)
+else
+COMPARE_FINAL = release_1.2
+COMPARE_VIEWS = build/release_1.2/$(BLOCK)/views
+COMPARE_BUILD = $(MAKE) --no-print-directory views RELEASE=1.2
+endif
 
 .PHONY: compare-models
 compare-models: views
-	$(MAKE) --no-print-directory views FINAL=$(COMPARE_FINAL) VIEWS_DIR=$(COMPARE_VIEWS)
+	$(COMPARE_BUILD)
 	for corner in $(VIEW_CORNERS); do for mode in "" shift_; do \
 	  python3 scripts/views/compare_models.py $(COMPARE_VIEWS)/$(BLOCK)_$$mode$$corner.lib \
 	    $(VIEWS_DIR)/$(BLOCK)_$$mode$$corner.lib; done; done 2>&1 \
@@ -262,7 +316,7 @@ $(PLACED_NETLIST): $(BUILD_DIR)/2_place.odb
 equivalence: $(NETLIST) $(SYNTH_NETLIST) $(PLATFORM_DIR)/platform.tcl
 	SYNTH=$(SYNTH) EQUIV=$(EQUIV) python3 $(EQUIV_JOB) --netlist $(NETLIST) --top $(TOP) \
 	  --work $(BUILD_DIR)/equivalence/$(EQUIV_NAME) --platform $(PLATFORM_DIR) --stages $(SYNTH_DIR)/stages \
-	  --wall $(EQUIV_WALL_S) --threads $(NUM_THREADS) $(BASE_RTL_FILES)
+	  --wall $(EQUIV_WALL_S) --threads $(NUM_THREADS) $(SYNTH_SOURCES)
 
 # SIGN-OFF
 EARLY_OUT = build/signoff/$(BLOCK).early
@@ -281,12 +335,24 @@ SIGNOFF_FLAGS ?=
 # RUN_NAME names the run in the power and enable reports.
 RUN_NAME ?= working
 
-signoff: $(BUILD_DIR)/$(FINAL).gds views $(ECO_SYNTH_NETLIST)
+# Release 2.0's sign-off holds its pins and straps against release 1.2's
+# layout, which the sub-make rebuilds and checks against its digests.
+RELEASE_1_2_DEF = build/release_1.2/$(BLOCK)/7_eco2.def
+
+$(RELEASE_1_2_DEF): FORCE
+	$(MAKE) --no-print-directory RELEASE=1.2 eco2
+
+.PHONY: release-1.2
+release-1.2:
+	$(MAKE) -k --no-print-directory RELEASE=1.2 check-base check-base-bad check-eco1 check-eco1-bad check-eco2 \
+	  check-eco2-bad check-pin-table check-pin-table-bad
+
+signoff: $(BUILD_DIR)/$(FINAL).gds views $(ECO_SYNTH_NETLIST) $(RELEASE_1_2_DEF)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) -k --no-print-directory check-base check-base-bad check-eco1 check-eco1-bad check-floorplan own-checks \
-	  own-checks-bad eco-equivalence compare-models regress power-report power-report-bad power-corners \
-	  enable-report enable-report-bad workload-bad || status=1; \
+	$(MAKE) -k --no-print-directory release-1.2 check-floorplan own-checks own-checks-bad final-equivalence \
+	  compare-models regress power-report power-report-bad power-corners flop-spice flop-spice-bad \
+	  enable-duties enable-duties-bad enable-report enable-report-bad workload-bad || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
@@ -356,6 +422,8 @@ release-tags-bad:
 	  --dry-run,$(CHECKS_DIR)/release_tags_bad.log,$(RELEASE_BAD_FAILURE))
 
 include scripts/checks/checks.mk
+include scripts/checks/gate_latency.mk
+include scripts/checks/capture.mk
 include tb/regress.mk
 include scripts/correlation/correlation.mk
 include eco/eco.mk
@@ -363,3 +431,4 @@ include scripts/density/density.mk
 include formal/formal.mk
 include scripts/power/power.mk
 include scripts/enables/enables.mk
+include scripts/equivalence/equivalence.mk

@@ -142,6 +142,109 @@ clock-pin figure also moves with the data while the clock does not. From
 R23 to R24 it rose by 2.14 mW, while the router's timer moved by 0.01 mW
 (17.60 to 17.61 mW).
 
+Circuit simulation of one flop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run R27 (``make flop-spice``) settles which pricing is right. It simulates
+one ``sg13g2_sdfrbpq_1`` in ngspice with the kit's typical MOS models
+(``mos_tt``) at 1.20 V and 25 C, under the one-flop test's conditions: a
+120 MHz clock (8.333 ns), ideal ramps of 0.1 ns from 20% to 80% on every
+input, 10 fF on Q, SCE and SCD low and RESET_B high. The flop runs four
+cycles to settle, and the energy drawn from VDD is integrated over the next
+32 whole cycles. Leakage is taken from the last 5 ns of a 30 ns stretch
+with the clock stopped, and it is included in the figures below. Every case
+runs on two netlists of the cell: the kit's SPICE netlist, which has no
+wires, and one that Magic extracts from the cell's layout with
+capacitances only.
+
+The timers price the same activity, with the kit's typical Liberty: the
+clock at 240 million transitions per second, and D and Q either still at
+the held level or both at 120 million transitions per second with a duty
+of one half. Their figures are totals, with the switching power of the
+10 fF load and leakage.
+
+.. list-table:: Energy drawn from VDD per clock cycle (fJ), run R27
+   :header-rows: 1
+
+   * - Case
+     - Kit's netlist
+     - Extracted netlist
+     - OpenSTA
+     - Router's timer
+   * - D and Q held low
+     - 19.07
+     - 26.62
+     - 41.98
+     - 20.81
+   * - D and Q held high
+     - 19.19
+     - 26.74
+     - 42.60
+     - 21.43
+   * - D changes 1 ns after every rising edge, Q toggles
+     - 55.41
+     - 76.06
+     - 83.19
+     - 59.07
+   * - D changes 1 ns after every falling edge, Q toggles
+     - 55.28
+     - 74.35
+     - 83.19
+     - 59.07
+   * - Toggling over held low
+     - 2.91
+     - 2.86
+     - 1.98
+     - 2.84
+
+The simulation supports the router's timer. A held flop draws 19.1 to
+26.6 fJ a cycle, against the 42.0 fJ that OpenSTA charges, so even the
+extracted netlist, the higher of the two, is 37% under OpenSTA. The
+router's 20.8 fJ lies between the two netlists. The absolute level depends
+on the netlist: the extracted one draws 35% to 40% more than the kit's in
+every case. Its clock pin takes a charge of 4.68 fF times the supply on a
+rising edge, against 3.75 fF in the kit's netlist and a
+``rise_capacitance`` of 2.98 fF in the Liberty, so neither netlist is
+exactly the one that the kit characterized. The ratio of a toggling cycle
+to a held one does not depend on that scale, and it separates the two
+pricings. It is 2.91 and 2.86 in simulation, 2.84 in the router's timer
+and 1.98 in OpenSTA.
+
+The clock pin's group without a condition is therefore the default for the
+states that no condition names, and OpenSTA's sum counts a held flop's
+clock pin twice. In R24 that puts the sign-off's clock-pin figure 16.3 mW
+high, and the router's 38.33 mW is the better pricing of the workload
+(Integration notes, Power).
+
+Moving D's change into the clock's low phase changes the toggling energy by
+0.2% on the kit's netlist and 2.3% on the extracted one, which no timer can
+see. Leakage is under 0.1% of every case. With the clock stopped the flop
+leaks 0.58 to 0.72 nW where D equals Q, close to the Liberty's 0.65 and
+0.71 nW, and 2.7 to 3.5 nW where D differs from Q, against the Liberty's
+0.71 and 0.79 nW.
+
+The target fails when ngspice exits with an error or prints one, when a
+measure is missing, when the window does not hold exactly 32 rising and 32
+falling clock edges, when Q does not hold or toggle once a cycle as its
+case requires, or when ngspice's integral and the driver's own trapezoid
+integral of the written waveforms differ by more than 0.5% (at most 0.012%
+in R27). It also fails when the timers' pricing of the held case differs
+from ``make power-timers`` by more than 0.001 uW. ``make flop-spice-bad``
+makes two decks from the template, one with its clock source held low and
+one whose supply source has another name, and passes only if the driver
+fails on the clock and on the supply. The eight decks take about five
+minutes on four threads. A 5 ps time step and Gear integration, tried by
+hand on two cases, moved the figures by less than 0.1%.
+
+The simulation has these limits:
+
+- It covers one cell at one corner, one slew and one load. The other flop
+  cells were not simulated.
+- Magic's extraction has no resistance, and its capacitance rules are not
+  those of the kit's extraction for sign-off.
+- The timers take D and Q as independent, so they price both toggling
+  cases alike.
+
 From R23 to R24
 ---------------
 
@@ -274,6 +377,64 @@ Results of run R24
 
 .. include:: power_tables.inc
 
+Release 2.0 against release 1.2 and the estimate
+-------------------------------------------------
+
+``make power-report`` also sets release 2.0's power by unit and class
+against release 1.2 in run R26 (55.123 mW) and against the renewed
+estimate (power plan, Renewed estimate (R26)), which expects 19.300 mW.
+Both come from ``scripts/power/baseline_r26.tsv``, which ``make
+power-baseline`` generates from R26's power breakdown and from ``make
+enable-report`` run on R26's files with release 1.2's RTL
+(``ENABLE_DESIGN``). The estimate's saving is split where the breakdown
+counts it:
+
+- the flops' clock pins, the hold muxes and their select buffers, the gates
+  and the enable buffers go to the unit of the group's flops, and a group
+  that spans two units is split by its flops;
+- the leaf nets, the leaf buffers and the 11 pads go to the clock trees,
+  since the tree's repeaters and their nets form their own row.
+
+A unit that is more than 20% and more than 0.1 mW off its estimate must
+have a reason in ``scripts/power/estimate_reasons.tsv``, or the report
+fails. A reason for a unit that the breakdown lacks also fails, and a
+reason for a unit within its estimate is noted. ``make power-report-bad``
+runs the comparison on a copy of the reasons table without its first
+reason and passes only if it fails on that unit.
+
+We compared run R28, the record run of release 2.0. It draws 26.874 mW,
+28.249 mW under R26 and 7.574 mW over the estimate, and six units need a
+reason:
+
+- None of the 14 pipeline groups that the estimate gated on their stage
+  valids has a gate in the RTL: the fetch's ``icon_q``, four groups of the
+  fill, four of the scaler, three of the main pipe and blenders, one of the
+  input stage and the FIFO's capture word. Their flops' clock pins draw
+  5.599 mW where the estimate left 1.613 mW, which is 3.986 mW of the
+  4.001 mW by which that class exceeds the estimate.
+- The slices of 8 give the scaler 264 gates, the fetch 206 and the fill 64,
+  where the estimate priced 56, 41 and 23. The clock gates' class draws
+  1.164 mW against the estimate's 0.570 mW.
+- The clock trees are 2.934 mW (38%) over the estimate. R28's trees were
+  built with a skew bound of 0.10 ns, and the DEF has 5,933 tree buffers
+  against R26's 3,796. Of these, 2,320 sit below the gates of the slices
+  of 8 (the scaler's ``ctx`` group reaches its 892 flops through 112 gates
+  and 443 leaf buffers). The tighter bound takes larger buffers, so the
+  1,288 ``sg13g2_buf_8`` alone draw 6.397 mW of the tree's 10.632 mW. A
+  trial layout built with a bound of 0.15 ns had 706 of them at 4.187 mW
+  and a tree of 8.463 mW.
+- The frozen-frame monitor's ``signature`` has no gate, and the D pins of
+  ``freeze_signature`` follow the running signature now that its hold mux
+  is gone.
+
+The fetch has 28 hold cells in R28 (44 in R26). The main pipe is 0.088 mW
+(25%) over, under the 0.1 mW floor, because its stages have no gate either.
+The 588 cells of the 28 spare clusters draw nothing. Their flops, gates and
+ties form the "Ports only" row, and their logic cells, which have no output
+net, count as antenna diodes.
+
+.. include:: power_compare.inc
+
 Limits
 ------
 
@@ -292,5 +453,12 @@ Limits
 - The workload is the sign-off's, the product's use case at a line scale
   of 1/60. Other display contents, and register traffic at a higher rate,
   were not priced.
+- The estimate's parts are split by unit from its group table, whose
+  figures have five significant digits, so a unit's estimate can be off by
+  a few uW.
+- The 0.15 ns tree that the clock trees' reason sets against R28's is that
+  of a trial layout, which is no record run. Its figures only show what the
+  skew bound costs and are not release figures.
 - The sign-off's figures, and so every table here, carry OpenSTA's double
-  count of the flops' clock pins (Two timers).
+  count of the flops' clock pins, which run R27 confirms in a circuit
+  simulation (Two timers).

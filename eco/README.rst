@@ -13,6 +13,20 @@ its own frame (R4-1, R4-2), of the x count's wrap on a long line (R4-3)
 and of the regions' forced flags after a frame without a frame end (R4-5),
 runs R20 and R22, judged in runs R22 and R23.
 
+Release 2.0 is a new layout from synthesis, inside release 1.2's pins and
+straps, and not an ECO of it. Its last slew and timing misses on the
+extraction are repaired by a timing ECO with no netlist edit
+(``6_timing`` from ``5_finish``, settings ``flow/mizar_sdp/timing.tcl``),
+which is release 2.0's released stage. Release 1.2's layout is rebuilt
+under ``build/release_1.2`` with ``RELEASE=1.2``: release 1.0 from the
+repository's RTL with ``eco/rtl.patch`` reversed, then ECO 1 and ECO 2,
+each checked against its digest (``make release-1.2``). Release 1.2's own
+RTL comes from ``eco/release_1.2.patch`` reversed (``make
+release-1.2-rtl``). To sign release 1.2 off again, check out its tag
+``mizar-sdp-1.2`` (or commit ``6c6f95a``) and run ``make signoff``; that
+commit's configuration reads the flow platform's cell Liberty, and run R26
+gives the same layout's figures on the kit's.
+
 .. list-table::
    :header-rows: 1
 
@@ -63,6 +77,15 @@ build release 1.0 from that copy:
    * - ``build/mizar_sdp/7_eco2``
      - release 1.2, the repository's
      - the second ECO stage: ``6_eco`` with its netlist edit
+
+Release 2.0 is proved against release 1.2's RTL (power plan, Equivalence
+with release 1.2). That RTL is the repository's with ``release_1.2.patch``
+reversed, in ``build/mizar_sdp/release_1_2_sources``, so neither git
+history nor another checkout is needed. ``make release-1.2-patch``
+regenerates the patch from git after each RTL change, like ``make
+eco-patch``. ``make check-release-1.2`` compares the rebuilt tree with the
+RTL of commit ``70e80ab`` file by file, and fails where that commit is not
+in the clone's history.
 
 ``make check-base`` compares the rebuilt ``5_finish.def`` with the digest
 of release 1.0's in ``release_1.0.md5`` (run R12), and ``make check-eco1``
@@ -177,5 +200,11 @@ Targets
      - the rebuilt ``5_finish.def`` against release 1.0's, and its bad case
    * - ``make check-eco1``, ``make check-eco1-bad``
      - the rebuilt ``6_eco.def`` against release 1.1's, and its bad case
+   * - ``make release-1.2-patch``
+     - ``release_1.2.patch`` from git, against release 1.2
+   * - ``make release-1.2-rtl``
+     - release 1.2's RTL rebuilt from the patch
+   * - ``make check-release-1.2``, ``make check-release-1.2-bad``
+     - the rebuilt RTL against commit ``70e80ab``, and its bad case
    * - ``make check-flow-lib``, ``make check-flow-lib-bad``
      - the flow library names no part of the block, and its bad case

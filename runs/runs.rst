@@ -320,3 +320,26 @@ check compares; it is written by ``signoff run --record``.
      - 0
      - 1,191,237
      - R26 release 1.2 signed off on the kit's Liberty
+   * - R27
+     - ``049cdcc``
+     - circuit simulation of one ``sg13g2_sdfrbpq_1`` (``make flop-spice``),
+       no layout stage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - R27 circuit simulation of one scan flop
+   * - R28
+     - ``d63e4f8``
+     - release 2.0 from synthesis to the timing ECO, release 1.2 rebuilt,
+       ``make signoff --record``: SIGNOFF PASS, 30 checks; three own checks
+       missed
+     - 0.000 (+0.628)
+     - 0.000
+     - +0.075
+     - 0
+     - 0
+     - 1,188,965
+     - R28 record run of release 2.0

@@ -70,7 +70,13 @@ routed_globally $reports/congestion_first.rpt
 # from the clock arrivals that it gives.
 estimate_parasitics -global_routing
 read_modes
-repair_design
+# A block may keep a margin on slew here (route_slew_margin), since a routed
+# wire can come out longer than its global route.
+if {[info exists route_slew_margin]} {
+  repair_design -slew_margin $route_slew_margin
+} else {
+  repair_design
+}
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 
@@ -103,6 +109,28 @@ if {[catch {check_placement -verbose -report_file_name $reports/check_placement.
 connect_supplies
 check_supplies
 set overflow [routed_globally $reports/congestion.rpt]
+
+# HOLD AFTER THE ANTENNA REPAIR
+# Diodes and legalization move cells and reroute their nets, which can take
+# back some of the hold repair. A block may repair hold once more on the new
+# global routes (route_hold_after_antennas).
+if {[info exists route_hold_after_antennas] && $route_hold_after_antennas} {
+  estimate_parasitics -global_routing
+  read_modes
+  repair_timing -hold -hold_margin $route_hold_margin
+  # The hold and setup repairs can leave a long wire behind a weak driver,
+  # so slew is repaired after them too.
+  if {[info exists route_slew_margin]} {
+    repair_design -slew_margin $route_slew_margin
+  }
+  detailed_placement
+  if {[catch {check_placement -verbose -report_file_name $reports/check_placement.rpt} message]} {
+    stage_fail "placement is not legal: $message"
+  }
+  connect_supplies
+  check_supplies
+  set overflow [routed_globally $reports/congestion.rpt]
+}
 set groute_seconds [expr {([clock milliseconds] - $groute_start) / 1000.0}]
 
 # GLOBAL ROUTE RESULTS

@@ -52,11 +52,21 @@ $(POWER_DIR)/signoff/router/power.log: $(POWER_INPUTS) $(POWER_PARASITICS)/typ_1
 POWER_REPORT = python3 scripts/power/power_report.py --clocks $(POWER_CLOCKS) --flops '$(POWER_FLOPS)' \
                --run $(POWER_DIR)/signoff/opensta --run-name $(POWER_RUN_NAME)
 
+# The report then sets the units and classes against release 1.2's baseline
+# and the renewed estimate, and fails on a unit more than 20% and 0.1 mW off
+# its estimate that has no reason in the reasons table.
+POWER_BASELINE = scripts/power/baseline_r26.tsv
+POWER_REASONS = scripts/power/estimate_reasons.tsv
+POWER_COMPARE = python3 scripts/power/power_compare.py --breakdown $(POWER_DIR)/breakdown.json \
+                --baseline $(POWER_BASELINE)
+
 power-report: $(POWER_DIR)/signoff/opensta/power.log
 	$(POWER_REPORT) --instances $(POWER_SIGNOFF)/instances.tsv --figures $(SIGNOFF_OUT)/report.json --out $(POWER_DIR)
+	$(POWER_COMPARE) --reasons $(POWER_REASONS) --out $(POWER_DIR)
 
 # Each bad case is a small copy: no instance file, its first 2,000 lines
-# and part of the next, and report.json with a total 2% over the instances'.
+# and part of the next, report.json with a total 2% over the instances', and
+# the reasons table without its first reason.
 POWER_BAD = $(POWER_DIR)/bad
 
 power-report-bad: $(POWER_DIR)/signoff/opensta/power.log
@@ -68,6 +78,11 @@ power-report-bad: $(POWER_DIR)/signoff/opensta/power.log
 	  --figures $(SIGNOFF_OUT)/report.json --out $(POWER_BAD)/truncated,$(POWER_BAD)/truncated.log,instances: truncated)
 	$(call expect_failure,$(POWER_REPORT) --instances $(POWER_SIGNOFF)/instances.tsv \
 	  --figures $(POWER_BAD)/total/report.json --out $(POWER_BAD)/total,$(POWER_BAD)/total.log,instances: total)
+	mkdir -p $(POWER_BAD)/reasons
+	sed 2d $(POWER_REASONS) > $(POWER_BAD)/reasons/estimate_reasons.tsv
+	$(call expect_failure,$(POWER_COMPARE) --reasons $(POWER_BAD)/reasons/estimate_reasons.tsv \
+	  --out $(POWER_BAD)/reasons,$(POWER_BAD)/reasons.log,reasons: .* has no reason)
+	grep -q "^FAIL reasons: $$(sed -n '2s/\t.*//p' $(POWER_REASONS)) is " $(POWER_BAD)/reasons.log
 
 # CORNERS
 $(POWER_DIR)/corners/%/opensta/power.log: $(POWER_INPUTS) $(POWER_PARASITICS)/%.spef
@@ -104,6 +119,77 @@ power-timers:
 	  done; \
 	done
 
-# The tables of doc/power_tables.inc name the run whose build made them.
-power-doc:
+# ONE FLOP IN NGSPICE
+# The flop of the one-flop test at the transistor level, held and toggling,
+# against both timers' pricing of the same activity (doc/power_breakdown.rst).
+FLOP_SPICE = $(POWER_DIR)/flop_spice
+FLOP_SPICE_RUN_NAME ?= R27
+FLOP_SPICE_KIT = $(PDK_ROOT)/ihp-sg13g2
+FLOP_SPICE_DRIVER = python3 scripts/power/flop_spice.py \
+  --models $(FLOP_SPICE_KIT)/libs.tech/ngspice/models/cornerMOSlv.lib \
+  --view schematic=$(FLOP_SPICE_KIT)/libs.ref/sg13g2_stdcell/spice/sg13g2_stdcell.spice \
+  --spiceinit $(FLOP_SPICE_KIT)/libs.tech/ngspice/.spiceinit --liberty $(POWER_TYP_LIB) \
+  --timer sta=$(FLOP_SPICE)/timers/sta.log --timer router=$(FLOP_SPICE)/timers/router.log
+
+.PHONY: flop-spice flop-spice-bad
+
+$(FLOP_SPICE)/timers/%.log: tests/power/one_flop.tcl tests/power/one_flop.v
+	@mkdir -p $(dir $@)
+	if [ $* = sta ]; then command="$(POWER_STA)"; else command="$(POWER_ROUTER)"; fi; \
+	  POWER_LIB=$(POWER_TYP_LIB) $$command tests/power/one_flop.tcl > $@.run 2>&1 || { cat $@.run; exit 1; }
+	@[ $$(grep -c '^CASE ' $@.run) -eq 3 ] || { cat $@.run; echo "the timer priced no three cases"; exit 1; }
+	mv $@.run $@
+
+# The kit's netlist has no wires, so the cell is also extracted from its
+# layout, with capacitances only.
+FLOP_SPICE_EXTRACTED = $(FLOP_SPICE)/extracted/sg13g2_sdfrbpq_1.spice
+
+$(FLOP_SPICE_EXTRACTED): scripts/power/flop_extract.tcl
+	@mkdir -p $(dir $@)
+	cd $(dir $@) && PDK_ROOT=$(PDK_ROOT) PDK=ihp-sg13g2 FLOP_CELL=sg13g2_sdfrbpq_1 \
+	  FLOP_GDS=$(FLOP_SPICE_KIT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	  magic -dnull -noconsole -rcfile $(FLOP_SPICE_KIT)/libs.tech/magic/ihp-sg13g2.magicrc \
+	  $(CURDIR)/scripts/power/flop_extract.tcl > extract.log 2>&1 < /dev/null || { tail -20 extract.log; exit 1; }
+	@grep -qi '^\.subckt sg13g2_sdfrbpq_1 ' $@ || { tail -20 $(dir $@)extract.log; echo "no extracted flop"; exit 1; }
+
+flop-spice: power-timers $(FLOP_SPICE)/timers/sta.log $(FLOP_SPICE)/timers/router.log $(FLOP_SPICE_EXTRACTED)
+	PDK_ROOT=$(PDK_ROOT) $(FLOP_SPICE_DRIVER) --template scripts/power/flop_spice.sp \
+	  --view extracted=$(FLOP_SPICE_EXTRACTED) \
+	  --timers-table $(POWER_TIMERS)/timers.txt --run-name $(FLOP_SPICE_RUN_NAME) --out $(FLOP_SPICE)
+
+# Two bad decks made from the template: a clock source held low, and a
+# supply source under another name, so that no current is found for VDD.
+FLOP_SPICE_BAD = $(POWER_DIR)/flop_spice_bad
+
+flop-spice-bad: $(FLOP_SPICE)/timers/sta.log $(FLOP_SPICE)/timers/router.log
+	@mkdir -p $(FLOP_SPICE_BAD)
+	sed 's/^vclk clk 0 .*/vclk clk 0 0/' scripts/power/flop_spice.sp > $(FLOP_SPICE_BAD)/still_clock.sp
+	sed 's/^vdd vdd 0/vcore vdd 0/' scripts/power/flop_spice.sp > $(FLOP_SPICE_BAD)/no_supply.sp
+	$(call expect_failure,PDK_ROOT=$(PDK_ROOT) $(FLOP_SPICE_DRIVER) --template $(FLOP_SPICE_BAD)/still_clock.sp \
+	  --cases hold_low --cycles 4 --out $(FLOP_SPICE_BAD)/still_clock,$(FLOP_SPICE_BAD)/still_clock.log,clock:)
+	$(call expect_failure,PDK_ROOT=$(PDK_ROOT) $(FLOP_SPICE_DRIVER) --template $(FLOP_SPICE_BAD)/no_supply.sp \
+	  --cases hold_low --cycles 4 --out $(FLOP_SPICE_BAD)/no_supply,$(FLOP_SPICE_BAD)/no_supply.log,supply:)
+
+# BASELINE
+# Release 1.2's figures are those of run R26, from its power report, and the
+# estimate is make enable-report run on R26's files with release 1.2's RTL
+# (ENABLE_DESIGN). Both are committed in POWER_BASELINE; the flop names of
+# R26's instance table give the widths of the registers that the estimate
+# names without bits.
+BASELINE_RUN = R26
+BASELINE_BREAKDOWN ?= build/baseline/power/breakdown.json
+BASELINE_INSTANCES ?= build/baseline/signoff/power/instances.tsv
+BASELINE_ENABLES ?= $(ENABLES_DIR)
+
+.PHONY: power-baseline power-compare-doc
+power-baseline:
+	python3 scripts/power/power_baseline.py --breakdown $(BASELINE_BREAKDOWN) --enables $(BASELINE_ENABLES) \
+	  --instances $(BASELINE_INSTANCES) --run $(BASELINE_RUN) --out $(POWER_BASELINE)
+
+# The tables of doc/power_tables.inc and doc/power_compare.inc name the run
+# whose build made them.
+power-doc: power-compare-doc
 	python3 scripts/power/power_excerpt.py --reports $(POWER_DIR) --out doc/power_tables.inc
+
+power-compare-doc:
+	python3 scripts/power/power_excerpt.py --reports $(POWER_DIR) --summaries compare --out doc/power_compare.inc
