@@ -583,9 +583,9 @@ clock edge, and ``frame_number`` differed as well. The input stage now has
 19 flops behind its 2 gates, not 20, since ``first_sof`` went back to its
 hold mux.
 
-CI runs the target on every landing. On commit ``611c0ea``, whose large
-groups have slices of 8 flops and which R28 laid out, all 13 jobs are
-equivalent (159 s on a loaded machine).
+CI runs the target on every landing. On commit ``611c0ea``, whose RTL
+(with slices of 8 flops for the large groups) is the one that R28 laid
+out, all 13 jobs are equivalent (159 s on a loaded machine).
 
 ``make rtl-equivalence-bad`` proves a gated ``freeze_mon`` of the test cases
 and then the same file with the synchronous reset term (``!srst_n``) taken
