@@ -79,8 +79,8 @@ compare-models`` ran against release 1.2's models (integration notes,
 Views), ``make regress`` passed 200 of 200 seeds, the gated latency check
 passed at every corner (gated against other branches up to 0.115, 0.090
 and 0.073 ns against 0.15, 0.15 and 0.10 ns), the capture check passed on
-three gated flops, and every bad input failed as it must. Three own checks
-failed:
+three gated flops, and every other bad input failed as it must. Five own
+targets failed:
 
 * ``check-stage-margins``: the clock tree stage reads up to +0.227 ns above
   sign-off slack at ``u_core.u_pipe.g_channel[1].u_blend.tell_part[15]``,
@@ -95,6 +95,16 @@ failed:
   renewed estimate, and the reasons table had no line for them. The
   comparison's reasons were read again on R28 and the report passed when
   run again after the run (power breakdown notes).
+
+* ``enable-report``: its reading of the RTL finds no enable for the 8 flops
+  of the fetch's ``visible``, which the netlist holds bit by bit. The RTL
+  writes each bit at a computed index inside a combinational block
+  (``visible_d[k]``) behind the group's gate, and the report's reader
+  follows only multiplexers. The duty probe measures that gate (duty
+  0.0029); the report's fault stays listed.
+* ``enable-report-bad``: its case named a flop of release 1.2's netlist
+  (``ctx[5]$_DFFE_PP_``). With the gated flop's name it fails on both
+  planted faults as it must, run again on R28's build.
 
 Not run: the ``--release`` run from a clean checkout, and the kit's stricter
 antenna deck.

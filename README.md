@@ -390,12 +390,16 @@ Open:
 - Release 2.0 is not released. Run R28 is its `--record` run with SIGNOFF
   PASS; the `--release` run from a clean checkout with `signoff/pending`
   empty, its tags from `make release-tags` and its row in the release
-  table wait for the next run. Three own checks missed in R28: the stage
+  table wait for the next run. Five own targets failed in R28: the stage
   margins (the clock tree stage reads +0.227 ns above sign-off slack
   against a 0.150 ns margin that is also its repair target, so it is
-  raised at the next layout run), and the floorplan check and the power
-  report's comparison, which both passed when run again on R28's build
-  after their fixes (spare flops off the chains, the clock trees' reason).
+  raised at the next layout run); the enable report, whose RTL reader
+  finds no enable for the 8 flops of the fetch's `visible` (a per-bit hold
+  at a computed index in a combinational block, which it does not follow);
+  and the floorplan check, the power report's comparison and the enable
+  report's bad case, which passed when run again on R28's build after
+  their fixes (spare flops off the chains, the clock trees' reason, a flop
+  name of the gated netlist).
 - Power is 26.87 mW against the 30.0 mW target but 7.57 mW over the
   renewed estimate (19.30 mW): the estimate's pipeline groups (gated on
   their stage valids, 4.79 mW of the saving) need an RTL change that would
