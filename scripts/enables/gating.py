@@ -110,6 +110,10 @@ def attach(groups, plain, duties, layout):
             raise GatingError(f"candidate {candidate['name']} names the flops of {len(held)} enable groups")
         if held:
             group = next(iter(held.values()))
+            # A group behind a gate is measured at the gate's own enable, and a
+            # candidate of the RTL before the gate stands aside.
+            if group.get("own", {}).get("kind") == "gate":
+                continue
             if "own" in group and group["own"]["candidate"] != candidate["name"]:
                 raise GatingError(f"candidates {group['own']['candidate']} and {candidate['name']} both name "
                                   f"the group of {sorted(group['registers'])[0]}")

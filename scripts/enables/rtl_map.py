@@ -144,6 +144,10 @@ class Rtl:
             select = connections["S"][0]
             return (self.walk(connections["A"][index], target, path + ((select, 0),), depth + 1)
                     + self.walk(connections["B"][index], target, path + ((select, 1),), depth + 1))
+        if cell["type"] == "$bwmux":
+            select = connections["S"][index]
+            return (self.walk(connections["A"][index], target, path + ((select, 0),), depth + 1)
+                    + self.walk(connections["B"][index], target, path + ((select, 1),), depth + 1))
         if cell["type"] == "$pmux":
             width = len(connections["Y"])
             selects = connections["S"]
