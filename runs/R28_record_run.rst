@@ -100,8 +100,12 @@ targets failed:
   of the fetch's ``visible``, which the netlist holds bit by bit. The RTL
   writes each bit at a computed index inside a combinational block
   (``visible_d[k]``) behind the group's gate, and the report's reader
-  follows only multiplexers. The duty probe measures that gate (duty
-  0.0029); the report's fault stays listed.
+  followed only multiplexers. The duty probe measures that gate (duty
+  0.0029). After the run the reader was taught the per-bit multiplexer,
+  and the report then stops at its candidate table, whose release 1.2
+  candidates name flops that are now partly behind gates
+  (``input_position``). The report has not been made to run on release
+  2.0, and stays listed.
 * ``enable-report-bad``: its case named a flop of release 1.2's netlist
   (``ctx[5]$_DFFE_PP_``). With the gated flop's name it fails on both
   planted faults as it must, run again on R28's build.

@@ -393,9 +393,10 @@ Open:
   table wait for the next run. Five own targets failed in R28: the stage
   margins (the clock tree stage reads +0.227 ns above sign-off slack
   against a 0.150 ns margin that is also its repair target, so it is
-  raised at the next layout run); the enable report, whose RTL reader
-  finds no enable for the 8 flops of the fetch's `visible` (a per-bit hold
-  at a computed index in a combinational block, which it does not follow);
+  raised at the next layout run); the enable report, which does not run
+  on the gated RTL yet (its reader now follows the fetch's per-bit hold of
+  `visible`, and it then stops at release 1.2's candidates that name flops
+  now partly behind gates);
   and the floorplan check, the power report's comparison and the enable
   report's bad case, which passed when run again on R28's build after
   their fixes (spare flops off the chains, the clock trees' reason, a flop
