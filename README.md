@@ -225,18 +225,13 @@ units (`make power-report`, `doc/power_breakdown.rst`). The same activity
 at the slow and fast corners gives 44.19 and 67.39 mW (`make
 power-corners`, the project's own timer run with the kit's Liberty).
 
-`make enable-report` lists 98 register groups that hold under an enable
-outside the RTL's gates. The plan of the power release (`doc/power.rst`)
-gates the 62 groups of 4 flops or more that gain: 143 gates on 4,934 flops, led by the
-scaler's window contexts (892 flops, 5.20 mW), the fetch's window set
-(605 flops, 3.11 mW) and the scaler's pixel queue (528 flops, 2.94 mW).
-It saves an estimated 26.80 mW as sign-off prices it, so the next
-release's target is 54.76 - 26.80 = 27.96 mW at the typical corner on
-this workload. The sign-off's timer appears to count the scan flops'
-clock-pin power twice while they hold (below, Open); priced as the Liberty
-intends, the block draws 38.33 mW today and 23.01 mW after gating. The
-plan adds 29 spare-cell clusters for metal-only ECOs, 7,209 um2 and
-0.09 uW of leakage.
+On R24 the first plan of the power release (`doc/power.rst`) gated 62
+groups on 143 gates for an estimated 26.80 mW. Its review (design review
+R5-1 to R5-13) found duties read at the hold selects, missed groups and
+costs, and a baseline on another Liberty. The renewed estimate on R26
+measures each group's duty at its gate's own enable: 83 groups on 166
+gates, 35.82 mW saved and 19.30 mW expected. Release 2.0 (above) draws
+26.87 mW against the target of 30.0 mW.
 
 Run R26 signs the same layout off on the kit's cell and SRAM Liberty, which
 the flow and the views already read and which release 2.0 is judged on
