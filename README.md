@@ -371,8 +371,9 @@ Closed:
 - CI runs a fixed slice of 40 random seeds with the bins judged over it,
   and `make signoff` all 200. The bench's C++ build, which took most of
   CI's time, keeps five large tasks out of line and fell from about 27 to
-  under 2 minutes. CI on a clean clone of `3530419` with an empty HOME
-  passed 13 of 13 steps in 10.2 minutes (39 minutes before).
+  under 2 minutes. CI on a clean clone of `88e17fa` with an empty HOME
+  passed 17 of 17 steps in 13.5 minutes, with the mutant proofs beside the
+  other steps (21.8 minutes with them in line).
 - One Liberty set: since R26 sign-off reads the kit's cell and SRAM
   Liberty, as the flow and the views do. Before it, sign-off read the flow
   platform's cell Liberty (revision 0.1.3), the flow and the views the kit's (0.1.4). The newer
@@ -408,8 +409,9 @@ Open:
   testability of the enable logic by patterns was not judged (no pattern
   generator was run). The per-unit latency check reads global-route
   estimates after the tree, not the extraction.
-- The mutant proof `commit_take` takes about 12 minutes on the gated RTL,
-  and CI took 19.4 minutes on a loaded machine.
+- The mutant proof `commit_take` takes about 12 minutes on the gated RTL
+  (13 s a case before), which sets CI's length now that the proofs run
+  beside the other steps.
 - The equivalence of the gated RTL with release 1.2 takes the gates as
   ideal enables (latch timing and glitches are left to timing, the pulse
   rule is off on the units with two clocks), and an x of release 1.2 may
