@@ -409,9 +409,8 @@ Open:
   testability of the enable logic by patterns was not judged (no pattern
   generator was run). The per-unit latency check reads global-route
   estimates after the tree, not the extraction.
-- The mutant proof `commit_take` takes about 12 minutes on the gated RTL
-  (13 s a case before), which sets CI's length now that the proofs run
-  beside the other steps.
+- The mutant proof `commit_take` takes about 12 minutes on the gated RTL,
+  which sets CI's length now that the proofs run beside the other steps.
 - The equivalence of the gated RTL with release 1.2 takes the gates as
   ideal enables (latch timing and glitches are left to timing, the pulse
   rule is off on the units with two clocks), and an x of release 1.2 may
