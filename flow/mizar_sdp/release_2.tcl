@@ -38,3 +38,9 @@ set route_hold_after_antennas 1
 # where the hold and setup repairs had put weak cells after the slew repair.
 # Slew is repaired with a 15% margin before and after them.
 set route_slew_margin 15
+
+# CLOCK TREE STAGE MARGIN
+# On the kit's Liberty the clock-tree stage read up to 0.233 ns above
+# sign-off slack on release 1.2's layout (R26) and 0.227 ns on release 2.0's
+# (R28), past the 0.15 ns of the set-up, so the stage repairs to this one.
+set cts_setup_margin 0.25

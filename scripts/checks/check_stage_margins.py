@@ -8,7 +8,8 @@ import sys
 STAGES = {"place": "placement", "cts": "clock tree", "route": "global route"}
 
 parser = argparse.ArgumentParser(description="Slack of each stage's worst endpoints against sign-off")
-parser.add_argument("--setup", default="flow/mizar_sdp/setup.tcl")
+parser.add_argument("--setup", action="append",
+                    help="set-up files in the order the flow sources them; the last setting counts")
 parser.add_argument("--reports", default="build/mizar_sdp/reports", help="holds STAGE/worst_endpoints.txt")
 parser.add_argument("--signoff", default="build/signoff/mizar_sdp/timing/func",
                     help="sign-off timing of the main mode, one folder a corner")
@@ -28,16 +29,16 @@ def bare(name):
 
 def margins():
     """Each stage's setup margin, as the set-up gives it to repair (STAGE_setup_margin)."""
-    if not os.path.isfile(args.setup):
-        return None
-    with open(args.setup) as handle:
-        text = handle.read()
     found = {}
-    for stage in STAGES:
-        match = re.search(rf"^\s*set\s+{stage}_setup_margin\s+(-?[\d.]+)", text, re.MULTILINE)
-        if match:
-            found[stage] = float(match.group(1))
-    return found
+    for path in args.setup or ["flow/mizar_sdp/setup.tcl"]:
+        if not os.path.isfile(path):
+            return None, path
+        with open(path) as handle:
+            text = handle.read()
+        for stage in STAGES:
+            for match in re.finditer(rf"^\s*set\s+{stage}_setup_margin\s+(-?[\d.]+)", text, re.MULTILINE):
+                found[stage] = float(match.group(1))
+    return found, None
 
 
 def stage_slacks(path):
@@ -72,12 +73,12 @@ def signoff_slacks():
 
 def check():
     passed = True
-    stage_margins = margins()
+    stage_margins, missing_setup = margins()
     if stage_margins is None:
-        return result_line(False, "margins", f"missing {args.setup}")
+        return result_line(False, "margins", f"missing {missing_setup}")
     for stage in STAGES:
         if stage not in stage_margins:
-            passed &= result_line(False, f"{stage} margin", f"{args.setup} sets no {stage}_setup_margin")
+            passed &= result_line(False, f"{stage} margin", f"the set-up sets no {stage}_setup_margin")
 
     reference, source = signoff_slacks()
     if reference is None:

@@ -79,7 +79,8 @@ check-correlation-bad:
 
 # STAGE MARGINS AGAINST SIGN-OFF
 check-stage-margins:
-	python3 scripts/checks/check_stage_margins.py --setup $(BLOCK_DIR)/setup.tcl --reports $(BUILD_DIR)/reports \
+	python3 scripts/checks/check_stage_margins.py --setup $(BLOCK_DIR)/setup.tcl \
+	  $(if $(filter 2.0,$(RELEASE)),--setup $(BLOCK_DIR)/release_2.tcl) --reports $(BUILD_DIR)/reports \
 	  --signoff $(SIGNOFF_OUT)/timing/func
 
 check-stage-margins-bad:
