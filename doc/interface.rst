@@ -146,7 +146,7 @@ listed read 0.
    * - 0x0010
      - STATUS
      - RO
-     - 0
+     - 0x00000004 (no_config)
      - 0 commit pending, 1 pixel update pending, 2 no_config, 3 core in
        reset (reads 0 whenever readable), 4 fault_crc, 5 fault_frozen,
        6 output aligned

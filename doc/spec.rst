@@ -246,8 +246,8 @@ a gap in ``in_valid``, and for the first ``in_sof`` after a core reset.
 An ``in_sof`` pixel with ``in_eol`` shows one frame error, not two, and
 after a core reset its ``in_eol`` is that error.
 
-``in_ready`` is high again within 2,048 ``clk_core`` cycles of the pixel that
-showed a frame error, provided the FIFO has room.
+``in_ready`` is high again within 3,400 ``clk_core`` cycles (up to three line
+fills) of the pixel that showed a frame error, provided the FIFO has room.
 
 The frame that begins with an early ``in_sof`` is drawn but its region CRCs
 are not compared, since every region enabled when the error was seen is
