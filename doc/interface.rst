@@ -99,14 +99,16 @@ bits 1:0 are ignored.
 ``s_axi_bresp`` and ``s_axi_rresp`` are OKAY (0) or SLVERR (2). SLVERR is
 returned for an unmapped address, a write to a committed register while a
 commit is pending, a write to a pixel-side register while an update is
-pending, and a memory transfer that the core's reset cut off. A write to a
-read-only register is ignored with OKAY. Slots of regions at and above
-``NUM_REGIONS`` read 0 and ignore writes, with OKAY.
+pending, and a core-side transfer that the core's reset cut off. A write to
+a read-only register is ignored with OKAY. Slots of regions at and above
+``NUM_REGIONS`` read 0 and ignore writes. They answer OKAY, apart from a
+``REGION_RESULT`` transfer that a core reset cuts off.
 
 Core-side addresses are ``STATUS``, ``FALLBACK``, ``ERROR``, ``FRAME_COUNT``,
-the monitor status, the region results, the palette and the icon memory.
-While the core is in reset, ``s_axi_awready`` and ``s_axi_arready`` stay low
-for them, and a transfer already accepted answers SLVERR.
+the monitor status, the ``REGION_RESULT`` words of all 20 slots, the palette
+and the icon memory. While the core is in reset, ``s_axi_awready`` and
+``s_axi_arready`` stay low for them, and a transfer already accepted answers
+SLVERR.
 
 Register map
 ------------
@@ -336,12 +338,15 @@ Where requests meet
    * - AXI palette or icon access and a fill
      - the fill goes first; the access waits for a free cycle and then
        completes exactly once
-   * - AXI memory access and a core reset
-     - an access accepted before the reset answers SLVERR; none is accepted
-       during it
+   * - AXI access to a core-side address and a core reset
+     - a transfer that the reset cuts off is dropped and answers SLVERR,
+       and a write to a register or a memory may or may not have been made.
+       None is accepted during the reset
    * - AXI access and an AXI reset
-     - the transfer is dropped; its memory write may or may not have been
-       made
+     - the transfer is dropped, and a write to a register or a memory may or
+       may not have been made
+   * - commit sampled in the last cycles before a core reset
+     - the commit may read as taken or as still pending
    * - commit sampled and an early ``in_sof`` before the frame end
      - the sampled set takes effect at that ``in_sof``
    * - commit sampled and an AXI reset before the next ``in_sof``

@@ -91,9 +91,11 @@ bits. The reading domain learns of the reset through a two-flop synchronizer.
 Core reset alone (``rst_core_n``)
    Clears the input stage, blender, telltale plane, checkers, monitor and the
    core-side shadows, and the FIFO write side. The FIFO read side sees the
-   reset through a synchronizer and flushes, so the output loses alignment
-   without raising an error. Bus-side registers keep their values. A memory
-   transfer that the AXI slave accepted before the reset answers SLVERR.
+   reset through a synchronizer and then flushes, so the output loses
+   alignment. Until the read side sees the reset, it shows the words already
+   in the FIFO or the underflow colour. Neither this nor the flush raises an
+   error. Bus-side registers keep their values. A memory transfer that
+   the AXI slave accepted before the reset answers SLVERR.
    After the release the core loads the bus-side set if the last commit was
    taken and no committed register has been written since. Otherwise the
    core takes the reset values of the committed set (every region and
@@ -111,7 +113,9 @@ AXI reset alone (``rst_axi_n``)
    with the set it holds, and a commit that it already sampled is still
    applied at the frame start. A memory transfer under way in the core is
    dropped, and the core's memory access state is cleared. Pixel-side
-   settings already loaded stay loaded.
+   settings already loaded stay loaded. A ``PIX_UPDATE`` that is pending, or
+   whose write the reset drops, either loads the values requested or is
+   cancelled.
 
 Pixel reset alone (``rst_pix_n``)
    Clears the timing generator, the output registers and the FIFO read side,
@@ -119,7 +123,9 @@ Pixel reset alone (``rst_pix_n``)
    the reset through a synchronizer: while it lasts, ``in_ready`` is low,
    pixels already inside the pipe are dropped at the FIFO, and both FIFO
    pointers return to zero. After the release the output starts unaligned
-   and aligns at the next frame mark.
+   and aligns at the next frame mark. A pending ``PIX_UPDATE`` that has not
+   loaded when the reset comes loads after the release. One that had loaded
+   may be lost with the reset, and ``PIX_UPDATE`` then clears.
 
 Main pipe
 ---------
@@ -209,12 +215,13 @@ A frame is malformed when one of these is seen:
   (early ``in_sof``, a short frame); it starts a new frame at (0, 0);
 * a pixel without ``in_sof`` where (0, 0) is predicted, after the last
   line (long frame); such pixels are accepted and discarded, without reaching
-  the FIFO, up to the next ``in_sof``.
+  the FIFO, up to the next ``in_sof``. Only the first discarded pixel is a
+  frame error.
 
 One cycle after the pixel that shows the error, every enabled region's
-fallback state is set, and ``ERROR.frame`` is set, so the next frame's first
-pixel is already forced. After an early ``in_eol`` the rest of that line's
-telltale pixels are discarded. The pixel after an early ``in_eol`` is
+fallback state is set, and ``ERROR.frame`` is set. The pixel that shows a
+frame error is forced itself. After an early ``in_eol`` the rest of that
+line's telltale pixels are discarded. The pixel after an early ``in_eol`` is
 accepted before the error is known, and its line's telltale pixels may not
 be generated yet, so it takes no pixel from the telltale queue. It is drawn
 with a transparent telltale pixel, the telltale pixel at its position is
@@ -305,7 +312,11 @@ Line buffers and timing
    read its own last texel of a line and the next fill is done, and keeps the
    first two texels of each window in registers. A fill takes at most about
    1,100 cycles, so at full width the pipe never waits for the telltale
-   plane.
+   plane. Each fill starts as soon as the scaler swaps buffers, however far
+   behind the pipe is. Over lines without windows the fills of lines 1 and 2
+   of frame N+1 are done between frames, so a palette or icon write between
+   frames can be seen in frame N+1 only from line 3 on, and whole from frame
+   N+2.
 
 Descriptor sets
    Every line of a frame is drawn with the descriptor set in force for that
@@ -383,8 +394,10 @@ the end of a well-formed frame:
 * if both are equal, the count is unchanged.
 
 The frame's signature and ``in_frame`` then become the previous ones. A
-malformed frame changes nothing. The count and the previous values clear
-while the set in force has the monitor disabled. A set that disables the
+malformed frame changes nothing. An early ``in_sof`` makes the frame that it
+cuts short malformed. The frame that it begins is monitored if its own lines
+are well formed. The count and the previous values clear while the set in
+force has the monitor disabled. A set that disables the
 monitor is therefore seen from the ``in_sof`` at which it takes effect
 (Configuration and commit). Up to that ``in_sof`` the monitor status and
 ``fault_frozen`` keep the values of the last monitored frame.
@@ -469,25 +482,27 @@ Timing generator
 
 Alignment
    The output starts unaligned. While unaligned it shows the underflow colour
-   in the active area, discards FIFO words that carry no frame mark, and
-   holds a word with the frame mark at the head of the FIFO. At the next
-   raster start (h = 0, v = 0) with such a word at the head it becomes
-   aligned, and from then on pops one word for every active pixel. Blanking
-   shows 0.
+   in the active area, discards FIFO words that carry no frame mark at one
+   per ``clk_pix`` cycle, and holds a word with the frame mark at the head
+   of the FIFO. At the next raster start (h = 0, v = 0) with such a word at
+   the head it becomes aligned, and from then on pops one word for every
+   active pixel. Blanking shows 0.
 
 Pixel-side errors
    Once aligned, each of these raises an event and drops alignment:
-   underflow (an active pixel with the FIFO empty; the pixel shows the
-   underflow colour), realignment (a popped word whose frame or line mark
-   disagrees with the raster position) and parity (a popped word with a
-   parity error). Each event is synchronized to the core, sets its bit in
-   ``ERROR``, and counts as a miss for every enabled region. ``fault_crc``
-   stays high until software clears the ``ERROR`` bit.
+   underflow (an active pixel with the FIFO empty), realignment (a popped
+   word whose frame or line mark disagrees with the raster position) and
+   parity (a popped word with a parity error). A pixel that shows an
+   underflow shows the underflow colour, and one that shows a realignment
+   or parity error shows the popped word. Each event is synchronized to the
+   core, sets its bit in ``ERROR``, and counts as a miss for every enabled
+   region. ``fault_crc`` stays high until software clears the ``ERROR`` bit.
 
 Output enable
    With ``CTRL.out_enable`` low the timing generator stops with its counters
    at zero, every ``out_*`` is low, the output is unaligned and every FIFO
-   word is discarded.
+   word is discarded at the same rate, so words written shortly before an
+   enable can still be shown once the output aligns.
 
 Pixel-side settings
    The timing, underflow colour and output enable are written on the bus
