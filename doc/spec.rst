@@ -413,11 +413,11 @@ write to a committed register is refused with SLVERR and changes nothing.
 The commit sample point of a frame is the acceptance of the pixel at
 (0, height-1), the start of the last programmed line. A commit pending
 there is sampled: the core copies the whole committed set in one cycle and
-the commit is taken (``COMMIT.request`` reads 0 again, and
-``STATUS.no_config`` clears). The fill for line 0 of the next frame reads
-the copy. The frame's own compare and monitor check at its frame end
-still use the set in force. The copy takes effect with the next
-``in_sof`` that the core accepts, predicted or early, so it is in force
+the commit is taken. ``COMMIT.request`` and ``STATUS.no_config`` read 0
+at most 10 ``clk_core`` cycles after the sample point. The fill for line 0
+of the next frame reads the copy. The frame's own compare and monitor check
+at its frame end still use the set in force. The copy takes effect with the
+next ``in_sof`` that the core accepts, predicted or early, so it is in force
 from the first pixel of the next frame. Between the frame end and that
 ``in_sof`` the old set stays in force, so the monitor status,
 ``fault_frozen`` and the regions that a pixel-side error sets still follow
@@ -443,15 +443,19 @@ Memory access
 -------------
 
 AXI reads and writes of the icon banks and the palette wait for cycles that
-the fill leaves free. Every accepted transfer completes exactly once. A
-memory write takes effect before any fill read that starts after its write
-response; a fill already under way may read the old or the new word.
+the fill leaves free, at most 6,000 ``clk_axi`` cycles. Every accepted
+transfer completes exactly once. A memory write takes effect before any
+fill read that starts after its write response; a fill already under way
+may read the old or the new word.
 
 FIFO and pixel side
 -------------------
 
 The FIFO is a two-port 256x32 SRAM, written on ``clk_core`` and read on
-``clk_pix``, with Gray pointers through two-flop synchronizers. A word holds:
+``clk_pix``, with Gray pointers through two-flop synchronizers. The read
+side can show a pixel's word at most 7 ``clk_core`` plus 8 ``clk_pix``
+cycles after the pixel is accepted. How long the word then waits to be
+shown is free, set by the raster and the words ahead of it. A word holds:
 
 .. list-table::
    :header-rows: 1
@@ -495,8 +499,9 @@ Pixel-side errors
    parity (a popped word with a parity error). A pixel that shows an
    underflow shows the underflow colour, and one that shows a realignment
    or parity error shows the popped word. Each event is synchronized to the
-   core, sets its bit in ``ERROR``, and counts as a miss for every enabled
-   region. ``fault_crc`` stays high until software clears the ``ERROR`` bit.
+   core, sets its bit in ``ERROR`` at most 12 ``clk_core`` cycles after
+   the event, and counts as a miss for every enabled region. ``fault_crc``
+   stays high until software clears the ``ERROR`` bit.
 
 Output enable
    With ``CTRL.out_enable`` low the timing generator stops with its counters
@@ -510,8 +515,10 @@ Pixel-side settings
    ``PIX_UPDATE``: the request is synchronized to ``clk_pix``, the settings
    load at the next raster start, or at once while the output is disabled
    or unaligned (the raster then restarts at h = 0, v = 0), and the
-   acknowledgement returns through a synchronizer. While the update
-   is pending, writes to these registers are refused with SLVERR.
+   acknowledgement returns through a synchronizer. ``PIX_UPDATE`` reads 0
+   at most 6 ``clk_axi`` plus 6 ``clk_pix`` cycles after the load. While
+   the update is pending, writes to these registers are refused with
+   SLVERR.
 
 Sizes and margins
 -----------------
