@@ -283,6 +283,37 @@ no defined picture, but never stops the pipe or the bus.
 Reset values of the committed set are loaded into the core only through a
 commit, or at a core reset's release as the specification describes.
 
+Response times
+--------------
+
+The ports show these times, which the specification leaves to the design.
+The bounds are the largest that the design was seen to take.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Bound
+   * - the commit sample point
+     - ``COMMIT.request`` and ``STATUS.no_config`` read 0
+     - at most 10 ``clk_core`` cycles
+   * - the load of the pixel-side settings
+     - ``PIX_UPDATE`` reads 0
+     - at most 6 ``clk_axi`` plus 6 ``clk_pix`` cycles
+   * - a pixel-side event
+     - its bit reads 1 in ``ERROR``
+     - at most 12 ``clk_core`` cycles
+   * - the acceptance of a palette or icon transfer
+     - its response
+     - at most 6,000 ``clk_axi`` cycles
+   * - the acceptance of a pixel
+     - the read side can show its word
+     - at most 7 ``clk_core`` plus 8 ``clk_pix`` cycles
+   * - the read side can show a word
+     - the word is shown
+     - free, set by the raster and the words ahead of it
+
 Where requests meet
 -------------------
 

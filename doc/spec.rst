@@ -94,8 +94,9 @@ Core reset alone (``rst_core_n``)
    reset through a synchronizer and then flushes, so the output loses
    alignment. Until the read side sees the reset, it shows the words already
    in the FIFO or the underflow colour. Neither this nor the flush raises an
-   error. Bus-side registers keep their values. A memory transfer that
-   the AXI slave accepted before the reset answers SLVERR.
+   error. Bus-side registers keep their values. A core-side transfer that
+   the AXI slave has accepted and not yet answered when the reset comes
+   answers SLVERR.
    After the release the core loads the bus-side set if the last commit was
    taken and no committed register has been written since. Otherwise the
    core takes the reset values of the committed set (every region and
@@ -312,11 +313,10 @@ Line buffers and timing
    read its own last texel of a line and the next fill is done, and keeps the
    first two texels of each window in registers. A fill takes at most about
    1,100 cycles, so at full width the pipe never waits for the telltale
-   plane. Each fill starts as soon as the scaler swaps buffers, however far
-   behind the pipe is. Over lines without windows the fills of lines 1 and 2
-   of frame N+1 are done between frames, so a palette or icon write between
-   frames can be seen in frame N+1 only from line 3 on, and whole from frame
-   N+2.
+   plane. Over lines without windows a fill runs ahead of the pipe, and the
+   fills of lines 1 and 2 of frame N+1 are done between frames. A palette or
+   icon write between frames is therefore seen in frame N+1 only from line 3
+   on, and whole from frame N+2.
 
 Descriptor sets
    Every line of a frame is drawn with the descriptor set in force for that
@@ -413,9 +413,9 @@ write to a committed register is refused with SLVERR and changes nothing.
 The commit sample point of a frame is the acceptance of the pixel at
 (0, height-1), the start of the last programmed line. A commit pending
 there is sampled: the core copies the whole committed set in one cycle and
-the commit is taken. ``COMMIT.request`` and ``STATUS.no_config`` read 0
-at most 10 ``clk_core`` cycles after the sample point. The fill for line 0
-of the next frame reads the copy. The frame's own compare and monitor check
+the commit is taken (``COMMIT.request`` reads 0 again, and
+``STATUS.no_config`` clears). The fill for line 0 of the next frame reads
+the copy. The frame's own compare and monitor check
 at its frame end still use the set in force. The copy takes effect with the
 next ``in_sof`` that the core accepts, predicted or early, so it is in force
 from the first pixel of the next frame. Between the frame end and that
@@ -443,7 +443,7 @@ Memory access
 -------------
 
 AXI reads and writes of the icon banks and the palette wait for cycles that
-the fill leaves free, at most 6,000 ``clk_axi`` cycles. Every accepted
+the fill leaves free. Every accepted
 transfer completes exactly once. A memory write takes effect before any
 fill read that starts after its write response; a fill already under way
 may read the old or the new word.
@@ -452,10 +452,7 @@ FIFO and pixel side
 -------------------
 
 The FIFO is a two-port 256x32 SRAM, written on ``clk_core`` and read on
-``clk_pix``, with Gray pointers through two-flop synchronizers. The read
-side can show a pixel's word at most 7 ``clk_core`` plus 8 ``clk_pix``
-cycles after the pixel is accepted. How long the word then waits to be
-shown is free, set by the raster and the words ahead of it. A word holds:
+``clk_pix``, with Gray pointers through two-flop synchronizers. A word holds:
 
 .. list-table::
    :header-rows: 1
@@ -499,8 +496,7 @@ Pixel-side errors
    parity (a popped word with a parity error). A pixel that shows an
    underflow shows the underflow colour, and one that shows a realignment
    or parity error shows the popped word. Each event is synchronized to the
-   core, sets its bit in ``ERROR`` at most 12 ``clk_core`` cycles after
-   the event, and counts as a miss for every enabled region. ``fault_crc``
+   core, sets its bit in ``ERROR``, and counts as a miss for every enabled region. ``fault_crc``
    stays high until software clears the ``ERROR`` bit.
 
 Output enable
@@ -515,10 +511,8 @@ Pixel-side settings
    ``PIX_UPDATE``: the request is synchronized to ``clk_pix``, the settings
    load at the next raster start, or at once while the output is disabled
    or unaligned (the raster then restarts at h = 0, v = 0), and the
-   acknowledgement returns through a synchronizer. ``PIX_UPDATE`` reads 0
-   at most 6 ``clk_axi`` plus 6 ``clk_pix`` cycles after the load. While
-   the update is pending, writes to these registers are refused with
-   SLVERR.
+   acknowledgement returns through a synchronizer. While the update is
+   pending, writes to these registers are refused with SLVERR.
 
 Sizes and margins
 -----------------
