@@ -99,14 +99,16 @@ bits 1:0 are ignored.
 ``s_axi_bresp`` and ``s_axi_rresp`` are OKAY (0) or SLVERR (2). SLVERR is
 returned for an unmapped address, a write to a committed register while a
 commit is pending, a write to a pixel-side register while an update is
-pending, and a memory transfer that the core's reset cut off. A write to a
-read-only register is ignored with OKAY. Slots of regions at and above
-``NUM_REGIONS`` read 0 and ignore writes, with OKAY.
+pending, and a core-side transfer that the core's reset cut off. A write to
+a read-only register is ignored with OKAY. Slots of regions at and above
+``NUM_REGIONS`` read 0 and ignore writes. They answer OKAY, apart from a
+``REGION_RESULT`` transfer that a core reset cuts off.
 
 Core-side addresses are ``STATUS``, ``FALLBACK``, ``ERROR``, ``FRAME_COUNT``,
-the monitor status, the region results, the palette and the icon memory.
-While the core is in reset, ``s_axi_awready`` and ``s_axi_arready`` stay low
-for them, and a transfer already accepted answers SLVERR.
+the monitor status, the ``REGION_RESULT`` words of all 20 slots, the palette
+and the icon memory. While the core is in reset, ``s_axi_awready`` and
+``s_axi_arready`` stay low for them, and a transfer already accepted answers
+SLVERR.
 
 Register map
 ------------
@@ -146,7 +148,7 @@ listed read 0.
    * - 0x0010
      - STATUS
      - RO
-     - 0
+     - 0x00000004 (no_config)
      - 0 commit pending, 1 pixel update pending, 2 no_config, 3 core in
        reset (reads 0 whenever readable), 4 fault_crc, 5 fault_frozen,
        6 output aligned
@@ -281,6 +283,37 @@ no defined picture, but never stops the pipe or the bus.
 Reset values of the committed set are loaded into the core only through a
 commit, or at a core reset's release as the specification describes.
 
+Response times
+--------------
+
+The ports show these times, which the specification leaves to the design.
+The bounds are the largest that the design was seen to take.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Bound
+   * - the commit sample point
+     - ``COMMIT.request`` and ``STATUS.no_config`` read 0
+     - at most 10 ``clk_core`` cycles
+   * - the load of the pixel-side settings
+     - ``PIX_UPDATE`` reads 0
+     - at most 6 ``clk_axi`` plus 6 ``clk_pix`` cycles
+   * - a pixel-side event
+     - its bit reads 1 in ``ERROR``
+     - at most 12 ``clk_core`` cycles
+   * - the acceptance of a palette or icon transfer
+     - its response
+     - at most 6,000 ``clk_axi`` cycles
+   * - the acceptance of a pixel
+     - the read side can show its word
+     - at most 7 ``clk_core`` plus 8 ``clk_pix`` cycles
+   * - the read side can show a word
+     - the word is shown
+     - free, set by the raster and the words ahead of it
+
 Where requests meet
 -------------------
 
@@ -336,12 +369,15 @@ Where requests meet
    * - AXI palette or icon access and a fill
      - the fill goes first; the access waits for a free cycle and then
        completes exactly once
-   * - AXI memory access and a core reset
-     - an access accepted before the reset answers SLVERR; none is accepted
-       during it
+   * - AXI access to a core-side address and a core reset
+     - a transfer that the reset cuts off is dropped and answers SLVERR,
+       and a write to a register or a memory may or may not have been made.
+       None is accepted during the reset
    * - AXI access and an AXI reset
-     - the transfer is dropped; its memory write may or may not have been
-       made
+     - the transfer is dropped, and a write to a register or a memory may or
+       may not have been made
+   * - commit sampled in the last cycles before a core reset
+     - the commit may read as taken or as still pending
    * - commit sampled and an early ``in_sof`` before the frame end
      - the sampled set takes effect at that ``in_sof``
    * - commit sampled and an AXI reset before the next ``in_sof``
