@@ -2,7 +2,7 @@
 module main_pipe (
   input  logic        clk,
   input  logic        scan_en,
-  input  logic        rst_n,
+  input  logic        rst_n,            // the core's srst_n
 
   // INPUT REGISTER
   input  logic        pixel_valid,
@@ -63,7 +63,7 @@ module main_pipe (
     eol_4      <= eol_3;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       fallback_select <= '0;
       valid_2         <= 1'b0;

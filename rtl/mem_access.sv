@@ -2,7 +2,6 @@
 module mem_access (
   input  logic                  clk,
   input  logic                  scan_en,
-  input  logic                  rst_n,
   input  logic                  srst_n,
   input  logic                  mem_req,
   input  logic                  mem_write,
@@ -49,8 +48,9 @@ module mem_access (
   assign grant_pal = waiting && !mem_target && !pal_rd;
   assign grant = grant_icon || grant_pal;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The grant drives the macro pins, so its terms clear synchronously.
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       reading <= 2'd0;
     end else begin
       reading <= {reading[1], grant && !mem_write};

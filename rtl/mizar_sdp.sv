@@ -172,6 +172,7 @@ module mizar_sdp #(
     .scan_en       (scan_en),
     .write_clk     (clk_core),
     .write_rst_n   (core_rst_n),
+    .write_srst_n  (core_srst_n),
     .write_valid   (fifo_wr_valid),
     .write_data    (fifo_wr_data),
     .parity_invert (parity_invert),

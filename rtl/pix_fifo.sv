@@ -4,6 +4,7 @@ module pix_fifo (
   input  logic        write_clk,
   input  logic        scan_en,
   input  logic        write_rst_n,
+  input  logic        write_srst_n,
   input  logic        write_valid,
   input  logic [25:0] write_data,
   input  logic        parity_invert,
@@ -48,9 +49,11 @@ module pix_fifo (
   logic [3:0] parity;
   logic [31:0] sram_write_data;
 
-  sync_2ff u_pix_reset_sync (
+  // pix_running gates the macro's write enable, so the core's reset leaves
+  // its synchronizer alone. It only follows read_rst_n, which needs no clear.
+  sync_2ff #(.CLEAR(1'b0)) u_pix_reset_sync (
     .clk   (write_clk),
-    .rst_n (write_rst_n),
+    .rst_n (1'b1),
     .d     (read_rst_n),
     .q     (pix_running)
   );
@@ -68,9 +71,10 @@ module pix_fifo (
 
   // The pointer seen from the other side is converted one cycle after its
   // synchronizer, so a pointer reset always shows up after pix_running has
-  // fallen and is never counted.
-  always_ff @(posedge write_clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
+  // fallen and is never counted. The write pointer addresses the macro, so
+  // the block clears synchronously.
+  always_ff @(posedge write_clk) begin
+    if (!write_srst_n) begin
       write_ptr      <= '0;
       write_ptr_gray <= '0;
       read_ptr_seen  <= '0;

@@ -173,7 +173,6 @@ module sdp_core #(
 
   tt_plane u_tt (
     .clk          (clk),
-    .rst_n        (rst_n),
     .srst_n       (srst_n),
     .scan_en      (scan_en),
     .desc_load    (desc_load),
@@ -197,10 +196,11 @@ module sdp_core #(
     .mem_rdata    (mem_rdata)
   );
 
+  // The pipe feeds the FIFO's write port, so it takes the synchronous reset.
   main_pipe u_pipe (
     .scan_en        (scan_en),
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (srst_n),
     .pixel_valid    (pixel_valid),
     .pixel_data     (pixel_data),
     .pixel_sof      (pixel_sof),

@@ -2,7 +2,7 @@
 module tt_fetch (
   input  logic                    clk,
   input  logic                    scan_en,
-  input  logic                    rst_n,
+  input  logic                    srst_n,
   input  logic                    restart,
   input  logic                    desc_load,
   input  sdp_pkg::window_t [7:0]  desc,
@@ -185,7 +185,7 @@ module tt_fetch (
   // A sample point can come while the last line of its own frame is still being filled, and a second one right
   // after a restart, so the fetch follows the staged set only between the last fill of a frame and the first of
   // the next. A restart takes it at once, before a sample point right after it can stage the next frame's set.
-  assign set_load = restart || !frame_busy;
+  assign set_load = !srst_n || restart || !frame_busy;
   assign loop_end = (state == LOOP) && phase && (col == cw_tmax);
   assign last_window = (k == 3'd7);
   assign finish_line = (state == FINISH) && !fill_busy;
@@ -235,8 +235,8 @@ module tt_fetch (
     visible_d[k] = covered[k] && !blocked && (test_x0 <= width_m1);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       loaded <= 1'b0;
       set_ready <= 1'b0;
       frame_busy <= 1'b0;
@@ -318,12 +318,12 @@ module tt_fetch (
   localparam int COVERED_SLICE = 8;
   localparam int VISIBLE_SLICE = 8;
 
-  assign state_step = restart || start || loop_end || finish_line
+  assign state_step = !srst_n || restart || start || loop_end || finish_line
                    || ((state != IDLE) && (state != LOOP) && (state != FINISH));
-  assign line_step = restart || finish_line;
-  assign col_step = !restart && ((state == ROW_WAIT) || tex_go);
-  assign covered_load = !restart && (state == COVER);
-  assign visible_load = !restart && (state == OVERLAP);
+  assign line_step = !srst_n || restart || finish_line;
+  assign col_step = !srst_n || (!restart && ((state == ROW_WAIT) || tex_go));
+  assign covered_load = !srst_n || (!restart && (state == COVER));
+  assign visible_load = !srst_n || (!restart && (state == OVERLAP));
 
   for (genvar s = 0; s < (4 + STATE_SLICE - 1) / STATE_SLICE; s++) begin : g_state_slice
     localparam int LO = s * STATE_SLICE;
@@ -337,8 +337,8 @@ module tt_fetch (
       .gclk    (gclk)
     );
 
-    always_ff @(posedge gclk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge gclk) begin
+      if (!srst_n) begin
         state[HI:LO] <= STATE_RESET[HI:LO];
       end else begin
         state[HI:LO] <= state_d[HI:LO];
@@ -358,8 +358,8 @@ module tt_fetch (
       .gclk    (gclk)
     );
 
-    always_ff @(posedge gclk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge gclk) begin
+      if (!srst_n) begin
         line[HI:LO] <= '0;
       end else begin
         line[HI:LO] <= line_d[HI:LO];
@@ -379,8 +379,8 @@ module tt_fetch (
       .gclk    (gclk)
     );
 
-    always_ff @(posedge gclk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge gclk) begin
+      if (!srst_n) begin
         col[HI:LO] <= '0;
       end else begin
         col[HI:LO] <= col_d[HI:LO];
@@ -400,8 +400,8 @@ module tt_fetch (
       .gclk    (gclk)
     );
 
-    always_ff @(posedge gclk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge gclk) begin
+      if (!srst_n) begin
         covered[HI:LO] <= '0;
       end else begin
         covered[HI:LO] <= covered_d[HI:LO];
@@ -421,8 +421,8 @@ module tt_fetch (
       .gclk    (gclk)
     );
 
-    always_ff @(posedge gclk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge gclk) begin
+      if (!srst_n) begin
         visible[HI:LO] <= '0;
       end else begin
         visible[HI:LO] <= visible_d[HI:LO];
@@ -431,7 +431,7 @@ module tt_fetch (
   end
 
   // DESCRIPTOR SET
-  // set_load carries the restart from the far side of the core, so it drives the gates with no other term.
+  // set_load carries the restart from the far side of the core, so it drives the gates with only the reset beside it.
   localparam int SET_SLICE   = 8;
   localparam int WINDOW_BITS = $bits(sdp_pkg::window_t);
   localparam int WIN_BITS    = 8 * WINDOW_BITS;
@@ -458,8 +458,8 @@ module tt_fetch (
   assign height_m1_d = frame_height - 10'd1;
 
   for (genvar b = 0; b < 11; b++) begin : g_width_m1
-    always_ff @(posedge set_clock[(WIN_BITS + b) / SET_SLICE] or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge set_clock[(WIN_BITS + b) / SET_SLICE]) begin
+      if (!srst_n) begin
         width_m1[b] <= 1'b0;
       end else begin
         width_m1[b] <= width_m1_d[b];
@@ -468,8 +468,8 @@ module tt_fetch (
   end
 
   for (genvar b = 0; b < 10; b++) begin : g_height_m1
-    always_ff @(posedge set_clock[(WIN_BITS + 11 + b) / SET_SLICE] or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge set_clock[(WIN_BITS + 11 + b) / SET_SLICE]) begin
+      if (!srst_n) begin
         height_m1[b] <= 1'b0;
       end else begin
         height_m1[b] <= height_m1_d[b];

@@ -2,7 +2,7 @@
 module tt_fill (
   input  logic                  clk,
   input  logic                  scan_en,
-  input  logic                  rst_n,
+  input  logic                  srst_n,
   input  logic                  restart,
   input  logic [31:0]           pal_dout,
   output logic [31:0]           pal_q,
@@ -47,8 +47,9 @@ module tt_fill (
   end
 
   // TAG PIPE
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // write is the line buffers' write enable, so the pipe clears synchronously.
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       valid <= 4'd0;
       write <= 1'b0;
     end else if (restart) begin

@@ -1,7 +1,6 @@
 // Telltale plane with its icon, palette and line buffer memories.
 module tt_plane (
   input  logic                    clk,
-  input  logic                    rst_n,
   input  logic                    srst_n,
   input  logic                    scan_en,
   input  logic                    desc_load,
@@ -85,7 +84,7 @@ module tt_plane (
   tt_fetch u_fetch (
     .scan_en      (scan_en),
     .clk          (clk),
-    .rst_n        (rst_n),
+    .srst_n       (srst_n),
     .restart      (restart),
     .desc_load    (desc_load),
     .desc         (desc),
@@ -122,7 +121,7 @@ module tt_plane (
   tt_fill u_fill (
     .scan_en    (scan_en),
     .clk        (clk),
-    .rst_n      (rst_n),
+    .srst_n     (srst_n),
     .restart    (restart),
     .pal_dout   (pal_dout),
     .pal_q      (pal_q),
@@ -140,10 +139,12 @@ module tt_plane (
     .w_first1   (w_first1)
   );
 
+  // The scaler's reset port takes srst_n as well, because the line buffer
+  // pins may change only on clk_core edges.
   tt_scale u_scale (
     .scan_en      (scan_en),
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (srst_n),
     .restart      (restart),
     .restart_at_2 (restart_at_2),
     .tt_pop       (tt_pop),
@@ -173,7 +174,6 @@ module tt_plane (
   mem_access u_access (
     .scan_en    (scan_en),
     .clk        (clk),
-    .rst_n      (rst_n),
     .srst_n     (srst_n),
     .mem_req    (mem_req),
     .mem_write  (mem_write),

@@ -2,7 +2,7 @@
 module tt_scale (
   input  logic                  clk,
   input  logic                  scan_en,
-  input  logic                  rst_n,
+  input  logic                  rst_n,          // the core's srst_n
   input  logic                  restart,
   input  logic                  restart_at_2,
   input  logic                  tt_pop,
@@ -150,7 +150,7 @@ module tt_scale (
   logic [BUFFER_GATES-1:0] buffer_clock;
   logic [3:0]              ctx_count_next;
 
-  assign buffer_load = restart || swap;
+  assign buffer_load = !rst_n || restart || swap;
   assign ctx_count_next = restart ? 4'd0 : w_count;
 
   for (genvar s = 0; s < BUFFER_GATES; s++) begin : g_buffer_slice
@@ -158,7 +158,7 @@ module tt_scale (
   end
 
   for (genvar b = 0; b < $bits(ctx_count); b++) begin : g_ctx_count_bit
-    always_ff @(posedge buffer_clock[b / BUFFER_SLICE] or negedge rst_n) begin
+    always_ff @(posedge buffer_clock[b / BUFFER_SLICE]) begin
       if (!rst_n) begin
         ctx_count[b] <= 1'b0;
       end else begin
@@ -167,7 +167,7 @@ module tt_scale (
     end
   end
 
-  always_ff @(posedge buffer_clock[(BUFFER_FLOPS - 1) / BUFFER_SLICE] or negedge rst_n) begin
+  always_ff @(posedge buffer_clock[(BUFFER_FLOPS - 1) / BUFFER_SLICE]) begin
     if (!rst_n) begin
       rbuf <= 1'b1;
     end else begin
@@ -257,8 +257,8 @@ module tt_scale (
   assign rd_clear = restart || swap;
   assign rd_skip = !rd_done && (rd_n == 6'd0);
   assign rd_last = rd_entry == (rd_n + 6'd1);
-  assign rd_slot_load = rd_clear || rd_skip || (rd_issue && rd_last);
-  assign rd_entry_load = rd_clear || rd_issue;
+  assign rd_slot_load = !rst_n || rd_clear || rd_skip || (rd_issue && rd_last);
+  assign rd_entry_load = !rst_n || rd_clear || rd_issue;
   assign rd_slot_next = rd_clear ? 4'd0 : (rd_slot + 4'd1);
   assign rd_entry_next = (rd_clear || rd_last) ? 6'd2 : (rd_entry + 6'd1);
 
@@ -270,7 +270,7 @@ module tt_scale (
 
     clock_gate u_gate (.clk (clk), .enable (rd_slot_load), .scan_en (scan_en), .gclk (clock));
 
-    always_ff @(posedge clock or negedge rst_n) begin
+    always_ff @(posedge clock) begin
       if (!rst_n) begin
         rd_slot[HIGH:LOW] <= '0;
       end else begin
@@ -288,7 +288,7 @@ module tt_scale (
 
     clock_gate u_gate (.clk (clk), .enable (rd_entry_load), .scan_en (scan_en), .gclk (clock));
 
-    always_ff @(posedge clock or negedge rst_n) begin
+    always_ff @(posedge clock) begin
       if (!rst_n) begin
         rd_entry[HIGH:LOW] <= FIRST[HIGH:LOW];
       end else begin
@@ -331,7 +331,7 @@ module tt_scale (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       tf_wp <= 3'd0;
       tf_rp <= 3'd0;
