@@ -45,8 +45,8 @@ module csr #(
   input  logic [7:0]             freeze_prev_frame,
   input  logic [31:0]            freeze_signature,
   input  logic [15:0]            frame_count,
-  input  logic                   fault_crc,
-  input  logic                   fault_frozen,
+  input  logic                   fault_crc_status,
+  input  logic                   fault_frozen_status,
 
   // FIFO AND PIXEL SIDE
   output logic                   parity_invert,
@@ -207,8 +207,8 @@ module csr #(
           pixel_setting = 1'b1;
         end
         6'h03: read_value = {31'b0, commit_pending};
-        6'h04: read_value = {25'b0, aligned_seen, fault_frozen, fault_crc, core_in_reset, no_config,
-                             pix_pending, commit_pending};
+        6'h04: read_value = {25'b0, aligned_seen, fault_frozen_status, fault_crc_status, core_in_reset,
+                             no_config, pix_pending, commit_pending};
         6'h05: read_value = 32'(fallback_state[NUM_REGIONS-1:0]);
         6'h06: read_value = {27'b0, error_state};
         6'h07: read_value = {16'b0, frame_count};

@@ -21,7 +21,8 @@ module freeze_mon (
   output logic [3:0]  freeze_count,
   output logic [7:0]  freeze_prev_frame,
   output logic [31:0] freeze_signature,
-  output logic        fault_frozen
+  output logic        fault_frozen,
+  output logic        fault_frozen_status
 );
 
   // SIGNATURE
@@ -121,11 +122,26 @@ module freeze_mon (
     freeze_prev_frame <= clear ? 8'd0 : frame_number;
   end
 
+  // FROZEN FAULT
+  // The port clears at once in a core reset. The AXI side reads the status
+  // copy, which clears with the repeat count.
+  logic fault_frozen_next;
+
+  assign fault_frozen_next = enable && (threshold != 4'd0) && (freeze_count >= threshold);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fault_frozen <= 1'b0;
     end else begin
-      fault_frozen <= enable && (threshold != 4'd0) && (freeze_count >= threshold);
+      fault_frozen <= fault_frozen_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      fault_frozen_status <= 1'b0;
+    end else begin
+      fault_frozen_status <= fault_frozen_next;
     end
   end
 

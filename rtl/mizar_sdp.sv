@@ -107,6 +107,8 @@ module mizar_sdp #(
   logic [7:0]        freeze_prev_frame;
   logic [31:0]       freeze_signature;
   logic [15:0]       frame_count;
+  logic              fault_crc_status;
+  logic              fault_frozen_status;
   logic              fifo_wr_valid;
   logic [25:0]       fifo_wr_data;
   logic [8:0]        fifo_free;
@@ -128,6 +130,8 @@ module mizar_sdp #(
     .in_ready              (in_ready),
     .fault_crc             (fault_crc),
     .fault_frozen          (fault_frozen),
+    .fault_crc_status      (fault_crc_status),
+    .fault_frozen_status   (fault_frozen_status),
     .bus_cfg               (bus_cfg),
     .commit_req            (commit_req),
     .commit_clean          (commit_clean),
@@ -323,8 +327,8 @@ module mizar_sdp #(
     .freeze_prev_frame     (freeze_prev_frame),
     .freeze_signature      (freeze_signature),
     .frame_count           (frame_count),
-    .fault_crc             (fault_crc),
-    .fault_frozen          (fault_frozen),
+    .fault_crc_status      (fault_crc_status),
+    .fault_frozen_status   (fault_frozen_status),
     .parity_invert         (parity_invert),
     .pix_update_req        (pix_update_req),
     .pix_update_ack        (pix_update_ack),

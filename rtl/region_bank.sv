@@ -42,7 +42,8 @@ module region_bank #(
   output logic [4:0]                         error_state,
   output logic [19:0][31:0]                  region_result,
   output logic [15:0]                        frame_count,
-  output logic                               fault_crc
+  output logic                               fault_crc,
+  output logic                               fault_crc_status
 );
 
   localparam int GROUPS = (NUM_REGIONS + 3) / 4;
@@ -189,11 +190,25 @@ module region_bank #(
   end
 
   // CRC FAULT
+  // The port clears at once in a core reset. The AXI side reads the status
+  // copy, which clears with the registers it is made from.
+  logic fault_crc_next;
+
+  assign fault_crc_next = (|fallback) || (|error_state[3:1]);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fault_crc <= 1'b0;
     end else begin
-      fault_crc <= (|fallback) || (|error_state[3:1]);
+      fault_crc <= fault_crc_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      fault_crc_status <= 1'b0;
+    end else begin
+      fault_crc_status <= fault_crc_next;
     end
   end
 

@@ -18,6 +18,8 @@ module sdp_core #(
   // SAFETY ISLAND
   output logic                          fault_crc,
   output logic                          fault_frozen,
+  output logic                          fault_crc_status,
+  output logic                          fault_frozen_status,
 
   // BUS-SIDE REGISTERS
   input  sdp_pkg::config_t              bus_cfg,
@@ -245,26 +247,28 @@ module sdp_core #(
     .error_state           (error_state),
     .region_result         (region_result),
     .frame_count           (frame_count),
-    .fault_crc             (fault_crc)
+    .fault_crc             (fault_crc),
+    .fault_crc_status      (fault_crc_status)
   );
 
   freeze_mon u_freeze (
-    .scan_en           (scan_en),
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .srst_n            (srst_n),
-    .enable            (freeze_enable),
-    .threshold         (freeze_threshold),
-    .pixel_valid       (pixel_valid),
-    .pixel_data        (pixel_data),
-    .pixel_sof         (pixel_sof),
-    .pixel_frame_end   (pixel_frame_end),
-    .pixel_line_error  (pixel_line_error),
-    .frame_number      (frame_number),
-    .freeze_count      (freeze_count),
-    .freeze_prev_frame (freeze_prev_frame),
-    .freeze_signature  (freeze_signature),
-    .fault_frozen      (fault_frozen)
+    .scan_en             (scan_en),
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .srst_n              (srst_n),
+    .enable              (freeze_enable),
+    .threshold           (freeze_threshold),
+    .pixel_valid         (pixel_valid),
+    .pixel_data          (pixel_data),
+    .pixel_sof           (pixel_sof),
+    .pixel_frame_end     (pixel_frame_end),
+    .pixel_line_error    (pixel_line_error),
+    .frame_number        (frame_number),
+    .freeze_count        (freeze_count),
+    .freeze_prev_frame   (freeze_prev_frame),
+    .freeze_signature    (freeze_signature),
+    .fault_frozen        (fault_frozen),
+    .fault_frozen_status (fault_frozen_status)
   );
 
 endmodule
