@@ -45,8 +45,9 @@ module axil_slave (
     return low_register || region_result || (addr[15:10] == 6'd1) || (addr[15:14] == 2'd1);
   endfunction
 
-  logic write_ready;
-  logic busy;
+  logic       write_ready;
+  logic       busy;
+  logic [1:0] settle;        // cycles left before a core-side transfer is handed on
 
   // CORE RESET
   // The core's synchronous reset is sampled once here, since a core level can
@@ -68,11 +69,17 @@ module axil_slave (
   assign read_take  = srst_n && s_axi_arvalid && !(core_in_reset && core_side(s_axi_araddr[15:2]));
 
   // HANDSHAKE AND STATE
+  // core_in_reset rises two AXI edges after a core reset is asserted, or three
+  // where the core's synchronizer resolves late. A core-side transfer is
+  // therefore handed to the register file two cycles after its handshake, so
+  // that core_abort refuses one that was accepted after the assertion but
+  // before the slave could see it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_ready   <= 1'b0;
       s_axi_arready <= 1'b0;
       busy          <= 1'b0;
+      settle        <= 2'd0;
       s_axi_bvalid  <= 1'b0;
       s_axi_bresp   <= 2'b00;
       s_axi_rvalid  <= 1'b0;
@@ -82,7 +89,7 @@ module axil_slave (
       write_ready   <= 1'b0;
       s_axi_arready <= 1'b0;
 
-      if (!write_ready && !s_axi_arready && !busy && !s_axi_bvalid && !s_axi_rvalid) begin
+      if (!write_ready && !s_axi_arready && !busy && (settle == 2'd0) && !s_axi_bvalid && !s_axi_rvalid) begin
         if (write_take) begin
           write_ready <= 1'b1;
         end else if (read_take) begin
@@ -91,7 +98,18 @@ module axil_slave (
       end
 
       if (write_ready || s_axi_arready) begin
-        busy <= 1'b1;
+        if (core_side(write_ready ? s_axi_awaddr[15:2] : s_axi_araddr[15:2])) begin
+          settle <= 2'd2;
+        end else begin
+          busy <= 1'b1;
+        end
+      end
+
+      if (settle != 2'd0) begin
+        settle <= settle - 2'd1;
+        if (settle == 2'd1) begin
+          busy <= 1'b1;
+        end
       end
 
       if (busy && resp_load) begin
