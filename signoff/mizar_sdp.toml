@@ -98,13 +98,13 @@ reason = "every register and memory word is 32 bits wide, so the slave ignores t
 scheme = "reset"
 from = ["rst_core_n", "rst_axi_n", "rst_pix_n"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through its own two-flop synchronizer"
+reason = "in functional mode each reset port reaches only the two flops of its own reset synchronizer, which it clears at once and which release it two edges later in its own domain"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_rst_core.async_stages[1]", "u_rst_axi.async_stages[1]", "u_rst_pix.async_stages[1]"]
 modes = ["func"]
-reason = "the synchronized resets clear their own domain and reach other domains only through two-flop synchronizers"
+reason = "each synchronized reset clears registers of its own domain at once and enters another domain only as the data of a two-flop synchronizer (the FIFO's core and pixel reset synchronizers and the pixel side's AXI reset synchronizer). The core state and bus-side registers that another domain reads, and the registers behind every macro pin that can write, are cleared by their domain's srst_n or not at all. The AXI side learns of a core reset from the core's srst_n and waits for it before it hands on a core-side transfer. Pixel-side registers that other domains read (the FIFO's read pointer, the aligned status, the update acknowledgement and the error toggles) each pass a two-flop synchronizer, and the FIFO's read port, which cannot write, is the only macro port that a reset reaches between clock edges"
 
 [[crossing]]
 scheme = "synchroniser"
