@@ -98,8 +98,9 @@ module cfg_shadow #(
         staged <= 1'b0;
       end
 
-      // A restart applies its set one cycle late: its first pixel takes
-      // region membership from the new copy through origin_member.
+      // A restart applies its set one cycle late. Its first pixel takes
+      // region membership from the new copy through origin_member, and the
+      // input stage judges the pixel after it against the sampled size.
       origin_patch    <= restart && (staged || pending);
       desc_load       <= boot_desc || sample_point || restart;
       tt_restart      <= boot_desc || restart;
@@ -157,7 +158,9 @@ module cfg_shadow #(
   end
 
   // COPY IN FORCE
-  logic active_clock;
+  logic        active_clock;
+  logic [10:0] width_in_force;
+  logic [9:0]  height_in_force;
 
   clock_gate u_active_gate (
     .clk       (clk),
@@ -169,10 +172,14 @@ module cfg_shadow #(
   always_ff @(posedge active_clock) begin
     regions          <= staging_regions;
     region_enable    <= staging_enable;
-    width            <= desc_width;
-    height           <= desc_height;
+    width_in_force   <= desc_width;
+    height_in_force  <= desc_height;
     freeze_enable    <= staging_freeze_enable;
     freeze_threshold <= staging_threshold;
   end
+
+  // Size at the input stage
+  assign width  = origin_patch ? desc_width : width_in_force;
+  assign height = origin_patch ? desc_height : height_in_force;
 
 endmodule
