@@ -261,8 +261,10 @@ module pix_out (
   assign head_line         = head_word[25];
   assign head_parity_error = head_word[29:26] != {^head_word[25:24], ^head_word[23:16], ^head_word[15:8], ^head_word[7:0]};
 
+  // aligned clears one cycle after out_enable falls, and the generator is at
+  // the raster start in that cycle, so showing needs out_enable of its own.
   assign align_now    = out_enable && !core_in_reset && !aligned && raster_start && head_valid && head_frame;
-  assign showing      = (aligned && !core_in_reset) || align_now;
+  assign showing      = out_enable && ((aligned && !core_in_reset) || align_now);
   assign shown_pop    = showing && active && head_valid;
   assign underflow    = showing && active && !head_valid;
   assign realign      = shown_pop && ((head_frame != raster_start) || (head_line != line_last));
