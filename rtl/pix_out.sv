@@ -46,6 +46,7 @@ module pix_out (
   logic        axi_running;
   logic        load;
   logic        raster_end;
+  logic        align_now;
   logic        out_enable;
   logic [11:0] h_active;
   logic [11:0] h_total;
@@ -74,8 +75,11 @@ module pix_out (
   // The bus side clears its settings two AXI cycles after its reset is
   // asserted, and axi_running falls before that, so a load never mixes old
   // and cleared settings. While no picture is shown (disabled or unaligned)
-  // the settings load at once and the raster restarts from them.
-  assign load = update_seen && !update_ack && axi_running && (!out_enable || !aligned || raster_end);
+  // the settings load at once and the raster restarts from them. The raster
+  // start that aligns the output already shows its first word, so a request
+  // seen there waits for the raster end.
+  assign load = update_seen && !update_ack && axi_running
+             && (!out_enable || (!aligned && !align_now) || raster_end);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -250,7 +254,6 @@ module pix_out (
   logic head_frame;
   logic head_line;
   logic head_parity_error;
-  logic align_now;
   logic showing;
   logic shown_pop;
   logic underflow;
