@@ -424,6 +424,7 @@ release-tags-bad:
 include scripts/checks/checks.mk
 include scripts/checks/gate_latency.mk
 include scripts/checks/capture.mk
+include scripts/checks/macro_pins.mk
 include tb/regress.mk
 include scripts/correlation/correlation.mk
 include eco/eco.mk
