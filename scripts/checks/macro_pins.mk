@@ -3,9 +3,10 @@
 # reset inside a clk_core cycle. A monitor bound to each SRAM wrapper counts
 # the changes of its macro's enables, address, data and mask pins outside the
 # time step of a rising edge of the port's clock, which in a zero-delay
-# simulation only an asynchronous reset makes. The bad copy is release 2.0's
-# mem_access.sv, whose palette and icon grant follows the core reset between
-# clock edges.
+# simulation only an asynchronous reset makes. The bad copies put the core's
+# asynchronous reset back on the telltale plane and clear the fetch's state
+# with it, as before the mend, so that the palette grant follows the reset
+# between clock edges.
 MACRO_PINS_CHECK = python3 scripts/checks/check_macro_pins.py --sim '$(SIM_RUN_PROBE)'
 
 OWN_CHECKS += check-macro-pins
@@ -17,5 +18,5 @@ check-macro-pins:
 	$(MACRO_PINS_CHECK) --work $(CHECKS_DIR)/macro_pins
 
 check-macro-pins-bad:
-	$(call expect_failure,$(MACRO_PINS_CHECK) --swap rtl/mem_access.sv=$(CHECK_CASES)/macro_pins_mem_access.sv \
-	  --work $(CHECKS_DIR)/macro_pins_bad,$(CHECKS_DIR)/macro_pins_bad.log,u_core.u_tt.u_palette:)
+	$(call expect_failure,$(MACRO_PINS_CHECK) --swap rtl/sdp_core.sv=$(CHECK_CASES)/macro_pins_sdp_core.sv \
+	  --swap rtl/tt_fetch.sv=$(CHECK_CASES)/macro_pins_tt_fetch.sv --work $(CHECKS_DIR)/macro_pins_bad,$(CHECKS_DIR)/macro_pins_bad.log,u_core.u_tt.u_palette:)
