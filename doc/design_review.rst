@@ -9,11 +9,13 @@ found the cases R2-1 to R2-6. The bench runs of release 1.1 found R3-1
 and R3-2. The directed commit cases of release 1.2 found R4-1 and R4-2,
 its counter proofs R4-3 and its random run R4-4 to R4-8. A reading of the
 power release's plan against the RTL, the constraints and the flow found
-R5-1 to R5-6 and seven lesser faults (R5-7 to R5-13). The status column
+R5-1 to R5-6 and seven lesser faults (R5-7 to R5-13). Tests at the block's
+ports, written from the specification and the interface notes against
+release 2.0's RTL at ``918c87b``, found R6-1 to R6-5. The status column
 says what has been run on the design as it stands: the bench runs of R2
 rows at commit ``9badf12``, those of R3 rows on release 1.1's RTL at
-``b0ebf2b``, those of R4 rows on release 1.2's RTL, those of R5 rows on
-release 2.0's RTL, the layout runs as named.
+``b0ebf2b``, those of R4 rows on release 1.2's RTL, those of R5 and R6
+rows on release 2.0's RTL, the layout runs as named.
 
 .. list-table::
    :header-rows: 1
@@ -467,3 +469,65 @@ release 2.0's RTL, the layout runs as named.
        shift mode times capture with hold.
      - sign-off shift mode (R28)
      - pass: shift hold +0.075 ns at fast
+   * - R6-1
+     - A restart whose new set is lower than the old one, where the restart
+       pixel ends line 0 and the new height is 2, stopped the pipe for
+       good: the pixel after it, the new set's sample point, was judged
+       against the old height, and the fetch waited for a set that never
+       came.
+     - serious
+     - The input stage judges the pixel after a restart against the
+       restarted set's size, for its last x, last line, sample point and
+       line end.
+     - bench case ``restart_lower_height`` in the ``frame_errors`` run
+     - pass; fails at ``918c87b``
+   * - R6-2
+     - Switching the output off raised ``ERROR.underflow`` and
+       ``fault_crc``: in the cycle after the disable loaded, the output
+       still read as aligned at a raster start.
+     - serious
+     - No pixel is judged or popped as shown while ``out_enable`` is low.
+     - bench case ``output_off_after_last_frame`` in the ``switchover`` run
+     - pass; fails at ``918c87b``
+   * - R6-3
+     - A ``PIX_UPDATE`` that reached ``clk_pix`` in the cycle of the
+       aligning raster start restarted the raster after the frame-mark
+       word had been shown, so the next word raised a realignment.
+     - serious
+     - A request seen in that cycle waits for the raster end.
+     - bench case ``update_at_alignment`` in the ``pixel_errors`` run
+     - pass; fails at ``918c87b``
+   * - R6-4
+     - A core reset cleared the fetch's state and the access unit's
+       ``reading`` between clock edges, so the palette and icon grant, and
+       with it their write enables and addresses, changed while a write
+       waited. The line buffers and the FIFO's write port had the same
+       cause.
+     - serious
+     - Every register behind a pin of the palette, icon, line buffer and
+       FIFO write macros clears on its domain's synchronous reset or not at
+       all. The FIFO's read port, which cannot write, still sees the pixel
+       reset between edges.
+     - ``make check-macro-pins`` (a monitor on every macro port in the
+       ``axi`` run, which cuts waiting writes by a core reset inside a
+       cycle) and its bad case; bench case ``writes_cut_by_reset``
+     - pass; the own check fails at ``918c87b`` on the palette, the icon
+       banks, both line buffers and the FIFO's write port
+   * - R6-5
+     - Core-side transfers accepted in the first 17 to 33 ns of a core
+       reset answered OKAY, and ``STATUS`` bits 4 and 5 were sampled on
+       ``clk_axi`` from registers that the core reset clears
+       asynchronously.
+     - serious
+     - The slave hands a core-side transfer on two ``clk_axi`` cycles after
+       its handshake, once its view of the core reset covers the handshake,
+       and answers SLVERR for it if the core is in reset. ``STATUS`` reads
+       copies of ``fault_crc`` and ``fault_frozen`` that the core reset
+       clears synchronously.
+     - bench case ``transfer_at_core_reset`` in the ``resets_mid`` run
+       (STATUS read, ``FALLBACK`` and ``ERROR`` writes, the reset swept over
+       0 to 6 core cycles after the offer)
+     - pass; fails at ``918c87b``. A transfer accepted before the reset
+       and answered within two ``clk_axi`` cycles of it can still answer
+       OKAY, the time the slave needs to see the reset through its
+       synchronizer

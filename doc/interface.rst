@@ -370,9 +370,11 @@ Where requests meet
      - the fill goes first; the access waits for a free cycle and then
        completes exactly once
    * - AXI access to a core-side address and a core reset
-     - a transfer that the reset cuts off is dropped and answers SLVERR,
-       and a write to a register or a memory may or may not have been made.
-       None is accepted during the reset
+     - a transfer accepted after the assertion answers SLVERR, as does one
+       accepted before it and not answered within two ``clk_axi`` cycles of
+       it. Such a transfer is dropped, and a write to a register or a memory
+       may or may not have been made. None is accepted once the slave has
+       seen the reset
    * - AXI access and an AXI reset
      - the transfer is dropped, and a write to a register or a memory may or
        may not have been made
