@@ -33,8 +33,9 @@ RTL_EQUIV_BAD = $(CHECKS_DIR)/rtl_equivalence_bad
 RTL_EQUIV_CASE = $(CHECK_CASES)/equivalence/freeze_mon_gated.sv
 
 # $(1) unit, $(2) gated RTL files, $(3) job folder
+RTL_EQUIV_GOLDEN_FILES = $(RTL_EQUIV_GOLDEN)/files.txt
 unit_equivalence = SYNTH=$(SYNTH) EQUIV=$(EQUIV) python3 $(EQUIV_UNIT_JOB) --unit $(1) \
-  --golden $$(cat $(RTL_EQUIV_GOLDEN)/files.txt) --gated $(2) --work $(3) --platform $(PLATFORM_DIR) \
+  --golden $$(cat $(RTL_EQUIV_GOLDEN_FILES)) --gated $(2) --work $(3) --platform $(PLATFORM_DIR) \
   --wall $(RTL_EQUIV_WALL_S) --threads $(RTL_EQUIV_THREADS)
 
 .PHONY: rtl-equivalence rtl-equivalence-bad
@@ -51,8 +52,11 @@ rtl-equivalence: $(RTL_EQUIV_GOLDEN)/done $(PLATFORM_DIR)/platform.tcl
 
 # The bad case is a gated freeze_mon whose repeat count gate loses the
 # synchronous reset term of its enable. The same file with the term is
-# proved first, so that the failure comes from the term alone.
-rtl-equivalence-bad: $(RTL_EQUIV_GOLDEN)/done $(PLATFORM_DIR)/platform.tcl
+# proved first, so that the failure comes from the term alone. The case is
+# release 1.2's freeze_mon gated, from before the mends, so its golden is
+# release 1.2's RTL as released.
+rtl-equivalence-bad: RTL_EQUIV_GOLDEN_FILES = $(RELEASE_1_2_SOURCES)/files.txt
+rtl-equivalence-bad: $(RELEASE_1_2_SOURCES)/done $(PLATFORM_DIR)/platform.tcl
 	rm -rf $(RTL_EQUIV_BAD)
 	mkdir -p $(RTL_EQUIV_BAD)/good/rtl $(RTL_EQUIV_BAD)/bad/rtl
 	cp $(RTL_EQUIV_CASE) $(RTL_EQUIV_BAD)/good/rtl/freeze_mon.sv
