@@ -123,6 +123,10 @@ ECO_SCRIPTS = $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/eco_image.tcl
 ECO_SETTINGS = $(wildcard $(BLOCK_DIR)/eco*.tcl $(BLOCK_DIR)/timing*.tcl)
 SHARED_SCRIPTS = $(filter-out $(STAGE_SCRIPTS) $(CLOCK_SETTINGS) $(ECO_SCRIPTS) $(ECO_SETTINGS), \
                    $(wildcard $(FLOW_LIB)/*.tcl $(BLOCK_DIR)/*.tcl)) $(wildcard $(BLOCK_DIR)/*.txt)
+# Release 2.0's settings are not sourced under RELEASE=1.2.
+ifeq ($(RELEASE),1.2)
+SHARED_SCRIPTS := $(filter-out $(BLOCK_DIR)/release_2.tcl,$(SHARED_SCRIPTS))
+endif
 stage_scripts = $(FLOW_LIB)/$(1).tcl $(wildcard $(BLOCK_DIR)/$(1).tcl) $(SHARED_SCRIPTS) \
                 $(if $(filter cts,$(1)),$(CLOCK_SETTINGS))
 LAYOUT_ENV = BLOCK=$(BLOCK) BLOCK_DIR=$(BLOCK_DIR) BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
