@@ -25,6 +25,13 @@ Everything inside is new: cells, clock trees, scan chains and wires.
   netlist, since the chains are stitched anew.
 * The block holds 28 spare clusters for metal-only ECOs (Spare cells,
   below).
+* Five faults of release 2.0's first RTL are mended (design review R6-1 to
+  R6-5). A core-side AXI transfer is answered two ``clk_axi`` cycles
+  (33.3 ns) later than before, so that one that a core reset meets answers
+  SLVERR (interface notes, Where requests meet).
+  Switching the output off no longer raises ``ERROR.underflow``. The
+  palette, icon, line buffer and FIFO write pins now change only on
+  ``clk_core`` edges, also when ``rst_core_n`` falls between them.
 * Every port arc moved, since the trees and wires are new. The largest
   changes against release 1.2's models are listed under Views
   (``make compare-models``, run R28).
