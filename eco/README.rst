@@ -27,6 +27,14 @@ release-1.2-rtl``). To sign release 1.2 off again, check out its tag
 commit's configuration reads the flow platform's cell Liberty, and run R26
 gives the same layout's figures on the kit's.
 
+The mends of design review R6-1 to R6-5 go into release 2.0's own layout
+from synthesis (run R29), not into an ECO, since release 2.0 was not yet
+released. ECO 1's and ECO 2's scripts and the two patches serve only the
+rebuild of release 1.2, whose routed block release 2.0's ``frozen`` check
+and model comparison read, and they run at every commit. Both patches are
+written again from git after each RTL change (``make eco-patch``, ``make
+release-1.2-patch``), and the rebuilt layouts keep their digests.
+
 .. list-table::
    :header-rows: 1
 
