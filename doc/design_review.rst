@@ -452,7 +452,7 @@ rows on release 2.0's RTL, the layout runs as named.
      - minor
      - Measured again on release 2.0's tree.
      - ``make check-stage-margins`` (R28)
-     - missed: the clock tree stage reads up to +0.227 ns above sign-off slack against its 0.150 ns margin (placement +0.217 of 0.30, global route +0.093 of 0.25); the margin is also the stage's repair target, so raising it waits for the next layout run
+     - missed: in R28 the clock tree stage read up to +0.227 ns above sign-off slack against its 0.150 ns margin; release 2.0 raises that margin to 0.25 ns, and in R29 the clock tree stage reads +0.370 ns and global route +0.260 ns against 0.25 ns (placement +0.295 of 0.30), listed in the pending list
    * - R5-12
      - Nothing proved the gated RTL equal to release 1.2's.
      - minor

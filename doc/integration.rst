@@ -12,12 +12,12 @@ Changes from release 1.2
 Release 2.0 is a new implementation of the block with clock gates in the
 RTL (power plan). For the chip the pins stay: the sign-off's ``frozen``
 check holds the ports, pin shapes, pin order and outline with TopMetal1 and
-TopMetal2 against release 1.2's routed block (run R28), so the block drops
+TopMetal2 against release 1.2's routed block (run R29), so the block drops
 into the same place and its supply straps meet the chip's grid as before.
 Everything inside is new: cells, clock trees, scan chains and wires.
 
 * Power at the typical corner on the product's use case falls from 55.12 mW
-  (release 1.2 on the same Liberty, run R26) to POWER mW as the sign-off
+  (release 1.2 on the same Liberty, run R26) to 26.13 mW as the sign-off
   prices it (Power, below).
 * Every clock gate takes its test enable from ``scan_en``. In capture, with
   ``scan_mode`` high and ``scan_en`` low, each gate follows its enable
@@ -34,7 +34,7 @@ Everything inside is new: cells, clock trees, scan chains and wires.
   ``clk_core`` edges, also when ``rst_core_n`` falls between them.
 * Every port arc moved, since the trees and wires are new. The largest
   changes against release 1.2's models are listed under Views
-  (``make compare-models``, run R28).
+  (``make compare-models``, run R29).
 
 Changes from release 1.1
 ------------------------
@@ -135,17 +135,16 @@ Release 1.2's views are made from its rebuilt ``7_eco2`` under
 ``build/release_1.2`` (``make views RELEASE=1.2``). The files are in
 ``build/`` and are never committed.
 
-Against release 1.2's models (``make compare-models``, run R28) every
-table moves, since the trees and wires are new: 746 of 823 functional
+Against release 1.2's models (``make compare-models``, run R29) every
+table moves, since the trees and wires are new: 761 of 823 functional
 tables at slow change by more than 1 ps. The largest changes are the
-minimum period of ``clk_axi`` (1.19 ns at slow), the setup and hold of
-``scan_in[11]`` into its ``clk_pix`` chain (up to 1.10 ns at slow; the
-chain's first flop is another one), the AXI write data's setup (up to
-0.54 ns at typical), and in shift mode the reset ports' setup against the
-clocks that they clear (up to 1.50 ns at slow). The shift-mode models gain
-14 tables, ``scan_en``'s setup and hold against the clocks, since the
-shift mode now times the capture cycle with ``scan_en`` free. The chip's
-timing must be checked again with release 2.0's models.
+minimum period of ``clk_axi`` (1.80 ns at slow), the setup and hold of
+``in_frame[4]`` against ``clk_core`` (up to 0.79 ns at slow), the AXI write
+data's setup (up to 0.55 ns at typical), and in shift mode the reset ports'
+setup against the clocks that they clear (up to 0.86 ns at slow). The
+shift-mode models gain 14 tables, ``scan_en``'s and ``rst_pix_n``'s setup
+and hold against the clocks, since the shift mode now times the capture
+cycle with ``scan_en`` free. The chip's timing must be checked again with release 2.0's models.
 
 .. list-table::
    :header-rows: 1
@@ -413,10 +412,10 @@ The chip's grid joins them from horizontal TopMetal2 straps, with a macro
 grid that only connects (``add_pdn_connect``) the two layers.
 
 Release 2.0's power on the product's use case (specification, Power
-workload) is 26.87 mW at the typical corner, the sign-off figure of run
-R28 on the kit's Liberty, against 55.12 mW for release 1.2 on the same
+workload) is 26.13 mW at the typical corner, the sign-off figure of run
+R29 on the kit's Liberty, against 55.12 mW for release 1.2 on the same
 Liberty (run R26). The same activity at each corner (``make
-power-corners``, run R28) gives:
+power-corners``, run R29) gives:
 
 .. list-table::
    :header-rows: 1
@@ -427,20 +426,20 @@ power-corners``, run R28) gives:
      - Router's timer (mW)
      - Release 1.2, sign-off's timer (mW)
    * - slow, 1.08 V, 125 C
-     - 21.72
-     - 17.99
+     - 21.14
+     - 17.43
      - 44.19
    * - typical, 1.20 V, 25 C
-     - 26.87 (sign-off), 26.80 (own run)
-     - 22.10
+     - 26.13 (sign-off), 26.06 (own run)
+     - 21.37
      - 55.12 (sign-off), 55.05 (own run)
    * - fast, 1.32 V, -40 C
-     - 32.89
-     - 27.18
+     - 31.93
+     - 26.22
      - 67.38
 
 The own typical run reads the kit's SRAM files where sign-off reads its
-copies of them, and comes out 0.3% under the sign-off figure (0.13% in
+copies of them, and comes out 0.27% under the sign-off figure (0.13% in
 R26); that gap was not traced.
 
 The sign-off's timer counts a scan flop's clock-pin power twice while the
@@ -449,11 +448,11 @@ flop holds its value. A circuit simulation of one ``sg13g2_sdfrbpq_1``
 held flop's cycle at 0.34 to 0.35 times a toggling one, as the router's
 timer prices it (0.35), where the sign-off's timer gives 0.50. The chip's
 power budget should therefore take the router's figures for the same
-inputs: 22.1 mW per instance at the typical corner, 18.0 mW at the slow
-corner and 27.2 mW at the fast one. The sign-off's 26.87 mW stays the
+inputs: 21.4 mW per instance at the typical corner, 17.4 mW at the slow
+corner and 26.2 mW at the fast one. The sign-off's 26.13 mW stays the
 block's recorded figure, the one that the target of 30.0 mW judges, and an
 upper bound, so the IR drop below is conservative. The gap between the
-timers is smaller than in release 1.2 (4.8 mW against 16.8 mW), since the
+timers is smaller than in release 1.2 (4.8 mW against 16.8 mW, run R29), since the
 gated flops no longer see an edge while they hold. The flop's simulated
 energy lies 6% to 10% under the Liberty's pricing on the kit's netlist and
 25% to 29% over it on one extracted from the layout, so the Liberty itself
@@ -461,7 +460,7 @@ is uncertain by about that much for a single cell.
 
 The specification's static IR drop limit is 3% per rail, 36 mV of the
 1.20 V typical supply, and the drop inside the block adds to that of the
-chip's grid. The block's own drop at 26.87 mW (run R28), fed at its
+chip's grid. The block's own drop at 26.13 mW (run R29), fed at its
 TopMetal1 pins:
 
 .. list-table::
@@ -473,20 +472,18 @@ TopMetal1 pins:
      - Share of the 3% (36 mV)
      - Left for the chip's grid
    * - ``VDD``
-     - 0.75 mV (0.062%)
-     - 2.1%
-     - 35.2 mV (2.94%)
+     - 0.80 mV (0.066%)
+     - 2.2%
+     - 35.2 mV (2.93%)
    * - ``VSS``
-     - 0.52 mV (0.043%)
-     - 1.4%
-     - 35.5 mV (2.96%)
+     - 0.64 mV (0.054%)
+     - 1.8%
+     - 35.4 mV (2.95%)
 
 The chip's grid must therefore hold its own drop down to the block's
-TopMetal1 pins within 35.2 mV on ``VDD`` and 35.5 mV on ``VSS``. The worst
-``VDD`` point is a clock-tree buffer (``clkbuf_3_2_0_clk_core``), where
-the ungated trunk still switches on every edge, so the peak drop fell less
-than the power. Scaling the current with the fast corner's power, at the
-same resistance, gives about 0.91 mV on ``VDD`` (an estimate, not a run).
+TopMetal1 pins within 35.2 mV on ``VDD`` and 35.4 mV on ``VSS``. Scaling
+the current with the fast corner's power, at the same resistance, gives
+about 0.98 mV on ``VDD`` (an estimate, not a run).
 
 TopMetal2 and metal fill
 ------------------------

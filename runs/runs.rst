@@ -343,3 +343,26 @@ check compares; it is written by ``signoff run --record``.
      - 0
      - 1,188,965
      - R28 record run of release 2.0
+   * - R29a
+     - ``89e10ff``
+     - release 2.0 with the mends of R6-1 to R6-5 from synthesis; the timing
+       ECO stopped on 3 pins over the slew limit (2.57 ns against 2.51 ns)
+     - +0.505 (global route)
+     - 0.000
+     - +0.052
+     - 0
+     - 0
+     - n/a
+     - R29 record run of release 2.0 with the mends
+   * - R29
+     - ``c7a451b``
+     - release 2.0 with the mends from synthesis to the timing ECO (slew
+       margin 30%), release 1.2 rebuilt, ``signoff run --record`` and the
+       own checks: SIGNOFF PASS, 30 checks; four own targets missed
+     - 0.000 (+0.458)
+     - 0.000
+     - +0.052
+     - 0
+     - 0
+     - 1,179,502
+     - R29 record run of release 2.0 with the mends

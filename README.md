@@ -13,7 +13,7 @@ the safety island.
 ![Routed block](doc/images/mizar_sdp.png)
 
 Release 2.0's routed block (`make picture`, from `build/mizar_sdp/6_timing.def`
-of run R28): icon banks on the north and south edges, palette and line
+of run R29): icon banks on the north and south edges, palette and line
 buffers on the east edge, the FIFO beside the east pixel pins, the AXI,
 fault, clock and scan pins in the south-east, as in release 1.2, and the
 cells spread over the whole core.
@@ -52,44 +52,89 @@ release 1.2's routed block, which every `make signoff` rebuilds.
 - The last slew misses on the extraction are repaired by a timing ECO on
   the routed block (`6_timing`, the released stage), which adds no logic.
 
-Run R28, `make signoff SIGNOFF_FLAGS=--record RUN_NAME=R28` on the
-integration build at commit `d63e4f8` (`runs/R28_record_run.rst`), built
-release 2.0 from synthesis to its timing ECO, rebuilt release 1.2 with its
-digests, and gave:
+Tests at the block's ports, written from the specification and the
+interface notes, found five faults in the first gated RTL (commit
+`918c87b`, laid out in R28). Each is mended in the RTL, and each has a
+test that fails at `918c87b` and passes after the mend (design review
+R6-1 to R6-5):
+
+- A restart that takes a lower frame height, where the restart pixel ends
+  line 0, no longer stops the pipe: the input stage judges the pixel after
+  a restart against the restarted set's size (bench case
+  `restart_lower_height` in the `frame_errors` run).
+- Switching the output off no longer raises `ERROR.underflow`: no pixel is
+  judged while `out_enable` is low (`output_off_after_last_frame` in
+  `switchover`).
+- A `PIX_UPDATE` seen at the raster start that aligns the output no longer
+  restarts the raster: it waits for the raster end (`update_at_alignment`
+  in `pixel_errors`).
+- Every pin of the palette, icon, line buffer and FIFO write macros now
+  changes only on `clk_core` edges, also when `rst_core_n` falls between
+  them: the registers behind them clear on the core's synchronous reset
+  (`make check-macro-pins`, a monitor on every macro port in the `axi` run,
+  and its bad case).
+- A core-side transfer that a core reset meets answers SLVERR: the slave
+  hands it on two `clk_axi` cycles after its handshake, once its view of
+  the reset covers the handshake, and `STATUS` reads copies of `fault_crc`
+  and `fault_frozen` that the core reset clears synchronously
+  (`transfer_at_core_reset` in `resets_mid`). The reset crossings' reasons
+  in `signoff/mizar_sdp.toml` say what each reset reaches.
+
+All five go into one new layout from synthesis, since release 2.0 is not
+released, with the clock tree stage repairing to a 0.25 ns margin and the
+timing ECO's slew repair to a 30% margin. The equivalence with release 1.2
+takes as its golden release 1.2's RTL with the same mends made in its
+ungated code (`scripts/equivalence/mends_release_1.2.patch`), 13 of 13
+equivalent. The ECO scripts of releases 1.1 and 1.2 and the two RTL
+patches are no longer part of release 2.0's layout. They rebuild release
+1.2, which release 2.0's `frozen` check and model comparison read, at every
+commit (`make release-1.2`, this commit included), and the patches are
+written again from git after each RTL change.
+
+Run R29 is the sign-off of that layout at commit `c7a451b`
+(`runs/R29_record_run.rst`): release 2.0 from synthesis to its timing ECO,
+release 1.2 rebuilt with its digests, `signoff run --record` as `make
+signoff` runs it, then the own checks of `make signoff`. It gave:
 
     SIGNOFF PASS mizar_sdp: 30 passed; not applicable: rebuilt, levels, faults, record
 
-Its `runs/signoff.csv` is committed. The `--release` run from a clean
-checkout with `signoff/pending` empty was not made yet, so release 2.0 is
-not released: it has no row in the release table below and no tags.
+Its `runs/signoff.csv` is committed. Three own targets missed, and each
+stands in `signoff/pending` with its figure: the stage margins, the gated
+latency at the slow corner and the per-net wire correlation (below,
+Targets and results). The `--release` run from a clean checkout with
+`signoff/pending` empty was not made, so release 2.0 is not released: it
+has no row in the release table below and no tags.
 
-| | Release 1.2 (R26) | Release 2.0 (R28) |
-|---|---|---|
-| Setup, slow corner (ns) | +0.698 | +0.628 |
-| Setup, typical and fast (ns) | +1.478, +1.880 | +1.728, +2.047 |
-| Hold, fast corner (ns) | +0.064 | +0.075 |
-| Shift mode, setup at slow and hold at fast (ns) | +14.123, +0.064 | +12.855, +0.075 |
-| Power, typical corner (mW) | 55.12 | 26.87 |
-| Cells synthesized | 47,492 | 38,395 |
-| Cells placed, with tree, hold and repair cells | 62,281 | 57,406 |
-| Logic cells without buffers and ties | 44,129 | 36,188 |
-| Standard-cell area (um2) | 1,191,237 | 1,188,965 |
-| Utilization | 55.5% | 55.4% |
-| Wire length (m) | 5.272 | 5.092 |
-| Clock tree buffers (in the DEF) | 3,796 | 5,933 |
-| Clock skew, sign-off figure (ns) | 0.184 | 0.241 |
-| Clock gates | 24 | 597, and 28 spare |
-| Hold cells | 3,915 | 5,283 |
-| Port skew at the port registers (ns) | 0.102 | 0.145 |
-| IR drop on VDD | 0.064% | 0.062% |
+| | Release 1.2 (R26) | Release 2.0, first RTL (R28) | Release 2.0 (R29) |
+|---|---|---|---|
+| Setup, slow corner (ns) | +0.698 | +0.628 | +0.458 |
+| Setup, typical and fast (ns) | +1.478, +1.880 | +1.728, +2.047 | +1.470, +1.904 |
+| Hold, fast corner (ns) | +0.064 | +0.075 | +0.052 |
+| Shift mode, setup at slow and hold at fast (ns) | +14.123, +0.064 | +12.855, +0.075 | +13.529, +0.052 |
+| Power, typical corner (mW) | 55.12 | 26.87 | 26.13 |
+| Cells synthesized (sign-off count) | 47,492 | 38,395 | 38,332 |
+| Cells placed, with tree, hold and repair cells | 62,281 | 57,406 | 57,753 |
+| Logic cells without buffers and ties | 44,129 | 36,188 | 36,209 |
+| Standard-cell area (um2) | 1,191,237 | 1,188,965 | 1,179,502 |
+| Utilization | 55.5% | 55.4% | 55.2% |
+| Wire length (m) | 5.272 | 5.092 | 5.177 |
+| Clock tree buffers (`clkbuf` instances in the DEF) | 3,796 | 5,933 | 5,551 |
+| Clock skew, sign-off figure (ns) | 0.184 | 0.241 | 0.279 |
+| Clock gates | 24 | 597, and 28 spare | 597, and 28 spare |
+| Hold cells | 3,915 | 5,283 | 6,048 |
+| Port skew at the port registers (ns) | 0.102 | 0.145 | 0.152 |
+| IR drop on VDD | 0.064% | 0.062% | 0.066% |
 
-Power falls from 55.12 to 26.87 mW at the typical corner on the same
-workload, as the sign-off prices it on the kit's Liberty, against the
-target of 30.0 mW (the `[[goal]]` on `power_mw`) and the renewed estimate
-of 19.30 mW (`doc/power.rst`). It is 7.57 mW over the estimate, mostly
-because the pipeline groups of the estimate need an RTL change and were not
-gated, and because slices of 8 take more gates than the estimate priced
-(power breakdown notes, Release 2.0 against release 1.2 and the estimate).
+Power falls from 55.12 mW (release 1.2) to 26.13 mW at the typical corner
+on the same workload, as the sign-off prices it on the kit's Liberty,
+against the target of 30.0 mW (the `[[goal]]` on `power_mw`) and the
+renewed estimate of 19.30 mW (`doc/power.rst`). It is 6.83 mW over the
+estimate, mostly because the pipeline groups of the estimate need an RTL
+change and were not gated, and because slices of 8 take more gates than
+the estimate priced (power breakdown notes). Setup at slow loses 0.170 ns
+against R28 on the same path (the scaler's queue read pointer into a
+blender), and hold at fast 0.023 ns on a scan input of the shadow copy's
+descriptor. The new layout takes 765 more hold cells.
 
 ## Release 1.2
 
@@ -246,43 +291,47 @@ and its `runs/signoff.csv` is committed. Its stage margin check failed
 
 ## Targets and results
 
-Run R28 (`make signoff --record` at commit `d63e4f8`, release 2.0's layout
-`6_timing`) at the slow corner (1.08 V, 125 C) with 5% OCV unless a row
-says otherwise. These are release 2.0's figures; release 1.2's stand in
+Run R29 (`signoff run --record` and the own checks of `make signoff` at
+commit `c7a451b`, release 2.0's layout `6_timing`) at the slow corner
+(1.08 V, 125 C) with 5% OCV unless a row says otherwise. These are release
+2.0's figures; R28's stand in `runs/R28_record_run.rst`, release 1.2's in
 `runs/R25_release_run.rst` and `runs/R26_kit_liberty_baseline.rst`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| clk_core setup, func | 8.333 ns, slow corner | +0.628 ns worst slack (typical +1.728, fast +2.047) | R28 | met |
-| clk_axi, clk_pix setup, func | 16.667 ns, 10.101 ns | included in the slack above | R28 | met |
-| Hold, every mode and corner | 50 ps uncertainty | +0.075 ns worst (fast corner) | R28 | met |
-| Shift mode, with the capture cycle | 40 ns | setup +12.86 ns at slow, hold +0.075 ns at fast | R28 | met |
-| Port budgets and skew at port registers | 5.4 / 4.0 / 7.5 / 4.2 ns | sign-off `sdc` and `clocks` pass, port skew 0.145 ns | R28 | met |
-| Throughput | 119.9 Mpix/s | 120.00 Mpix/s | bench, R28 | met |
-| Main-pipe latency | at most 7 core cycles | 5 cycles for all 1,536 pixels | own check, R28 | met |
-| Static IR drop | 3% per rail | 0.062% (0.75 mV) on VDD, 0.043% on VSS, at 26.87 mW | R28 | met |
-| Outline | die at most 4,110,070 um2 | 2,460.00 x 1,670.76 um, 4,110,070 um2 | R28 | met |
-| Layers | signals Metal1 to Metal5, nothing on TopMetal2 | sign-off `routing` passes, 0 TopMetal2 shapes | R28 | met |
-| Release 1.2's pins and straps kept | ports, pins, pin order, outline, TopMetal1 and TopMetal2 | sign-off `frozen` 6 of 6 against release 1.2's rebuilt `7_eco2` | R28 | met |
-| Power | at most 30.0 mW at the typical corner on the `workload` run, as sign-off prices it | 26.87 mW (R26 on release 1.2: 55.12 mW); 21.72 mW slow and 32.89 mW fast by the own timer run; the router's timer 22.10 mW | R28 | met |
-| Gated latency against other branches | 0.15 / 0.15 / 0.10 ns at slow / typical / fast (own bound) | +0.115 / +0.090 / +0.073 ns after the tree | own check, R28 | met |
-| Wire capacitance, mean | within 10% of extraction | -4.6% | own check, R28 | met |
-| Wire capacitance, per net | 90% of nets over 20 um within 20% | 90.4% of 44,674 | own check, R28 | met |
-| Stage margins | 200 worst endpoints within each stage's margin | +0.217 / +0.227 / +0.093 ns against 0.30 / 0.15 / 0.25 ns | own check, R28 | missed at the clock tree stage |
-| DRC, LVS | no marker, no waiver | 0 markers with the kit's extra rules, LVS 13 of 13 | R28 | met |
-| Bench | every run passes | 12 of 12 sign-off runs; `make regress` 200 of 200 seeds, every bin filled | R28 | met |
-| Coverage | 90% of lines and branches | 99.67% lines, 97.00% branches | R28 | met |
-| Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 18 of 20 | R28 | met |
-| Gate-level bench | every run, four starts, both netlists | 24 of 24 | R28 | met |
-| Instances | about 31,000 (62,000 planned in the limits, at most 93,000 logic cells) | 36,188 logic cells without buffers and ties (38,395 synthesized), 57,406 placed with clock-tree, hold and repair cells | R28 | met, over the estimate |
+| clk_core setup, func | 8.333 ns, slow corner | +0.458 ns worst slack (typical +1.470, fast +1.904) | R29 | met |
+| clk_axi, clk_pix setup, func | 16.667 ns, 10.101 ns | included in the slack above | R29 | met |
+| Hold, every mode and corner | 50 ps uncertainty | +0.052 ns worst (fast corner) | R29 | met |
+| Shift mode, with the capture cycle | 40 ns | setup +13.53 ns at slow, hold +0.052 ns at fast | R29 | met |
+| Port budgets and skew at port registers | 5.4 / 4.0 / 7.5 / 4.2 ns | sign-off `sdc` and `clocks` pass, port skew 0.152 ns | R29 | met |
+| Throughput | 119.9 Mpix/s | 120.00 Mpix/s | bench, R29 | met |
+| Main-pipe latency | at most 7 core cycles | 5 cycles for all 1,536 pixels | own check, R29 | met |
+| Static IR drop | 3% per rail | 0.066% (0.80 mV) on VDD, 0.054% (0.64 mV) on VSS, at 26.13 mW | R29 | met |
+| Outline | die at most 4,110,070 um2 | 2,460.00 x 1,670.76 um, 4,110,070 um2 | R29 | met |
+| Layers | signals Metal1 to Metal5, nothing on TopMetal2 | sign-off `routing` passes, 0 TopMetal2 shapes | R29 | met |
+| Release 1.2's pins and straps kept | ports, pins, pin order, outline, TopMetal1 and TopMetal2 | sign-off `frozen` 6 of 6 against release 1.2's rebuilt `7_eco2` | R29 | met |
+| Power | at most 30.0 mW at the typical corner on the `workload` run, as sign-off prices it | 26.13 mW (R26 on release 1.2: 55.12 mW); 21.14 mW slow and 31.93 mW fast by the own timer run; the router's timer 21.37 mW | R29 | met |
+| Gated latency against other branches | 0.15 / 0.15 / 0.10 ns at slow / typical / fast (own bound) | 0.175 / 0.126 / 0.093 ns after the tree (slow: `u_core.u_cfg` +0.175, `u_core.u_regions` +0.164, `u_csr` -0.175) | own check, R29 | missed at slow, in `signoff/pending` |
+| Wire capacitance, mean | within 10% of extraction | -4.3% | own check, R29 | met |
+| Wire capacitance, per net | 90% of nets over 20 um within 20% | 89.9% of 44,594 | own check, R29 | missed, in `signoff/pending` |
+| Stage margins | 200 worst endpoints within each stage's margin | +0.295 / +0.370 / +0.260 ns against 0.30 / 0.25 / 0.25 ns | own check, R29 | missed at the clock tree and global route stages, in `signoff/pending` |
+| Macro pins at a core reset | no pin of a macro changes between its clock's edges | 0 changes on the palette, icon banks, line buffers and FIFO ports | own check, R29 | met |
+| DRC, LVS | no marker, no waiver | 0 markers with the kit's extra rules, LVS 13 of 13 | R29 | met |
+| Bench | every run passes | 12 of 12 sign-off runs; `make regress` 200 of 200 seeds, every bin filled | R29 | met |
+| Coverage | 90% of lines and branches | 99.68% lines, 97.08% branches | R29 | met |
+| Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 18 of 20 | R29 | met |
+| Gate-level bench | every run, four starts, both netlists | 24 of 24 | R29 | met |
+| Instances | about 31,000 (62,000 planned in the limits, at most 93,000 logic cells) | 36,209 logic cells without buffers and ties (38,332 synthesized), 57,753 placed with clock-tree, hold and repair cells | R29 | met, over the estimate |
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
 The clock-path slew check does not apply either, since the constraints set
 no clock-path slew limit. The stage margins in `flow/mizar_sdp/setup.tcl`
-state the spread of runs R10e and R10f to R13 on release 1.0's tree; on
-release 2.0's tree (R28) the clock tree stage reads up to 0.227 ns above
-sign-off, so its 0.150 ns margin, which is also the stage's repair target,
-must be raised at the next layout run.
+state the spread of runs R10e and R10f to R13 on release 1.0's tree, and
+release 2.0 raises the clock tree stage's to 0.25 ns
+(`flow/mizar_sdp/release_2.tcl`) after R28's +0.227 ns. In R29 the clock
+tree stage reads up to +0.370 ns and the global route stage +0.260 ns
+above sign-off on the blender paths from the scaler's queue, so both
+margins, which are also the stages' repair targets, miss again.
 
 ## State
 
@@ -291,11 +340,25 @@ changes `pix_in` and `tt_scale` (design review R3-1, R3-2), release 1.2
 `tt_fetch`, `pix_in`, `region_bank` and `region_check` (R4-1 to R4-3,
 R4-5), and release 2.0 gates the clocks of twelve units and takes every
 gate's test enable from `scan_en` (R5-1 to R5-13), with no change of
-function (`make rtl-equivalence`). The outline is fixed at a die of 2,460.0 x 1,670.8 um with a core
+function (`make rtl-equivalence`). It then mends five faults of its first
+RTL in `cfg_shadow`, `pix_out`, the telltale plane, the FIFO's write side,
+`axil_slave`, `region_bank` and `freeze_mon` (R6-1 to R6-5). The outline is fixed at a die of 2,460.0 x 1,670.8 um with a core
 of 2,379.4 x 1,587.6 um.
 
 Closed:
 
+- The five faults of release 2.0's first RTL (design review R6-1 to R6-5):
+  a restart to a lower frame height, the underflow at an output disable,
+  an update at the aligning raster start, macro pins at a core reset, and
+  core-side transfers and `STATUS` bits at a core reset. Each bench test
+  and the macro pin check failed at `918c87b` and passes now, the gating
+  equivalence takes release 1.2 with the same mends as its golden, and the
+  new layout is signed off in R29 (SIGNOFF PASS at 26.13 mW).
+- The specification and interface notes: the frame-error bound on
+  `in_ready` (3,400 core cycles, up to three line fills, which the bench
+  checks), `STATUS`'s reset value (`0x00000004`), the rules that were left
+  open at resets, frame errors, the pixel side and the fill, and a table
+  of the design's response times in the interface notes.
 - Release 2.0's clock gating (design review R5-1 to R5-13): the gated RTL
   with every gate's test enable on `scan_en`, its equivalence with release
   1.2 (`make rtl-equivalence`, 13 of 13) and of the routed netlist with it,
@@ -305,7 +368,7 @@ Closed:
   28 spare clusters, the gated latency check (`make check-gate-latency`),
   the capture check (`make check-capture`), the power report against the
   baseline and the estimate, and the record run R28 with SIGNOFF PASS at
-  26.87 mW against the 30.0 mW goal.
+  26.87 mW against the 30.0 mW goal (R29 after the mends: 26.13 mW).
 - Release 1.2 on the kit's Liberty (R26) as the baseline, with sign-off,
   flow and views on one Liberty set; release 1.2's layout rebuilt bit for
   bit at release 2.0 with flow library 2.0.0 (`make release-1.2`: releases
@@ -371,9 +434,11 @@ Closed:
 - CI runs a fixed slice of 40 random seeds with the bins judged over it,
   and `make signoff` all 200. The bench's C++ build, which took most of
   CI's time, keeps five large tasks out of line and fell from about 27 to
-  under 2 minutes. CI on a clean clone of `88e17fa` with an empty HOME
-  passed 17 of 17 steps in 13.5 minutes, with the mutant proofs beside the
-  other steps (21.8 minutes with them in line).
+  under 2 minutes. CI on a clean clone of `56b8b51` with an empty HOME
+  passed 19 of 19 steps in 25.7 minutes, with the mutant proofs beside the
+  other steps, while release 1.2's rebuild and R29's sign-off ran on the
+  same machine (13.5 minutes for 17 steps on an idle machine at
+  `88e17fa`).
 - One Liberty set: since R26 sign-off reads the kit's cell and SRAM
   Liberty, as the flow and the views do. Before it, sign-off read the flow
   platform's cell Liberty (revision 0.1.3), the flow and the views the kit's (0.1.4). The newer
@@ -383,39 +448,61 @@ Closed:
 
 Open:
 
-- Release 2.0 is not released. Run R28 is its `--record` run with SIGNOFF
-  PASS; the `--release` run from a clean checkout with `signoff/pending`
-  empty, its tags from `make release-tags` and its row in the release
-  table wait for the next run. Five own targets failed in R28: the stage
-  margins (the clock tree stage reads +0.227 ns above sign-off slack
-  against a 0.150 ns margin that is also its repair target, so it is
-  raised at the next layout run); the enable report, which does not run
-  on the gated RTL yet (its reader now follows the fetch's per-bit hold of
-  `visible`, and it then stops at release 1.2's candidates that name flops
-  now partly behind gates);
-  and the floorplan check, the power report's comparison and the enable
-  report's bad case, which passed when run again on R28's build after
-  their fixes (spare flops off the chains, the clock trees' reason, a flop
-  name of the gated netlist).
-- Power is 26.87 mW against the 30.0 mW target but 7.57 mW over the
+- Release 2.0 is not released. Run R29 is the `--record` run of its
+  layout with the mends, with SIGNOFF PASS; the `--release` run from a
+  clean checkout with `signoff/pending` empty, its tags from `make
+  release-tags` and its row in the release table wait. Four own targets
+  missed in R29 and stand in `signoff/pending` with their figures: the
+  stage margins (the clock tree stage reads +0.370 ns above sign-off slack
+  against its raised 0.25 ns margin, global route +0.260 ns against 0.25
+  ns, both also repair targets, so raising them needs another layout run);
+  the gated latency at slow (+0.175 ns in `u_core.u_cfg`, +0.164 ns in
+  `u_core.u_regions`, -0.175 ns in `u_csr`, against 0.15 ns, where R28
+  had +0.115 ns); the per-net wire correlation (89.9% against 90%); and
+  the enable report, which does not run on the gated RTL (it stops at
+  release 1.2's candidates that name flops now partly behind gates). The
+  causes of the larger stage and latency spreads on the new tree were not
+  traced.
+- A core-side transfer accepted before a core reset and answered within
+  two `clk_axi` cycles of it can still answer OKAY, the time that the
+  slave needs to see the reset through its synchronizer (interface notes,
+  Where requests meet). The registers behind the macro pins now clear
+  synchronously, but some of their inputs come from registers that the
+  core reset still clears asynchronously (`cfg_shadow`'s restart and load
+  pulses, the input stage's valid, the checkers' fallback terms), so a
+  reset asserted close to a `clk_core` edge can meet those inputs in their
+  setup window; only the macro pins were mended. The FIFO's read port,
+  which cannot write, still sees the pixel reset between edges. A set
+  that switches the monitor on or off at a restart takes effect one
+  `clk_core` cycle later than at a predicted `in_sof`. The bench cases of
+  R6-2 and R6-3 use smaller rasters than the cases that found the faults,
+  and R6-3's hits on the aligning cycle depend on the clock phases of the
+  run. The proofs that drive the scaler's and main pipe's reset port take
+  it as asynchronous, though the block now feeds it from the synchronous
+  reset.
+- Power is 26.13 mW against the 30.0 mW target but 6.83 mW over the
   renewed estimate (19.30 mW): the estimate's pipeline groups (gated on
   their stage valids, 4.79 mW of the saving) need an RTL change that would
   also change the design against release 1.2, and were not made; the
   slices of 8 take 573 gates where the estimate priced 166; the tree
-  carries 5,933 buffers against 3,796, with its skew bound at 0.10 ns.
+  carries 5,551 buffers against 3,796, with its skew bound at 0.10 ns.
   The power breakdown notes give the reason for each unit off its estimate.
-- The gated design takes 5,283 hold cells where release 1.2 had 3,915.
+- The gated design takes 6,048 hold cells where release 1.2 had 3,915.
   The capture check forces the gate's enable on three gated flops; the
   testability of the enable logic by patterns was not judged (no pattern
   generator was run). The per-unit latency check reads global-route
   estimates after the tree, not the extraction.
-- The mutant proof `commit_take` takes about 12 minutes on the gated RTL,
-  which sets CI's length now that the proofs run beside the other steps.
+- The mutant proof `commit_take` takes about 12 minutes on the gated RTL
+  (20 minutes under the load of a full sign-off), which sets CI's length
+  now that the proofs run beside the other steps.
 - The equivalence of the gated RTL with release 1.2 takes the gates as
   ideal enables (latch timing and glitches are left to timing, the pulse
   rule is off on the units with two clocks), and an x of release 1.2 may
-  take any value in some units. The sign-off's own equivalence check rests
-  122 of its 35,179 compare points on random cycles.
+  take any value in some units. The golden of the mended units is written
+  by hand into release 1.2's ungated code, and the proofs show it equal to
+  the gated RTL; the bad case is proved against release 1.2 as released.
+  The sign-off's own equivalence check rests 126 of its 35,191 compare
+  points on random cycles (R29).
 - The ECO still routes 61 nets again only because their wires lay over
   its new cells, and the clock to output of `s_axi_rdata[1]` grows by
   74 ps at slow against release 1.1's models, where a new wire runs
@@ -445,18 +532,21 @@ Open:
   +0.233 ns above sign-off slack, over its 0.150 ns margin (+0.067 ns in
   R25). The own typical-corner power run reads the kit's SRAM files where
   sign-off reads its copies of them, and comes out 0.13% under sign-off,
-  which was not traced (0.3% in R28).
+  which was not traced (0.3% in R28, 0.27% in R29).
 - The sign-off's timer counts a scan flop's clock-pin internal power
   twice while the flop holds its value (power breakdown notes, Two timers;
   `make power-timers`). A circuit simulation of one flop in ngspice (run
   R27, `make flop-spice`) supports the router's pricing, which gives
-  22.10 mW for release 2.0 where sign-off gives 26.87 mW. The target is set
+  21.37 mW for release 2.0 where sign-off gives 26.13 mW (R29). The target is set
   and judged in the sign-off's pricing; the integration notes give the chip
   the router's figure. The simulation covers one cell at the typical
   corner.
-- The bench's 12 runs take longer in the simulator with the gates (the
-  fetch's gates alone took them from 32 s to 38 s of the 40 s budget in one
-  trial); the time was not measured again on the whole gated RTL.
+- The bench's 12 runs took 224 s together in R29's sign-off, on this
+  machine under the load of the sign-off's other checks, against the 40 s
+  that `design.json` states; at `918c87b` they took 162 s on the same
+  machine beside other jobs. The sign-off notes that the time makes the
+  gate-level and mutant runs slow. The five new bench cases added about
+  6 s.
 - The bench lets Verilator keep five tasks out of line with its IMPURE
   warning off, which is safe only while the bench has no continuous logic
   that reads what they write. The enable report's Liberty reader repeats
@@ -473,7 +563,7 @@ synthesis, layout, simulation and equivalence, which the tool notes in
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off lock, design, bench, mutants and coverage; synthesis, floorplan and placement of release 2.0; equivalence of the placed netlist; release 1.2's RTL from its patch and the gated RTL's equivalence with it, with their bad cases; early sign-off in both modes; the floorplan and flow library checks and their bad cases; the mutant and counter proofs and their bad cases; the random regression over the 40 seeds of `tb/regress_slice.txt` with every bin judged over them, a one-seed slice that must leave bins empty, and the workload run that must fail on its shares. The sign-off function checks run beside the other steps |
+| `bash .ci/run` | the test command: sign-off lock, design, bench, mutants and coverage; synthesis, floorplan and placement of release 2.0; equivalence of the placed netlist; release 1.2's RTL from its patch and the gated RTL's equivalence with it, with their bad cases; early sign-off in both modes; the floorplan and flow library checks and their bad cases; the mutant and counter proofs and their bad cases; the macro pin check at a core reset and its bad case; the random regression over the 40 seeds of `tb/regress_slice.txt` with every bin judged over them, a one-seed slice that must leave bins empty, and the workload run that must fail on its shares. The sign-off function checks run beside the other steps |
 | `make ci-flow` | technology set-up, synthesis of the repository's RTL, floorplan with release 1.2's pins, placement with scan and spare clusters (release 2.0) |
 | `make signoff` | release 2.0 from synthesis to its timing ECO (`6_timing`), GDS and views, release 1.2 rebuilt under `build/release_1.2`, the whole sign-off on release 2.0, then `make release-1.2`, the floorplan check, the own checks and their bad inputs, the routed netlist's equivalence with the RTL, the models against release 1.2's, the random regression over all 200 seeds, the power report against the baseline and the estimate, the corners and the flop simulation, and the duty probe and enable report with their bad inputs (`RUN_NAME` names the run) |
 | `make release-1.2`, `make RELEASE=1.2 ...` | release 1.2 rebuilt: releases 1.0, 1.1 and 1.2 against their digests and release 1.2's pin table against `flow/mizar_sdp/pins.txt`, each with a bad case; any target under `RELEASE=1.2` works on release 1.2's build |
@@ -482,7 +572,8 @@ synthesis, layout, simulation and equivalence, which the tool notes in
 | `make enable-duties`, `make enable-duties-bad` | the duty of every gate's enable and of the candidate enables on the `workload` run, and the probes that must fail |
 | `make spares-doc`, `make views-doc` | the spare clusters' table and the pin tables of the integration notes (`VIEWS_RUN` names the run) |
 | `make eco`, `make eco2`, `make eco-equivalence`, `make eco-patch`, `make check-eco1` | the ECO stages of releases 1.1 and 1.2, the last one's equivalence, the RTL patch against release 1.0, and release 1.1's digest (`eco/README.rst`) |
-| `make rtl-equivalence`, `make rtl-equivalence-bad`, `make release-1.2-rtl`, `make release-1.2-patch`, `make check-release-1.2` | the gated units and the block proved against release 1.2's RTL, one job each, and the gate that must fail without its reset term (`doc/power.rst`); release 1.2's RTL rebuilt from `eco/release_1.2.patch`, the patch written again, and the rebuilt RTL against commit `70e80ab` |
+| `make check-macro-pins`, `make check-macro-pins-bad` | a monitor on every macro port in the bench's `axi` run, which cuts waiting palette and icon writes by a core reset inside a `clk_core` cycle, fails on any pin that changes between its clock's edges; the bad case puts the asynchronous core reset back on the fetch's state |
+| `make rtl-equivalence`, `make rtl-equivalence-bad`, `make release-1.2-rtl`, `make release-1.2-patch`, `make check-release-1.2` | the gated units and the block proved against release 1.2's RTL with the same mends (`scripts/equivalence/mends_release_1.2.patch`), one job each, and the gate that must fail without its reset term (`doc/power.rst`); release 1.2's RTL rebuilt from `eco/release_1.2.patch`, the patch written again, and the rebuilt RTL against commit `70e80ab` |
 | `make views`, `make compare-models` | the hand-off views of release 2.0's layout, read back, and their timing tables against release 1.2's (`RELEASE=1.2` for release 1.2's views) |
 | `make correlation-data`, `make fit-layer-rc`, `make correlation-diagnosis` | the per-layer fit and the correlation split (`doc/correlation.rst`) |
 | `make power-report`, `make power-report-bad`, `make power-corners`, `make power-timers`, `make power-doc` | the sign-off's power by class, clock and unit against release 1.2 (R26) and the renewed estimate, with its bad inputs, the same activity at each corner, the two timers on one flop, and the tables of `doc/power_breakdown.rst` |
