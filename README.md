@@ -462,8 +462,8 @@ Open:
   the enable report, which does not run on the gated RTL (it stops at
   release 1.2's candidates that name flops now partly behind gates; a
   trial that left the gated flops out of those candidates took it past
-  that point, and it then stopped on groups with no saving priced, so the
-  trial was not kept). The
+  that point, and it then stopped on groups with no saving priced, in two
+  places, so the trial was not kept). The
   causes of the larger stage and latency spreads on the new tree were not
   traced.
 - A core-side transfer accepted before a core reset and answered within
