@@ -98,10 +98,10 @@ signoff` runs it, then the own checks of `make signoff`. It gave:
 
     SIGNOFF PASS mizar_sdp: 30 passed; not applicable: rebuilt, levels, faults, record
 
-Its `runs/signoff.csv` is committed. Three own targets missed, and each
+Its `runs/signoff.csv` is committed. Four own targets missed, and each
 stands in `signoff/pending` with its figure: the stage margins, the gated
-latency at the slow corner and the per-net wire correlation (below,
-Targets and results). The `--release` run from a clean checkout with
+latency at the slow corner, the per-net wire correlation (below, Targets
+and results) and the enable report, which does not run on the gated RTL. The `--release` run from a clean checkout with
 `signoff/pending` empty was not made, so release 2.0 is not released: it
 has no row in the release table below and no tags.
 
