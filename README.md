@@ -434,11 +434,10 @@ Closed:
 - CI runs a fixed slice of 40 random seeds with the bins judged over it,
   and `make signoff` all 200. The bench's C++ build, which took most of
   CI's time, keeps five large tasks out of line and fell from about 27 to
-  under 2 minutes. CI on a clean clone of `56b8b51` with an empty HOME
-  passed 19 of 19 steps in 25.7 minutes, with the mutant proofs beside the
-  other steps, while release 1.2's rebuild and R29's sign-off ran on the
-  same machine (13.5 minutes for 17 steps on an idle machine at
-  `88e17fa`).
+  under 2 minutes. CI on a clean clone of `9b4a96a` with an empty HOME
+  passed 19 of 19 steps in 25.7 minutes, with the sign-off function checks
+  (20 minutes) and the mutant proofs beside the other steps; later commits
+  change only the README. At `88e17fa` it took 13.5 minutes for 17 steps.
 - One Liberty set: since R26 sign-off reads the kit's cell and SRAM
   Liberty, as the flow and the views do. Before it, sign-off read the flow
   platform's cell Liberty (revision 0.1.3), the flow and the views the kit's (0.1.4). The newer
