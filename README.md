@@ -494,9 +494,9 @@ Open:
   testability of the enable logic by patterns was not judged (no pattern
   generator was run). The per-unit latency check reads global-route
   estimates after the tree, not the extraction.
-- The mutant proof `commit_take` takes about 12 minutes on the gated RTL
-  (20 minutes under the load of a full sign-off), which sets CI's length
-  now that the proofs run beside the other steps.
+- The mutant proofs take 25 minutes in CI beside the sign-off function
+  checks (`commit_take` alone about 12 minutes on an idle machine), which
+  sets CI's length at 25.7 minutes, over the 20 minutes aimed at.
 - The equivalence of the gated RTL with release 1.2 takes the gates as
   ideal enables (latch timing and glitches are left to timing, the pulse
   rule is off on the units with two clocks), and an x of release 1.2 may
