@@ -99,16 +99,19 @@ bits 1:0 are ignored.
 ``s_axi_bresp`` and ``s_axi_rresp`` are OKAY (0) or SLVERR (2). SLVERR is
 returned for an unmapped address, a write to a committed register while a
 commit is pending, a write to a pixel-side register while an update is
-pending, and a core-side transfer that the core's reset cut off. A write to
-a read-only register is ignored with OKAY. Slots of regions at and above
+pending, and a core-side transfer that a core reset cuts off (below). A
+write to a read-only register is ignored with OKAY. Slots of regions at and above
 ``NUM_REGIONS`` read 0 and ignore writes. They answer OKAY, apart from a
 ``REGION_RESULT`` transfer that a core reset cuts off.
 
 Core-side addresses are ``STATUS``, ``FALLBACK``, ``ERROR``, ``FRAME_COUNT``,
 the monitor status, the ``REGION_RESULT`` words of all 20 slots, the palette
 and the icon memory. While the core is in reset, ``s_axi_awready`` and
-``s_axi_arready`` stay low for them, and a transfer already accepted answers
-SLVERR.
+``s_axi_arready`` are low for core-side addresses, from at most two
+``clk_axi`` cycles after ``rst_core_n`` falls. A core-side transfer accepted
+after the assertion answers SLVERR, as does one accepted before it and not
+answered within two ``clk_axi`` cycles of it. Such a transfer is dropped, and
+a write to a register or a memory may or may not have been made.
 
 Register map
 ------------
@@ -370,11 +373,8 @@ Where requests meet
      - the fill goes first; the access waits for a free cycle and then
        completes exactly once
    * - AXI access to a core-side address and a core reset
-     - a transfer accepted after the assertion answers SLVERR, as does one
-       accepted before it and not answered within two ``clk_axi`` cycles of
-       it. Such a transfer is dropped, and a write to a register or a memory
-       may or may not have been made. None is accepted once the slave has
-       seen the reset
+     - the transfer answers OKAY or SLVERR as the AXI4-Lite slave section
+       states, and one that answers SLVERR is dropped
    * - AXI access and an AXI reset
      - the transfer is dropped, and a write to a register or a memory may or
        may not have been made

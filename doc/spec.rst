@@ -77,9 +77,10 @@ together.
 No port accepts a transfer while the logic behind it is in reset:
 ``in_ready`` is low while the core is in reset; ``s_axi_awready``,
 ``s_axi_wready`` and ``s_axi_arready`` are low while the AXI domain is in
-reset, and also for core-side addresses while the core is in reset. The
-outputs ``fault_crc`` and ``fault_frozen`` are low while the core is in
-reset. ``out_de``, ``out_hsync``, ``out_vsync`` and ``out_data`` are low while
+reset, and also for core-side addresses while the core is in reset, from at
+most two ``clk_axi`` cycles after ``rst_core_n`` falls (interface notes,
+AXI4-Lite slave). The outputs ``fault_crc`` and ``fault_frozen`` are low
+while the core is in reset. ``out_de``, ``out_hsync``, ``out_vsync`` and ``out_data`` are low while
 the pixel side is in reset.
 
 Registers that one domain reads from the other (the bus-side committed set
@@ -94,9 +95,8 @@ Core reset alone (``rst_core_n``)
    reset through a synchronizer and then flushes, so the output loses
    alignment. Until the read side sees the reset, it shows the words already
    in the FIFO or the underflow colour. Neither this nor the flush raises an
-   error. Bus-side registers keep their values. A core-side transfer that
-   the AXI slave has accepted and not yet answered when the reset comes
-   answers SLVERR.
+   error. Bus-side registers keep their values. Core-side transfers that
+   meet the reset answer as the interface notes state (AXI4-Lite slave).
    After the release the core loads the bus-side set if the last commit was
    taken and no committed register has been written since. Otherwise the
    core takes the reset values of the committed set (every region and

@@ -73,12 +73,15 @@ R6-1 to R6-5):
   them: the registers behind them clear on the core's synchronous reset
   (`make check-macro-pins`, a monitor on every macro port in the `axi` run,
   and its bad case).
-- A core-side transfer that a core reset meets answers SLVERR: the slave
-  hands it on two `clk_axi` cycles after its handshake, once its view of
-  the reset covers the handshake, and `STATUS` reads copies of `fault_crc`
-  and `fault_frozen` that the core reset clears synchronously
-  (`transfer_at_core_reset` in `resets_mid`). The reset crossings' reasons
-  in `signoff/mizar_sdp.toml` say what each reset reaches.
+- A core-side transfer accepted after a core reset's assertion answers
+  SLVERR, as does one accepted before it and not answered within two
+  `clk_axi` cycles of it (interface notes, AXI4-Lite slave). The slave
+  hands a core-side transfer on two `clk_axi` cycles after its handshake,
+  once its view of the reset covers the handshake, and `STATUS` reads
+  copies of `fault_crc` and `fault_frozen` that the core reset clears
+  synchronously (`transfer_at_core_reset` in `resets_mid`). The reset
+  crossings' reasons in `signoff/mizar_sdp.toml` say what each reset
+  reaches.
 
 All five go into one new layout from synthesis, since release 2.0 is not
 released, with the clock tree stage repairing to a 0.25 ns margin and the
