@@ -5,6 +5,7 @@ set reports [stage_reports place]
 read_views
 read_db $build_dir/1_floorplan.odb
 read_constraints
+use_wire_values slow
 
 # GLOBAL PLACEMENT
 set start [clock milliseconds]

@@ -18,6 +18,7 @@ set ::clock_tree_built 1
 # MODES
 read_modes
 define_shift_scenes
+use_wire_values slow
 
 # Global routing reports its overflow in the last line of its congestion table.
 proc routed_globally {report} {
@@ -78,6 +79,7 @@ if {[info exists route_slew_margin]} {
   repair_design
 }
 repair_timing -setup -setup_margin $route_setup_margin
+estimate_wires fast global_routing
 repair_timing -hold -hold_margin $route_hold_margin
 
 # HOLD LEFT BY THE REPAIR
@@ -96,6 +98,7 @@ dict for {group ends} [concat [endpoint_slacks fast min] [endpoint_slacks shift_
   }
 }
 puts "Route: $mended delay cells in front of endpoints that the repair left"
+use_wire_values slow
 detailed_placement
 connect_supplies
 
@@ -117,7 +120,9 @@ set overflow [routed_globally $reports/congestion.rpt]
 if {[info exists route_hold_after_antennas] && $route_hold_after_antennas} {
   estimate_parasitics -global_routing
   read_modes
+  estimate_wires fast global_routing
   repair_timing -hold -hold_margin $route_hold_margin
+  estimate_wires slow global_routing
   # The hold and setup repairs can leave a long wire behind a weak driver,
   # so slew is repaired after them too.
   if {[info exists route_slew_margin]} {
@@ -135,10 +140,12 @@ set groute_seconds [expr {([clock milliseconds] - $groute_start) / 1000.0}]
 
 # GLOBAL ROUTE RESULTS
 estimate_parasitics -global_routing
-set groute_worst [write_timing $reports/groute_timing.txt $timing_scenes]
+set groute_worst [write_timing $reports/groute_timing.txt $timing_scenes global_routing]
 write_worst_endpoints $reports/worst_endpoints.txt slow $worst_endpoint_count
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 3 > $reports/groute_setup.rpt
+estimate_wires fast global_routing
 report_checks -path_delay min -group_path_count 5 -scenes fast -digits 3 > $reports/groute_hold.rpt
+estimate_wires slow global_routing
 report_design_area > $reports/groute_area.rpt
 write_db $build_dir/4_1_groute.odb
 

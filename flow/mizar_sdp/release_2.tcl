@@ -44,3 +44,11 @@ set route_slew_margin 15
 # sign-off slack on release 1.2's layout (R26) and 0.227 ns on release 2.0's
 # (R28), past the 0.15 ns of the set-up, so the stage repairs to this one.
 set cts_setup_margin 0.25
+
+# WIRE VALUES BY CORNER
+# Sign-off's slow extraction carries 1.12 times the typical capacitance,
+# which the stages' estimates left out. Timed again with it, R29's stage
+# slacks came within +0.211, +0.217 and +0.120 ns of sign-off at placement,
+# clock tree and global route, against +0.295, +0.370 and +0.260 ns.
+set wire_values_by_corner 1
+
