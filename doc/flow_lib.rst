@@ -236,6 +236,11 @@ and slacks in ns.
        from corner to its Liberty files, every repair and view corner, also
        read by the views), ``min_routing_layer`` and ``max_routing_layer``
        (also read by the floorplan), ``route_layer_adjustments``
+   * - place, cts, route
+     - optionally ``wire_values_by_corner``: at 1 each step estimates wires
+       with ``rc_file``'s capacitance scaled by ``rc_capacitance_scale`` for
+       the corner it judges (slow for setup and slew, fast for hold), and
+       the stages' timing reports time each corner on its own values
    * - floorplan
      - ``track_layers``, ``track_x_pitch``, ``track_y_pitch``,
        ``macro_halo``, ``channel_min``, ``soft_blockage_density``,
@@ -279,7 +284,12 @@ and slacks in ns.
 ``cts_balance_cell``, ``cts_balance_tolerance`` and
 ``cts_balance_buffers_max``. The balance step always runs: a block with no
 pair of clocks to balance names the same clock twice, and the loop then
-adds nothing. An ECO stage's settings set ``eco_setup_margin``,
+adds nothing. Where ``cts_balance_tolerances`` (a dict from corner to its
+tolerance) is set, the balance takes each corner's gap on that corner's
+wire values, and each step adds the root buffer of ``cts_balance_cells``
+that leaves the smallest largest gap over its tolerance, up to
+``cts_balance_steps_max`` buffers, until every gap is within its
+tolerance or no buffer helps. An ECO stage's settings set ``eco_setup_margin``,
 ``eco_hold_margin``, ``eco_delay_cell``, ``eco_max_endpoints``,
 ``eco_route_calls``, ``eco_edit_script`` (empty for none), and for an edit
 ``eco_scan_flop`` and ``eco_gate_prefix``, and may turn on

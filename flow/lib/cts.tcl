@@ -166,17 +166,82 @@ proc insertion_gap {} {
   estimate_parasitics -global_routing
   return [expr {[mean_clock_arrival $::cts_reference_clock fast] - [mean_clock_arrival $::cts_balanced_clock fast]}]
 }
+# The buffer's name is the given prefix and a number that the router appends.
+proc add_root_buffer {cell prefix} {
+  set root [[[ord::get_db_block] findBTerm $::cts_balanced_clock] getNet]
+  insert_buffer -buffer_cell $cell -net [get_nets [$root getName]] -buffer_name ${prefix}_ -net_name ${prefix}_net_
+  set made [get_cells -quiet ${prefix}_*]
+  if {[llength $made] != 1} { stage_fail "[llength $made] cells are named ${prefix}_*, where one is expected" }
+  return [get_full_name $made]
+}
 set root_buffers 0
-set gap [insertion_gap]
-set first_gap $gap
-puts [format "Clock tree: %s ends %.3f ns before %s at the fast corner" $cts_balanced_clock $gap $cts_reference_clock]
-while {$gap > $cts_balance_tolerance && $root_buffers < $cts_balance_buffers_max} {
-  set root [[[ord::get_db_block] findBTerm $cts_balanced_clock] getNet]
-  insert_buffer -buffer_cell $cts_balance_cell -net [get_nets [$root getName]] \
-    -buffer_name ${cts_balanced_clock}_delay_$root_buffers -net_name ${cts_balanced_clock}_delay_net_$root_buffers
-  incr root_buffers
+if {![info exists cts_balance_tolerances]} {
   set gap [insertion_gap]
-  puts [format "Clock tree: %d root buffers, gap %.3f ns" $root_buffers $gap]
+  set first_gap $gap
+  puts [format "Clock tree: %s ends %.3f ns before %s at the fast corner" $cts_balanced_clock $gap $cts_reference_clock]
+  while {$gap > $cts_balance_tolerance && $root_buffers < $cts_balance_buffers_max} {
+    set root [[[ord::get_db_block] findBTerm $cts_balanced_clock] getNet]
+    insert_buffer -buffer_cell $cts_balance_cell -net [get_nets [$root getName]] \
+      -buffer_name ${cts_balanced_clock}_delay_$root_buffers -net_name ${cts_balanced_clock}_delay_net_$root_buffers
+    incr root_buffers
+    set gap [insertion_gap]
+    puts [format "Clock tree: %d root buffers, gap %.3f ns" $root_buffers $gap]
+  }
+} else {
+  # BALANCE AT SEVERAL CORNERS
+  # Each corner's gap is taken on its own wire values. A step adds the root
+  # buffer, of those allowed, that leaves the smallest largest gap over its
+  # corner's tolerance, and the balance ends once every gap is within its
+  # tolerance or no buffer makes the largest one smaller.
+  proc insertion_gaps {} {
+    tee -quiet -variable ::route_log {global_route -allow_congestion}
+    set gaps {}
+    dict for {corner tolerance} $::cts_balance_tolerances {
+      use_wire_values $corner
+      estimate_parasitics -global_routing
+      dict set gaps $corner [expr {[mean_clock_arrival $::cts_reference_clock $corner] -
+                                   [mean_clock_arrival $::cts_balanced_clock $corner]}]
+    }
+    estimate_wires slow global_routing
+    return $gaps
+  }
+  proc balance_cost {gaps} {
+    set cost 0.0
+    dict for {corner gap} $gaps {
+      set cost [expr {max($cost, abs($gap) / [dict get $::cts_balance_tolerances $corner])}]
+    }
+    return $cost
+  }
+  proc gap_text {gaps} {
+    set text {}
+    dict for {corner gap} $gaps { lappend text [format "%s %.3f" $corner $gap] }
+    return [join $text ", "]
+  }
+  set gaps [insertion_gaps]
+  set first_gap [dict get $gaps fast]
+  puts "Clock tree: $cts_balanced_clock ends before $cts_reference_clock by [gap_text $gaps] ns"
+  set trials 0
+  while {[balance_cost $gaps] > 1.0 && $root_buffers < $cts_balance_steps_max} {
+    set best ""
+    set best_cost [balance_cost $gaps]
+    foreach cell $cts_balance_cells {
+      set trial ${cts_balanced_clock}_trial_$trials
+      incr trials
+      set made [add_root_buffer $cell $trial]
+      set cost [balance_cost [insertion_gaps]]
+      remove_buffers [get_cells $made]
+      if {[[ord::get_db_block] findInst $made] ne "NULL"} { stage_fail "trial buffer $made was not removed" }
+      if {$cost < $best_cost} {
+        set best $cell
+        set best_cost $cost
+      }
+    }
+    if {$best eq ""} { break }
+    add_root_buffer $best ${cts_balanced_clock}_delay_$root_buffers
+    incr root_buffers
+    set gaps [insertion_gaps]
+    puts "Clock tree: root buffer $root_buffers is $best, gaps [gap_text $gaps] ns"
+  }
 }
 insertion_report $reports/insertion_before_hold.txt "on global routes"
 read_modes

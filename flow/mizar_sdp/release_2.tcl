@@ -52,3 +52,10 @@ set cts_setup_margin 0.25
 # clock tree and global route, against +0.295, +0.370 and +0.260 ns.
 set wire_values_by_corner 1
 
+# CLK_AXI BALANCE AT BOTH CORNERS
+# Balanced at the fast corner alone, clk_axi's tree ended 0.087 ns before
+# clk_core's at slow (R29), which put flops of the two clocks up to
+# 0.175 ns apart there.
+set cts_balance_tolerances {slow 0.04 fast 0.03}
+set cts_balance_cells {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set cts_balance_steps_max 10
