@@ -295,8 +295,8 @@ COMPARE_VIEWS = $(BUILD_DIR)/views_$(COMPARE_FINAL)
 COMPARE_BUILD = $(MAKE) --no-print-directory views FINAL=$(COMPARE_FINAL) VIEWS_DIR=$(COMPARE_VIEWS)
 else
 COMPARE_FINAL = release_1.2
-COMPARE_VIEWS = build/release_1.2/$(BLOCK)/views
-COMPARE_BUILD = $(MAKE) --no-print-directory views RELEASE=1.2
+COMPARE_VIEWS = $(RELEASE_1_2_BUILD)/views
+COMPARE_BUILD = $(MAKE) --no-print-directory release-1.2-block
 endif
 
 .PHONY: compare-models
@@ -339,22 +339,27 @@ SIGNOFF_FLAGS ?=
 # RUN_NAME names the run in the power and enable reports.
 RUN_NAME ?= working
 
+# RELEASE 1.2'S BLOCK
 # Release 2.0's sign-off holds its pins and straps against release 1.2's
-# layout, which the sub-make rebuilds and checks against its digests.
-RELEASE_1_2_DEF = build/release_1.2/$(BLOCK)/7_eco2.def
+# routed block, and its models are compared with release 1.2's. Release 2.0's
+# layout needs none of the ECO scripts and patches, so that block is rebuilt
+# at the commit named here, in a worktree with a build folder of its own,
+# and checked there against its digests and the pin table (eco/README.rst).
+RELEASE_1_2_COMMIT = f692643
+RELEASE_1_2_TREE = build/release_1.2_tree
+RELEASE_1_2_BUILD = $(RELEASE_1_2_TREE)/build/release_1.2/$(BLOCK)
 
-$(RELEASE_1_2_DEF): FORCE
-	$(MAKE) --no-print-directory RELEASE=1.2 eco2
+.PHONY: release-1.2-block
+release-1.2-block:
+	test -e $(RELEASE_1_2_TREE)/.git || git worktree add --detach $(RELEASE_1_2_TREE) $(RELEASE_1_2_COMMIT)
+	test "$$(git -C $(RELEASE_1_2_TREE) rev-parse HEAD)" = "$$(git rev-parse $(RELEASE_1_2_COMMIT))"
+	$(MAKE) -C $(RELEASE_1_2_TREE) --no-print-directory RELEASE=1.2 eco2 views NUM_THREADS=$(NUM_THREADS)
+	$(MAKE) -C $(RELEASE_1_2_TREE) -k --no-print-directory release-1.2
 
-.PHONY: release-1.2
-release-1.2:
-	$(MAKE) -k --no-print-directory RELEASE=1.2 check-base check-base-bad check-eco1 check-eco1-bad check-eco2 \
-	  check-eco2-bad check-pin-table check-pin-table-bad
-
-signoff: $(BUILD_DIR)/$(FINAL).gds views $(ECO_SYNTH_NETLIST) $(RELEASE_1_2_DEF)
+signoff: $(BUILD_DIR)/$(FINAL).gds views $(ECO_SYNTH_NETLIST) release-1.2-block
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) -k --no-print-directory release-1.2 check-floorplan own-checks own-checks-bad final-equivalence \
+	$(MAKE) -k --no-print-directory check-floorplan own-checks own-checks-bad final-equivalence \
 	  compare-models regress power-report power-report-bad power-corners flop-spice flop-spice-bad \
 	  enable-duties enable-duties-bad enable-report enable-report-bad workload-bad || status=1; \
 	exit $$status

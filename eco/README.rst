@@ -17,23 +17,22 @@ Release 2.0 is a new layout from synthesis, inside release 1.2's pins and
 straps, and not an ECO of it. Its last slew and timing misses on the
 extraction are repaired by a timing ECO with no netlist edit
 (``6_timing`` from ``5_finish``, settings ``flow/mizar_sdp/timing.tcl``),
-which is release 2.0's released stage. Release 1.2's layout is rebuilt
-under ``build/release_1.2`` with ``RELEASE=1.2``: release 1.0 from the
-repository's RTL with ``eco/rtl.patch`` reversed, then ECO 1 and ECO 2,
-each checked against its digest (``make release-1.2``). Release 1.2's own
-RTL comes from ``eco/release_1.2.patch`` reversed (``make
-release-1.2-rtl``). To sign release 1.2 off again, check out its tag
-``mizar-sdp-1.2`` (or commit ``6c6f95a``) and run ``make signoff``; that
-commit's configuration reads the flow platform's cell Liberty, and run R26
-gives the same layout's figures on the kit's.
-
-The mends of design review R6-1 to R6-5 go into release 2.0's own layout
-from synthesis (run R29), not into an ECO, since release 2.0 was not yet
-released. ECO 1's and ECO 2's scripts and the two patches serve only the
-rebuild of release 1.2, whose routed block release 2.0's ``frozen`` check
-and model comparison read, and they run at every commit. Both patches are
-written again from git after each RTL change (``make eco-patch``, ``make
-release-1.2-patch``), and the rebuilt layouts keep their digests.
+which is release 2.0's released stage. It needs none of the ECO scripts
+and patches below. They stay in the repository and run at commit
+``f692643``, the last one whose build ran them: ``make release-1.2-block``
+checks that commit out in a worktree under ``build/release_1.2_tree``,
+with a build folder of its own, and runs ``make RELEASE=1.2 eco2 views``
+and ``make release-1.2`` there. That rebuilds release 1.0 from the
+commit's RTL with ``eco/rtl.patch`` reversed, then ECO 1 and ECO 2, each
+checked against its digest, and the pin table against ECO 2's block.
+Release 2.0's ``frozen`` check and model comparison read that block. To
+sign release 1.2 off again, check out its tag ``mizar-sdp-1.2`` (or commit
+``6c6f95a``) and run ``make signoff``; that commit's configuration reads
+the flow platform's cell Liberty, and run R26 gives the same layout's
+figures on the kit's. Release 1.2's own RTL, which release 2.0's RTL
+checks read, comes from ``eco/release_1.2.patch`` reversed (``make
+release-1.2-rtl``), and that patch is written again from git after each
+RTL change (``make release-1.2-patch``).
 
 .. list-table::
    :header-rows: 1
@@ -58,9 +57,9 @@ release-1.2-patch``), and the rebuilt layouts keep their digests.
 Sources
 -------
 
-The repository's RTL, bench and model are release 1.2's. Release 1.0's RTL
-is the repository's with ``rtl.patch`` reversed, and the layout stages
-build release 1.0 from that copy:
+In the rebuild at commit ``f692643``, release 1.0's RTL is that commit's
+with ``rtl.patch`` reversed, and the layout stages build release 1.0 from
+that copy. The folders are under the worktree's ``build/release_1.2``:
 
 .. list-table::
    :header-rows: 1
@@ -68,22 +67,22 @@ build release 1.0 from that copy:
    * - Build
      - RTL
      - Made by
-   * - ``build/mizar_sdp/base_sources``
+   * - ``mizar_sdp/base_sources``
      - release 1.0 (commit ``a07e942``), the RTL of the released netlist
        ``5_finish.v``
      - ``eco_sources.py``, which copies the RTL files of ``design.json`` and
        reverses ``rtl.patch`` on the copy
-   * - ``build/mizar_sdp/synth``, ``1_floorplan`` to ``5_finish``
+   * - ``mizar_sdp/synth``, ``1_floorplan`` to ``5_finish``
      - release 1.0
      - the layout stages, as released
-   * - ``build/mizar_sdp/eco_synth``
-     - release 1.2, the repository's
+   * - ``mizar_sdp/eco_synth``
+     - the commit's
      - ``make eco-synth``, for the ECO's equivalence and sign-off
-   * - ``build/mizar_sdp/6_eco``
+   * - ``mizar_sdp/6_eco``
      - release 1.1
      - the first ECO stage: ``5_finish`` with the netlist edit
-   * - ``build/mizar_sdp/7_eco2``
-     - release 1.2, the repository's
+   * - ``mizar_sdp/7_eco2``
+     - release 1.2
      - the second ECO stage: ``6_eco`` with its netlist edit
 
 Release 2.0 is proved against release 1.2's RTL (power plan, Equivalence
@@ -99,9 +98,10 @@ in the clone's history.
 of release 1.0's in ``release_1.0.md5`` (run R12), and ``make check-eco1``
 the rebuilt ``6_eco.def`` with release 1.1's in ``release_1.1.md5`` (run
 R17), so a clean checkout is seen to start from the released layouts.
-``rtl.patch`` is generated from git by ``make eco-patch`` after each RTL
-change. It holds every change since release 1.0, so that reversing it
-still gives release 1.0's RTL.
+``rtl.patch`` (``make eco-patch``) holds every change from release 1.0 to
+commit ``f692643``, so that reversing it on that commit's RTL gives release
+1.0's RTL. It is not written again for later RTL, since the rebuild runs
+at that commit.
 
 Steps of an ECO
 ---------------

@@ -20,7 +20,7 @@ to_ns = "power_to_ns"
 # The chip keeps release 1.2's pins, pin order, outline and supply straps, so
 # release 2.0 is laid out inside them.
 [frozen]
-start = "build/release_1.2/mizar_sdp/7_eco2.def"
+start = "build/release_1.2_tree/build/release_1.2/mizar_sdp/7_eco2.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopMetal2"]
 reason = "the chip already uses release 1.2's pins and its TopMetal1 supply straps; release 2.0 is a new implementation from synthesis, so its logic and clock trees are new"
