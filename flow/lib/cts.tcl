@@ -192,7 +192,9 @@ if {![info exists cts_balance_tolerances]} {
   # Each corner's gap is taken on its own wire values. A step adds the root
   # buffer, of those allowed, that leaves the smallest largest gap over its
   # corner's tolerance, and the balance ends once every gap is within its
-  # tolerance or no buffer makes the largest one smaller.
+  # tolerance or no buffer makes the largest one smaller. A buffer that
+  # would leave the balanced clock later than its tolerance at some corner
+  # is taken only where no other helps, since no later step can undo it.
   proc insertion_gaps {} {
     tee -quiet -variable ::route_log {global_route -allow_congestion}
     set gaps {}
@@ -221,19 +223,30 @@ if {![info exists cts_balance_tolerances]} {
   set first_gap [dict get $gaps fast]
   puts "Clock tree: $cts_balanced_clock ends before $cts_reference_clock by [gap_text $gaps] ns"
   set trials 0
+  proc overshoots {gaps} {
+    dict for {corner gap} $gaps {
+      if {$gap < -[dict get $::cts_balance_tolerances $corner]} { return 1 }
+    }
+    return 0
+  }
   while {[balance_cost $gaps] > 1.0 && $root_buffers < $cts_balance_steps_max} {
     set best ""
     set best_cost [balance_cost $gaps]
+    set best_overshoots 1
     foreach cell $cts_balance_cells {
       set trial ${cts_balanced_clock}_trial_$trials
       incr trials
       set made [add_root_buffer $cell $trial]
-      set cost [balance_cost [insertion_gaps]]
+      set trial_gaps [insertion_gaps]
       remove_buffers [get_cells $made]
       if {[[ord::get_db_block] findInst $made] ne "NULL"} { stage_fail "trial buffer $made was not removed" }
-      if {$cost < $best_cost} {
+      set cost [balance_cost $trial_gaps]
+      set late [overshoots $trial_gaps]
+      if {$cost < [balance_cost $gaps] &&
+          ($best eq "" || ($best_overshoots && !$late) || ($late == $best_overshoots && $cost < $best_cost))} {
         set best $cell
         set best_cost $cost
+        set best_overshoots $late
       }
     }
     if {$best eq ""} { break }
