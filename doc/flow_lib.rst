@@ -25,8 +25,13 @@ Changes from 1.2
   stage writes them with their places to ``reports/place/spare_clusters.txt``.
   Spare logic is kept from the repairs, spare flops are left free for the
   tree builder.
-* Neither setting is given for release 1.2, whose layout the library still
-  rebuilds bit for bit (``make release-1.2``).
+* The placement, clock tree and route stages can estimate wires with each
+  corner's capacitance scale (``wire_values_by_corner``), as sign-off
+  scales its extraction, and the clock tree stage can balance one clock to
+  another at several corners (``cts_balance_tolerances``).
+* None of these settings is given for release 1.2. Its block is rebuilt at
+  commit ``f692643`` with the library as committed there (``make
+  release-1.2-block``).
 
 Changes from 1.1 in release 1.2
 -------------------------------
