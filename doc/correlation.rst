@@ -239,6 +239,50 @@ The lengths are summed over the nets of the per-net target. The C per um
 percentiles are of nets over 40 um with 80% or more of their length on the
 layer.
 
+Release 2.0
+-----------
+
+Release 2.0's layouts use the same values. The per-net figure sits within
+half a point of the target and moves with the placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Nets over 20 um
+     - Within 20%
+     - Mean
+   * - R28
+     - ``d63e4f8``
+     - 44,674
+     - 90.4%
+     - -4.6%
+   * - R29
+     - ``c7a451b``
+     - 44,594
+     - 89.9%
+     - -4.3%
+   * - R30
+     - ``ea3e992``
+     - 45,086
+     - 90.4%
+     - -4.4%
+
+R28's figures are those of its layout rebuilt at its commit. On R29 the
+values were at their best: every layer's capacitance scaled by 0.98 or
+1.02 gave 89.6%, a fit to R29's own extraction left only 78% of its fitted
+nets within 20% (Metal5 fell to 0.083 fF/um), and the router's estimate
+from the extraction rules gave 84.6%. The nets that miss split evenly
+between estimates over and under extraction (2,408 and 2,097 in R29), and
+they gather in the tiles where the global route is most crowded. In R29
+three tiles of the column from x 1,500 to 1,750 um, round the blenders,
+held 81% of their nets within 20%, where R28's held 89 to 92% and most
+other tiles 88 to 94%. R30 holds 82 to 86% there and meets the target on
+the other tiles. A trial with routability-driven placement (R30a), which
+lowered the placer's crowding, moved the tree's balance past the gated
+latency bound at the fast corner, so it was not routed.
+
 What limits the per-net figure
 ------------------------------
 
@@ -262,32 +306,40 @@ Each stage's setup slack over the 200 worst endpoints at the slow corner is
 compared with sign-off's slack at the same endpoints (``make
 check-stage-margins``). A stage may read optimistic by at most its margin,
 which the clock-tree and global-route repairs also take as their setup
-targets. The margins are set in ``flow/mizar_sdp/setup.tcl``.
+targets. The margins are set in ``flow/mizar_sdp/setup.tcl``, and release
+2.0 raises the clock tree stage's to 0.25 ns (``release_2.tcl``).
+
+Sign-off's slow extraction carries 1.12 times the typical capacitance and
+its fast one 0.88 times. Release 2.0's stages estimate wires with the same
+scale for the corner that each step judges (``wire_values_by_corner``).
+Before that, paths whose delay lies mostly in wires read too well: in R29
+the blender's telltale registers fed from the scaler's queue
+(``u_core.u_pipe.g_channel[1].u_blend.tell_part``), through weak drivers
+on 30 to 50 fF nets, read 0.370 ns over sign-off at the clock tree stage.
+R29's databases timed again on the slow values read +0.211, +0.217 and
++0.120 ns.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Margin (ns)
-     - Largest, stage over sign-off (ns)
-     - Mean (ns)
-     - Run
+     - Largest, stage over sign-off (ns): R10f, R29, R30
+     - Mean (ns), R30
    * - placement
      - 0.30
-     - +0.247
-     - -0.030
-     - R10f
+     - +0.247, +0.295, +0.280
+     - +0.081
    * - clock tree
-     - 0.15
-     - +0.066
-     - -0.013
-     - R10f
+     - 0.15, 0.25 in release 2.0
+     - +0.066, +0.370, +0.083
+     - +0.010
    * - global route
      - 0.25
-     - +0.127
-     - -0.017
-     - R10f
+     - +0.127, +0.260, +0.084
+     - +0.002
 
-The largest differences are at the icon fetch registers at placement
-(``u_core.u_tt.u_fetch.icon_q``) and at the west input registers at
-global route (``u_core.u_in.port_frame``).
+In R30 the largest differences are at the icon fetch registers at
+placement (``u_core.u_tt.u_fetch.icon_q``), which is timed with ideal
+clocks, and at the blender's telltale registers at the clock tree and
+global route stages.

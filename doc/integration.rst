@@ -12,12 +12,12 @@ Changes from release 1.2
 Release 2.0 is a new implementation of the block with clock gates in the
 RTL (power plan). For the chip the pins stay: the sign-off's ``frozen``
 check holds the ports, pin shapes, pin order and outline with TopMetal1 and
-TopMetal2 against release 1.2's routed block (run R29), so the block drops
+TopMetal2 against release 1.2's routed block (run R30), so the block drops
 into the same place and its supply straps meet the chip's grid as before.
 Everything inside is new: cells, clock trees, scan chains and wires.
 
 * Power at the typical corner on the product's use case falls from 55.12 mW
-  (release 1.2 on the same Liberty, run R26) to 26.13 mW as the sign-off
+  (release 1.2 on the same Liberty, run R26) to 27.56 mW as the sign-off
   prices it (Power, below).
 * Every clock gate takes its test enable from ``scan_en``. In capture, with
   ``scan_mode`` high and ``scan_en`` low, each gate follows its enable
@@ -34,7 +34,7 @@ Everything inside is new: cells, clock trees, scan chains and wires.
   ``clk_core`` edges, also when ``rst_core_n`` falls between them.
 * Every port arc moved, since the trees and wires are new. The largest
   changes against release 1.2's models are listed under Views
-  (``make compare-models``, run R29).
+  (``make compare-models``, run R30).
 
 Changes from release 1.1
 ------------------------
@@ -131,20 +131,21 @@ Views
 
 Every view of release 2.0 is made from the same routed database,
 ``6_timing``: release 2.0's layout after its timing ECO (``make views``).
-Release 1.2's views are made from its rebuilt ``7_eco2`` under
-``build/release_1.2`` (``make views RELEASE=1.2``). The files are in
+Release 1.2's views are made from its ``7_eco2``, rebuilt at commit
+``f692643`` under ``build/release_1.2_tree`` (``make release-1.2-block``). The files are in
 ``build/`` and are never committed.
 
-Against release 1.2's models (``make compare-models``, run R29) every
-table moves, since the trees and wires are new: 761 of 823 functional
-tables at slow change by more than 1 ps. The largest changes are the
-minimum period of ``clk_axi`` (1.80 ns at slow), the setup and hold of
-``in_frame[4]`` against ``clk_core`` (up to 0.79 ns at slow), the AXI write
-data's setup (up to 0.55 ns at typical), and in shift mode the reset ports'
-setup against the clocks that they clear (up to 0.86 ns at slow). The
-shift-mode models gain 14 tables, ``scan_en``'s and ``rst_pix_n``'s setup
-and hold against the clocks, since the shift mode now times the capture
-cycle with ``scan_en`` free. The chip's timing must be checked again with release 2.0's models.
+Against release 1.2's models (``make compare-models``, run R30) every
+table moves, since the trees and wires are new: 712 of 823 functional
+tables at slow change by more than 1 ps. The largest changes are the setup
+and hold of ``s_axi_wstrb[3]`` against ``clk_axi`` (up to 1.07 ns at slow),
+the minimum period of ``clk_axi`` (1.05 ns at slow), the clock-to-output of
+``scan_out[7]`` (1.05 ns at slow), the setup and hold of ``in_frame[4]``
+against ``clk_core`` (up to 0.56 ns at typical), and in shift mode the
+reset ports' setup against the clocks that they clear (up to 1.95 ns at
+slow). The shift-mode models gain 14 tables, ``scan_en``'s and
+``rst_pix_n``'s setup and hold against the clocks, since the shift mode now
+times the capture cycle with ``scan_en`` free. The chip's timing must be checked again with release 2.0's models.
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +155,7 @@ cycle with ``scan_en`` free. The chip's timing must be checked again with releas
      - File
      - Contents
    * - Layout
-     - ``6_timing.gds`` (``release_1.2/mizar_sdp/7_eco2.gds`` for release 1.2)
+     - ``6_timing.gds`` (``release_1.2_tree/build/release_1.2/mizar_sdp/7_eco2.gds`` for release 1.2)
      - the routed DEF merged with the kit's cell and SRAM layouts
    * - Abstract
      - ``views/mizar_sdp.lef``
@@ -412,10 +413,10 @@ The chip's grid joins them from horizontal TopMetal2 straps, with a macro
 grid that only connects (``add_pdn_connect``) the two layers.
 
 Release 2.0's power on the product's use case (specification, Power
-workload) is 26.13 mW at the typical corner, the sign-off figure of run
-R29 on the kit's Liberty, against 55.12 mW for release 1.2 on the same
+workload) is 27.56 mW at the typical corner, the sign-off figure of run
+R30 on the kit's Liberty, against 55.12 mW for release 1.2 on the same
 Liberty (run R26). The same activity at each corner (``make
-power-corners``, run R29) gives:
+power-corners``, run R30) gives:
 
 .. list-table::
    :header-rows: 1
@@ -426,20 +427,20 @@ power-corners``, run R29) gives:
      - Router's timer (mW)
      - Release 1.2, sign-off's timer (mW)
    * - slow, 1.08 V, 125 C
-     - 21.14
-     - 17.43
+     - 22.25
+     - 18.53
      - 44.19
    * - typical, 1.20 V, 25 C
-     - 26.13 (sign-off), 26.06 (own run)
-     - 21.37
+     - 27.56 (sign-off), 27.49 (own run)
+     - 22.78
      - 55.12 (sign-off), 55.05 (own run)
    * - fast, 1.32 V, -40 C
-     - 31.93
-     - 26.22
+     - 33.75
+     - 28.02
      - 67.38
 
 The own typical run reads the kit's SRAM files where sign-off reads its
-copies of them, and comes out 0.27% under the sign-off figure (0.13% in
+copies of them, and comes out 0.25% under the sign-off figure (0.13% in
 R26); that gap was not traced.
 
 The sign-off's timer counts a scan flop's clock-pin power twice while the
@@ -448,11 +449,11 @@ flop holds its value. A circuit simulation of one ``sg13g2_sdfrbpq_1``
 held flop's cycle at 0.34 to 0.35 times a toggling one, as the router's
 timer prices it (0.35), where the sign-off's timer gives 0.50. The chip's
 power budget should therefore take the router's figures for the same
-inputs: 21.4 mW per instance at the typical corner, 17.4 mW at the slow
-corner and 26.2 mW at the fast one. The sign-off's 26.13 mW stays the
+inputs: 22.8 mW per instance at the typical corner, 18.5 mW at the slow
+corner and 28.0 mW at the fast one. The sign-off's 27.56 mW stays the
 block's recorded figure, the one that the target of 30.0 mW judges, and an
 upper bound, so the IR drop below is conservative. The gap between the
-timers is smaller than in release 1.2 (4.8 mW against 16.8 mW, run R29), since the
+timers is smaller than in release 1.2 (4.8 mW against 16.8 mW, run R30), since the
 gated flops no longer see an edge while they hold. The flop's simulated
 energy lies 6% to 10% under the Liberty's pricing on the kit's netlist and
 25% to 29% over it on one extracted from the layout, so the Liberty itself
@@ -460,7 +461,7 @@ is uncertain by about that much for a single cell.
 
 The specification's static IR drop limit is 3% per rail, 36 mV of the
 1.20 V typical supply, and the drop inside the block adds to that of the
-chip's grid. The block's own drop at 26.13 mW (run R29), fed at its
+chip's grid. The block's own drop at 27.56 mW (run R30), fed at its
 TopMetal1 pins:
 
 .. list-table::
@@ -472,18 +473,18 @@ TopMetal1 pins:
      - Share of the 3% (36 mV)
      - Left for the chip's grid
    * - ``VDD``
-     - 0.80 mV (0.066%)
-     - 2.2%
-     - 35.2 mV (2.93%)
-   * - ``VSS``
-     - 0.64 mV (0.054%)
-     - 1.8%
+     - 0.61 mV (0.050%)
+     - 1.7%
      - 35.4 mV (2.95%)
+   * - ``VSS``
+     - 0.51 mV (0.043%)
+     - 1.4%
+     - 35.5 mV (2.96%)
 
 The chip's grid must therefore hold its own drop down to the block's
-TopMetal1 pins within 35.2 mV on ``VDD`` and 35.4 mV on ``VSS``. Scaling
+TopMetal1 pins within 35.4 mV on ``VDD`` and 35.5 mV on ``VSS``. Scaling
 the current with the fast corner's power, at the same resistance, gives
-about 0.98 mV on ``VDD`` (an estimate, not a run).
+about 0.74 mV on ``VDD`` (an estimate, not a run).
 
 TopMetal2 and metal fill
 ------------------------

@@ -430,12 +430,14 @@ reason:
 The fetch has 28 hold cells in R28 (44 in R26). The main pipe is 0.088 mW
 (25%) over, under the 0.1 mW floor, because its stages have no gate either.
 
-Run R29, the same release after the mends of design review R6-1 to R6-5
-on a new layout, draws 26.130 mW, 6.830 mW over the estimate, with the same
-six units off it. Its clock trees draw 9.856 mW (+2.158 mW, +28%) with
-5,551 tree buffers, and its flops' clock pins 9.298 mW. The reasons in
-the table below were read on R28's build and were not read again on
-R29's; their figures are R28's.
+Run R30, the same release after the mends of design review R6-1 to R6-5
+and with the stages' corner-scaled estimates, draws 27.555 mW, 8.255 mW
+over the estimate, with the same six units off it. Its clock trees draw
+11.302 mW (+3.604 mW, +47%) with 5,693 tree buffers, 1.446 mW more than
+R29's 9.856 mW with 5,551; that rise was not traced, since R29's tree
+was not kept. Its flops' clock pins draw 9.292 mW. The reasons in the
+table below were read on R28's build and were not read again on R29's or
+R30's; their figures are R28's.
 The 588 cells of the 28 spare clusters draw nothing. Their flops, gates and
 ties form the "Ports only" row, and their logic cells, which have no output
 net, count as antenna diodes.

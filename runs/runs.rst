@@ -366,3 +366,30 @@ check compares; it is written by ``signoff run --record``.
      - 0
      - 1,179,502
      - R29 record run of release 2.0 with the mends
+   * - R30a
+     - ``2c2c446``
+     - trial: R30's settings and, not committed, routability-driven
+       placement at a crowding target of 0.8, stopped after the clock tree
+       stage: the gated latency check read 0.114 ns at fast against
+       0.10 ns
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - R30 record run of release 2.0 with corner-scaled estimates
+   * - R30
+     - ``ea3e992``
+     - release 2.0 from placement with corner-scaled estimates and the
+       clock balance at slow and fast, release 1.2 rebuilt at ``f692643``,
+       ``signoff run --record`` and the own checks: SIGNOFF PASS, 30
+       checks; the stage margins, gated latency and wire correlation met,
+       the enable report missed
+     - 0.000 (+0.664)
+     - 0.000
+     - +0.046
+     - 0
+     - 0
+     - 1,205,663
+     - R30 record run of release 2.0 with corner-scaled estimates

@@ -13,7 +13,7 @@ the safety island.
 ![Routed block](doc/images/mizar_sdp.png)
 
 Release 2.0's routed block (`make picture`, from `build/mizar_sdp/6_timing.def`
-of run R29): icon banks on the north and south edges, palette and line
+of run R30): icon banks on the north and south edges, palette and line
 buffers on the east edge, the FIFO beside the east pixel pins, the AXI,
 fault, clock and scan pins in the south-east, as in release 1.2, and the
 cells spread over the whole core.
@@ -26,7 +26,8 @@ implementation from synthesis of the gated RTL with flow library 2.0.0
 1.2's pins, pin order, outline, macro places and TopMetal1 supply straps,
 at 120 MHz with every sign-off check. The sign-off's `frozen` check holds
 the ports, pins, pin order and outline with TopMetal1 and TopMetal2 against
-release 1.2's routed block, which every `make signoff` rebuilds.
+release 1.2's routed block, which `make signoff` rebuilds at commit
+`f692643` (`make release-1.2-block`).
 
 - The RTL gates 573 slices of registers that hold under an enable through
   the `clock_gate` wrapper (`sg13g2_slgcp_1`), beside their flops, in the
@@ -88,56 +89,80 @@ released, with the clock tree stage repairing to a 0.25 ns margin and the
 timing ECO's slew repair to a 30% margin. The equivalence with release 1.2
 takes as its golden release 1.2's RTL with the same mends made in its
 ungated code (`scripts/equivalence/mends_release_1.2.patch`), 13 of 13
-equivalent. The ECO scripts of releases 1.1 and 1.2 and the two RTL
-patches are no longer part of release 2.0's layout. They rebuild release
-1.2, which release 2.0's `frozen` check and model comparison read, at every
-commit (`make release-1.2`, this commit included), and the patches are
+equivalent. The ECO scripts of releases 1.1 and 1.2 and the RTL patch
+against release 1.0 (`eco/rtl.patch`) are not part of release 2.0's build
+or CI. They stay in the tree and run at commit `f692643`, where `make
+release-1.2-block` rebuilds release 1.2's block for release 2.0's `frozen`
+check and model comparison (`eco/README.rst`). The patch against release
+1.2 (`eco/release_1.2.patch`), which release 2.0's RTL checks read, is
 written again from git after each RTL change.
 
-Run R29 is the sign-off of that layout at commit `c7a451b`
-(`runs/R29_record_run.rst`): release 2.0 from synthesis to its timing ECO,
-release 1.2 rebuilt with its digests, `signoff run --record` as `make
-signoff` runs it, then the own checks of `make signoff`. It gave:
+Two flow settings of release 2.0 hold the own targets that the layout is
+judged by (`flow/mizar_sdp/release_2.tcl`, flow library notes). The
+placement, clock tree and route stages estimate wires with the
+capacitance scale of the corner that each step judges, as sign-off scales
+its extraction (`wire_values_by_corner`): slow for setup and slew, fast
+for hold. The clock tree stage balances `clk_axi`'s tree to `clk_core`'s
+insertion delay at the slow and the fast corner, each on its own wire
+values, with root buffers of three sizes (`cts_balance_tolerances`). The
+causes that they mend, traced on R29's layout, and the trial that was not
+kept are in `runs/R30_record_run.rst`.
+
+Run R30 is the sign-off of the new layout from placement (synthesis did
+not change) at commit `ea3e992`, whose layout inputs are those of
+`252cb81`: `make views`, `make release-1.2-block`, `signoff run --record`
+as `make signoff` runs it, then the own checks of `make signoff`. It gave:
 
     SIGNOFF PASS mizar_sdp: 30 passed; not applicable: rebuilt, levels, faults, record
 
-Its `runs/signoff.csv` is committed. Four own targets missed, and each
-stands in `signoff/pending` with its figure: the stage margins, the gated
-latency at the slow corner, the per-net wire correlation (below, Targets
-and results) and the enable report, which does not run on the gated RTL. The `--release` run from a clean checkout with
-`signoff/pending` empty was not made, so release 2.0 is not released: it
-has no row in the release table below and no tags.
+Its `runs/signoff.csv` is committed. The stage margins (+0.280 / +0.083 /
++0.084 ns against 0.30 / 0.25 / 0.25 ns), the gated latency (0.141 /
+0.082 / 0.059 ns against 0.15 / 0.15 / 0.10 ns) and the per-net
+correlation (90.4% of 45,086 nets, mean -4.4%) hold in the same run. One
+own target still misses and stands in `signoff/pending`: the enable
+report, which does not run on the gated RTL. The `--release` run from a
+clean checkout with `signoff/pending` empty was not made, so release 2.0
+is not released: it has no row in the release table below and no tags.
 
-| | Release 1.2 (R26) | Release 2.0, first RTL (R28) | Release 2.0 (R29) |
-|---|---|---|---|
-| Setup, slow corner (ns) | +0.698 | +0.628 | +0.458 |
-| Setup, typical and fast (ns) | +1.478, +1.880 | +1.728, +2.047 | +1.470, +1.904 |
-| Hold, fast corner (ns) | +0.064 | +0.075 | +0.052 |
-| Shift mode, setup at slow and hold at fast (ns) | +14.123, +0.064 | +12.855, +0.075 | +13.529, +0.052 |
-| Power, typical corner (mW) | 55.12 | 26.87 | 26.13 |
-| Cells synthesized (sign-off count) | 47,492 | 38,395 | 38,332 |
-| Cells placed, with tree, hold and repair cells | 62,281 | 57,406 | 57,753 |
-| Logic cells without buffers and ties | 44,129 | 36,188 | 36,209 |
-| Standard-cell area (um2) | 1,191,237 | 1,188,965 | 1,179,502 |
-| Utilization | 55.5% | 55.4% | 55.2% |
-| Wire length (m) | 5.272 | 5.092 | 5.177 |
-| Clock tree buffers (`clkbuf` instances in the DEF) | 3,796 | 5,933 | 5,551 |
-| Clock skew, sign-off figure (ns) | 0.184 | 0.241 | 0.279 |
-| Clock gates | 24 | 597, and 28 spare | 597, and 28 spare |
-| Hold cells | 3,915 | 5,283 | 6,048 |
-| Port skew at the port registers (ns) | 0.102 | 0.145 | 0.152 |
-| IR drop on VDD | 0.064% | 0.062% | 0.066% |
+| | Release 1.2 (R26) | Release 2.0, first RTL (R28) | Release 2.0 (R29) | Release 2.0 (R30) |
+|---|---|---|---|---|
+| Setup, slow corner (ns) | +0.698 | +0.628 | +0.458 | +0.664 |
+| Setup, typical and fast (ns) | +1.478, +1.880 | +1.728, +2.047 | +1.470, +1.904 | +1.570, +1.970 |
+| Hold, fast corner (ns) | +0.064 | +0.075 | +0.052 | +0.046 |
+| Shift mode, setup at slow and hold at fast (ns) | +14.123, +0.064 | +12.855, +0.075 | +13.529, +0.052 | +12.282, +0.046 |
+| Power, typical corner (mW) | 55.12 | 26.87 | 26.13 | 27.56 |
+| Cells synthesized (sign-off count) | 47,492 | 38,395 | 38,332 | 38,332 |
+| Cells placed, with tree, hold and repair cells | 62,281 | 57,406 | 57,753 | 59,082 |
+| Logic cells without buffers and ties | 44,129 | 36,188 | 36,209 | 36,209 |
+| Standard-cell area (um2) | 1,191,237 | 1,188,965 | 1,179,502 | 1,205,663 |
+| Utilization | 55.5% | 55.4% | 55.2% | 55.9% |
+| Wire length (m) | 5.272 | 5.092 | 5.177 | 5.180 |
+| Clock tree buffers (`clkbuf` instances in the DEF) | 3,796 | 5,933 | 5,551 | 5,693 |
+| Clock skew, sign-off figure (ns) | 0.184 | 0.241 | 0.279 | 0.221 |
+| Clock gates | 24 | 597, and 28 spare | 597, and 28 spare | 597, and 28 spare |
+| Hold cells | 3,915 | 5,283 | 6,048 | 7,199 |
+| Port skew at the port registers (ns) | 0.102 | 0.145 | 0.152 | 0.111 |
+| IR drop on VDD | 0.064% | 0.062% | 0.066% | 0.050% |
+| Per-net wire correlation | not recorded | 90.4% | 89.9% | 90.4% |
+| Stage margins, placement / clock tree / global route (ns) | clock tree +0.233 | +0.217 / +0.227 / +0.093 | +0.295 / +0.370 / +0.260 | +0.280 / +0.083 / +0.084 |
+| Gated latency at slow (ns) | not run | 0.115 | 0.175 | 0.141 |
 
-Power falls from 55.12 mW (release 1.2) to 26.13 mW at the typical corner
-on the same workload, as the sign-off prices it on the kit's Liberty,
-against the target of 30.0 mW (the `[[goal]]` on `power_mw`) and the
-renewed estimate of 19.30 mW (`doc/power.rst`). It is 6.83 mW over the
-estimate, mostly because the pipeline groups of the estimate need an RTL
-change and were not gated, and because slices of 8 take more gates than
-the estimate priced (power breakdown notes). Setup at slow loses 0.170 ns
-against R28 on the same path (the scaler's queue read pointer into a
-blender), and hold at fast 0.023 ns on a scan input of the shadow copy's
-descriptor. The new layout takes 765 more hold cells.
+Setup at slow gains 0.206 ns against R29, on the same kind of path (the
+scaler's queue read pointer into a blender's telltale register), since
+the repairs at each stage now see those paths as sign-off does. The fast
+corner's estimate now carries the 0.88 scale of sign-off's fast
+extraction, so the hold repair sees the faster data paths that sign-off
+sees and takes 1,151 more hold cells than in R29, and hold at fast ends
+0.006 ns lower, on a scan input of the shadow copy's descriptor (`win[80]`
+into `u_core.u_cfg.desc[228]`). Power rises by 1.43 mW over R29 to 27.56
+mW, against the target of 30.0 mW (the `[[goal]]` on `power_mw`) and the
+renewed estimate of 19.30 mW (`doc/power.rst`): the clock tree buffers
+draw 11.30 mW against 9.86 mW with 142 more buffers, and the rest of the
+block within 0.03 mW of R29; why the tree draws that much more was not
+traced. The block is 8.26 mW over the estimate, mostly because the
+pipeline groups of the estimate need an RTL change and were not gated,
+and because slices of 8 take more gates than the estimate priced (power
+breakdown notes).
 
 ## Release 1.2
 
@@ -215,10 +240,11 @@ is empty, so release 1.2 is signed off. Run R25 signs the same layout off
 again on the product-level workload (Power baseline, below), and the
 figures below come from R25.
 
-Releases 1.0 and 1.1 stand as released. At release 2.0, `make release-1.2`
-rebuilds release 1.2's layout under `build/release_1.2` from committed
-files and checks it against its digest (and releases 1.0's and 1.1's
-against theirs). To sign release 1.2 off again, check out its commit
+Releases 1.0 and 1.1 stand as released. At release 2.0, `make
+release-1.2-block` rebuilds release 1.2's layout at commit `f692643`, the
+last commit whose build ran the ECO scripts, in a worktree under
+`build/release_1.2_tree`, and checks it there against its digest (and
+releases 1.0's and 1.1's against theirs). To sign release 1.2 off again, check out its commit
 (`make release-tags` writes `mizar-sdp-1.2` on it) and run `make signoff`
 there; run R26 gives the same layout's figures on the kit's Liberty.
 
@@ -294,47 +320,47 @@ and its `runs/signoff.csv` is committed. Its stage margin check failed
 
 ## Targets and results
 
-Run R29 (`signoff run --record` and the own checks of `make signoff` at
-commit `c7a451b`, release 2.0's layout `6_timing`) at the slow corner
+Run R30 (`signoff run --record` and the own checks of `make signoff` at
+commit `ea3e992`, release 2.0's layout `6_timing`) at the slow corner
 (1.08 V, 125 C) with 5% OCV unless a row says otherwise. These are release
-2.0's figures; R28's stand in `runs/R28_record_run.rst`, release 1.2's in
-`runs/R25_release_run.rst` and `runs/R26_kit_liberty_baseline.rst`.
+2.0's figures; R29's and R28's stand in `runs/R29_record_run.rst` and
+`runs/R28_record_run.rst`, release 1.2's in `runs/R25_release_run.rst`
+and `runs/R26_kit_liberty_baseline.rst`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| clk_core setup, func | 8.333 ns, slow corner | +0.458 ns worst slack (typical +1.470, fast +1.904) | R29 | met |
-| clk_axi, clk_pix setup, func | 16.667 ns, 10.101 ns | included in the slack above | R29 | met |
-| Hold, every mode and corner | 50 ps uncertainty | +0.052 ns worst (fast corner) | R29 | met |
-| Shift mode, with the capture cycle | 40 ns | setup +13.53 ns at slow, hold +0.052 ns at fast | R29 | met |
-| Port budgets and skew at port registers | 5.4 / 4.0 / 7.5 / 4.2 ns | sign-off `sdc` and `clocks` pass, port skew 0.152 ns | R29 | met |
-| Throughput | 119.9 Mpix/s | 120.00 Mpix/s | bench, R29 | met |
-| Main-pipe latency | at most 7 core cycles | 5 cycles for all 1,536 pixels | own check, R29 | met |
-| Static IR drop | 3% per rail | 0.066% (0.80 mV) on VDD, 0.054% (0.64 mV) on VSS, at 26.13 mW | R29 | met |
-| Outline | die at most 4,110,070 um2 | 2,460.00 x 1,670.76 um, 4,110,070 um2 | R29 | met |
-| Layers | signals Metal1 to Metal5, nothing on TopMetal2 | sign-off `routing` passes, 0 TopMetal2 shapes | R29 | met |
-| Release 1.2's pins and straps kept | ports, pins, pin order, outline, TopMetal1 and TopMetal2 | sign-off `frozen` 6 of 6 against release 1.2's rebuilt `7_eco2` | R29 | met |
-| Power | at most 30.0 mW at the typical corner on the `workload` run, as sign-off prices it | 26.13 mW (R26 on release 1.2: 55.12 mW); 21.14 mW slow and 31.93 mW fast by the own timer run; the router's timer 21.37 mW | R29 | met |
-| Gated latency against other branches | 0.15 / 0.15 / 0.10 ns at slow / typical / fast (own bound) | 0.175 / 0.126 / 0.093 ns after the tree (slow: `u_core.u_cfg` +0.175, `u_core.u_regions` +0.164, `u_csr` -0.175) | own check, R29 | missed at slow, in `signoff/pending` |
-| Wire capacitance, mean | within 10% of extraction | -4.3% | own check, R29 | met |
-| Wire capacitance, per net | 90% of nets over 20 um within 20% | 89.9% of 44,594 | own check, R29 | missed, in `signoff/pending` |
-| Stage margins | 200 worst endpoints within each stage's margin | +0.295 / +0.370 / +0.260 ns against 0.30 / 0.25 / 0.25 ns | own check, R29 | missed at the clock tree and global route stages, in `signoff/pending` |
-| Macro pins at a core reset | no pin of a macro changes between its clock's edges | 0 changes on the palette, icon banks, line buffers and FIFO ports | own check, R29 | met |
-| DRC, LVS | no marker, no waiver | 0 markers with the kit's extra rules, LVS 13 of 13 | R29 | met |
-| Bench | every run passes | 12 of 12 sign-off runs; `make regress` 200 of 200 seeds, every bin filled | R29 | met |
-| Coverage | 90% of lines and branches | 99.68% lines, 97.08% branches | R29 | met |
-| Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 18 of 20 | R29 | met |
-| Gate-level bench | every run, four starts, both netlists | 24 of 24 | R29 | met |
-| Instances | about 31,000 (62,000 planned in the limits, at most 93,000 logic cells) | 36,209 logic cells without buffers and ties (38,332 synthesized), 57,753 placed with clock-tree, hold and repair cells | R29 | met, over the estimate |
+| clk_core setup, func | 8.333 ns, slow corner | +0.664 ns worst slack (typical +1.570, fast +1.970) | R30 | met |
+| clk_axi, clk_pix setup, func | 16.667 ns, 10.101 ns | included in the slack above | R30 | met |
+| Hold, every mode and corner | 50 ps uncertainty | +0.046 ns worst (fast corner) | R30 | met |
+| Shift mode, with the capture cycle | 40 ns | setup +12.28 ns at slow, hold +0.046 ns at fast | R30 | met |
+| Port budgets and skew at port registers | 5.4 / 4.0 / 7.5 / 4.2 ns | sign-off `sdc` and `clocks` pass, port skew 0.111 ns | R30 | met |
+| Throughput | 119.9 Mpix/s | 120.00 Mpix/s | bench, R30 | met |
+| Main-pipe latency | at most 7 core cycles | 5 cycles for all 1,536 pixels | own check, R30 | met |
+| Static IR drop | 3% per rail | 0.050% (0.61 mV) on VDD, 0.043% (0.51 mV) on VSS, at 27.56 mW | R30 | met |
+| Outline | die at most 4,110,070 um2 | 2,460.00 x 1,670.76 um, 4,110,070 um2 | R30 | met |
+| Layers | signals Metal1 to Metal5, nothing on TopMetal2 | sign-off `routing` passes, 0 TopMetal2 shapes | R30 | met |
+| Release 1.2's pins and straps kept | ports, pins, pin order, outline, TopMetal1 and TopMetal2 | sign-off `frozen` 6 of 6 against release 1.2's `7_eco2`, rebuilt at `f692643` | R30 | met |
+| Power | at most 30.0 mW at the typical corner on the `workload` run, as sign-off prices it | 27.56 mW (R26 on release 1.2: 55.12 mW); 22.25 mW slow and 33.75 mW fast by the own timer run; the router's timer 22.78 mW | R30 | met |
+| Gated latency against other branches | 0.15 / 0.15 / 0.10 ns at slow / typical / fast (own bound) | 0.141 / 0.082 / 0.059 ns after the tree (slow: `u_core.u_tt.u_fetch` +0.141, `u_core.u_cfg` -0.073, `u_csr` -0.070) | own check, R30 | met |
+| Wire capacitance, mean | within 10% of extraction | -4.4% | own check, R30 | met |
+| Wire capacitance, per net | 90% of nets over 20 um within 20% | 90.4% of 45,086 | own check, R30 | met |
+| Stage margins | 200 worst endpoints within each stage's margin | +0.280 / +0.083 / +0.084 ns against 0.30 / 0.25 / 0.25 ns | own check, R30 | met |
+| Macro pins at a core reset | no pin of a macro changes between its clock's edges | 0 changes on the palette, icon banks, line buffers and FIFO ports | own check, R30 | met |
+| DRC, LVS | no marker, no waiver | 0 markers with the kit's extra rules, LVS 13 of 13 | R30 | met |
+| Bench | every run passes | 12 of 12 sign-off runs; `make regress` 200 of 200 seeds, every bin filled | R30 | met |
+| Coverage | 90% of lines and branches | 99.68% lines, 97.08% branches | R30 | met |
+| Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 18 of 20 | R30 | met |
+| Gate-level bench | every run, four starts, both netlists | 24 of 24 | R30 | met |
+| Instances | about 31,000 (62,000 planned in the limits, at most 93,000 logic cells) | 36,209 logic cells without buffers and ties (38,332 synthesized), 59,082 placed with clock-tree, hold and repair cells | R30 | met, over the estimate |
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
 The clock-path slew check does not apply either, since the constraints set
 no clock-path slew limit. The stage margins in `flow/mizar_sdp/setup.tcl`
 state the spread of runs R10e and R10f to R13 on release 1.0's tree, and
 release 2.0 raises the clock tree stage's to 0.25 ns
-(`flow/mizar_sdp/release_2.tcl`) after R28's +0.227 ns. In R29 the clock
-tree stage reads up to +0.370 ns and the global route stage +0.260 ns
-above sign-off on the blender paths from the scaler's queue, so both
-margins, which are also the stages' repair targets, miss again.
+(`flow/mizar_sdp/release_2.tcl`) after R28's +0.227 ns. Since R30 the
+stages time wires with each corner's capacitance scale, and the margins
+stay as stated (wire correlation report, Stage margins).
 
 ## State
 
@@ -350,13 +376,25 @@ of 2,379.4 x 1,587.6 um.
 
 Closed:
 
+- The three own targets that R29 missed and R28 had met: the stage
+  margins, the gated latency at the slow corner and the per-net wire
+  correlation. The stages estimate wires with each corner's capacitance
+  scale, and the clock tree stage balances `clk_axi` to `clk_core` at the
+  slow and the fast corner; all three hold in R30 (SIGNOFF PASS at 27.56
+  mW), with the margins and bounds as stated before.
+- Release 1.2's block is rebuilt at commit `f692643`, outside release
+  2.0's build and CI (`make release-1.2-block`); the ECO scripts and
+  `eco/rtl.patch` stay in the tree.
+- The rule for core-side transfers at a core reset stands once, in the
+  interface notes' AXI4-Lite slave section.
 - The five faults of release 2.0's first RTL (design review R6-1 to R6-5):
   a restart to a lower frame height, the underflow at an output disable,
   an update at the aligning raster start, macro pins at a core reset, and
   core-side transfers and `STATUS` bits at a core reset. Each bench test
   and the macro pin check failed at `918c87b` and passes now, the gating
   equivalence takes release 1.2 with the same mends as its golden, and the
-  new layout is signed off in R29 (SIGNOFF PASS at 26.13 mW).
+  new layout is signed off in R29 (SIGNOFF PASS at 26.13 mW) and again in
+  R30.
 - The specification and interface notes: the frame-error bound on
   `in_ready` (3,400 core cycles, up to three line fills, which the bench
   checks), `STATUS`'s reset value (`0x00000004`), the rules that were left
@@ -374,8 +412,8 @@ Closed:
   26.87 mW against the 30.0 mW goal (R29 after the mends: 26.13 mW).
 - Release 1.2 on the kit's Liberty (R26) as the baseline, with sign-off,
   flow and views on one Liberty set; release 1.2's layout rebuilt bit for
-  bit at release 2.0 with flow library 2.0.0 (`make release-1.2`: releases
-  1.0, 1.1, 1.2 and the pin table, each with a bad case).
+  bit at commit `f692643` (`make release-1.2-block`: releases 1.0, 1.1,
+  1.2 and the pin table, each with a bad case).
 - The two timers: a circuit simulation of one `sg13g2_sdfrbpq_1` (R27)
   shows that the sign-off's timer prices a holding flop's clock pin twice.
 
@@ -450,24 +488,30 @@ Closed:
 
 Open:
 
-- Release 2.0 is not released. Run R29 is the `--record` run of its
-  layout with the mends, with SIGNOFF PASS; the `--release` run from a
-  clean checkout with `signoff/pending` empty, its tags from `make
-  release-tags` and its row in the release table wait. Four own targets
-  missed in R29 and stand in `signoff/pending` with their figures: the
-  stage margins (the clock tree stage reads +0.370 ns above sign-off slack
-  against its raised 0.25 ns margin, global route +0.260 ns against 0.25
-  ns, both also repair targets, so raising them needs another layout run);
-  the gated latency at slow (+0.175 ns in `u_core.u_cfg`, +0.164 ns in
-  `u_core.u_regions`, -0.175 ns in `u_csr`, against 0.15 ns, where R28
-  had +0.115 ns); the per-net wire correlation (89.9% against 90%); and
-  the enable report, which does not run on the gated RTL (it stops at
-  release 1.2's candidates that name flops now partly behind gates; a
-  trial that left the gated flops out of those candidates took it past
-  that point, and it then stopped on groups with no saving priced, in two
-  places, so the trial was not kept). The
-  causes of the larger stage and latency spreads on the new tree were not
-  traced.
+- Release 2.0 is not released. Run R30 is the `--record` run of its
+  layout, with SIGNOFF PASS; the `--release` run from a clean checkout with
+  `signoff/pending` empty, its tags from `make release-tags` and its row in
+  the release table wait. One own target misses and stands in
+  `signoff/pending`: the enable report, which does not run on the gated
+  RTL (it stops at release 1.2's candidates that name flops now partly
+  behind gates; a trial that left the gated flops out of those candidates
+  took it past that point, and it then stopped on groups with no saving
+  priced, in two places, so the trial was not kept).
+- The per-net wire correlation passes by 0.4 points (90.4%), as in R28,
+  and R29's layout missed by 0.1. Its misses gather in the most crowded
+  global-route tiles, which still hold 82 to 86% of their nets within 20%
+  in R30; that crowding is not mended. Routability-driven placement
+  (trial R30a) relieved it but moved the tree's balance past the gated
+  latency bound at the fast corner, so it was not kept.
+- Some own figures stand close to their bounds in R30: the placement
+  stage at +0.280 of 0.30 ns (at the icon fetch registers, timed with
+  ideal clocks), and the gated latency at slow at 0.141 of 0.15 ns inside
+  `u_core.u_tt.u_fetch`, a pair within `clk_core` that the tree builder's
+  own balance sets.
+- The corner-scaled estimates cost 1,151 hold cells (7,199 against 6,048
+  in R29) and 26,161 um2 of cell area, and power rose by 1.43 mW to
+  27.56 mW, all of it in the clock tree buffers (11.30 against 9.86 mW),
+  whose cause was not traced.
 - A core-side transfer accepted before a core reset and answered within
   two `clk_axi` cycles of it can still answer OKAY, the time that the
   slave needs to see the reset through its synchronizer (interface notes,
@@ -485,14 +529,14 @@ Open:
   run. The proofs that drive the scaler's and main pipe's reset port take
   it as asynchronous, though the block now feeds it from the synchronous
   reset.
-- Power is 26.13 mW against the 30.0 mW target but 6.83 mW over the
+- Power is 27.56 mW against the 30.0 mW target but 8.26 mW over the
   renewed estimate (19.30 mW): the estimate's pipeline groups (gated on
   their stage valids, 4.79 mW of the saving) need an RTL change that would
   also change the design against release 1.2, and were not made; the
   slices of 8 take 573 gates where the estimate priced 166; the tree
-  carries 5,551 buffers against 3,796, with its skew bound at 0.10 ns.
+  carries 5,693 buffers against 3,796, with its skew bound at 0.10 ns.
   The power breakdown notes give the reason for each unit off its estimate.
-- The gated design takes 6,048 hold cells where release 1.2 had 3,915.
+- The gated design takes 7,199 hold cells where release 1.2 had 3,915.
   The capture check forces the gate's enable on three gated flops; the
   testability of the enable logic by patterns was not judged (no pattern
   generator was run). The per-unit latency check reads global-route
@@ -506,8 +550,8 @@ Open:
   take any value in some units. The golden of the mended units is written
   by hand into release 1.2's ungated code, and the proofs show it equal to
   the gated RTL; the bad case is proved against release 1.2 as released.
-  The sign-off's own equivalence check rests 126 of its 35,191 compare
-  points on random cycles (R29).
+  The sign-off's own equivalence check rests 307 of its 35,191 compare
+  points on random cycles (R30; 126 in R29).
 - The ECO still routes 61 nets again only because their wires lay over
   its new cells, and the clock to output of `s_axi_rdata[1]` grows by
   74 ps at slow against release 1.1's models, where a new wire runs
@@ -537,16 +581,17 @@ Open:
   +0.233 ns above sign-off slack, over its 0.150 ns margin (+0.067 ns in
   R25). The own typical-corner power run reads the kit's SRAM files where
   sign-off reads its copies of them, and comes out 0.13% under sign-off,
-  which was not traced (0.3% in R28, 0.27% in R29).
+  which was not traced (0.3% in R28, 0.27% in R29, 0.25% in R30).
 - The sign-off's timer counts a scan flop's clock-pin internal power
   twice while the flop holds its value (power breakdown notes, Two timers;
   `make power-timers`). A circuit simulation of one flop in ngspice (run
   R27, `make flop-spice`) supports the router's pricing, which gives
-  21.37 mW for release 2.0 where sign-off gives 26.13 mW (R29). The target is set
-  and judged in the sign-off's pricing; the integration notes give the chip
-  the router's figure. The simulation covers one cell at the typical
+  22.78 mW for release 2.0 where sign-off gives 27.56 mW (R30). The
+  target is set and judged in the sign-off's pricing; the integration
+  notes give the chip the router's figure. The simulation covers one cell at the typical
   corner.
-- The bench's 12 runs took 224 s together in R29's sign-off, on this
+- The bench's 12 runs took 241 s together in R30's sign-off (224 s in
+  R29), on this
   machine under the load of the sign-off's other checks, against the 40 s
   that `design.json` states; at `918c87b` they took 162 s on the same
   machine beside other jobs. The sign-off notes that the time makes the
@@ -570,13 +615,13 @@ synthesis, layout, simulation and equivalence, which the tool notes in
 |---|---|
 | `bash .ci/run` | the test command: sign-off lock, design, bench, mutants and coverage; synthesis, floorplan and placement of release 2.0; equivalence of the placed netlist; release 1.2's RTL from its patch and the gated RTL's equivalence with it, with their bad cases; early sign-off in both modes; the floorplan and flow library checks and their bad cases; the mutant and counter proofs and their bad cases; the macro pin check at a core reset and its bad case; the random regression over the 40 seeds of `tb/regress_slice.txt` with every bin judged over them, a one-seed slice that must leave bins empty, and the workload run that must fail on its shares. The sign-off function checks run beside the other steps |
 | `make ci-flow` | technology set-up, synthesis of the repository's RTL, floorplan with release 1.2's pins, placement with scan and spare clusters (release 2.0) |
-| `make signoff` | release 2.0 from synthesis to its timing ECO (`6_timing`), GDS and views, release 1.2 rebuilt under `build/release_1.2`, the whole sign-off on release 2.0, then `make release-1.2`, the floorplan check, the own checks and their bad inputs, the routed netlist's equivalence with the RTL, the models against release 1.2's, the random regression over all 200 seeds, the power report against the baseline and the estimate, the corners and the flop simulation, and the duty probe and enable report with their bad inputs (`RUN_NAME` names the run) |
-| `make release-1.2`, `make RELEASE=1.2 ...` | release 1.2 rebuilt: releases 1.0, 1.1 and 1.2 against their digests and release 1.2's pin table against `flow/mizar_sdp/pins.txt`, each with a bad case; any target under `RELEASE=1.2` works on release 1.2's build |
+| `make signoff` | release 2.0 from synthesis to its timing ECO (`6_timing`), GDS and views, release 1.2 rebuilt and checked at commit `f692643` (`make release-1.2-block`), the whole sign-off on release 2.0, then the floorplan check, the own checks and their bad inputs, the routed netlist's equivalence with the RTL, the models against release 1.2's, the random regression over all 200 seeds, the power report against the baseline and the estimate, the corners and the flop simulation, and the duty probe and enable report with their bad inputs (`RUN_NAME` names the run) |
+| `make release-1.2-block` | release 1.2 rebuilt at commit `f692643` in `build/release_1.2_tree` (`make RELEASE=1.2 eco2 views` there), then that commit's `make release-1.2`: releases 1.0, 1.1 and 1.2 against their digests and release 1.2's pin table against `flow/mizar_sdp/pins.txt`, each with a bad case |
 | `make final-equivalence`, `make timing` | the routed netlist proved against the RTL, and the timing ECO stage on the finished block |
 | `make check-gate-latency`, `make check-gate-latency-bad` | gated flops' clock arrival against their partners on other branches, unit by unit and corner by corner, after the tree, and a database with a delayed gate that must fail |
 | `make enable-duties`, `make enable-duties-bad` | the duty of every gate's enable and of the candidate enables on the `workload` run, and the probes that must fail |
 | `make spares-doc`, `make views-doc` | the spare clusters' table and the pin tables of the integration notes (`VIEWS_RUN` names the run) |
-| `make eco`, `make eco2`, `make eco-equivalence`, `make eco-patch`, `make check-eco1` | the ECO stages of releases 1.1 and 1.2, the last one's equivalence, the RTL patch against release 1.0, and release 1.1's digest (`eco/README.rst`) |
+| `make eco`, `make eco2`, `make eco-equivalence`, `make eco-patch`, `make check-eco1` | the ECO stages of releases 1.1 and 1.2, the last one's equivalence, the RTL patch against release 1.0, and release 1.1's digest (`eco/README.rst`); they run under `RELEASE=1.2` at commit `f692643` |
 | `make check-macro-pins`, `make check-macro-pins-bad` | a monitor on every macro port in the bench's `axi` run, which cuts waiting palette and icon writes by a core reset inside a `clk_core` cycle, fails on any pin that changes between its clock's edges; the bad case puts the asynchronous core reset back on the fetch's state |
 | `make rtl-equivalence`, `make rtl-equivalence-bad`, `make release-1.2-rtl`, `make release-1.2-patch`, `make check-release-1.2` | the gated units and the block proved against release 1.2's RTL with the same mends (`scripts/equivalence/mends_release_1.2.patch`), one job each, and the gate that must fail without its reset term (`doc/power.rst`); release 1.2's RTL rebuilt from `eco/release_1.2.patch`, the patch written again, and the rebuilt RTL against commit `70e80ab` |
 | `make views`, `make compare-models` | the hand-off views of release 2.0's layout, read back, and their timing tables against release 1.2's (`RELEASE=1.2` for release 1.2's views) |
