@@ -475,10 +475,11 @@ Closed:
 - CI runs a fixed slice of 40 random seeds with the bins judged over it,
   and `make signoff` all 200. The bench's C++ build, which took most of
   CI's time, keeps five large tasks out of line and fell from about 27 to
-  under 2 minutes. CI on a clean clone of `9b4a96a` with an empty HOME
-  passed 19 of 19 steps in 25.7 minutes, with the sign-off function checks
-  (20 minutes) and the mutant proofs beside the other steps; later commits
-  change only the README. At `88e17fa` it took 13.5 minutes for 17 steps.
+  under 2 minutes. CI on a clean clone of `526bc16` with an empty HOME
+  passed 19 of 19 steps in 20.4 minutes, with the sign-off function checks
+  (18 minutes) and the mutant proofs (20 minutes) beside the other steps;
+  later commits change only the README. At `9b4a96a` it took 25.7
+  minutes, at `88e17fa` 13.5 minutes for 17 steps.
 - One Liberty set: since R26 sign-off reads the kit's cell and SRAM
   Liberty, as the flow and the views do. Before it, sign-off read the flow
   platform's cell Liberty (revision 0.1.3), the flow and the views the kit's (0.1.4). The newer
@@ -541,9 +542,10 @@ Open:
   testability of the enable logic by patterns was not judged (no pattern
   generator was run). The per-unit latency check reads global-route
   estimates after the tree, not the extraction.
-- The mutant proofs take 25 minutes in CI beside the sign-off function
+- The mutant proofs take 20 minutes in CI beside the sign-off function
   checks (`commit_take` alone about 12 minutes on an idle machine), which
-  sets CI's length at 25.7 minutes, over the 20 minutes aimed at.
+  sets CI's length at 20.4 minutes (`526bc16`), at the 20 minutes aimed
+  at; on a loaded machine they took 25 minutes (`9b4a96a`).
 - The equivalence of the gated RTL with release 1.2 takes the gates as
   ideal enables (latch timing and glitches are left to timing, the pulse
   rule is off on the units with two clocks), and an x of release 1.2 may
