@@ -28,7 +28,8 @@ Everything inside is new: cells, clock trees, scan chains and wires.
 * Five faults of release 2.0's first RTL are mended (design review R6-1 to
   R6-5). A core-side AXI transfer is answered two ``clk_axi`` cycles
   (33.3 ns) later than before, so that one accepted after a core reset's
-  assertion answers SLVERR (interface notes, AXI4-Lite slave).
+  assertion and before its release answers SLVERR (interface notes,
+  AXI4-Lite slave).
   Switching the output off no longer raises ``ERROR.underflow``. The
   palette, icon, line buffer and FIFO write pins now change only on
   ``clk_core`` edges, also when ``rst_core_n`` falls between them.

@@ -107,11 +107,12 @@ write to a read-only register is ignored with OKAY. Slots of regions at and abov
 Core-side addresses are ``STATUS``, ``FALLBACK``, ``ERROR``, ``FRAME_COUNT``,
 the monitor status, the ``REGION_RESULT`` words of all 20 slots, the palette
 and the icon memory. While the core is in reset, ``s_axi_awready`` and
-``s_axi_arready`` are low for core-side addresses, from at most two
+``s_axi_arready`` are low for core-side addresses, from at most three
 ``clk_axi`` cycles after ``rst_core_n`` falls. A core-side transfer accepted
-after the assertion answers SLVERR, as does one accepted before it and not
-answered within two ``clk_axi`` cycles of it. Such a transfer is dropped, and
-a write to a register or a memory may or may not have been made.
+after the assertion and before the release answers SLVERR, as does one
+accepted before the assertion and not answered within two ``clk_axi`` cycles
+of it. Such a transfer is dropped, and a write to a register or a memory may
+or may not have been made.
 
 Register map
 ------------

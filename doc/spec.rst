@@ -77,10 +77,9 @@ together.
 No port accepts a transfer while the logic behind it is in reset:
 ``in_ready`` is low while the core is in reset; ``s_axi_awready``,
 ``s_axi_wready`` and ``s_axi_arready`` are low while the AXI domain is in
-reset, and also for core-side addresses while the core is in reset, from at
-most two ``clk_axi`` cycles after ``rst_core_n`` falls (interface notes,
-AXI4-Lite slave). The outputs ``fault_crc`` and ``fault_frozen`` are low
-while the core is in reset. ``out_de``, ``out_hsync``, ``out_vsync`` and ``out_data`` are low while
+reset, and also for core-side addresses while the core is in reset, from the
+cycle that the interface notes give (AXI4-Lite slave). The outputs
+``fault_crc`` and ``fault_frozen`` are low while the core is in reset. ``out_de``, ``out_hsync``, ``out_vsync`` and ``out_data`` are low while
 the pixel side is in reset.
 
 Registers that one domain reads from the other (the bus-side committed set

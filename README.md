@@ -74,9 +74,10 @@ R6-1 to R6-5):
   them: the registers behind them clear on the core's synchronous reset
   (`make check-macro-pins`, a monitor on every macro port in the `axi` run,
   and its bad case).
-- A core-side transfer accepted after a core reset's assertion answers
-  SLVERR, as does one accepted before it and not answered within two
-  `clk_axi` cycles of it (interface notes, AXI4-Lite slave). The slave
+- A core-side transfer accepted after a core reset's assertion and before
+  its release answers SLVERR, as does one accepted before the assertion
+  and not answered within two `clk_axi` cycles of it (interface notes,
+  AXI4-Lite slave). The slave
   hands a core-side transfer on two `clk_axi` cycles after its handshake,
   once its view of the reset covers the handshake, and `STATUS` reads
   copies of `fault_crc` and `fault_frozen` that the core reset clears
@@ -516,7 +517,7 @@ Open:
 - A core-side transfer accepted before a core reset and answered within
   two `clk_axi` cycles of it can still answer OKAY, the time that the
   slave needs to see the reset through its synchronizer (interface notes,
-  Where requests meet). The registers behind the macro pins now clear
+  AXI4-Lite slave). The registers behind the macro pins now clear
   synchronously, but some of their inputs come from registers that the
   core reset still clears asynchronously (`cfg_shadow`'s restart and load
   pulses, the input stage's valid, the checkers' fallback terms), so a
