@@ -476,11 +476,12 @@ Closed:
 - CI runs a fixed slice of 40 random seeds with the bins judged over it,
   and `make signoff` all 200. The bench's C++ build, which took most of
   CI's time, keeps five large tasks out of line and fell from about 27 to
-  under 2 minutes. CI on a clean clone of `526bc16` with an empty HOME
-  passed 19 of 19 steps in 20.4 minutes, with the sign-off function checks
-  (18 minutes) and the mutant proofs (20 minutes) beside the other steps;
-  later commits change only the README. At `9b4a96a` it took 25.7
-  minutes, at `88e17fa` 13.5 minutes for 17 steps.
+  under 2 minutes. CI on a clean clone of `103573c` with an empty HOME
+  passed 19 of 19 steps in 11.7 minutes on a new machine, with the
+  sign-off function checks (10.5 minutes) and the mutant proofs (11.5
+  minutes) beside the other steps; later commits change only the README.
+  At `526bc16` it took 20.4 minutes, at `9b4a96a` 25.7, at `88e17fa` 13.5
+  minutes for 17 steps.
 - One Liberty set: since R26 sign-off reads the kit's cell and SRAM
   Liberty, as the flow and the views do. Before it, sign-off read the flow
   platform's cell Liberty (revision 0.1.3), the flow and the views the kit's (0.1.4). The newer
